@@ -1,0 +1,105 @@
+.. ---------------------------------------------------------------
+.. design_review.rst : review findings of the plan and their cover
+.. ---------------------------------------------------------------
+
+=======================
+USFD plan review record
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second set of cases was raised later
+from the plan alone. Each finding is listed in the following table with the
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - R1
+     - 32-QAM: parent 1 is read after parent 0's children have merged into
+       the only list, so later parents are overwritten and the
+       renormalization reference moves within a stage.
+     - Serious
+     - Parent store of M entries in ``usfd_bm``, loaded from the final list
+       at the stage start, offset latched at the same time. Refill is five
+       cycles a stage.
+     - ``test=laterparent`` and ``test=workload``: final list, traceback rows
+       and soft values compared with the model.
+   * - R2
+     - Soft values saturated at the 18-bit metric range overflow the 24-bit
+       accumulators in the second burst.
+     - Serious
+     - Soft values saturate at 15 bits of magnitude; four bursts of 32
+       positions fit in 24 bits, and the accumulators saturate as well.
+     - ``test=saturate``: noiseless block with every soft value saturated,
+       decision and margin against the model.
+   * - R3
+     - ``rst_n`` alone: a bridge request raised just before the fabric side
+       knows stays open for the whole reset and lands in the freshly reset
+       bank.
+     - Serious
+     - The fabric side synchronizes ``rst_n``, drops an open request and
+       answers ERROR; the compute side leaves reset disarmed until it sees
+       the request low; the response register has no reset.
+     - ``test=reset_clk``: ``rst_n`` in each cycle of a read and of a write,
+       ERROR expected and no register changed, then an access in the first
+       cycle after the reset.
+   * - R4
+     - ``hresetn`` alone clears the held address and data under a live
+       request, so zero is written to offset 0.
+     - Serious
+     - No reset on the held address, data and response. A transfer cut by
+       ``hresetn`` may or may not take effect (specification section 6.1).
+     - ``test=reset_hclk``: ``hresetn`` in each cycle of a write, the target
+       holds its old or new value and nothing else changes.
+   * - R5
+     - Root clock gates closed while the synchronous reset acts, so gated
+       flip-flops see no edge during reset and ``irq`` is unknown.
+     - Serious
+     - Every root gate's enable includes the synchronized reset; the
+       minimum reset length counts the gate.
+     - Four-state Icarus simulation after reset, and ``test=reset_both`` at
+       minimum length from a random start state.
+   * - R6
+     - M is narrowed to 24 to 32 against the requirements' 24 to 40.
+     - Serious
+     - M stays a parameter; the cycle budgets, stated at M = 32, cap the
+       chosen value at 32 (specification section 7).
+     - Trial synthesis counts and the bench's ``burst_cycles`` and
+       ``block_cycles`` figures.
+   * - R7
+     - Without a valid bit an empty slot reads as an all-ones metric and
+       beats a saturated candidate on a tie.
+     - Minor
+     - Valid bit in every entry; an empty slot loses to every valid
+       candidate.
+     - ``test=qpsk`` with saturating metrics, against the model.
+   * - R8
+     - Two abutted copies with port registers either side of the mean clock
+       arrival can miss hold on the sample bus.
+     - Minor
+     - Minimum input and output delay of 0 ps on every port, so each copy
+       carries its own hold margin.
+     - Fast-corner hold in sign-off; timing of two abutted copies on the
+       fast Liberty views (not yet run).
+   * - R9
+     - Claim that the kit ships a model for ``fakeram7_64x256``.
+     - Minor
+     - Not taken: the kit's Verilog is an empty stub. The project's model
+       stands in ``sim/fakeram7_64x256.sv``.
+     - Sign-off ``macros`` check of LEF, Liberty and model pins.
+   * - R10
+     - Claim that the cell limit of 96,000 misstates the planned 48,000.
+     - Minor
+     - Not taken: the limit is twice the estimate because synthesis
+       settings alone move the count by half.
+     - First synthesis count, reported against the plan in ``runs/``.

@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------
+# usfd.toml : sign-off configuration of the usfd macro
+# ---------------------------------------------------------------
+
+include = "signoff/usfd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/usfd/results/1_synth.v"
+odb   = "build/usfd/results/6_final.odb"
+gds   = "build/usfd/results/6_final.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/usfd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/usfd_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
