@@ -255,7 +255,7 @@ The slave decodes the whole 4 KB window. A transfer is accepted when ``hsel``,
 ``hready`` and ``htrans[1]`` are 1. It must be 32-bit (``hsize = 3'b010``)
 and word-aligned. Any other size or alignment, an unmapped address, a write to
 a read-only register, a write that the current state forbids, a read of
-``TBDATA`` or ``LIST`` during SEARCH or TRACE, and any transfer while the compute domain is
+``TBDATA`` or ``LIST`` during SEARCH or TRACE, a read of ``SOFT`` during TRACE, and any transfer while the compute domain is
 in reset gets a two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1,
 then ``hreadyout`` 1 with ``hresp`` 1) and changes nothing. An accepted
 transfer holds ``hreadyout`` low until the compute domain answers, then ends
@@ -302,7 +302,7 @@ Offset  Name       Access  Writes  Fields
 ``START`` clear is accepted and does nothing. A ``SPAN.LEN`` of 0 or over 48,
 ``USF_CNT`` over 32 and ``CFG.MOD`` of 3 are refused with ERROR. Reserved bits
 read 0. For M below 32, ``LIST`` entries M to 31 read 0. ``EST`` always holds the
-last completed estimate, also during ESTIMATE. ``SOFT`` and ``CORR`` hold the last completed values, and ``LIST`` the final
+last completed estimate, also during ESTIMATE. ``SOFT`` and ``CORR`` hold the last completed values outside TRACE, and ``LIST`` the final
 list of the last search. ``irq`` is the OR of ``IRQ & IRQ_EN``, taken
 through a two-flop synchronizer into ``hclk``.
 

@@ -137,7 +137,7 @@ usf_cnt         in   6          USF_CNT
 rd_en           out  1          Traceback memory read
 rd_addr         out  6          Row
 rd_data         in   320        Row, one cycle after rd_en
-soft            out  32 x 16    Soft values, held
+soft_value      out  32 x 16    Soft values, held
 done            out  1          Pulse: soft final
 ==============  ===  =========  =============================================
 
@@ -149,7 +149,7 @@ Port            Dir  Width      Meaning
 ==============  ===  =========  =============================================
 start           in   1          Pulse: correlate the soft values
 burst_index     in   2          CMD.INDEX of this burst
-soft            in   32 x 16    Soft values
+soft_value      in   32 x 16    Soft values
 usf_cw          in   32 x 8     USFMAP codeword bits
 usf_cnt         in   6          USF_CNT
 corr            out  8 x 24     Accumulators, held
@@ -174,7 +174,7 @@ wr_buf          out  1          Buffer written
 wr_addr         out  8          Word address
 wr_data         out  64         Word
 take            in   1          Pulse: the oldest full buffer becomes busy
-release         in   1          Pulse: the busy buffer becomes free
+release_buf     in   1          Pulse: the busy buffer becomes free
 full_valid      out  1          A full buffer waits
 busy_buf        out  1          Index of the busy buffer
 buf_state       out  2 x 2      State of buffers 0 and 1
