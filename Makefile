@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------
+# Makefile : build targets of the usfd macro
+# ---------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD     ?= build/usfd
+override BUILD := $(abspath $(BUILD))
+NUM_CORES ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+CONFIG    := $(ROOT)/flow/usfd/config.mk
+RESULTS   := $(BUILD)/orfs/results/asap7/usfd/base
+
+# DFFHQx4 has no scan twin, so it joins the platform's list. The platform
+# sets this list with '=', which only the command line overrides.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD)/orfs \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
+
+.PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
+	check_floorplan test_check_floorplan early report_place
+
+all: place
+
+# ---------------------------------------------------------------
+# Implementation stages
+# ---------------------------------------------------------------
+
+# Each stage leaves its database under $(BUILD) and runs again from the
+# previous one whenever its inputs change. The flow's own targets see no
+# change in the scripts, so each stage is forced here.
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(CONFIG) design.json $(wildcard rtl/*.sv)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $@
+	cp $(RESULTS)/1_synth.odb $(BUILD)/synth.odb
+
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(wildcard flow/usfd/*.tcl) $(wildcard constraints/*)
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $@
+
+clean_synth clean_floorplan clean_place:
+	$(ORFS) $@
+	rm -f $(BUILD)/$(patsubst clean_%,%,$@).*
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+
+CHECK_FLOORPLAN = USFD_FLOORPLAN=$(BUILD)/floorplan.odb USFD_PLACED=$(BUILD)/place.odb \
+	openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+check_floorplan:
+	$(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# The case mirrors the north-east SRAM so that its pins face the core
+# edge. The check must fail on it.
+test_check_floorplan:
+	@if USFD_CASE=tests/cases/floorplan_flipped_sram.tcl $(CHECK_FLOORPLAN) \
+		> $(BUILD)/check_floorplan_case.log 2>&1; then \
+		echo "FAIL check_floorplan passed the flipped SRAM"; exit 1; \
+	fi
+	@grep "^FAIL macro_u_tb1" $(BUILD)/check_floorplan_case.log
+	@echo "PASS check_floorplan rejects the flipped SRAM"
+
+early:
+	signoff run signoff/usfd.toml --early $(BUILD)/place.odb --out build/signoff_early
+
+report_place:
+	USFD_DB=$(BUILD)/place.odb FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(NUM_CORES) \
+		flow/usfd/report.tcl 2>&1 | tee $(BUILD)/report_place.log

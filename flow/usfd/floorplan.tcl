@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------
+# floorplan.tcl : core outline sized from the synthesized area
+# ---------------------------------------------------------------
+
+source $::env(USFD_FLOW)/setup.tcl
+
+# An outline given on the command line wins.
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  puts "usfd outline: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA) as given"
+  return
+}
+
+# Cell and macro area, with every plain flip-flop at its scan size
+set db         [ord::get_db]
+set cell_area  0.0
+set macro_area 0.0
+set scan_extra 0.0
+foreach inst [[usfd::block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[usfd::um [$master getWidth]] * [usfd::um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set scan_extra [expr {$scan_extra + [usfd::um [expr {[$scan getWidth] - [$master getWidth]}]] * 0.27}]
+  }
+}
+
+# tapcell -distance 25 leaves an interior tap every 50 um of a row, since
+# each tap serves the rows above and below, and an end cap at each row end.
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {[usfd::um [$tap getWidth]] * [usfd::um [$tap getHeight]]}]
+
+# Core area for the target utilization, with the taps of the outline found
+set width 0.0
+set tap_total 0.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set total [expr {$cell_area + $scan_extra + $macro_area + $tap_total}]
+  set area  [expr {$total / $usfd::utilization}]
+  set width [expr {round(sqrt($area / 2.0) / $usfd::width_step) * $usfd::width_step}]
+  set rows  [expr {int(2.0 * $width / 0.27)}]
+  set tap_total [expr {$rows * (floor($width / 50.0) + 2) * $tap_area}]
+}
+set height [expr {2.0 * $width}]
+
+# The traceback SRAMs share the north edge with a channel in front of each.
+set tb_width [usfd::um [[$db findMaster fakeram7_64x256] getWidth]]
+if {$width < 2 * ($tb_width + $usfd::channel)} {
+  utl::error FLW 901 "usfd core width $width um leaves no channel between the traceback SRAMs"
+}
+
+set margin $usfd::margin
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+
+puts [format "usfd outline: cells %.1f um2, scan flops +%.1f, macros %.1f, taps %.1f" \
+  $cell_area $scan_extra $macro_area $tap_total]
+puts [format "usfd outline: core %.3f x %.3f um, %.1f%% utilization expected" \
+  $width $height [expr {100.0 * ($cell_area + $scan_extra + $macro_area + $tap_total) / ($width * $height)}]]

@@ -1,0 +1,73 @@
+# ---------------------------------------------------------------
+# setup.tcl : floorplan numbers and queries shared by stages
+# ---------------------------------------------------------------
+
+namespace eval usfd {
+
+  # Outline
+  variable utilization 0.53
+  variable margin      2.16
+  # Core widths step by 1.08 um and heights by 2.16 um, so that every core
+  # corner lies on the row (0.27), site (0.054) and M4 track (0.048) grids.
+  variable width_step  1.08
+
+  # Macros
+  variable band         16.0
+  variable channel      5.0
+  variable m4_pitch  0.048
+
+  # Pins
+  variable sample_layer  M4
+  variable sample_pitch  0.288
+  variable edge_layer    M5
+  variable edge_pitch    0.384
+  variable pin_depth     0.192
+  variable pin_clearance 0.1
+
+  # Power grid: evenly spread straps, {width pitch offset}
+  variable m5_strap {0.12  5.4  1.35}
+  variable m6_strap {0.288 5.4  1.35}
+  variable m7_strap {0.544 10.8 2.7}
+
+  # Scan
+  variable clk_chains  {0 1 2 3 4 5 6}
+  variable hclk_chains {7}
+
+  proc block {} { return [ord::get_db_block] }
+
+  proc um {dbu} { return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}] }
+
+  proc dbu {um} { return [expr {round($um * [[block] getDbUnitsPerMicron])}] }
+
+  # Instances of a master, sorted by name
+  proc instances_of {master} {
+    set found {}
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+    }
+    set sorted {}
+    foreach pair [lsort -index 0 $found] { lappend sorted [lindex $pair 1] }
+    return $sorted
+  }
+
+  # Core box in um: {lx ly ux uy}
+  proc core {} {
+    set box [[block] getCoreArea]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+
+  proc die {} {
+    set box [[block] getDieArea]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+
+  # x ranges (um) that the straps of one layer cover, both nets
+  proc strap_spans {strap lx ux} {
+    lassign $strap width pitch offset
+    set spans {}
+    for {set x [expr {$lx + $offset}]} {$x < $ux} {set x [expr {$x + $pitch / 2}]} {
+      lappend spans [list $x [expr {$x + $width}]]
+    }
+    return $spans
+  }
+}
