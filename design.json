@@ -56,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=qpsk +seed=1",
+      "+test=qam16 +seed=2",
+      "+test=laterparent +seed=3",
+      "+test=saturate +seed=4",
+      "+test=buffers +seed=5",
+      "+test=ahb_errors +seed=6",
+      "+test=rst_compute +seed=7",
+      "+test=rst_fabric +seed=8",
+      "+test=rst_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=rst_both +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,7 +50,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - The fabric side synchronizes ``rst_n``, drops an open request and
        answers ERROR; the compute side leaves reset disarmed until it sees
        the request low; the response register has no reset.
-     - ``test=reset_clk``: ``rst_n`` in each cycle of a read and of a write,
+     - ``test=rst_compute``: ``rst_n`` in each cycle of a read and of a write,
        ERROR expected and no register changed, then an access in the first
        cycle after the reset.
    * - R4
@@ -59,7 +59,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Serious
      - No reset on the held address, data and response. A transfer cut by
        ``hresetn`` may or may not take effect (specification section 6.1).
-     - ``test=reset_hclk``: ``hresetn`` in each cycle of a write, the target
+     - ``test=rst_fabric``: ``hresetn`` in each cycle of a write, the target
        holds its old or new value and nothing else changes.
    * - R5
      - Root clock gates closed while the synchronous reset acts, so gated
@@ -67,7 +67,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Serious
      - Every root gate's enable includes the synchronized reset; the
        minimum reset length counts the gate.
-     - Four-state Icarus simulation after reset, and ``test=reset_both`` at
+     - Four-state Icarus simulation after reset, and ``test=rst_both`` at
        minimum length from a random start state.
    * - R6
      - M is narrowed to 24 to 32 against the requirements' 24 to 40.
@@ -103,3 +103,38 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Not taken: the limit is twice the estimate because synthesis
        settings alone move the count by half.
      - First synthesis count, reported against the plan in ``runs/``.
+   * - S1
+     - A USF bit decided early in the span: every final survivor shares its
+       symbol, no opponent is found and the soft value is full scale, so a
+       doubtful bit outweighs a well-decided one.
+     - Serious
+     - Partly fixed: where no followed path disagrees, the soft value is the
+       gap of the worst followed path instead of full scale (specification
+       section 4.7). Soft values formed during the search from the parent
+       store are not built; the case stays open.
+     - ``test=workload`` and ``test=qam16`` compare every soft value with
+       the model. A directed case for the early-bit weight is not yet run.
+   * - S2
+     - QPSK or 16-QAM: the copy to the parent store loses the valid bit, so
+       empty slots are extended as real parents.
+     - Serious
+     - The parent store keeps the valid bit; a candidate of an invalid
+       parent is invalid and never enters the list.
+     - ``test=qpsk`` (stages with 4 and 16 valid entries) against the model.
+   * - S3
+     - A transfer in the first cycles after ``hresetn`` rises is accepted
+       while the slave's synchronized reset is still active, then lost and
+       answered OKAY.
+     - Serious
+     - Such an address phase is recorded and answered with ERROR
+       (specification section 6.1).
+     - ``test=rst_fabric``: an access in the first cycle after the reset,
+       with ``hready`` driven high by another slave.
+   * - S4
+     - A burst that finds no free buffer shifts the burst index of every
+       later burst seen by the DSP.
+     - Serious
+     - The new burst is dropped whole, ``DROP_COUNT`` and ``IRQ.DROP`` show
+       it, and each buffer keeps the burst's sequence number, read in
+       ``STATUS.SEQ``.
+     - ``test=buffers``: a third burst with both buffers taken.

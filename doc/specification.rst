@@ -365,7 +365,15 @@ in DECIDE.
 7. Cycle budget
 ===============
 
-At 32-QAM with M = 32 and 48 span symbols, stage 0 costs P/4 cycles and each
-later stage M x P/4 cycles, plus a refill of five cycles a stage (parent store
-load and four branch-metric stages). The target is at most 12,500 cycles of
-``SEARCH_CY`` a burst and 50,000 a radio block.
+Each stage after the first costs M x P/4 cycles of merges plus a refill of
+five cycles (parent store load and four branch-metric stages). A prefilter
+result takes 14 cycles. The search starts with the prefilter of span symbols 0
+and 1, and stage 0 (P/4 + 5 cycles) runs under the second, so stage 1 starts 32
+cycles after the count starts, at every modulation. For a span of N >= 2
+symbols::
+
+    SEARCH_CY = 32 + (N - 1) x (M x P/4 + 5)
+
+At 32-QAM with 48 span symbols this is 12,299 cycles at M = 32 and 9,291 at
+M = 24, the built value. The target is at most 12,500 cycles of ``SEARCH_CY``
+a burst and 50,000 a radio block, both stated at M = 32.

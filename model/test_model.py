@@ -242,7 +242,7 @@ def test_vector_file_layout():
     assert len(words) == 16 + 2048
     assert words[0] == 0x55534644 and words[1] == 1 and words[6] == 1
     assert words[16 + 1] == 2 * (case.config.words + 1)
-    assert words[16 + 26] == 4 + 5 + 15 * (32 * 4 + 5)
+    assert words[16 + 26] == 32 + 15 * (32 * 4 + 5)
 
 
 # ---------------------------------------------------------------

@@ -382,8 +382,12 @@ def search(y, chan, hist, mod, bm_shift, m):
 
 
 def search_cycles(mod, m, span_len):
+    # Stage 0 runs under the second prefilter, so stage 1 starts 32 cycles
+    # after the count starts. A one-stage span has no stated count.
     groups = POINTS[mod] // 4
-    return groups + 5 + (span_len - 1) * (m * groups + 5)
+    if span_len < 2:
+        return 0
+    return 32 + (span_len - 1) * (m * groups + 5)
 
 
 # ---------------------------------------------------------------
