@@ -1,4 +1,5 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,util_pct,note
+r00_size,2026-12-23,f6ca735,synth,,,,,,11769,96637,,M = 32 first synthesis; M = 24 chosen
 r01_flowdev,2026-12-23,019dfed,place,,,,,,,7353,26.9,throwaway netlist; pins macros grid chains and check_floorplan exercised on a forced 102.6 x 205.2 um core
 r02_trial,2026-12-23,019dfed+rtl snapshot,place,-11.0,-30.6,15.3,,,11976.9,91012,52.4,RTL snapshot before freeze; SLVT in synthesis; 29.3% SLVT
 r03_no_slvt,2026-12-23,019dfed+rtl,place,-208.5,-23407.0,11.4,,,10870.3,83452,52.7,SLVT barred in synthesis; repair at placement cannot recover; rejected

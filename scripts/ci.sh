@@ -31,7 +31,7 @@ step signoff_function signoff run signoff/usfd.toml -j 8 \
   --only "${USFD_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff_function
 
 # Flow through placement
-step place make place NUM_CORES=8
+step place make place NUM_CORES=6
 
 # Floorplan and scan targets on the placed design, and the check's own case
 step check_floorplan make check_floorplan NUM_CORES=4

@@ -14,6 +14,7 @@ export USFD_FLOW = $(USFD_ROOT)/flow/usfd
 # Sources and constraints
 # ---------------------------------------------------------------
 
+PYTHON_EXE ?= python3
 USFD_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(USFD_ROOT)/design.json"))["files"]))')
 
 export VERILOG_FILES    = $(addprefix $(USFD_ROOT)/,$(USFD_RTL))
@@ -81,3 +82,25 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(USFD_FLOW)/chains.tcl
 export USFD_SCAN_BUFFER      = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+
+# The flow's repair after the tree would count port budgets from an
+# ideal clock. POST_CTS_TCL sources the SDC against the built tree and
+# repairs there instead.
+export PRE_CTS_TCL            = $(USFD_FLOW)/cts.tcl
+export POST_CTS_TCL           = $(USFD_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Flat timing of the abutted copies reads hold a few ps worse than the
+# block alone, so hold is repaired with margin (ps).
+export HOLD_SLACK_MARGIN = 10
+
+# ---------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(USFD_FLOW)/grt.tcl
