@@ -58,7 +58,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
        request, so zero is written to offset 0.
      - Serious
      - No reset on the held address, data and response. A transfer cut by
-       ``hresetn`` may or may not take effect (specification section 6.1).
+       ``hresetn`` may or may not take effect (interface document, section 3.1).
      - ``test=rst_fabric``: ``hresetn`` in each cycle of a write, the target
        holds its old or new value and nothing else changes.
    * - R5
@@ -73,7 +73,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - M is narrowed to 24 to 32 against the requirements' 24 to 40.
      - Serious
      - M stays a parameter; the cycle budgets, stated at M = 32, cap the
-       chosen value at 32 (specification section 7).
+       chosen value at 32 (specification section 5).
      - Trial synthesis counts and the bench's ``burst_cycles`` and
        ``block_cycles`` figures.
    * - R7
@@ -110,7 +110,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Serious
      - Partly fixed: where no followed path disagrees, the soft value is the
        gap of the worst followed path instead of full scale (specification
-       section 4.7). Soft values formed during the search from the parent
+       section 3.7). Soft values formed during the search from the parent
        store are not built; the case stays open.
      - ``test=workload`` and ``test=qam16`` compare every soft value with
        the model. A directed case for the early-bit weight is not yet run.
@@ -127,7 +127,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
        answered OKAY.
      - Serious
      - Such an address phase is recorded and answered with ERROR
-       (specification section 6.1).
+       (interface document, section 3.1).
      - ``test=rst_fabric``: an access in the first cycle after the reset,
        with ``hready`` driven high by another slave.
    * - S4

@@ -21,48 +21,13 @@ margin leave on a valid/ready result port.
 
 The block is one flat hardened level, ``usfd``, with the sizing parameter
 ``M`` (number of survivors, 24 to 40 by the requirements, 24 to 32 by the cycle
-budget of section 7). All arithmetic is integer and bit-exact to the reference
+budget of section 5). All arithmetic is integer and bit-exact to the reference
 model (``model/usfd_model.py``).
 
-2. Ports
-========
-
-The ports are listed in the following table. Sample-bus bits are I in 15:0,
-Q in 31:16 (two's complement each), stream ID in 33:32, burst start in 34 and
-valid in 35.
-
-============  ===  ======  ===========  =====================================
-Port          Dir  Width   Clock        Function
-============  ===  ======  ===========  =====================================
-clk           in   1                    Compute clock, 800 MHz
-rst_n         in   1       async        Compute-domain reset, active low
-hclk          in   1                    Fabric clock, 250 MHz
-hresetn       in   1       async        Fabric-domain reset, active low
-smp_in        in   36      clk          Sample bus from the west neighbour
-smp_out       out  36      clk          Sample bus to the east neighbour
-res_data      out  32      clk          Result word (section 6.6)
-res_valid     out  1       clk          Result valid
-res_ready     in   1       clk          Result accepted
-hsel          in   1       hclk         AHB-Lite slave select
-haddr         in   12      hclk         Byte address in the 4 KB window
-htrans        in   2       hclk         Transfer type
-hwrite        in   1       hclk         Write
-hsize         in   3       hclk         Size, only 3'b010 is accepted
-hwdata        in   32      hclk         Write data
-hready        in   1       hclk         Bus ready (previous transfer done)
-hrdata        out  32      hclk         Read data
-hreadyout     out  1       hclk         Slave ready
-hresp         out  1       hclk         Response, 1 = ERROR
-irq           out  1       hclk         Interrupt, level, active high
-scan_en       in   1       both         Scan shift enable
-scan_in       in   8       both         Scan chain inputs
-scan_out      out  8       both         Scan chain outputs
-============  ===  ======  ===========  =====================================
-
-3. Sample interface
+2. Sample interface
 ===================
 
-3.1 Pass-through
+2.1 Pass-through
 ----------------
 
 The bus passes through three registers in every copy: ``smp_in`` is
@@ -71,7 +36,7 @@ whose register drives ``smp_out``. The latency is exactly three ``clk`` cycles.
 These registers have no reset, so a copy in reset still forwards the other
 streams. Capture reads the west register.
 
-3.2 Capture
+2.2 Capture
 -----------
 
 A bus word is taken by this copy when valid is 1, its stream ID equals
@@ -100,10 +65,10 @@ are ignored.
 Buffer states are ``FREE`` (0), ``FILL`` (1), ``FULL`` (2) and ``BUSY`` (3,
 owned by the detector). The detector takes the buffer that became full first.
 
-4. Detection
+3. Detection
 ============
 
-4.1 Burst lifecycle
+3.1 Burst lifecycle
 -------------------
 
 The detector states, as read in ``STATUS.STATE``, are listed in the
@@ -116,7 +81,7 @@ Code   State       Activity
 1      ESTIMATE    Channel estimate from the training sequence
 2      WAIT_TAPS   ``IRQ.EST`` raised; waits for ``CMD.START``
 3      SEARCH      Prefilter and tree search over the span
-4      TRACE       Traceback and soft values
+3      TRACE       Traceback and soft values
 5      CORR        Correlation with the eight codewords
 6      DECIDE      Waits for a free result register, writes the result
 =====  ==========  ======================================================
@@ -129,7 +94,7 @@ index in the radio block (0 to 3). After CORR the buffer is freed and
 ``IRQ.BURST`` is raised. For index 3, DECIDE follows CORR and the buffer is
 freed when the result is written, raising ``IRQ.BURST`` and ``IRQ.RESULT``.
 
-4.2 Channel estimate
+3.2 Channel estimate
 --------------------
 
 The training sequence has ``L = CFG.TSC_LEN + 1`` symbols (1 to 32), each
@@ -147,7 +112,7 @@ where ``r`` is the phase-p sample of word w(n, k), ``rnd(a, s) = floor((a +
 [-32768, 32767]. In hardware the coefficient is ``c = (t_I, -t_Q)`` fed to the
 same complex multiplier as the prefilter.
 
-4.3 Prefilter
+3.3 Prefilter
 -------------
 
 The prefilter gives one symbol-spaced complex value for each span symbol
@@ -161,7 +126,7 @@ with the full complex product ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``.
 Lane 0 forms the even-phase products and lane 1 the odd-phase ones, one buffer
 word a cycle, eight cycles a symbol.
 
-4.4 Constellations
+3.4 Constellations
 ------------------
 
 ``CFG.MOD`` selects QPSK (0, P = 4), 16-QAM (1, P = 16) or 32-QAM (2, P = 32);
@@ -178,7 +143,7 @@ are as follows.
 
 Soft bit b of a symbol is bit b of its index.
 
-4.5 Tree search
+3.5 Tree search
 ---------------
 
 A list entry holds a valid bit, an 18-bit metric, the parent index (rank in the
@@ -207,7 +172,7 @@ the four candidates of one parent and points 4g to 4g+3 are sorted and merged
 into the list in one cycle; an empty slot loses to every valid candidate.
 Invalid entries read as all zeros.
 
-4.6 Traceback storage
+3.6 Traceback storage
 ---------------------
 
 After stage n, row n of the traceback memories is written with ``{parent,
@@ -216,7 +181,7 @@ symbol}`` of every final entry, 10 bits each, entry i at bits 10i+9:10i of the
 rest zero) and 16 to M-1 to ``u_tb1``. Invalid entries write zeros. Rows are
 readable over AHB through ``TB_ROW`` and ``TBDATA``.
 
-4.7 Soft values
+3.7 Soft values
 ---------------
 
 After the last stage, the traceback follows the V = min(8, valid entries)
@@ -232,7 +197,7 @@ each span symbol. With final metrics ``m_k``, for USF position q (0 to
 A position with ``o_q >= N`` or ``b_q > 4`` gives soft value 0. Unused
 positions (q >= ``USF_CNT``) give 0.
 
-4.8 Correlation and decision
+3.8 Correlation and decision
 ----------------------------
 
 For each codeword c = 0 to 7, with ``w_(c,q)`` = bit c of ``USFMAP[q].CW``::
@@ -245,108 +210,10 @@ with ``sat24`` clamping to [-2^23, 2^23 - 1]. After burst index 3 the decision
 is the codeword with the largest ``CORR`` (lowest c on a tie) and the margin is
 ``CORR[best] - max over c != best of CORR[c]`` (0 to 2^24 - 1).
 
-5. Register access
-==================
+4. Clocks
+=========
 
-5.1 AHB-Lite slave
-------------------
-
-The slave decodes the whole 4 KB window. A transfer is accepted when ``hsel``,
-``hready`` and ``htrans[1]`` are 1. It must be 32-bit (``hsize = 3'b010``)
-and word-aligned. Any other size or alignment, an unmapped address, a write to
-a read-only register, a write that the current state forbids, a read of
-``TBDATA`` or ``LIST`` during SEARCH or TRACE, a read of ``SOFT`` during TRACE, and any transfer while the compute domain is
-in reset gets a two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1,
-then ``hreadyout`` 1 with ``hresp`` 1) and changes nothing. An accepted
-transfer holds ``hreadyout`` low until the compute domain answers, then ends
-with OKAY. Reads of write-only bits return 0. Burst types are treated as single
-transfers.
-
-5.2 Register map
-----------------
-
-The registers are listed in the following table. "Idle" means detector state
-IDLE; "taps" means IDLE or WAIT_TAPS.
-
-======  =========  ======  ======  ==========================================
-Offset  Name       Access  Writes  Fields
-======  =========  ======  ======  ==========================================
-0x000   ID         RO              0x5553_4644
-0x004   CFG        RW      idle    0 ENABLE, 2:1 STREAM, 4:3 MOD, 8:5 BM_SHIFT,
-                                   16:9 WORDS, 21:17 TSC_LEN, 29:22 TSC_WORD
-0x008   TSC0       RW      idle    training symbols 0 to 15, 2 bits each
-0x00C   TSC1       RW      idle    training symbols 16 to 31
-0x010   SPAN       RW      taps    7:0 START (symbol), 13:8 LEN (1 to 48)
-0x014   HIST       RW      taps    4:0 X1, 9:5 X2, 14:10 X3, 19:15 X4
-0x018   USF_CNT    RW      taps    5:0 positions (0 to 32)
-0x01C   CMD        WO      taps*   1:0 INDEX, 8 START
-0x020   STATUS     RO              2:0 STATE, 4:3 BUF0, 6:5 BUF1, 7 RES_FULL,
-                                   15:8 SEQ, 23:16 DROP_COUNT, 25:24 INDEX
-0x024   IRQ        RW1C            0 EST, 1 BURST, 2 RESULT, 3 DROP
-0x028   IRQ_EN     RW              3:0 enables
-0x02C   TB_ROW     RW              5:0 row
-0x030   SEARCH_CY  RO              15:0 search cycles of the last burst
-0x034   BUSY_CY    RO              15:0 busy cycles of the last burst
-0x040   EST[16]    RO              15:0 I, 31:16 Q of T/2 tap k
-0x080   PF[16]     RW      taps    11:0 I, 27:16 Q of prefilter tap k
-0x0C0   CHAN[5]    RW      taps    11:0 I, 27:16 Q of h0 to h4
-0x100   USFMAP[32] RW      taps    5:0 OFFSET, 8:6 BIT, 23:16 CW
-0x180   SOFT[16]   RO              15:0 position 2k, 31:16 position 2k+1
-0x1C0   CORR[8]    RO              23:0 accumulator c, sign-extended
-0x200   LIST[32]   RO              17:0 metric, 22:18 symbol, 27:23 parent,
-                                   31 valid, of final entry i
-0x280   TBDATA[10] RO              row TB_ROW, bits 32j+31:32j
-======  =========  ======  ======  ==========================================
-
-``CMD`` with ``START`` set is accepted only in WAIT_TAPS; a write with
-``START`` clear is accepted and does nothing. A ``SPAN.LEN`` of 0 or over 48,
-``USF_CNT`` over 32 and ``CFG.MOD`` of 3 are refused with ERROR. Reserved bits
-read 0. For M below 32, ``LIST`` entries M to 31 read 0. ``EST`` always holds the
-last completed estimate, also during ESTIMATE. ``SOFT`` and ``CORR`` hold the last completed values outside TRACE, and ``LIST`` the final
-list of the last search. ``irq`` is the OR of ``IRQ & IRQ_EN``, taken
-through a two-flop synchronizer into ``hclk``.
-
-``SEARCH_CY`` counts ``clk`` cycles from the cycle after ``CMD.START`` is
-accepted to the write of the last traceback row, inclusive. ``BUSY_CY`` counts
-the cycles spent outside IDLE and WAIT_TAPS for the last burst. Both saturate.
-
-6. Clocks, resets and handshakes
-================================
-
-6.1 Resets
-----------
-
-``rst_n`` and ``hresetn`` are asynchronous inputs, each synchronized by a
-two-flop chain in its own domain. Every other flip-flop has a synchronous
-reset or none. Registers without reset: the sample pipeline, the held address,
-data and response of the bridge, the datapath pipelines and the SRAMs.
-The ``hclk`` side also synchronizes ``rst_n`` to know when the compute domain is
-in reset.
-
-Minimum lengths: ``rst_n`` low for at least 48 ``clk`` cycles (60 ns, 15
-``hclk`` cycles); ``hresetn`` low for at least 8 ``hclk`` cycles (32 ns). Both
-cover the synchronizers, the root clock gates and the bridge handshake.
-
-A compute reset alone returns the detector to IDLE, frees both buffers, clears
-the counters, the ``IRQ`` bits, the result register and the register bank to
-its reset values, and ends any open AHB transfer with ERROR. A fabric reset
-alone returns the slave to idle with ``hreadyout`` 1; a transfer cut by
-``hresetn`` may or may not take effect in the compute domain, and no other
-register changes. An address phase accepted while the slave's synchronized
-reset is still active (the first cycles after ``hresetn`` rises) is answered
-with ERROR.
-
-6.2 Bridge
-----------
-
-Each accepted transfer crosses to ``clk`` by a level request, held with its
-address, direction and write data, and returns by a level acknowledge with the
-read data and error flag held. The ``hclk`` side drops the request after it
-sees the acknowledge and raises no new one until it sees the acknowledge low.
-The ``clk`` side leaves reset disarmed and serves a request only after it has
-seen the request low.
-
-6.3 Clock gates
+4.1 Clock gates
 ---------------
 
 Four root clock gates on ``clk`` feed the MAC lanes, the search (branch
@@ -354,15 +221,7 @@ metrics and list), the traceback and correlation, and the register bank. Each
 gate's enable includes the synchronized compute reset. The sample interface,
 bridge, control and result register are on the free branch.
 
-6.4 Result port
----------------
-
-``res_data`` is ``{block[4:0], usf[2:0], margin[23:0]}``, where block counts
-decisions (5 bits, wraps, reset 0). ``res_valid`` stays 1 until ``res_ready``
-is 1 at a rising ``clk`` edge. A decision that finds the register full waits
-in DECIDE.
-
-7. Cycle budget
+5. Cycle budget
 ===============
 
 Each stage after the first costs M x P/4 cycles of merges plus a refill of
@@ -377,3 +236,62 @@ symbols::
 At 32-QAM with 48 span symbols this is 12,299 cycles at M = 32 and 9,291 at
 M = 24, the built value. The target is at most 12,500 cycles of ``SEARCH_CY``
 a burst and 50,000 a radio block, both stated at M = 32.
+
+6. Floorplan and clocking
+=========================
+
+6.1 Outline
+-----------
+
+The core is a rectangle twice as tall as wide, with the long edges west and
+east, sized for 53% utilization at the floorplan. The following table derives
+it from the synthesis of run r04 at M = 24.
+
+=======================================  ===========
+Item                                     Area (um2)
+=======================================  ===========
+Standard cells after synthesis           10,521
+Scan flip-flops over plain ones          568
+SRAMs (2 x 702.2 + 2 x 1,556.1)          4,517
+Tap cells                                105
+Total                                    15,711
+Core at 53% (15,711 / 0.53)              29,644
+=======================================  ===========
+
+With the height twice the width, the width is sqrt(29,644 / 2) = 121.7 um,
+rounded up to 122.04 um on the placement grid, and the height is 244.08 um.
+The floorplan then measures 52.8%.
+
+6.2 Placement of macros and pins
+--------------------------------
+
+The data flows from the west edge to the north edge, and the regions follow
+it, as listed in the following table.
+
+=====================  =====================================================
+Region                 Contents
+=====================  =====================================================
+Middle band            ``smp_in`` on the west edge and ``smp_out`` on the
+                       east edge at equal offsets on M4, port registers at
+                       each edge
+West edge              ``u_bb0`` above and ``u_bb1`` below the band, flush
+                       with the edge, mirrored so that their pins face east
+North corners          ``u_tb0`` north-west (pins east) and ``u_tb1``
+                       north-east (pins west), flush with both edges
+North edge             Result port on M5
+South edge             AHB-Lite, clocks, resets and scan on M5, ``clk`` at
+                       the centre
+=====================  =====================================================
+
+Each SRAM keeps a channel of at least 5 um in front of its pin edge for hold
+buffers. The power grid has M1 and M2 rails, M5 and M6 straps and M7 straps
+that are the block's supply pins. M8 and M9 stay empty for the chip grid.
+
+6.3 Clocks
+----------
+
+``clk`` enters at the centre of the south edge. The four root clock gates of
+section 4.1 sit near the root, so that insertion delay stays within 350 ps and
+skew within 80 ps with the gates included. The SRAM clock pins join the
+register tree after it is built. ``hclk`` drives only the AHB slave and its
+synchronizers.

@@ -64,7 +64,7 @@ cand            in   4 x EW     Candidates sorted, cand[0] first
 entries         out  M x EW     Registered list, entries[0] best
 ==============  ===  =========  =============================================
 
-``clear`` and ``cand_valid`` never meet. The merge follows section 4.5 of the
+``clear`` and ``cand_valid`` never meet. The merge follows section 3.5 of the
 specification: an existing entry wins a tie, invalid entries lose to every valid
 candidate, an invalid candidate never enters.
 

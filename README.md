@@ -66,7 +66,8 @@ Verilator, OpenROAD and Python 3 with NumPy.
 
 ## Documents
 
-- `doc/specification.rst`: function, registers, resets, cycle budget.
+- `doc/specification.rst`: function, clocks, cycle budget, floorplan and clocking.
+- `doc/interface.rst`: ports, registers, resets, handshakes and requests that meet.
 - `doc/units.rst`: the unit partition and internal interfaces.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
