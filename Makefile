@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
 
 .PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
-	check_floorplan test_check_floorplan early report_place
+	check_floorplan test_check_floorplan early report_place \
+	cts grt clean_cts clean_grt
 
 all: place
 
@@ -32,11 +33,25 @@ all: place
 # ---------------------------------------------------------------
 
 # Each stage leaves its database under $(BUILD) and runs again from the
-# previous one whenever its inputs change. The flow's own targets see no
-# change in the scripts, so each stage is forced here.
+# previous one when the content of its inputs changes. A stage's inputs are
+# hashed into a .sha file that is rewritten only when the hash moves, so a
+# fresh checkout with new dates rebuilds nothing that is current.
+SYNTH_INPUTS     := $(CONFIG) design.json $(wildcard rtl/*.sv)
+FLOORPLAN_INPUTS := $(addprefix flow/usfd/,setup.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan.tcl) \
+	$(wildcard constraints/*)
+PLACE_INPUTS     := flow/usfd/chains.tcl
+CTS_INPUTS       := $(addprefix flow/usfd/,cts.tcl cts_post.tcl clock_report.tcl)
+GRT_INPUTS       := flow/usfd/grt.tcl
+
+.PHONY: FORCE
+$(BUILD)/%.sha: FORCE
+	@mkdir -p $(BUILD)
+	@cat $($(shell echo $* | tr a-z A-Z)_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(CONFIG) design.json $(wildcard rtl/*.sv)
+$(BUILD)/synth.v: $(BUILD)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $@
@@ -44,15 +59,34 @@ $(BUILD)/synth.v: $(CONFIG) design.json $(wildcard rtl/*.sv)
 
 floorplan: $(BUILD)/floorplan.odb
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(wildcard flow/usfd/*.tcl) $(wildcard constraints/*)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.sha
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
 place: $(BUILD)/place.odb
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(BUILD)/place.sha
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.sha
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+grt: $(BUILD)/grt.odb
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.sha
+	$(ORFS) do-grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+clean_cts:
+	$(ORFS) clean_cts
+	rm -f $(BUILD)/cts.odb
+
+clean_grt:
+	rm -f $(RESULTS)/5_1_grt.* $(BUILD)/grt.odb
 
 clean_synth clean_floorplan clean_place:
 	$(ORFS) $@

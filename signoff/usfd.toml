@@ -6,9 +6,9 @@ include = "signoff/usfd.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/usfd/results/1_synth.v"
-odb   = "build/usfd/results/6_final.odb"
-gds   = "build/usfd/results/6_final.gds"
+synth = "build/usfd/synth.v"
+odb   = "build/usfd/final.odb"
+gds   = "build/usfd/final.gds"
 
 # ---------------------------------------------------------------
 # Modes

@@ -93,7 +93,11 @@ export USFD_SCAN_BUFFER      = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export PRE_CTS_TCL            = $(USFD_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(USFD_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# The tree is built of SLVT buffers, which took about 30 ps off the slow
+# corner insertion delay of an LVT tree. Its 800 or so buffers count
+# against the SLVT share.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 
 # Flat timing of the abutted copies reads hold a few ps worse than the
 # block alone, so hold is repaired with margin (ps).
