@@ -11,33 +11,38 @@ modem places four copies abutted west to east.
 
 <img src="doc/images/usfd_place.png" width="160" alt="usfd placed layout">
 
-The picture shows the placed macro of run r04 (122 x 244 um core, SRAMs at
-the west edge and north corners). It is written by `scripts/layout_picture.tcl`.
+The picture shows the placed macro of run r04 (122 x 244 um core, burst
+buffers at the west edge and traceback memories in the north corners). It is written by `scripts/layout_picture.tcl`.
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size with
-M = 24, passes its bench, and is placed on the designed floorplan with setup
-met at the slow corner. The clock tree, routing, GDS and the whole sign-off run
-are open.
+M = 24 and passes its bench and the mutant check. The macro is placed on the
+designed floorplan, its clock trees are built and it is globally routed on M2
+to M7 with no overflow and setup met at the slow corner. Detailed routing, the
+GDS, the hand-off views and the whole sign-off run are open, so most targets
+below are not yet measured by the sign-off command. Open misses stand in
+`signoff/pending`.
 
 The following table lists the specification's targets against the measured
-results. Figures come from commit FIGURES_COMMIT; each names its run in
-`runs/`.
+results. The flow runs r04 to r06 used the RTL of commit f6ca735
+with the flow scripts as committed in 462912c, and the bench figures come from
+`signoff run --only lock,design,bench` at commit 5100086. Each run has a
+record in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, `clk` at SS with OCV | 0 ps | +0.2 ps WNS, placed, ideal clocks | r04 | open: placement only |
-| Hold at SS and FF | 0 ps | +15.8 ps worst, placed, ideal clocks | r04 | open: placement only |
+| Setup, `clk` at SS with OCV | 0 ps | +0.35 ps WNS, global-route parasitics | r06 | open: not routed |
+| Hold at SS and FF | 0 ps | +20.0 ps (SS), +10.0 ps (FF), global route | r06 | open: not routed |
 | Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | bench workload | met |
 | Search cycles a radio block | 50,000 | 37,164 | bench workload | met |
 | Cells, planned about 48,000 | 96,000 in sign-off | 86,698 synthesized, 81,356 placed | r04 | over the plan, see below |
 | Utilization at the floorplan | 53% | 52.8% | r04 | met |
-| SLVT share of cells | 28% | 28.0% | r04 | met at placement, no margin |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | not built | | open |
+| SLVT share of cells | 28% | 28.00% | r06 | met, no margin |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 378.4 ps, 59.8 ps | r06 | insertion missed (pending) |
 | Idle power against full load | 14% | not measured | | open |
 | Static IR drop | 2% a rail | not measured | | open |
-| Signal layers | M1 to M7 | set in the flow, not routed | | open |
+| Signal layers | M1 to M7 | M2 to M7 in global route, M8 and M9 empty | r06 | open: not routed |
 | Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design | r04 | met |
 | Liberty port arcs against extraction | 10 ps | no views yet | | open |
 
@@ -47,12 +52,27 @@ comes nearest to the plan. The list (16,336 cells), the branch metrics
 (17,764), the register bank (14,639) and the MAC lanes (13,299) carry most of
 it.
 
+## Open work
+
+- Detailed routing, fill, GDS, the final netlist and SPEF, and the hand-off
+  views (LEF abstract, Liberty at SS, TT and FF).
+- The whole `signoff run signoff/usfd.toml` in both modes and at every
+  corner, with IR drop from the chip grid's feed points.
+- The `clk` insertion delay (pending).
+- The project's own scripts for the targets that the command does not
+  measure: the four-state Icarus simulation after reset (Icarus 13 does not
+  yet compile `usfd_cmac.sv` and `usfd_sample_if.sv` as written), the scan
+  shift simulation, idle against full-load power, the abutment of two LEF
+  copies, and the Liberty arcs against extraction.
+- Coverage in CI, and RTL freeze.
+
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make cts`, `make grt` | Clock tree and global route from the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
 | `bash .ci/run` | The continuous-integration checks (the test command) |
