@@ -301,6 +301,23 @@ def case_qam16(m, report):
     return case
 
 
+def late_group_slots(y, chan, hist, mod, bm_shift, m):
+    """Stage 0 slots where the worst candidate of a group lands and stays."""
+    parents = [(0, 0) + tuple(hist)]
+    cands = um.candidates(parents, y[0], chan, mod, bm_shift, 0)
+    entries = [None] * m
+    placed = []
+    for g in range(0, len(cands), 4):
+        group = cands[g:g + 4]
+        worst = sorted(group, key=lambda c: c[0])[3]
+        ahead = sum(1 for e in entries if e is not None and e[0] <= worst[0])
+        if ahead + 3 < m:
+            placed.append((ahead + 3, worst))
+        entries = um.merge_four(entries, group)
+    assert entries == um.select(cands, m)
+    return {slot for slot, cand in placed if cand in entries}
+
+
 def later_parent_stages(out):
     """Stages n > 0 in which the best final path goes through a parent of rank > 0."""
     count = 0
@@ -336,6 +353,25 @@ def case_laterparent(m, report):
     for out, count in zip(case.results, counts):
         report.append("  best path from a parent of rank > 0 in %d of %d stages"
                       % (count, len(out.stages) - 1))
+
+    # one-symbol burst with no ISI: y and h0 were found by search, and every
+    # bit of the symbol is read by several USF positions
+    chan = [(-589, 568)] + [(0, 0)] * 4
+    y = (446, -3539)
+    places = [(0, q % 5) for q in range(32)]
+    positions = attach_codewords(places, codewords, 0)
+    usfmap = [um.usfmap_word(o, b, cw) for o, b, cw in positions]
+    samples = [(int(rng.randint(-3000, 3001)), int(rng.randint(-3000, 3001)))
+               for _ in range(2 * (config.words + 1))]
+    samples[2 * 60] = y
+    hist = [int(v) for v in rng.randint(0, 32, 4)]
+    setup = um.BurstSetup(index=2, span_start=60, span_len=1, hist=hist,
+                          usf_cnt=len(places), usfmap=usfmap,
+                          pf=[(1024, 0)] + [(0, 0)] * 15, chan=chan)
+    out = case.add(samples, setup)
+    slots = late_group_slots(out.y, chan, hist, config.mod, config.bm_shift, m)
+    report.append("  burst 2: last candidate of a group kept at slots %s" % sorted(slots))
+    assert m != 24 or 20 in slots
     return case
 
 
@@ -363,17 +399,30 @@ def case_saturate(m, report):
 
 
 def case_interleave(m, report):
-    rng = np.random.RandomState(606)
-    config = um.Config(stream=2, mod=um.QAM16, bm_shift=6, words=95,
+    config = um.Config(stream=2, mod=um.QAM16, bm_shift=15, words=95,
                        tsc_len=23, tsc_word=30)
-    tsc = int(rng.randint(0, 1 << 32)) | int(rng.randint(0, 1 << 32)) << 32
-    case = Case("interleave", config, tsc, m, interleave=1)
-    codewords = make_codewords(rng, 8)
-    plans = [(spread_positions(rng, 8, 16, um.QAM16),
-              dict(index=0, span_start=54, span_len=16,
-                   h_even=random_taps(rng, 5, 1000, 200),
-                   h_odd=random_taps(rng, 5, 800, 200), noise=120))]
-    radio_block(rng, case, plans, 0, codewords, 8, report)
+
+    # full-scale prefilter taps saturate y in both parts and both signs
+    for seed in range(606, 706):
+        rng = np.random.RandomState(seed)
+        tsc = int(rng.randint(0, 1 << 32)) | int(rng.randint(0, 1 << 32)) << 32
+        case = Case("interleave", config, tsc, m, interleave=1)
+        codewords = make_codewords(rng, 8)
+        places = spread_positions(rng, 4, 14, um.QAM16) + [(15, 0), (15, 3), (14, 1), (14, 2)]
+        pf = [(int(rng.randint(-2048, 2048)), int(rng.randint(-2048, 2048))) for _ in range(16)]
+        plans = [(places, dict(index=0, span_start=54, span_len=16,
+                               h_even=random_taps(rng, 5, 2000, 400),
+                               h_odd=random_taps(rng, 5, 1600, 400), noise=120, pf=pf))]
+        lines = []
+        out = radio_block(rng, case, plans, 0, codewords, 8, lines)
+        parts = [[y[part] for y in out.y] for part in range(2)]
+        if all(32767 in values and -32768 in values for values in parts):
+            break
+    else:
+        raise AssertionError("no seed saturates the prefilter")
+    report.extend(lines)
+    saturated = sum(1 for y in out.y if 32767 in y or -32768 in y)
+    report.append("  seed %d, y saturates in %d of %d symbols" % (seed, saturated, len(out.y)))
     return case
 
 
