@@ -91,4 +91,5 @@ Verilator, OpenROAD and Python 3 with NumPy.
 - `doc/units.rst`: the unit partition and internal interfaces.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
+- `doc/verification.rst`: the bench runs, the mutant survivors and what is not yet run.
 - `runs/`: the table of runs and a record of each run that decided something.
