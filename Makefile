@@ -28,6 +28,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 all: place
 
+# Hand-off views and the project's own checks
+-include $(ROOT)/mk/*.mk
+
 # ---------------------------------------------------------------
 # Implementation stages
 # ---------------------------------------------------------------
