@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
 	check_floorplan test_check_floorplan early report_place \
-	cts grt clean_cts clean_grt
+	cts grt route final clean_cts clean_grt power_sources
 
 all: place
 
@@ -40,11 +40,13 @@ all: place
 # hashed into a .sha file that is rewritten only when the hash moves, so a
 # fresh checkout with new dates rebuilds nothing that is current.
 SYNTH_INPUTS     := $(CONFIG) design.json $(wildcard rtl/*.sv)
-FLOORPLAN_INPUTS := $(addprefix flow/usfd/,setup.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan.tcl) \
+FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan.tcl) \
 	$(wildcard constraints/*)
 PLACE_INPUTS     := flow/usfd/chains.tcl
-CTS_INPUTS       := $(addprefix flow/usfd/,cts.tcl cts_post.tcl clock_report.tcl)
+CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl)
 GRT_INPUTS       := flow/usfd/grt.tcl
+ROUTE_INPUTS     := flow/usfd/route.mk
+FINAL_INPUTS     := flow/usfd/final.tcl
 
 .PHONY: FORCE
 $(BUILD)/%.sha: FORCE
@@ -84,6 +86,25 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.sha
 	$(ORFS) do-grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+# Fill, extraction and the stream. The final netlist leaves out the
+# physical-only cells.
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
+	cp $(RESULTS)/6_final.sdc $(BUILD)/final.sdc
+	cp $(RESULTS)/6_final.odb $@
+
 clean_cts:
 	$(ORFS) clean_cts
 	rm -f $(BUILD)/cts.odb
@@ -114,6 +135,11 @@ test_check_floorplan:
 	fi
 	@grep "^FAIL macro_u_tb1" $(BUILD)/check_floorplan_case.log
 	@echo "PASS check_floorplan rejects the flipped SRAM"
+
+# IR-drop feed points of the sign-off configuration, from the grid
+power_sources:
+	USFD_DB=$(BUILD)/floorplan.odb USFD_SOURCES=signoff/usfd_power.toml \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/power_sources.tcl
 
 early:
 	signoff run signoff/usfd.toml --early $(BUILD)/place.odb --out build/signoff_early

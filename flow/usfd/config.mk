@@ -57,54 +57,10 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1250
 export ADDER_MAP_FILE =
 
 # ---------------------------------------------------------------
-# Floorplan
+# Later stages
 # ---------------------------------------------------------------
 
-# The outline is derived from the synthesized area in floorplan.tcl.
-# Pins and macros are placed by script, which also skips the flow's own
-# pin placer.
-export PRE_FLOORPLAN_TCL   = $(USFD_FLOW)/floorplan.tcl
-export FOOTPRINT_TCL       = $(USFD_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL  = $(USFD_FLOW)/scan.tcl
-export MACRO_PLACEMENT_TCL = $(USFD_FLOW)/macros.tcl
-export PDN_TCL             = $(USFD_FLOW)/pdn.tcl
-
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
-
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-
-# ---------------------------------------------------------------
-# Placement
-# ---------------------------------------------------------------
-
-export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(USFD_FLOW)/chains.tcl
-export USFD_SCAN_BUFFER      = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
-
-# ---------------------------------------------------------------
-# Clock tree
-# ---------------------------------------------------------------
-
-# The flow's repair after the tree would count port budgets from an
-# ideal clock. POST_CTS_TCL sources the SDC against the built tree and
-# repairs there instead.
-export PRE_CTS_TCL            = $(USFD_FLOW)/cts.tcl
-export POST_CTS_TCL           = $(USFD_FLOW)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# The tree is built of SLVT buffers, which took about 30 ps off the slow
-# corner insertion delay of an LVT tree. Its 800 or so buffers count
-# against the SLVT share.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
-
-# Flat timing of the abutted copies reads hold a few ps worse than the
-# block alone, so hold is repaired with margin (ps).
-export HOLD_SLACK_MARGIN = 10
-
-# ---------------------------------------------------------------
-# Global route
-# ---------------------------------------------------------------
-
-export POST_GLOBAL_ROUTE_TCL = $(USFD_FLOW)/grt.tcl
+# Kept apart so that a change to them does not count as a change to
+# synthesis.
+include $(USFD_FLOW)/place.mk
+include $(USFD_FLOW)/route.mk

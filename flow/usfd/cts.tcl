@@ -3,9 +3,9 @@
 # ---------------------------------------------------------------
 
 # Clock wire estimate
-# The platform estimates clock wires at 51 ohm/um, well above the M5 that
-# the tree is routed on, which lengthens the tree for no gain.
-set_wire_rc -clock -layer M5
+# Clock nets are routed on M6 and M7 (MIN_CLK_ROUTING_LAYER), whose
+# resistance is 12 ohm/um against the platform's clock estimate of 51.
+set_wire_rc -clock -layer M7
 
 # SRAM clock pins off the tree
 # The tree builder puts macros on their own balanced tree, which clocks

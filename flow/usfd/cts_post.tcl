@@ -41,12 +41,37 @@ proc usfd_driver_distance {net x y} {
   return 1e12
 }
 
+# Root buffer at the clk pin
+# The tree builder puts its root buffer at the centre of its sinks, so
+# the port alone drives the 115 um trunk from the south edge. The root
+# buffer moves to the pin and takes over the port's other loads, so that
+# the port drives a single input and the trunk gets a strong driver.
+set clk_port [$block findBTerm clk]
+set port_net [$clk_port getNet]
+set root [$block findInst clkbuf_0_clk]
+if {$root eq "NULL"} { utl::error FLW 932 "usfd cts: no root buffer clkbuf_0_clk" }
+set root_net [[$root getFirstOutput] getNet]
+foreach term [$port_net getITerms] {
+  if {[$term getInst] ne $root} {
+    $term disconnect
+    $term connect $root_net
+  }
+}
+set pin_box [lindex [[lindex [$clk_port getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
+puts "usfd cts: root buffer [$root getName] at the clk pin, [llength [$root_net getITerms]] pins on its net"
+
 # SRAM clock pins onto the register tree
-# Each SRAM joins the free leaf whose buffer is nearest to its clock pin,
-# so that it is clocked with its own registers.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest free leaf buffer. The SRAM is then clocked
+# one buffer below that net, like the registers of the leaf, without the
+# long leaf wire that a direct connection would need.
+set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 foreach entry $::usfd_sram_clocks {
   lassign $entry name root
-  set pin [[$block findInst $name] findITerm clk]
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -59,10 +84,35 @@ foreach entry $::usfd_sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "usfd cts: %s/clk on %s, buffer %.1f um away" $name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set feed ""
+  foreach term [$best getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      set feed [[[$term getInst] findITerm A] getNet]
+    }
+  }
+
+  set label [string map {/ _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$label]
+  set net [odb::dbNet_create $block clknet_sram_$label]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # In front of the pin edge, in the SRAM's channel
+  set width [[$buffer getMaster] getWidth]
+  set outline [$sram getBBox]
+  if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
+    set location [expr {[$outline xMin] - 2 * $width}]
+  } else {
+    set location [expr {[$outline xMax] + $width}]
+  }
+  $buffer setLocation $location $y
+  $buffer setPlacementStatus PLACED
+  puts [format "usfd cts: %s/clk on %s from %s, leaf buffer %.1f um away" $name \
+    [$net getName] [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+detailed_placement
 
 # Constraints against the built tree
 # The port budgets refer to the mean register arrival, which exists only
