@@ -287,6 +287,12 @@ Each SRAM keeps a channel of at least 5 um in front of its pin edge for hold
 buffers. The power grid has M1 and M2 rails, M5 and M6 straps and M7 straps
 that are the block's supply pins. M8 and M9 stay empty for the chip grid.
 
+The chip grid's M8 straps run east-west over the block, VDD and VSS
+alternating, with one strap of each net every 21.6 um (VDD at 5.4 um and VSS
+at 16.2 um above the south die edge, then every 21.6 um). Static IR drop is
+judged with the supply fed at each crossing of such a strap with an M7 strap
+of the same net, and 2.5 mW for each SRAM.
+
 6.3 Clocks
 ----------
 
