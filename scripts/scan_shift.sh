@@ -63,6 +63,7 @@ USFD_DB=$database USFD_CASE=$case_script USFD_NETLIST=$work/usfd.v \
   openroad -exit -no_splash -threads "$threads" scripts/scan_netlist.tcl > "$work/netlist.log" 2>&1 \
   || fail "openroad stopped ($work/netlist.log)"
 grep -q "^usfd scan netlist: wrote" "$work/netlist.log" || fail "no netlist written ($work/netlist.log)"
+grep "^scan case:" "$work/netlist.log"
 
 step "reading cell functions from Liberty"
 read_commands=""

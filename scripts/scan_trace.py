@@ -217,29 +217,29 @@ class Design:
         return nets[0] if len(nets) == 1 else None
 
     # Scan inputs and scan outputs that a net reaches through buffers and
-    # inverters, each with its inversion parity
+    # inverters, each with its inversion parity and the cells passed
     def scan_reach(self, net, parity):
         found = []
         seen = set()
-        stack = [(net, parity)]
+        stack = [(net, parity, 0)]
         while stack:
-            net, parity = stack.pop()
+            net, parity, cells = stack.pop()
             if net in seen:
                 continue
             seen.add(net)
             if self.ports.get(net) == "output" and net.startswith("scan_out["):
-                found.append(("port", net, parity))
+                found.append(("port", net, parity, cells))
             for target in self.alias_loads.get(net, []):
-                stack.append((target, parity))
+                stack.append((target, parity, cells))
             for index, pin in self.loads.get(net, []):
                 master = self.master(index)
                 if SCAN_FLOP.match(master):
                     if pin == "SI":
-                        found.append(("flop", index, parity))
+                        found.append(("flop", index, parity, cells))
                 elif BUFFER.match(master) or INVERTER.match(master):
                     invert = 1 if INVERTER.match(master) else 0
                     for output in self.outputs.get(index, []):
-                        stack.append((output, parity ^ invert))
+                        stack.append((output, parity ^ invert, cells + 1))
         return found
 
     # Clock port behind a clock pin, through buffers and clock gates
@@ -286,6 +286,7 @@ class Design:
             raise TraceError(f"chain {chain}: no ports {scan_in} and {scan_out}")
         members = []
         on_chain = set()
+        cells = 0
         reach = self.scan_reach(scan_in, 0)
         while True:
             flops = [hit for hit in reach if hit[0] == "flop"]
@@ -293,6 +294,7 @@ class Design:
             where = f"after {self.name(members[-1])}" if members else f"at {scan_in}"
             if len(flops) == 1 and not ports:
                 index, parity = flops[0][1], flops[0][2]
+                cells += flops[0][3]
                 if index in on_chain:
                     raise TraceError(f"chain {chain}: loops back to {self.name(index)}")
                 on_chain.add(index)
@@ -303,7 +305,7 @@ class Design:
                     raise TraceError(f"chain {chain}: {self.name(index)} has no {output} net")
                 reach = self.scan_reach(net, parity ^ (1 if output == "QN" else 0))
             elif not flops and len(ports) == 1 and ports[0][1] == scan_out:
-                return members, ports[0][2]
+                return members, ports[0][2], cells + ports[0][3]
             elif not flops and not ports:
                 raise TraceError(f"chain {chain}: broken {where}, no scan input or {scan_out} follows")
             elif len(flops) > 1:
@@ -339,7 +341,7 @@ def main():
     covered = 0
     for chain, clock in enumerate(CHAIN_CLOCKS):
         try:
-            members, parity = design.trace(chain)
+            members, parity, cells = design.trace(chain)
             roots = sorted({design.clock_root(design.pin_net(index, "CLK"), cache) for index in members})
             if roots != [clock]:
                 raise TraceError(f"chain {chain}: clocked from {', '.join(roots)}, wants {clock}")
@@ -349,7 +351,7 @@ def main():
             continue
         covered += len(members)
         rows.append((chain, clock, len(members), parity, design.name(members[0]), design.name(members[-1])))
-        print(f"trace chain {chain}  {clock:<4}  {len(members):5d} flip-flops  "
+        print(f"trace chain {chain}  {clock:<4}  {len(members):5d} flip-flops  {cells:4d} buffers and inverters  "
               f"{'inverting' if parity else 'non-inverting'}")
 
     if covered != len(scan_flops) and not failed:
