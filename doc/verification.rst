@@ -64,9 +64,56 @@ Survivor   Mutant                                   Finding
                                                     the next start
 =========  =======================================  ==========================
 
-3. Open
+3. Scan shift
+=============
+
+``make scan_shift`` writes the netlist of a database (``build/usfd/final.odb``
+unless ``USFD_DB`` names another), traces each chain from ``scan_in[k]`` to
+``scan_out[k]`` through the SI and QN pins of the scan flip-flops and any
+buffers and inverters, and checks that every scan flip-flop lies on exactly
+one chain and that each chain is clocked from its own port (``clk`` for
+chains 0 to 6, ``hclk`` for chain 7). The ASAP7 scan flip-flop has only an
+inverting output, so a chain of odd length inverts. The testbench
+``tb/usfd_scan_tb.sv`` then shifts the netlist under Verilator with
+``scan_en`` at 1, both resets released and both clocks at 10 ns. Each chain
+gets a head of 0011 0101 followed by its own pseudo-random sequence, and the
+256 bits after the chain has filled must leave ``scan_out[k]`` exactly the
+traced length later, with the traced inversion. Cell functions are read
+from the platform's Liberty views by Yosys, and the clock gate and SRAMs use
+the models in ``sim/``.
+
+The chains of the placed and the clock-tree databases of the current build
+are listed in the following table. Hold repair after the clock tree adds
+buffers on the chains, and the lengths and inversions do not change.
+
+=====  =====  ======  =========  ==========================  ======
+Chain  Clock  Length  Inverts    Buffers, placed / tree      Result
+=====  =====  ======  =========  ==========================  ======
+0      clk    1,099   yes        2 / 109                     pass
+1      clk    1,100   no         2 / 79                      pass
+2      clk    1,101   yes        2 / 156                     pass
+3      clk    1,100   no         2 / 344                     pass
+4      clk    1,101   yes        2 / 167                     pass
+5      clk    1,100   no         2 / 217                     pass
+6      clk    1,100   no         2 / 95                      pass
+7      hclk   87      yes        2 / 3                       pass
+=====  =====  ======  =========  ==========================  ======
+
+The 7,788 scan flip-flops are all on a chain. A run takes about 3 minutes
+with three threads, nearly all of it in the Verilator build, and the shift
+itself takes under a second.
+
+``make test_scan_shift`` runs the two rejection cases in ``tests/cases``.
+``scan_chain_broken.tcl`` opens the scan input of one flip-flop, and the
+trace reports chain 2 as broken. ``scan_enable_tied.tcl`` ties the scan
+enable of one flip-flop low, so the chain still traces, and the shift fails
+on chain 2 alone (143 of 256 bits wrong). Both were seen to fail on the
+placed database.
+
+4. Open
 =======
 
-Coverage, gate-level simulation, the four-state Icarus simulation after
-reset and the scan shift simulation are not yet run. A directed case for the
-weight of an early USF bit (review item S1) is not yet written.
+Coverage, gate-level simulation and the four-state Icarus simulation after
+reset are not yet run. The scan shift simulation has not yet run on the
+routed final database. A directed case for the weight of an early USF bit
+(review item S1) is not yet written.

@@ -62,7 +62,8 @@ it.
 - The project's own scripts for the targets that the command does not
   measure: the four-state Icarus simulation after reset (Icarus 13 does not
   yet compile `usfd_cmac.sv` and `usfd_sample_if.sv` as written), the scan
-  shift simulation, idle against full-load power, the abutment of two LEF
+  shift simulation on the final database (it passes on the placed and
+  clock-tree databases), idle against full-load power, the abutment of two LEF
   copies, and the Liberty arcs against extraction.
 - Coverage in CI, and RTL freeze.
 
@@ -74,6 +75,8 @@ it.
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt` | Clock tree and global route from the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan_shift` | Scan shift simulation through every chain of `build/usfd/final.odb`, or of `USFD_DB` |
+| `make test_scan_shift` | The scan shift simulation's rejection cases |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
 | `bash .ci/run` | The continuous-integration checks (the test command) |
 
