@@ -82,22 +82,23 @@ traced length later, with the traced inversion. Cell functions are read
 from the platform's Liberty views by Yosys, and the clock gate and SRAMs use
 the models in ``sim/``.
 
-The chains of the placed and the clock-tree databases of the current build
-are listed in the following table. Hold repair after the clock tree adds
-buffers on the chains, and the lengths and inversions do not change.
+The chains of the placed, clock-tree and globally routed databases of the
+current build are listed in the following table. Hold repair after the clock
+tree adds buffers on the chains, and the lengths and inversions do not
+change. The buffer counts include the two port buffers of each chain.
 
-=====  =====  ======  =========  ==========================  ======
-Chain  Clock  Length  Inverts    Buffers, placed / tree      Result
-=====  =====  ======  =========  ==========================  ======
-0      clk    1,099   yes        2 / 109                     pass
-1      clk    1,100   no         2 / 79                      pass
-2      clk    1,101   yes        2 / 156                     pass
-3      clk    1,100   no         2 / 344                     pass
-4      clk    1,101   yes        2 / 167                     pass
-5      clk    1,100   no         2 / 217                     pass
-6      clk    1,100   no         2 / 95                      pass
-7      hclk   87      yes        2 / 3                       pass
-=====  =====  ======  =========  ==========================  ======
+=====  =====  ======  =======  ===========================  ======
+Chain  Clock  Length  Inverts  Buffers (place, cts, grt)    Result
+=====  =====  ======  =======  ===========================  ======
+0      clk    1,099   yes      2, 109, 141                  pass
+1      clk    1,100   no       2, 79, 103                   pass
+2      clk    1,101   yes      2, 156, 178                  pass
+3      clk    1,100   no       2, 344, 391                  pass
+4      clk    1,101   yes      2, 167, 243                  pass
+5      clk    1,100   no       2, 217, 251                  pass
+6      clk    1,100   no       2, 95, 119                   pass
+7      hclk   87      yes      2, 3, 3                      pass
+=====  =====  ======  =======  ===========================  ======
 
 The 7,788 scan flip-flops are all on a chain. A run takes about 3 minutes
 with three threads, nearly all of it in the Verilator build, and the shift

@@ -62,8 +62,8 @@ it.
 - The project's own scripts for the targets that the command does not
   measure: the four-state Icarus simulation after reset (Icarus 13 does not
   yet compile `usfd_cmac.sv` and `usfd_sample_if.sv` as written), the scan
-  shift simulation on the final database (it passes on the placed and
-  clock-tree databases), idle against full-load power, the abutment of two LEF
+  shift simulation on the final database (it passes on the placed,
+  clock-tree and globally routed databases), idle against full-load power, the abutment of two LEF
   copies, and the Liberty arcs against extraction.
 - Coverage in CI, and RTL freeze.
 
