@@ -82,21 +82,21 @@ traced length later, with the traced inversion. Cell functions are read
 from the platform's Liberty views by Yosys, and the clock gate and SRAMs use
 the models in ``sim/``.
 
-The chains of the placed, clock-tree and globally routed databases of the
-current build are listed in the following table. Hold repair after the clock
+The chains of the placed, clock-tree and globally routed databases of one
+build are listed in the following table. Hold repair after the clock
 tree adds buffers on the chains, and the lengths and inversions do not
 change. The buffer counts include the two port buffers of each chain.
 
 =====  =====  ======  =======  ===========================  ======
 Chain  Clock  Length  Inverts  Buffers (place, cts, grt)    Result
 =====  =====  ======  =======  ===========================  ======
-0      clk    1,099   yes      2, 109, 141                  pass
-1      clk    1,100   no       2, 79, 103                   pass
-2      clk    1,101   yes      2, 156, 178                  pass
-3      clk    1,100   no       2, 344, 391                  pass
-4      clk    1,101   yes      2, 167, 243                  pass
-5      clk    1,100   no       2, 217, 251                  pass
-6      clk    1,100   no       2, 95, 119                   pass
+0      clk    1,099   yes      2, 93, 131                   pass
+1      clk    1,100   no       2, 75, 97                    pass
+2      clk    1,101   yes      2, 158, 177                  pass
+3      clk    1,100   no       2, 335, 382                  pass
+4      clk    1,101   yes      2, 172, 243                  pass
+5      clk    1,100   no       2, 234, 282                  pass
+6      clk    1,100   no       2, 118, 151                  pass
 7      hclk   87      yes      2, 3, 3                      pass
 =====  =====  ======  =======  ===========================  ======
 
