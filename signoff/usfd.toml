@@ -32,3 +32,12 @@ name = "fakeram_256x64"
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "usfd_ctrl"
+text   = ["default: state_next = IDLE;"]
+reason = "state code 7 is never loaded: the state register resets to IDLE and every named arm of the next-state logic yields a code from 0 to 6"
