@@ -28,7 +28,7 @@ step model python3 model/test_model.py
 
 # Function checks on the RTL
 step signoff_function signoff run signoff/usfd.toml -j 8 \
-  --only "${USFD_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff_function
+  --only "${USFD_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/ci/signoff_function
 
 # Flow through placement
 step place make place NUM_CORES=6
