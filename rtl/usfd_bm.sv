@@ -95,13 +95,17 @@ module usfd_bm #(
   logic [4:0][13:0] tap3_q;
   logic [4:0][14:0] tap5_i;
   logic [4:0][14:0] tap5_q;
+  logic [11:0]      tap_i;
+  logic [11:0]      tap_q;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      tap3_i[k] = {{2{chan_i[k][11]}}, chan_i[k]} + {chan_i[k][11], chan_i[k], 1'b0};
-      tap3_q[k] = {{2{chan_q[k][11]}}, chan_q[k]} + {chan_q[k][11], chan_q[k], 1'b0};
-      tap5_i[k] = {{3{chan_i[k][11]}}, chan_i[k]} + {chan_i[k][11], chan_i[k], 2'b00};
-      tap5_q[k] = {{3{chan_q[k][11]}}, chan_q[k]} + {chan_q[k][11], chan_q[k], 2'b00};
+      tap_i = chan_i[k];
+      tap_q = chan_q[k];
+      tap3_i[k] = {{2{tap_i[11]}}, tap_i} + {tap_i[11], tap_i, 1'b0};
+      tap3_q[k] = {{2{tap_q[11]}}, tap_q} + {tap_q[11], tap_q, 1'b0};
+      tap5_i[k] = {{3{tap_i[11]}}, tap_i} + {tap_i[11], tap_i, 2'b00};
+      tap5_q[k] = {{3{tap_q[11]}}, tap_q} + {tap_q[11], tap_q, 2'b00};
     end
   end
 
@@ -116,17 +120,26 @@ module usfd_bm #(
   logic [15:0]        stage_y_i;
   logic [15:0]        stage_y_q;
   logic [14:0]        first_hist;
+  logic [M-1:0]       list_valid;
+  logic [M-1:0][17:0] list_metric;
+  logic [M-1:0][4:0]  list_sym;
+  logic [M-1:0][14:0] list_hist;
 
   assign first_hist = {hist[9:5], hist[14:10], hist[19:15]};
 
+  for (genvar k = 0; k < M; k++) begin : g_entry
+    assign list_valid[k]  = list_entries[k][VALID_BIT];
+    assign list_metric[k] = list_entries[k][METRIC_TOP:METRIC_LOW];
+    assign list_sym[k]    = list_entries[k][19:15];
+    assign list_hist[k]   = list_entries[k][14:0];
+  end
+
   always_ff @(posedge clk) begin
     if (stage_start) begin
-      for (int k = 0; k < M; k++) begin
-        store_valid[k]  <= list_entries[k][VALID_BIT];
-        store_metric[k] <= list_entries[k][METRIC_TOP:METRIC_LOW];
-        store_sym[k]    <= list_entries[k][19:15];
-        store_hist[k]   <= list_entries[k][14:0];
-      end
+      store_valid  <= list_valid;
+      store_metric <= list_metric;
+      store_sym    <= list_sym;
+      store_hist   <= list_hist;
       if (first_stage) begin
         store_valid[0]  <= 1'b1;
         store_metric[0] <= '0;
@@ -305,6 +318,8 @@ module usfd_bm #(
   logic [7:0][3:0]  product_carry;
   logic [7:0][15:0] product_i;
   logic [7:0][15:0] product_q;
+  logic [5:0]       code;
+  logic [3:0]       carry;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -327,22 +342,24 @@ module usfd_bm #(
       end
 
       // Re(-h x) = -hi xi + hq xq, Im(-h x) = -hi xq - hq xi
-      product_carry[n][0] = ~product_code[n][5];
-      product_carry[n][1] = product_code[n][2];
-      product_carry[n][2] = ~product_code[n][2];
-      product_carry[n][3] = ~product_code[n][5];
+      code = product_code[n];
+      carry[0] = ~code[5];
+      carry[1] = code[2];
+      carry[2] = ~code[2];
+      carry[3] = ~code[5];
+      product_carry[n] = carry;
       product_i[n] = 16'(signed'(term(product_tap_i[n], product_tap3_i[n], product_tap5_i[n],
-                                      product_code[n][4:3], product_carry[n][0])))
+                                      code[4:3], carry[0])))
                    + 16'(signed'(term(product_tap_q[n], product_tap3_q[n], product_tap5_q[n],
-                                      product_code[n][1:0], product_carry[n][1])))
-                   + 16'(product_carry[n][0])
-                   + 16'(product_carry[n][1]);
+                                      code[1:0], carry[1])))
+                   + 16'(carry[0])
+                   + 16'(carry[1]);
       product_q[n] = 16'(signed'(term(product_tap_i[n], product_tap3_i[n], product_tap5_i[n],
-                                      product_code[n][1:0], product_carry[n][2])))
+                                      code[1:0], carry[2])))
                    + 16'(signed'(term(product_tap_q[n], product_tap3_q[n], product_tap5_q[n],
-                                      product_code[n][4:3], product_carry[n][3])))
-                   + 16'(product_carry[n][2])
-                   + 16'(product_carry[n][3]);
+                                      code[4:3], carry[3])))
+                   + 16'(carry[2])
+                   + 16'(carry[3]);
     end
   end
 
@@ -544,6 +561,8 @@ module usfd_bm #(
   logic [3:0][3:0]      slot_pick;
   logic [3:0][17:0]     sorted_metric;
   logic [3:0][1:0]      sorted_point;
+  logic [3:0]           leads;
+  logic [3:0]           pick;
 
   always_comb begin
     overflow_mask = ~((SUM_WIDTH'(1) << (6'd18 + 6'(cfg_bm_shift))) - SUM_WIDTH'(1));
@@ -555,13 +574,14 @@ module usfd_bm #(
     for (int a = 0; a < 4; a++) begin
       for (int b = 0; b < 4; b++) begin
         if (a < b) begin
-          ahead[a][b] = key[a] <= key[b];
+          leads[b] = key[a] <= key[b];
         end else if (a > b) begin
-          ahead[a][b] = key[a] < key[b];
+          leads[b] = key[a] < key[b];
         end else begin
-          ahead[a][b] = 1'b0;
+          leads[b] = 1'b0;
         end
       end
+      ahead[a] = leads;
     end
 
     for (int b = 0; b < 4; b++) begin
@@ -572,10 +592,11 @@ module usfd_bm #(
       sorted_metric[r] = '0;
       sorted_point[r]  = '0;
       for (int b = 0; b < 4; b++) begin
-        slot_pick[r][b]  = rank[b] == 2'(r);
-        sorted_metric[r] = sorted_metric[r] | ({18{slot_pick[r][b]}} & key[b]);
-        sorted_point[r]  = sorted_point[r] | ({2{slot_pick[r][b]}} & 2'(b));
+        pick[b]          = rank[b] == 2'(r);
+        sorted_metric[r] = sorted_metric[r] | ({18{pick[b]}} & key[b]);
+        sorted_point[r]  = sorted_point[r] | ({2{pick[b]}} & 2'(b));
       end
+      slot_pick[r] = pick;
     end
   end
 

@@ -24,17 +24,21 @@ module usfd_bm_lane #(
   // every j above k, which folds the symmetric half of the product array.
   logic [14:0][29:0] rows_i;
   logic [14:0][29:0] rows_q;
+  logic [29:0]       row_i;
+  logic [29:0]       row_q;
 
   always_comb begin
     for (int k = 0; k < 15; k++) begin
-      rows_i[k] = '0;
-      rows_q[k] = '0;
-      rows_i[k][2*k] = mag_i[k];
-      rows_q[k][2*k] = mag_q[k];
+      row_i = '0;
+      row_q = '0;
+      row_i[2*k] = mag_i[k];
+      row_q[2*k] = mag_q[k];
       for (int j = k + 1; j < 15; j++) begin
-        rows_i[k][k+j+1] = mag_i[k] & mag_i[j];
-        rows_q[k][k+j+1] = mag_q[k] & mag_q[j];
+        row_i[k+j+1] = mag_i[k] & mag_i[j];
+        row_q[k+j+1] = mag_q[k] & mag_q[j];
       end
+      rows_i[k] = row_i;
+      rows_q[k] = row_q;
     end
   end
 

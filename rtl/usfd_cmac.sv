@@ -24,12 +24,16 @@ module usfd_cmac (
   // Radix-4 Booth digits of a 12-bit coefficient, {neg, two, one} each
   function automatic logic [5:0][2:0] booth_digits(input logic [11:0] b);
     logic [12:0]     bx;
+    logic            one;
+    logic            two;
+    logic            neg;
     logic [5:0][2:0] digits;
     bx = {b, 1'b0};
     for (int i = 0; i < 6; i++) begin
-      digits[i][0] = bx[2*i+1] ^ bx[2*i];
-      digits[i][1] = (bx[2*i+2] & ~bx[2*i+1] & ~bx[2*i]) | (~bx[2*i+2] & bx[2*i+1] & bx[2*i]);
-      digits[i][2] = bx[2*i+2];
+      one = bx[2*i+1] ^ bx[2*i];
+      two = (bx[2*i+2] & ~bx[2*i+1] & ~bx[2*i]) | (~bx[2*i+2] & bx[2*i+1] & bx[2*i]);
+      neg = bx[2*i+2];
+      digits[i] = {neg, two, one};
     end
     return digits;
   endfunction
@@ -40,16 +44,23 @@ module usfd_cmac (
     logic [17:0]      single;
     logic [17:0]      double;
     logic [17:0]      partial;
+    logic [2:0]       digit;
     logic             neg;
+    logic [31:0]      row;
     logic [6:0][31:0] rows;
     single = {{2{a[15]}}, a};
     double = {a[15], a, 1'b0};
     rows = '0;
     for (int i = 0; i < 6; i++) begin
-      neg = digits[i][2] ^ negate;
-      partial = (({18{digits[i][0]}} & single) | ({18{digits[i][1]}} & double)) ^ {18{neg}};
-      rows[i][2*i +: 18] = {~partial[17], partial[16:0]};
-      rows[i+1][2*i] = neg;
+      digit = digits[i];
+      neg = digit[2] ^ negate;
+      partial = (({18{digit[0]}} & single) | ({18{digit[1]}} & double)) ^ {18{neg}};
+      row = rows[i];
+      row[2*i +: 18] = {~partial[17], partial[16:0]};
+      rows[i] = row;
+      row = '0;
+      row[2*i] = neg;
+      rows[i+1] = row;
     end
     return rows;
   endfunction
@@ -67,15 +78,22 @@ module usfd_cmac (
     logic [5:0][31:0] level2;
     logic [3:0][31:0] level3;
     logic [2:0][31:0] level4;
+    logic [1:0][31:0] pair;
     for (int g = 0; g < 4; g++) begin
-      level1[2*g +: 2] = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      pair = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      level1[2*g] = pair[0];
+      level1[2*g+1] = pair[1];
     end
     level1[8] = rows[12];
     for (int g = 0; g < 3; g++) begin
-      level2[2*g +: 2] = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      pair = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      level2[2*g] = pair[0];
+      level2[2*g+1] = pair[1];
     end
     for (int g = 0; g < 2; g++) begin
-      level3[2*g +: 2] = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      pair = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      level3[2*g] = pair[0];
+      level3[2*g+1] = pair[1];
     end
     level4[1:0] = compress(level3[0], level3[1], level3[2]);
     level4[2] = level3[3];

@@ -68,6 +68,13 @@ module usfd_corr (
   logic             sum_last;
 
   logic [7:0][24:0] flipped;
+  logic [7:0][24:0] carried;
+  logic [7:0][23:0] clipped;
+
+  for (genvar c = 0; c < 8; c++) begin : g_word
+    assign carried[c] = {corr[c][23], corr[c]};
+    assign clipped[c] = (sum[c][24] != sum[c][23]) ? {sum[c][24], {23{~sum[c][24]}}} : sum[c][23:0];
+  end
 
   // A subtraction is done as ~(~sum + soft) to keep one adder a codeword.
   always_comb begin
@@ -80,7 +87,7 @@ module usfd_corr (
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       if (start) begin
-        sum[c] <= (burst_index == 2'd0) ? '0 : {corr[c][23], corr[c]};
+        sum[c] <= (burst_index == 2'd0) ? '0 : carried[c];
       end else if (term_valid) begin
         sum[c] <= flipped[c] ^ {25{term_word[c]}};
       end
@@ -99,13 +106,7 @@ module usfd_corr (
     if (rst) begin
       corr <= '0;
     end else if (sum_last) begin
-      for (int c = 0; c < 8; c++) begin
-        if (sum[c][24] != sum[c][23]) begin
-          corr[c] <= {sum[c][24], {23{~sum[c][24]}}};
-        end else begin
-          corr[c] <= sum[c][23:0];
-        end
-      end
+      corr <= clipped;
     end
   end
 

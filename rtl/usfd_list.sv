@@ -28,14 +28,12 @@ module usfd_list #(
   // entry_first[j][k] is set when entry k stays ahead of candidate j. Entries
   // are sorted, so each row is a thermometer code, and the candidates are
   // sorted, so row j+1 covers row j.
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      cand_live[j] = cand_valid & cand[j][VALID_BIT];
-      for (int k = 0; k < M; k++) begin
-        entry_first[j][k] = ~cand_live[j]
-                          | (entries[k][VALID_BIT]
-                             & (entries[k][METRIC_TOP:METRIC_LOW] <= cand[j][METRIC_TOP:METRIC_LOW]));
-      end
+  for (genvar j = 0; j < 4; j++) begin : g_compare
+    assign cand_live[j] = cand_valid & cand[j][VALID_BIT];
+    for (genvar k = 0; k < M; k++) begin : g_entry
+      assign entry_first[j][k] = ~cand_live[j]
+                               | (entries[k][VALID_BIT]
+                                  & (entries[k][METRIC_TOP:METRIC_LOW] <= cand[j][METRIC_TOP:METRIC_LOW]));
     end
   end
 
@@ -51,22 +49,26 @@ module usfd_list #(
 
     logic [SOURCES-1:0] take_entry;
     logic [CANDS-1:0]   take_cand;
+    logic [M-1:0]       first_row;
 
     always_comb begin
       for (int i = 0; i < SOURCES; i++) begin
         take_entry[i] = 1'b1;
         if (i > 0) begin
-          take_entry[i] = take_entry[i] & ~entry_first[i-1][s-i];
+          first_row = entry_first[i-1];
+          take_entry[i] = take_entry[i] & ~first_row[s-i];
         end
         if (i < 4) begin
-          take_entry[i] = take_entry[i] & entry_first[i][s-i];
+          first_row = entry_first[i];
+          take_entry[i] = take_entry[i] & first_row[s-i];
         end
       end
 
       for (int j = 0; j < CANDS; j++) begin
-        take_cand[j] = ~entry_first[j][s-j];
+        first_row = entry_first[j];
+        take_cand[j] = ~first_row[s-j];
         if (s > j) begin
-          take_cand[j] = take_cand[j] & entry_first[j][s-j-1];
+          take_cand[j] = take_cand[j] & first_row[s-j-1];
         end
       end
 

@@ -70,16 +70,14 @@ module usfd_sample_if (
   logic [7:0]      next_seq;
   logic [1:0][1:0] next_state;
 
-  always_comb begin
-    taken = west[35] & cfg_enable & (west[33:32] == cfg_stream);
-    burst_start = taken & west[34];
-    restart_fill = burst_start & open;
-    start_free = burst_start & ~open & ((buf_state[0] == FREE) | (buf_state[1] == FREE));
-    new_buf = restart_fill ? fill_buf : (buf_state[0] != FREE);
-    store_odd = taken & ~west[34] & open & odd;
-    burst_end = store_odd & (word_addr == last_word);
-    next_seq = burst_seq + 8'd1;
-  end
+  assign taken        = west[35] & cfg_enable & (west[33:32] == cfg_stream);
+  assign burst_start  = taken & west[34];
+  assign restart_fill = burst_start & open;
+  assign start_free   = burst_start & ~open & ((buf_state[0] == FREE) | (buf_state[1] == FREE));
+  assign new_buf      = restart_fill ? fill_buf : (buf_state[0] != FREE);
+  assign store_odd    = taken & ~west[34] & open & odd;
+  assign burst_end    = store_odd & (word_addr == last_word);
+  assign next_seq     = burst_seq + 8'd1;
 
   // ---------------------------------------------------------------
   // Buffer states
@@ -87,16 +85,16 @@ module usfd_sample_if (
   always_comb begin
     next_state = buf_state;
     for (int b = 0; b < 2; b++) begin
-      if (take & (buf_state[b] == FULL) & (oldest_full == b[0])) begin
+      if (take & (buf_state[b] == FULL) & (oldest_full == 1'(b))) begin
         next_state[b] = BUSY;
       end
       if (release_buf & (buf_state[b] == BUSY)) begin
         next_state[b] = FREE;
       end
-      if (start_free & (new_buf == b[0])) begin
+      if (start_free & (new_buf == 1'(b))) begin
         next_state[b] = FILL;
       end
-      if (burst_end & (fill_buf == b[0])) begin
+      if (burst_end & (fill_buf == 1'(b))) begin
         next_state[b] = FULL;
       end
     end

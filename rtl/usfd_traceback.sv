@@ -40,11 +40,9 @@ module usfd_traceback #(
   logic [7:0]       valid_rank;
   logic [2:0]       last_path;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      valid_rank[k] = list_entries[k][EW-1];
-      metric[k] = list_entries[k][EW-2 -: 18];
-    end
+  for (genvar k = 0; k < 8; k++) begin : g_rank
+    assign valid_rank[k] = list_entries[k][EW-1];
+    assign metric[k] = list_entries[k][EW-2 -: 18];
   end
 
   // The list is sorted with valid entries first, so the last valid rank
