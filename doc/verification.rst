@@ -26,7 +26,8 @@ laterparent    32-QAM with best paths through later parents (R1), and a
                one-symbol span that fills list slot 20
 saturate       noiseless blocks with every soft value saturated (R2)
 buffers        interleaved stream, dropped bursts (S4), prefilter
-               saturation in I and Q, result backpressure
+               saturation in I and Q, result backpressure held for
+               65,600 cycles so that ``BUSY_CY`` saturates
 ahb_errors     every refused access of the interface document
 rst_compute    ``rst_n`` in each cycle of a read and a write (R3)
 rst_fabric     ``hresetn`` in each cycle of a write (R4), access in the
@@ -64,9 +65,66 @@ Survivor   Mutant                                   Finding
                                                     the next start
 =========  =======================================  ==========================
 
-3. Open
+3. Coverage
+===========
+
+``signoff run --only coverage`` over all bench runs reached 100% of lines
+(1,102) and of branches (441) at commit e390f35. At commit f9a1f80, before
+the ``BUSY_CY`` saturation case and the exclusion, it reached 99.9% of lines
+(1,094 of 1,095) and 99.5% of branches (440 of 442). One point is
+excluded in ``signoff/usfd.toml``: the default arm of the burst lifecycle's
+next-state logic, because the state register resets to IDLE and no arm
+yields code 7. CI runs coverage with the other function checks.
+
+4. Four-state simulation
+========================
+
+``make xsim`` compiles the RTL of ``design.json`` with the models in
+``sim/`` in Icarus Verilog 13 (``-g2012``) and runs ``tb/usfd_xsim_tb.sv``.
+Both clocks run at their periods with unrelated phases, both resets are held
+for their minimum lengths (``rst_n`` 60 ns, ``hresetn`` 32 ns) and released,
+and every control output is then sampled in the middle of each of 1,600
+``clk`` and 400 ``hclk`` cycles. The sampled outputs are listed in the
+following table.
+
+===============  ======  ================================================
+Output           Clock   Note
+===============  ======  ================================================
+``hreadyout``    hclk
+``hresp``        hclk
+``irq``          hclk
+``res_valid``    clk
+``smp_out[35]``  clk     sample valid, three registers from ``smp_in``
+``scan_out``     clk     tied low until scan insertion
+===============  ======  ================================================
+
+Every data input stays unknown for the whole run, ``res_ready`` included.
+Only the inputs whose value a protocol defines while the design is in reset
+are driven, as listed in the following table.
+
+===============  =====  =================================================
+Input            Value  Reason
+===============  =====  =================================================
+``hsel``         0      AHB-Lite masters are reset with the fabric and
+                        start with no transfer
+``htrans``       IDLE   as above
+``hready``       1      the default slave owns the idle data phase
+``smp_in[35]``   0      no sample is sent, and the sample registers have
+                        no reset, so ``smp_out`` valid follows this bit
+``scan_en``      0      functional mode
+===============  =====  =================================================
+
+An address phase taken while the slave's synchronized reset is active is
+answered with ERROR, so an unknown ``hsel`` or ``htrans`` in reset would
+reach ``hresp``. At commit e390f35 the design passed (``XSIM PASS``, 1,600 ``clk`` and 400
+``hclk`` cycles). ``make test_xsim`` applies
+``tests/cases/xsim_no_wait_reset.patch``, which removes the fabric reset of
+the slave's wait flag, to a copy of the RTL, and requires the simulation to
+fail. It failed with ``hreadyout`` unknown from the first sample on.
+
+5. Open
 =======
 
-Coverage, gate-level simulation, the four-state Icarus simulation after
-reset and the scan shift simulation are not yet run. A directed case for the
-weight of an early USF bit (review item S1) is not yet written.
+Gate-level simulation and the scan shift simulation are not yet run. A
+directed case for the weight of an early USF bit (review item S1) is not yet
+written.

@@ -60,11 +60,9 @@ it.
   corner, with IR drop from the chip grid's feed points.
 - The `clk` insertion delay (pending).
 - The project's own scripts for the targets that the command does not
-  measure: the four-state Icarus simulation after reset (Icarus 13 does not
-  yet compile `usfd_cmac.sv` and `usfd_sample_if.sv` as written), the scan
-  shift simulation, idle against full-load power, the abutment of two LEF
+  measure: the scan shift simulation, idle against full-load power, the abutment of two LEF
   copies, and the Liberty arcs against extraction.
-- Coverage in CI, and RTL freeze.
+- RTL freeze.
 
 ## Use
 
@@ -73,6 +71,7 @@ it.
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt` | Clock tree and global route from the placed database |
+| `make xsim`, `make test_xsim` | Four-state Icarus simulation after reset, and its failing case |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
 | `bash .ci/run` | The continuous-integration checks (the test command) |
@@ -82,7 +81,7 @@ it.
 The project needs the installed `signoff` command, which is the sign-off of
 this design: only its `SIGNOFF PASS` counts as signed off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-Verilator, OpenROAD and Python 3 with NumPy.
+Verilator, Icarus Verilog 13, OpenROAD and Python 3 with NumPy.
 
 ## Documents
 
