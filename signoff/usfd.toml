@@ -89,3 +89,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched into eight chains after synthesis"
+# ---------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "usfd_ctrl"
+text   = ["default: state_next = IDLE;"]
+reason = "state code 7 is never loaded: the state register resets to IDLE and every named arm of the next-state logic yields a code from 0 to 6"

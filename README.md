@@ -60,12 +60,11 @@ it.
   corner, with IR drop from the chip grid's feed points.
 - The `clk` insertion delay (pending).
 - The project's own scripts for the targets that the command does not
-  measure: the four-state Icarus simulation after reset (Icarus 13 does not
-  yet compile `usfd_cmac.sv` and `usfd_sample_if.sv` as written), the scan
+  measure: the scan
   shift simulation on the final database (it passes on the placed,
   clock-tree and globally routed databases), idle against full-load power, the abutment of two LEF
   copies, and the Liberty arcs against extraction.
-- Coverage in CI, and RTL freeze.
+- RTL freeze.
 
 ## Use
 
@@ -74,6 +73,7 @@ it.
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt` | Clock tree and global route from the placed database |
+| `make xsim`, `make test_xsim` | Four-state Icarus simulation after reset, and its failing case |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan_shift` | Scan shift simulation through every chain of `build/usfd/final.odb`, or of `USFD_DB` |
 | `make test_scan_shift` | The scan shift simulation's rejection cases |
@@ -85,7 +85,7 @@ it.
 The project needs the installed `signoff` command, which is the sign-off of
 this design: only its `SIGNOFF PASS` counts as signed off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-Verilator, OpenROAD and Python 3 with NumPy.
+Verilator, Icarus Verilog 13, OpenROAD and Python 3 with NumPy.
 
 ## Documents
 
