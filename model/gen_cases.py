@@ -426,8 +426,50 @@ def case_interleave(m, report):
     return case
 
 
+def nudge_toward_neighbour(samples, config, symbol, data_index, push):
+    """Moves the even sample of one symbol toward the point with bit 0 flipped."""
+    x_i = um.point(config.mod, data_index)[0]
+    other_i = um.point(config.mod, data_index ^ 1)[0]
+    step = push if other_i > x_i else -push
+    real, imag = samples[2 * symbol]
+    samples[2 * symbol] = (um.sat16(real + step), imag)
+
+
+def case_early_usf(m, report):
+    rng = np.random.RandomState(707)
+    config = um.Config(stream=0, mod=um.QAM32, bm_shift=4, words=127,
+                       tsc_len=15, tsc_word=10)
+    tsc = int(rng.randint(0, 1 << 32)) | int(rng.randint(0, 1 << 32)) << 32
+    case = Case("early_usf", config, tsc, m)
+    codewords = make_codewords(rng, 48)
+    usf = 6
+
+    # Only h0 and h4, so a wrong symbol 4 costs nothing until stage 8, where
+    # its ISI removes every descendant from the list. The nudge leaves the
+    # bit-0 neighbour of symbol 4 about 48 behind at stage 7.
+    chan = [(64, 0), (0, 0), (0, 0), (0, 0), (96, 32)]
+    first = 0
+    for index in range(4):
+        places = [(4, 0)] + spread_positions(rng, 11, 40, um.QAM32)
+        places = [places[0]] + [(o + 8, b) for o, b in places[1:]]
+        positions = attach_codewords(places, codewords, first)
+        plan = Plan(index=index, span_start=40, span_len=48, positions=positions,
+                    h_even=chan, h_odd=random_taps(rng, 5, 600, 200), noise=0)
+        bits = transmitted(codewords[usf], first, len(places))
+        samples, setup, span = synthesize(rng, case.config, case.tsc, plan, bits)
+        nudge_toward_neighbour(samples, config, 44, span[4], 61)
+        out = case.add(samples, setup)
+        report.append("  burst %d: soft at symbol 4 %d, final paths with bit %s there"
+                      % (index, out.soft[0], sorted(
+                          {um.bit(p[4], 0) for p in um.trace_paths(out.stages, m)})))
+        first += len(places)
+    report.append("  decision %d (sent %d), margin %d" % (out.usf, usf, out.margin))
+    assert out.usf == usf
+    return case
+
+
 CASES = [case_workload, case_qpsk, case_qam16, case_laterparent, case_saturate,
-         case_interleave]
+         case_interleave, case_early_usf]
 
 
 def main():

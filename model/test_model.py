@@ -213,6 +213,54 @@ def test_soft_rules():
     assert um.soft_values(far, setup)[0] == -um.SOFT_MAX
 
 
+def final_list_soft(stages, offset, bit_index):
+    """Soft value of one position by the former rule, from the eight best final paths."""
+    final = stages[-1]
+    count = min(8, sum(1 for e in final if e is not None))
+    paths = um.trace_paths(stages, count)
+    first = um.bit(paths[0][offset], bit_index)
+    gap = final[count - 1][0] - final[0][0]
+    for k in range(1, count):
+        if um.bit(paths[k][offset], bit_index) != first:
+            gap = final[k][0] - final[0][0]
+            break
+    magnitude = min(gap, um.SOFT_MAX)
+    return -magnitude if first else magnitude
+
+
+def test_early_usf_gap():
+    case = gc.case_early_usf(32, [])
+    for out in case.results:
+        stages = out.stages
+        depth = 3
+
+        # the neighbour of symbol 4 trails by 48 at stage 7 and has no
+        # descendant left in the final list
+        kept = [e for e in stages[7] if e is not None]
+        d0 = um.bit(kept[0][2 + depth], 0)
+        rival = next(e for e in kept if um.bit(e[2 + depth], 0) != d0)
+        assert rival[0] - kept[0][0] == 48
+        paths = um.trace_paths(stages, 32)
+        assert {um.bit(p[4], 0) for p in paths} == {d0}
+
+        assert abs(out.soft[0]) == 48
+        assert abs(final_list_soft(stages, 4, 0)) >= 1000
+        assert (out.soft[0] < 0) == (final_list_soft(stages, 4, 0) < 0)
+
+
+def test_soft_source_stages():
+    # symbol o is read from stage o + 3, the last four from the final list
+    assert [um.soft_source(o, 48) for o in (0, 4, 44, 45, 47)] == [3, 7, 47, 47, 47]
+    assert um.soft_source(0, 1) == 0
+    entry = lambda metric, symbols: (metric, 0) + symbols
+    stages = [[None] * 4 for _ in range(3)]
+    stages[2] = [entry(5, (0, 1, 0, 0)), entry(9, (0, 1, 0, 0)),
+                 entry(30, (0, 0, 0, 0)), entry(70, (1, 1, 0, 0))]
+    setup = um.BurstSetup(usf_cnt=3, usfmap=[
+        um.usfmap_word(1, 0, 0), um.usfmap_word(2, 0, 0), um.usfmap_word(0, 1, 0)])
+    assert um.soft_values(stages, setup)[:3] == [-25, 65, 65]
+
+
 def test_decision_ties():
     assert um.decide([3, 9, 9, 1, 0, 0, 0, 0]) == (1, 0)
     assert um.decide([-5] * 8) == (0, 0)

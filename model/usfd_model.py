@@ -432,12 +432,12 @@ def trace_paths(stages, count):
     return paths
 
 
+def soft_source(offset, span_len):
+    """Stage whose final list last holds the symbol at this span offset."""
+    return min(offset + 3, span_len - 1)
+
+
 def soft_values(stages, setup):
-    final = stages[-1]
-    valid = sum(1 for e in final if e is not None)
-    count = min(8, valid)
-    paths = trace_paths(stages, count)
-    metrics = [final[k][0] for k in range(count)]
     span_len = len(stages)
     soft = [0] * 32
     for q in range(setup.usf_cnt):
@@ -446,11 +446,15 @@ def soft_values(stages, setup):
         bit_index = (word >> 6) & 7
         if offset >= span_len or bit_index > 4:
             continue
-        first = bit(paths[0][offset], bit_index)
-        gap = metrics[count - 1] - metrics[0]
-        for k in range(1, count):
-            if bit(paths[k][offset], bit_index) != first:
-                gap = metrics[k] - metrics[0]
+        stage = soft_source(offset, span_len)
+        depth = stage - offset
+        entries = [e for e in stages[stage] if e is not None]
+        bits = [bit(e[2 + depth], bit_index) for e in entries]
+        first = bits[0]
+        gap = entries[-1][0] - entries[0][0]
+        for k in range(1, len(entries)):
+            if bits[k] != first:
+                gap = entries[k][0] - entries[0][0]
                 break
         magnitude = min(gap, SOFT_MAX)
         soft[q] = -magnitude if first else magnitude
