@@ -156,12 +156,13 @@ module usfd #(
   logic                 cand_valid;
   logic [3:0][EW-1:0]   cand;
   logic [M-1:0][EW-1:0] list_entries;
+  logic [M-1:0]         parent_valid;
+  logic [M-1:0][17:0]   parent_metric;
+  logic [M-1:0][19:0]   parent_symbols;
 
   // Traceback, correlation and traceback memory
   logic                 trace_start;
   logic                 trace_done;
-  logic                 trace_rd_en;
-  logic [5:0]           trace_rd_addr;
   logic [31:0][15:0]    soft_values;
   logic                 corr_start;
   logic                 corr_done;
@@ -288,21 +289,24 @@ module usfd #(
   // Tree search
   // ---------------------------------------------------------------
   usfd_bm #(.M(M)) u_bm (
-    .clk          (search_clk),
-    .rst          (rst),
-    .cfg_mod      (cfg_mod),
-    .cfg_bm_shift (cfg_bm_shift),
-    .chan_i       (chan_i),
-    .chan_q       (chan_q),
-    .hist         (hist),
-    .y_i          (pf_y_i),
-    .y_q          (pf_y_q),
-    .stage_start  (stage_start),
-    .first_stage  (first_stage),
-    .list_entries (list_entries),
-    .cand_valid   (cand_valid),
-    .cand         (cand),
-    .stage_done   (stage_done)
+    .clk            (search_clk),
+    .rst            (rst),
+    .cfg_mod        (cfg_mod),
+    .cfg_bm_shift   (cfg_bm_shift),
+    .chan_i         (chan_i),
+    .chan_q         (chan_q),
+    .hist           (hist),
+    .y_i            (pf_y_i),
+    .y_q            (pf_y_q),
+    .stage_start    (stage_start),
+    .first_stage    (first_stage),
+    .list_entries   (list_entries),
+    .cand_valid     (cand_valid),
+    .cand           (cand),
+    .stage_done     (stage_done),
+    .parent_valid   (parent_valid),
+    .parent_metric  (parent_metric),
+    .parent_symbols (parent_symbols)
   );
 
   usfd_list #(.M(M)) u_list (
@@ -318,8 +322,8 @@ module usfd #(
   // Traceback memory
   // ---------------------------------------------------------------
   // Row n holds {parent, symbol} of every final entry of stage n, entries
-  // 0 to 15 in u_tb0 and the rest in u_tb1. Rows are written in SEARCH, read
-  // by the traceback in TRACE and by the register bank otherwise.
+  // 0 to 15 in u_tb0 and the rest in u_tb1. Rows are written in SEARCH and
+  // read by the register bank outside SEARCH and TRACE.
   always_comb begin
     tb0_write_data = '0;
     tb1_write_data = '0;
@@ -341,8 +345,14 @@ module usfd #(
     return {parent, entry[19:15]};
   endfunction
 
-  assign tb_enable  = tb_wr_en | trace_rd_en | regs_tb_rd_en;
-  assign tb_address = tb_wr_en ? tb_wr_row : (trace_rd_en ? trace_rd_addr : tb_row);
+  // A row holds 32 fields of {parent[4:0], symbol[4:0]}, so larger lists do
+  // not fit. Elaboration stops on the missing module below when M > 32.
+  if (M > 32) begin : g_m_limit
+    usfd_row_m_above_32 u_m_limit ();
+  end
+
+  assign tb_enable  = tb_wr_en | regs_tb_rd_en;
+  assign tb_address = tb_wr_en ? tb_wr_row : tb_row;
 
   usfd_sram_tb u_tb0 (
     .clk        (clk),
@@ -371,19 +381,20 @@ module usfd #(
   // Traceback and correlation
   // ---------------------------------------------------------------
   usfd_traceback #(.M(M)) u_traceback (
-    .clk          (trace_clk),
-    .rst          (rst),
-    .start        (trace_start),
-    .span_len     (span_len),
-    .list_entries (list_entries),
-    .usf_offset   (usf_offset),
-    .usf_bit      (usf_bit),
-    .usf_cnt      (usf_cnt),
-    .rd_en        (trace_rd_en),
-    .rd_addr      (trace_rd_addr),
-    .rd_data      (tb_rd_data),
-    .soft_value   (soft_values),
-    .done         (trace_done)
+    .clk            (trace_clk),
+    .rst            (rst),
+    .start          (trace_start),
+    .span_len       (span_len),
+    .list_done      (tb_wr_en),
+    .list_stage     (tb_wr_row),
+    .parent_valid   (parent_valid),
+    .parent_metric  (parent_metric),
+    .parent_symbols (parent_symbols),
+    .usf_offset     (usf_offset),
+    .usf_bit        (usf_bit),
+    .usf_cnt        (usf_cnt),
+    .soft_value     (soft_values),
+    .done           (trace_done)
   );
 
   usfd_corr u_corr (

@@ -20,7 +20,10 @@ module usfd_bm #(
   input  logic [M-1:0][EW-1:0] list_entries,
   output logic                 cand_valid,
   output logic [3:0][EW-1:0]   cand,
-  output logic                 stage_done
+  output logic                 stage_done,
+  output logic [M-1:0]         parent_valid,
+  output logic [M-1:0][17:0]   parent_metric,
+  output logic [M-1:0][19:0]   parent_symbols
 );
 
   localparam int VALID_BIT  = EW - 1;
@@ -119,8 +122,10 @@ module usfd_bm #(
 
   assign first_hist = {hist[9:5], hist[14:10], hist[19:15]};
 
+  // The store also takes the list at stage_done, so that the soft values
+  // can read the final list of the last stage too.
   always_ff @(posedge clk) begin
-    if (stage_start) begin
+    if (stage_start | stage_done) begin
       for (int k = 0; k < M; k++) begin
         store_valid[k]  <= list_entries[k][VALID_BIT];
         store_metric[k] <= list_entries[k][METRIC_TOP:METRIC_LOW];
@@ -132,12 +137,27 @@ module usfd_bm #(
         store_metric[0] <= '0;
         store_sym[0]    <= hist[4:0];
         store_hist[0]   <= first_hist;
-        offset          <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_start) begin
+      if (first_stage) begin
+        offset <= '0;
       end else begin
-        offset          <= list_entries[0][METRIC_TOP:METRIC_LOW];
+        offset <= list_entries[0][METRIC_TOP:METRIC_LOW];
       end
       stage_y_i <= y_i;
       stage_y_q <= y_q;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < M; k++) begin
+      parent_valid[k]   = store_valid[k];
+      parent_metric[k]  = store_metric[k];
+      parent_symbols[k] = {store_sym[k], store_hist[k]};
     end
   end
 

@@ -293,7 +293,8 @@ module usfd_ctrl (
 
   assign mac_enable    = rst | est_start_q | pf_start_q | mac_run_q | mac_busy;
   assign search_enable = rst | stage_run_q | (in_search & pf_ready_q & ~last_started_q);
-  assign trace_enable  = rst | in_trace | in_corr | trace_tail_q;
+  // Soft values are formed from each stage's list while the search runs.
+  assign trace_enable  = rst | in_search | in_trace | in_corr | trace_tail_q;
   assign regs_enable   = rst | reg_req | est_done | burst_event | result_event | drop_event;
 
 endmodule

@@ -1,297 +1,323 @@
 // ---------------------------------------------------------------
-// usfd_traceback.sv : eight-path traceback and soft values
+// usfd_traceback.sv : USF soft values from the stage lists
 // ---------------------------------------------------------------
 module usfd_traceback #(
-  parameter  int M  = 32,
-  localparam int IW = $clog2(M),
-  localparam int EW = 39 + IW
+  parameter  int M = 32
 ) (
   input  logic                  clk,
   input  logic                  rst,
 
   input  logic                  start,
   input  logic [5:0]            span_len,
-  // Only the valid bits and metrics of the first eight entries are read.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [M-1:0][EW-1:0]  list_entries,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  list_done,
+  input  logic [5:0]            list_stage,
+  input  logic [M-1:0]          parent_valid,
+  input  logic [M-1:0][17:0]    parent_metric,
+  input  logic [M-1:0][19:0]    parent_symbols,
   input  logic [31:0][5:0]      usf_offset,
   input  logic [31:0][2:0]      usf_bit,
   input  logic [5:0]            usf_cnt,
-
-  output logic                  rd_en,
-  output logic [5:0]            rd_addr,
-  input  logic [31:0][9:0]      rd_data,
 
   output logic [31:0][15:0]     soft_value,
   output logic                  done
 );
 
-  // A row holds 32 fields of {parent[4:0], symbol[4:0]}, so larger lists do
-  // not fit. Elaboration stops on the missing module below when M > 32.
-  if (M > 32) begin : g_m_limit
-    usfd_traceback_m_above_32 u_m_limit ();
+  // The parent store holds a list for M x P/4 + 5 cycles, and a scan reads
+  // it up to 19 cycles after the load. Elaboration stops on the missing
+  // module below when even QPSK would change the store during a scan.
+  if (M < 14) begin : g_m_limit
+    usfd_traceback_m_below_14 u_m_limit ();
   end
 
   // ---------------------------------------------------------------
-  // Followed paths and their metrics
+  // Scan sequence, two positions a cycle
   // ---------------------------------------------------------------
-  logic [7:0][17:0] metric;
-  logic [7:0]       valid_rank;
-  logic [2:0]       last_path;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      valid_rank[k] = list_entries[k][EW-1];
-      metric[k] = list_entries[k][EW-2 -: 18];
-    end
-  end
-
-  // The list is sorted with valid entries first, so the last valid rank
-  // among the first eight gives V - 1. An empty list follows rank 0 alone.
-  always_comb begin
-    last_path = '0;
-    for (int k = 1; k < 8; k++) begin
-      if (valid_rank[k]) begin
-        last_path = k[2:0];
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------
-  // Row reads, rows N-1 down to 0, two paths a pass
-  // ---------------------------------------------------------------
-  logic       reading;
-  logic [1:0] pass;
-  logic [1:0] data_pass;
-  logic [5:0] data_row;
-  logic       data_valid;
-  logic       data_last;
-  logic       last_pass;
-  logic       read_last;
-
-  always_comb begin
-    last_pass = ({1'b0, pass, 1'b1} >= {1'b0, last_path}) | (pass == 2'd3);
-    read_last = (rd_addr == 6'd0) & last_pass;
-  end
+  logic       scanning;
+  logic [3:0] pair;
+  logic [5:0] scan_stage;
+  logic       closing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reading <= 1'b0;
-    end else if (start) begin
-      reading <= 1'b1;
-    end else if (reading & read_last) begin
-      reading <= 1'b0;
+      scanning <= 1'b0;
+      pair <= '0;
+    end else if (list_done) begin
+      scanning <= 1'b1;
+      pair <= '0;
+    end else if (scanning) begin
+      scanning <= pair != 4'd15;
+      pair <= pair + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      rd_addr <= span_len - 6'd1;
-      pass <= '0;
-    end else if (reading) begin
-      if (rd_addr == 6'd0) begin
-        rd_addr <= span_len - 6'd1;
-        pass <= pass + 2'd1;
-      end else begin
-        rd_addr <= rd_addr - 6'd1;
-      end
+    if (list_done) begin
+      scan_stage <= list_stage;
     end
-  end
-
-  assign rd_en = reading;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      data_valid <= 1'b0;
-    end else begin
-      data_valid <= reading;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    data_row <= rd_addr;
-    data_pass <= pass;
-    data_last <= read_last;
   end
 
   // ---------------------------------------------------------------
-  // Pointer step, one row a cycle
+  // Issue: source stage and symbol bit of each position
   // ---------------------------------------------------------------
-  logic [4:0] pointer_a;
-  logic [4:0] pointer_b;
-  logic [9:0] field_a;
-  logic [9:0] field_b;
+  // Position q reads the list of stage min(offset + 3, N - 1), where its
+  // symbol sits at depth stage - offset of the {x(n), x(n-1), x(n-2),
+  // x(n-3)} field. A position without a soft value writes zero every scan.
+  logic [1:0][4:0]  position;
+  logic [1:0][5:0]  offset;
+  logic [1:0][2:0]  bit_index;
+  logic [1:0]       in_use;
+  logic [1:0]       late;
+  logic [1:0][5:0]  source;
+  logic [1:0][1:0]  depth;
+  logic [1:0]       write;
+  logic [1:0][19:0] select;
 
   always_comb begin
-    field_a = rd_data[pointer_a];
-    field_b = rd_data[pointer_b];
-  end
-
-  // Row 0 ends a pass, so the pointers reload with the next pair of ranks.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      pointer_a <= 5'd0;
-      pointer_b <= 5'd1;
-    end else if (data_valid) begin
-      if (data_row == 6'd0) begin
-        pointer_a <= {2'd0, data_pass + 2'd1, 1'b0};
-        pointer_b <= {2'd0, data_pass + 2'd1, 1'b1};
-      end else begin
-        pointer_a <= field_a[9:5];
-        pointer_b <= field_b[9:5];
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------
-  // Symbol record at each USF position
-  // ---------------------------------------------------------------
-  logic       record_valid;
-  logic       record_last;
-  logic [5:0] record_row;
-  logic [1:0] record_pass;
-  logic [4:0] symbol_a;
-  logic [4:0] symbol_b;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      record_valid <= 1'b0;
-      record_last <= 1'b0;
-    end else begin
-      record_valid <= data_valid;
-      record_last <= data_valid & data_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_valid) begin
-      record_row <= data_row;
-      record_pass <= data_pass;
-      symbol_a <= field_a[4:0];
-      symbol_b <= field_b[4:0];
-    end
-  end
-
-  logic [31:0]      best_bit;
-  logic [31:0]      found;
-  logic [31:0][2:0] found_rank;
-  logic [2:0]       rank_a;
-  logic [2:0]       rank_b;
-  logic             path_b;
-
-  always_comb begin
-    rank_a = {record_pass, 1'b0};
-    rank_b = {record_pass, 1'b1};
-    path_b = rank_b <= last_path;
-  end
-
-  logic [31:0] bit_a;
-  logic [31:0] bit_b;
-  logic [31:0] reference;
-  logic [31:0] hit;
-
-  always_comb begin
-    for (int q = 0; q < 32; q++) begin
-      bit_a[q] = symbol_a[usf_bit[q]];
-      bit_b[q] = symbol_b[usf_bit[q]];
-      reference[q] = (record_pass == 2'd0) ? bit_a[q] : best_bit[q];
-      hit[q] = record_valid & (usf_offset[q] == record_row);
-    end
-  end
-
-  // Pass 0 sets path 0's bit, later passes look for the first disagreement.
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 32; q++) begin
-      if (hit[q] & (record_pass == 2'd0)) begin
-        best_bit[q] <= bit_a[q];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      found <= '0;
-    end else begin
-      for (int q = 0; q < 32; q++) begin
-        if (hit[q] & ~found[q]) begin
-          if ((record_pass != 2'd0) & (bit_a[q] != reference[q])) begin
-            found[q] <= 1'b1;
-            found_rank[q] <= rank_a;
-          end else if (path_b & (bit_b[q] != reference[q])) begin
-            found[q] <= 1'b1;
-            found_rank[q] <= rank_b;
-          end
+    for (int l = 0; l < 2; l++) begin
+      position[l] = {pair, l[0]};
+      offset[l] = usf_offset[position[l]];
+      bit_index[l] = usf_bit[position[l]];
+      in_use[l] = ({1'b0, position[l]} < usf_cnt) & (offset[l] < span_len) & (bit_index[l] <= 3'd4);
+      late[l] = ({1'b0, offset[l]} + 7'd4) >= {1'b0, span_len};
+      source[l] = late[l] ? span_len - 6'd1 : offset[l] + 6'd3;
+      depth[l] = 2'(scan_stage - offset[l]);
+      write[l] = ~in_use[l] | (source[l] == scan_stage);
+      for (int f = 0; f < 4; f++) begin
+        for (int b = 0; b < 5; b++) begin
+          select[l][5*f+b] = (depth[l] == 2'(3 - f)) & (bit_index[l] == 3'(b));
         end
       end
     end
   end
 
-  // ---------------------------------------------------------------
-  // Soft values, one position a cycle
-  // ---------------------------------------------------------------
-  logic        scoring;
-  logic [4:0]  position;
-  logic        gap_valid;
-  logic [4:0]  gap_position;
-  logic [17:0] gap_metric;
-  logic        gap_sign;
-  logic        gap_zero;
-  logic [2:0]  select_rank;
-  logic        position_zero;
-  logic [17:0] gap;
-  logic [15:0] magnitude;
-
-  always_comb begin
-    select_rank = found[position] ? found_rank[position] : last_path;
-    position_zero = ({1'b0, position} >= usf_cnt) | (usf_offset[position] >= span_len) | (usf_bit[position] > 3'd4);
-  end
+  logic             a_valid;
+  logic             a_end;
+  logic [3:0]       a_pair;
+  logic [1:0]       a_write;
+  logic [1:0]       a_zero;
+  logic [1:0][19:0] a_select;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scoring <= 1'b0;
-      position <= '0;
-      gap_valid <= 1'b0;
-      done <= 1'b0;
+      a_valid <= 1'b0;
     end else begin
-      if (record_last) begin
-        scoring <= 1'b1;
-      end else if (position == 5'd31) begin
-        scoring <= 1'b0;
-      end
-      if (scoring) begin
-        position <= position + 5'd1;
-      end
-      gap_valid <= scoring;
-      done <= gap_valid & (gap_position == 5'd31);
+      a_valid <= scanning;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scoring) begin
-      gap_position <= position;
-      gap_metric <= metric[select_rank];
-      gap_sign <= best_bit[position];
-      gap_zero <= position_zero;
+    if (scanning) begin
+      a_end <= pair == 4'd15;
+      a_pair <= pair;
+      a_write <= write;
+      a_zero <= ~in_use;
+      a_select <= select;
     end
   end
 
+  // ---------------------------------------------------------------
+  // Stage A: bit of every entry against the best entry
+  // ---------------------------------------------------------------
+  logic [1:0][M-1:0] picked;
+  logic [1:0][M-1:0] differ;
+
   always_comb begin
-    gap = gap_metric - metric[0];
-    magnitude = (gap > 18'd32767) ? 16'd32767 : {1'b0, gap[14:0]};
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < M; k++) begin
+        picked[l][k] = |(parent_symbols[k] & a_select[l]);
+        differ[l][k] = parent_valid[k] & (picked[l][k] ^ picked[l][0]);
+      end
+    end
+  end
+
+  logic              b_valid;
+  logic              b_end;
+  logic [3:0]        b_pair;
+  logic [1:0]        b_write;
+  logic [1:0]        b_zero;
+  logic [1:0]        b_sign;
+  logic [1:0][M-1:0] b_differ;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid) begin
+      b_end <= a_end;
+      b_pair <= a_pair;
+      b_write <= a_write;
+      b_zero <= a_zero;
+      for (int l = 0; l < 2; l++) begin
+        b_sign[l] <= picked[l][0];
+        b_differ[l] <= differ[l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Stage B: first disagreeing entry, else the last valid one
+  // ---------------------------------------------------------------
+  // Valid entries come first in the list, so the last valid entry is the
+  // one whose successor is invalid.
+  logic [M-1:0]      last_valid;
+  logic [1:0][M-1:0] ahead;
+  logic [1:0][M-1:0] choose;
+
+  always_comb begin
+    for (int k = 0; k < M; k++) begin
+      if (k == M - 1) begin
+        last_valid[k] = parent_valid[k];
+      end else begin
+        last_valid[k] = parent_valid[k] & ~parent_valid[k+1];
+      end
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      ahead[l][0] = 1'b0;
+      for (int k = 1; k < M; k++) begin
+        ahead[l][k] = ahead[l][k-1] | b_differ[l][k-1];
+      end
+      if (|b_differ[l]) begin
+        choose[l] = b_differ[l] & ~ahead[l];
+      end else begin
+        choose[l] = last_valid;
+      end
+    end
+  end
+
+  logic              c_valid;
+  logic              c_end;
+  logic [3:0]        c_pair;
+  logic [1:0]        c_write;
+  logic [1:0]        c_zero;
+  logic [1:0]        c_sign;
+  logic [1:0][M-1:0] c_choose;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      c_end <= b_end;
+      c_pair <= b_pair;
+      c_write <= b_write;
+      c_zero <= b_zero;
+      c_sign <= b_sign;
+      c_choose <= choose;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Stage C: metric of the chosen entry
+  // ---------------------------------------------------------------
+  logic [1:0][17:0] chosen_metric;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      chosen_metric[l] = '0;
+      for (int k = 0; k < M; k++) begin
+        chosen_metric[l] = chosen_metric[l] | ({18{c_choose[l][k]}} & parent_metric[k]);
+      end
+    end
+  end
+
+  logic             d_valid;
+  logic             d_end;
+  logic [3:0]       d_pair;
+  logic [1:0]       d_write;
+  logic [1:0]       d_zero;
+  logic [1:0]       d_sign;
+  logic [1:0][17:0] d_metric;
+  logic [17:0]      d_best;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      d_end <= c_end;
+      d_pair <= c_pair;
+      d_write <= c_write;
+      d_zero <= c_zero;
+      d_sign <= c_sign;
+      d_metric <= chosen_metric;
+      d_best <= parent_metric[0];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Stage D: gap, saturation and sign
+  // ---------------------------------------------------------------
+  // Soft values collect in their own registers during the search, because
+  // SOFT must keep the last burst's values until this burst is traced.
+  logic [1:0][17:0]  gap;
+  logic [1:0][15:0]  magnitude;
+  logic [1:0][15:0]  value;
+  logic [31:0][15:0] work;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      gap[l] = d_metric[l] - d_best;
+      magnitude[l] = (gap[l] > 18'd32767) ? 16'd32767 : {1'b0, gap[l][14:0]};
+      if (d_zero[l]) begin
+        value[l] = '0;
+      end else if (d_sign[l]) begin
+        value[l] = -magnitude[l];
+      end else begin
+        value[l] = magnitude[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (d_valid & d_write[l]) begin
+        work[{d_pair, l[0]}] <= value[l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Hand-over after the scan of the final list
+  // ---------------------------------------------------------------
+  logic copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closing <= 1'b0;
+      copy <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      if (start) begin
+        closing <= 1'b1;
+      end else if (copy) begin
+        closing <= 1'b0;
+      end
+      copy <= closing & d_valid & d_end;
+      done <= copy;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       soft_value <= '0;
-    end else if (gap_valid) begin
-      if (gap_zero) begin
-        soft_value[gap_position] <= '0;
-      end else if (gap_sign) begin
-        soft_value[gap_position] <= -magnitude;
-      end else begin
-        soft_value[gap_position] <= magnitude;
-      end
+    end else if (copy) begin
+      soft_value <= work;
     end
   end
 
