@@ -108,12 +108,17 @@ that covers it. Bench runs are named by their ``+test`` argument.
        symbol, no opponent is found and the soft value is full scale, so a
        doubtful bit outweighs a well-decided one.
      - Serious
-     - Partly fixed: where no followed path disagrees, the soft value is the
-       gap of the worst followed path instead of full scale (specification
-       section 3.7). Soft values formed during the search from the parent
-       store are not built; the case stays open.
-     - ``test=workload`` and ``test=qam16`` compare every soft value with
-       the model. A directed case for the early-bit weight is not yet run.
+     - Fixed. Each soft value comes from the final list of stage
+       min(o + 3, N - 1), the last list whose entries still hold the symbol,
+       read from the parent store while the next stage runs (specification
+       section 3.7). A bit whose rival leaves the list later keeps the gap it
+       had. Where no entry of that list disagrees, the worst valid entry's
+       gap is used. ``SEARCH_CY`` is unchanged and TRACE is shorter.
+     - ``test=early_usf``: four 32-QAM bursts of 48 span symbols in which the
+       rival of the bit at symbol 4 trails by 48 and is gone from the list by
+       stage 8. The soft value is 48 where the final list gives 1,024, and
+       every soft value, ``CORR`` and the result match the model. The model
+       test checks the same case at M = 32.
    * - S2
      - QPSK or 16-QAM: the copy to the parent store loses the valid bit, so
        empty slots are extended as real parents.

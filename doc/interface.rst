@@ -174,8 +174,9 @@ following table with their outcome.
        words in one cycle at the end of ESTIMATE.
    * - AHB read of ``TBDATA`` or ``LIST`` during SEARCH or TRACE, or of
        ``SOFT`` during TRACE
-     - ERROR. The traceback memories serve only the search and the
-       traceback then, so a row write never meets a register read.
+     - ERROR. The traceback memories serve only the search then, so a row
+       write never meets a register read, and ``SOFT`` is reloaded at the
+       end of TRACE.
    * - ``CMD.START`` outside WAIT_TAPS
      - ERROR, no change.
    * - Burst start while a buffer is filling

@@ -81,7 +81,7 @@ Code   State       Activity
 1      ESTIMATE    Channel estimate from the training sequence
 2      WAIT_TAPS   ``IRQ.EST`` raised; waits for ``CMD.START``
 3      SEARCH      Prefilter and tree search over the span
-3      TRACE       Traceback and soft values
+4      TRACE       Soft values of the final list
 5      CORR        Correlation with the eight codewords
 6      DECIDE      Waits for a free result register, writes the result
 =====  ==========  ======================================================
@@ -179,23 +179,36 @@ After stage n, row n of the traceback memories is written with ``{parent,
 symbol}`` of every final entry, 10 bits each, entry i at bits 10i+9:10i of the
 320-bit row. Entries 0 to 15 go to ``u_tb0`` (bits 159:0 of its word, the
 rest zero) and 16 to M-1 to ``u_tb1``. Invalid entries write zeros. Rows are
-readable over AHB through ``TB_ROW`` and ``TBDATA``.
+readable over AHB through ``TB_ROW`` and ``TBDATA``. The detector itself does
+not read them back.
 
 3.7 Soft values
 ---------------
 
-After the last stage, the traceback follows the V = min(8, valid entries)
-best final entries back through rows N-1 to 0 and takes path k's symbol at
-each span symbol. With final metrics ``m_k``, for USF position q (0 to
-``USF_CNT - 1``) with span offset ``o_q`` and bit index ``b_q``::
+A list entry holds its own symbol and the three before it, so the symbol at
+span offset o is held by the lists of stages o to o + 3. The soft value of a
+USF position is formed from the final list of the last of these stages that
+the span has. For USF position q (0 to ``USF_CNT - 1``) with span offset
+``o_q`` and bit index ``b_q``, this is stage ``s_q = min(o_q + 3, N - 1)``,
+where the symbol sits at depth ``d = s_q - o_q`` (0 for the entry's symbol
+``x_n``, 1 to 3 for ``x_(n-1)`` to ``x_(n-3)``). With the V valid entries of
+that list in rank order and their metrics ``m_k``::
 
-    d0   = bit b_q of path 0's symbol at o_q
+    d0   = bit b_q of entry 0's symbol at depth d
     gap  = m_k - m_0 for the lowest k in 1..V-1 whose bit differs from d0,
            else m_(V-1) - m_0 (0 when V = 1)
     soft = d0 ? -min(gap, 32767) : +min(gap, 32767)
 
 A position with ``o_q >= N`` or ``b_q > 4`` gives soft value 0. Unused
 positions (q >= ``USF_CNT``) give 0.
+
+The gap is taken while the path with the other bit value is still in the
+list. Its descendants may leave the list in later stages, because their
+branch metrics grow or because other paths fill the list, but the bit then
+keeps the small gap that it had rather than the spread of the final list.
+Each stage's list is read once, while the next stage runs, and the final list
+of the last stage is read in TRACE (section 5). ``SOFT`` changes only at the
+end of TRACE.
 
 3.8 Correlation and decision
 ----------------------------
@@ -217,8 +230,10 @@ is the codeword with the largest ``CORR`` (lowest c on a tie) and the margin is
 ---------------
 
 Four root clock gates on ``clk`` feed the MAC lanes, the search (branch
-metrics and list), the traceback and correlation, and the register bank. Each
-gate's enable includes the synchronized compute reset. The sample interface,
+metrics and list), the soft values and correlation, and the register bank.
+Each gate's enable includes the synchronized compute reset. The gate of the
+soft values is open in SEARCH as well as in TRACE and CORR, because the soft
+values are formed during the search. The sample interface,
 bridge, control and result register are on the free branch.
 
 5. Cycle budget
@@ -236,6 +251,13 @@ symbols::
 At 32-QAM with 48 span symbols this is 12,299 cycles at M = 32 and 9,291 at
 M = 24, the built value. The target is at most 12,500 cycles of ``SEARCH_CY``
 a burst and 50,000 a radio block, both stated at M = 32.
+
+The soft values of a stage's list are formed in the 20 cycles after the list
+is final, while the next stage runs, and the parent store is read in the first
+19 of them. A stage must therefore last at least 19 cycles (M x P/4 + 5 >= 19,
+or M >= 14 at QPSK), and smaller M is refused at elaboration. ``SEARCH_CY`` does
+not include this work. TRACE then takes 22 cycles at every span length, for
+the last list and the copy to ``SOFT``.
 
 6. Floorplan and clocking
 =========================

@@ -23,7 +23,7 @@ usfd_sample_if    clk (free)   Pass-through pipeline, capture, buffer states
 usfd_mac          mac gate     Two complex MAC lanes: estimate and prefilter
 usfd_bm           search gate  Parent store, ISI, four branch-metric lanes
 usfd_list         search gate  Sorted survivor list, four-candidate merge
-usfd_traceback    trace gate   Eight-path traceback, soft values
+usfd_traceback    trace gate   Soft values from the stage lists
 usfd_corr         trace gate   Codeword correlation, decision
 usfd_regs         regs gate    Register bank and read multiplexer
 usfd_ctrl         clk (free)   Burst lifecycle, stages, gate enables, result
@@ -85,6 +85,9 @@ list_entries    in   M x EW     Loaded into the parent store at stage_start
 cand_valid      out  1          Candidates valid
 cand            out  4 x EW     Sorted candidates of one parent, 4 points
 stage_done      out  1          Pulse: the list is final this cycle
+parent_valid    out  M          Parent store valid bits
+parent_metric   out  M x 18     Parent store metrics
+parent_symbols  out  M x 20     Parent store {sym, hist}
 ==============  ===  =========  =============================================
 
 At ``stage_start`` (cycle t) the parent store loads ``list_entries`` (or the
@@ -95,6 +98,10 @@ stage 0, else M) and point groups 0 to P/4-1 issue one group a cycle;
 ``stage_done`` is 1 in the first cycle in which ``entries`` hold the merge of
 the last group. The controller may raise ``stage_start`` again in that cycle,
 so a stage of K groups takes K + 5 cycles.
+
+The store loads ``list_entries`` also at ``stage_done``, so that it holds the
+final list of every stage, the last one included, from the next cycle until
+the next ``stage_done``. The ``parent_*`` outputs show the store as it is.
 
 3.3 usfd_mac
 ------------
@@ -128,18 +135,30 @@ multiplier operands are held still while no result is used.
 ==============  ===  =========  =============================================
 Port            Dir  Width      Meaning
 ==============  ===  =========  =============================================
-start           in   1          Pulse: trace the finished search
+start           in   1          Pulse: the last list is being read
 span_len        in   6          SPAN.LEN
-list_entries    in   M x EW     Final list (valid, metric)
+list_done       in   1          Pulse: the store takes the final list
+list_stage      in   6          Stage of that list, with list_done
+parent_valid    in   M          Parent store valid bits
+parent_metric   in   M x 18     Parent store metrics
+parent_symbols  in   M x 20     Parent store {sym, hist}
 usf_offset      in   32 x 6     USFMAP offsets
 usf_bit         in   32 x 3     USFMAP bit indices
 usf_cnt         in   6          USF_CNT
-rd_en           out  1          Traceback memory read
-rd_addr         out  6          Row
-rd_data         in   320        Row, one cycle after rd_en
 soft_value      out  32 x 16    Soft values, held
 done            out  1          Pulse: soft final
 ==============  ===  =========  =============================================
+
+Each ``list_done`` starts a scan of the store, positions 2p and 2p + 1 in
+cycle p + 1 after it (p = 0 to 15), through four pipeline stages: bit of
+every entry, first disagreeing or last valid entry, its metric, then the
+signed gap. A position whose source stage (specification section 3.7) equals
+``list_stage`` takes its value, and a position without a soft value takes 0
+in every scan. The values collect in working registers and are copied to
+``soft_value`` after the scan that follows ``start``, so ``soft_value``
+changes once a burst. The store is read up to 19 cycles after ``list_done``.
+The controller connects ``list_done`` and ``list_stage`` to ``tb_wr_en`` and
+``tb_wr_row``, and ``start`` comes one cycle after the last ``list_done``.
 
 3.5 usfd_corr
 -------------
@@ -190,6 +209,6 @@ writes the busy buffer, so the two never meet.
 3.7 Traceback memory port
 -------------------------
 
-The controller writes row n at ``stage_done`` of stage n. The traceback reads
-rows during TRACE, and the register bank reads row ``TB_ROW`` for ``TBDATA``
-outside SEARCH and TRACE. The three never meet.
+The controller writes row n at ``stage_done`` of stage n, and the register
+bank reads row ``TB_ROW`` for ``TBDATA`` outside SEARCH and TRACE. The two
+never meet.

@@ -33,6 +33,9 @@ rst_fabric     ``hresetn`` in each cycle of a write (R4), access in the
                first cycle after the reset (S3)
 rst_both       both resets at minimum length from random states (R5), two
                seeds
+early_usf      32-QAM radio block, 48 span symbols, in which the rival of a
+               USF bit at symbol 4 trails by 48 and leaves the list by stage
+               8 (S1)
 =============  ==============================================================
 
 Every run also checks the three-cycle sample pass-through, the AHB
@@ -42,31 +45,40 @@ about 6 s together.
 2. Mutants
 ==========
 
-``signoff run --only mutants`` caught 29 of 30 mutants of the general draw
-and 18 of 20 of the control draw, with 2 more proved without effect. The
-three survivors are listed in the following table with what was found when
-each was switched on alone in the bench. None has a test that catches it
-yet, so each stays listed.
+``signoff run --only lock,design,bench,mutants`` at commit c4876e5 caught 28
+of 30 mutants of the general draw and 18 of 20 of the control draw, with 1
+more proved without effect. The four survivors are listed in the following
+table. None has a test that catches it yet, so each stays listed.
 
 =========  =======================================  ==========================
 Survivor   Mutant                                   Finding
 =========  =======================================  ==========================
+7          ``usfd_ctrl.sv``: traceback clock-gate   Extra clock edges only;
+           enable held open                         every register behind the
+                                                    gate loads under an enable
+                                                    or from a register that
+                                                    holds, so no output
+                                                    changed (not proved)
 13         ``usfd_ahb.sv``: held write data also    The next request reloads
            loads while the fabric side is in reset  the data on the edge on
                                                     which it rises, so no
                                                     output was seen to change
-97         ``usfd_ctrl.sv``: MAC clock-gate enable  Extra clock edges only;
+96         ``usfd_ctrl.sv``: MAC clock-gate enable  Extra clock edges only;
            held open                                no MAC state was seen to
                                                     change (not proved)
-107        ``usfd_ctrl.sv``: reset value of the     The pulse falls in reset,
-           traceback start pulse inverted           and every register it
-                                                    loads is loaded again by
-                                                    the next start
+103        ``usfd_ctrl.sv``: reset value of the     The extra pulse comes in
+           traceback start pulse inverted           the first cycle after
+                                                    reset, while the traceback
+                                                    gate is closed, so no
+                                                    register sees it
 =========  =======================================  ==========================
 
 3. Open
 =======
 
 Coverage, gate-level simulation, the four-state Icarus simulation after
-reset and the scan shift simulation are not yet run. A directed case for the
-weight of an early USF bit (review item S1) is not yet written.
+reset and the scan shift simulation are not yet run. TRACE lasts 22
+cycles, which is shorter than the bench's status poll, so ``ahb_errors``
+prints that TRACE ended before its refused reads were checked. The refusal
+of ``SOFT``, ``LIST`` and ``TBDATA`` reads in TRACE is therefore not
+exercised by any run.
