@@ -115,10 +115,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
        had. Where no entry of that list disagrees, the worst valid entry's
        gap is used. ``SEARCH_CY`` is unchanged and TRACE is shorter.
      - ``test=early_usf``: four 32-QAM bursts of 48 span symbols in which the
-       rival of the bit at symbol 4 trails by 48 and is gone from the list by
-       stage 8. The soft value is 48 where the final list gives 1,024, and
-       every soft value, ``CORR`` and the result match the model. The model
-       test checks the same case at M = 32.
+       rival of the bit at symbol 4 trails by 48 at stage 7 and is gone from
+       the list by stage 20. The soft value is 48 where the final list gives
+       1,024, and every soft value, ``CORR`` and the result match the model.
+       The model test checks the same case at M = 32.
    * - S2
      - QPSK or 16-QAM: the copy to the parent store loses the valid bit, so
        empty slots are extended as real parents.

@@ -34,8 +34,8 @@ rst_fabric     ``hresetn`` in each cycle of a write (R4), access in the
 rst_both       both resets at minimum length from random states (R5), two
                seeds
 early_usf      32-QAM radio block, 48 span symbols, in which the rival of a
-               USF bit at symbol 4 trails by 48 and leaves the list by stage
-               8 (S1)
+               USF bit at symbol 4 trails by 48 at stage 7 and leaves the
+               list between stages 8 and 20 (S1)
 =============  ==============================================================
 
 Every run also checks the three-cycle sample pass-through, the AHB

@@ -444,9 +444,10 @@ def case_early_usf(m, report):
     codewords = make_codewords(rng, 48)
     usf = 6
 
-    # Only h0 and h4, so a wrong symbol 4 costs nothing until stage 8, where
-    # its ISI removes every descendant from the list. The nudge leaves the
-    # bit-0 neighbour of symbol 4 about 48 behind at stage 7.
+    # Only h0 and h4, so a wrong symbol 4 costs nothing until stage 8. From
+    # there its ISI drives every descendant out of the list (by stage 8 to 20
+    # in the four bursts). The nudge leaves the bit-0 neighbour of symbol 4
+    # 48 behind at stage 7.
     chan = [(64, 0), (0, 0), (0, 0), (0, 0), (96, 32)]
     first = 0
     for index in range(4):

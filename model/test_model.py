@@ -214,7 +214,7 @@ def test_soft_rules():
 
 
 def final_list_soft(stages, offset, bit_index):
-    """Soft value of one position by the former rule, from the eight best final paths."""
+    """Soft value of one position taken from the eight best final paths alone."""
     final = stages[-1]
     count = min(8, sum(1 for e in final if e is not None))
     paths = um.trace_paths(stages, count)
