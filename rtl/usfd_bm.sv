@@ -123,9 +123,12 @@ module usfd_bm #(
   assign first_hist = {hist[9:5], hist[14:10], hist[19:15]};
 
   // The store also takes the list at stage_done, so that the soft values
-  // can read the final list of the last stage too.
+  // can read the final list of the last stage too. A copy of stage_done
+  // loads it, to keep 39 x M enables off the net that starts the next stage.
+  logic store_done;
+
   always_ff @(posedge clk) begin
-    if (stage_start | stage_done) begin
+    if (stage_start | store_done) begin
       for (int k = 0; k < M; k++) begin
         store_valid[k]  <= list_entries[k][VALID_BIT];
         store_metric[k] <= list_entries[k][METRIC_TOP:METRIC_LOW];
@@ -611,6 +614,12 @@ module usfd_bm #(
       s5_last    <= s4_last;
       stage_done <= s5_last;
     end
+  end
+
+  // No reset, or synthesis merges the copy back into stage_done. s5_last is
+  // reset, so the copy is 0 from the second reset cycle on.
+  always_ff @(posedge clk) begin
+    store_done <= s5_last;
   end
 
   // All four candidates share the parent, so only metric and point differ.
