@@ -45,7 +45,7 @@ about 6 s together.
 2. Mutants
 ==========
 
-``signoff run --only lock,design,bench,mutants`` at commit c4876e5 caught 28
+``signoff run --only lock,design,bench,mutants`` at commit 0041634 caught 28
 of 30 mutants of the general draw and 18 of 20 of the control draw, with 1
 more proved without effect. The four survivors are listed in the following
 table. None has a test that catches it yet, so each stays listed.
