@@ -45,7 +45,7 @@ about 6 s together.
 2. Mutants
 ==========
 
-``signoff run --only lock,design,bench,mutants`` at commit 0041634 caught 28
+``signoff run --only lock,design,bench,mutants`` at commit fade74e caught 28
 of 30 mutants of the general draw and 18 of 20 of the control draw, with 1
 more proved without effect. The four survivors are listed in the following
 table. None has a test that catches it yet, so each stays listed.
@@ -53,7 +53,7 @@ table. None has a test that catches it yet, so each stays listed.
 =========  =======================================  ==========================
 Survivor   Mutant                                   Finding
 =========  =======================================  ==========================
-7          ``usfd_ctrl.sv``: traceback clock-gate   Extra clock edges only;
+8          ``usfd_ctrl.sv``: traceback clock-gate   Extra clock edges only;
            enable held open                         every register behind the
                                                     gate loads under an enable
                                                     or from a register that
@@ -66,7 +66,7 @@ Survivor   Mutant                                   Finding
 96         ``usfd_ctrl.sv``: MAC clock-gate enable  Extra clock edges only;
            held open                                no MAC state was seen to
                                                     change (not proved)
-103        ``usfd_ctrl.sv``: reset value of the     The extra pulse comes in
+104        ``usfd_ctrl.sv``: reset value of the     The extra pulse comes in
            traceback start pulse inverted           the first cycle after
                                                     reset, while the traceback
                                                     gate is closed, so no
