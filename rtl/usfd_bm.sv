@@ -20,7 +20,10 @@ module usfd_bm #(
   input  logic [M-1:0][EW-1:0] list_entries,
   output logic                 cand_valid,
   output logic [3:0][EW-1:0]   cand,
-  output logic                 stage_done
+  output logic                 stage_done,
+  output logic [M-1:0]         parent_valid,
+  output logic [M-1:0][17:0]   parent_metric,
+  output logic [M-1:0][19:0]   parent_symbols
 );
 
   localparam int VALID_BIT  = EW - 1;
@@ -134,8 +137,13 @@ module usfd_bm #(
     assign list_hist[k]   = list_entries[k][14:0];
   end
 
+  // The store also takes the list at stage_done, so that the soft values
+  // can read the final list of the last stage too. A copy of stage_done
+  // loads it, to keep 39 x M enables off the net that starts the next stage.
+  logic store_done;
+
   always_ff @(posedge clk) begin
-    if (stage_start) begin
+    if (stage_start | store_done) begin
       store_valid  <= list_valid;
       store_metric <= list_metric;
       store_sym    <= list_sym;
@@ -145,12 +153,27 @@ module usfd_bm #(
         store_metric[0] <= '0;
         store_sym[0]    <= hist[4:0];
         store_hist[0]   <= first_hist;
-        offset          <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_start) begin
+      if (first_stage) begin
+        offset <= '0;
       end else begin
-        offset          <= list_entries[0][METRIC_TOP:METRIC_LOW];
+        offset <= list_entries[0][METRIC_TOP:METRIC_LOW];
       end
       stage_y_i <= y_i;
       stage_y_q <= y_q;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < M; k++) begin
+      parent_valid[k]   = store_valid[k];
+      parent_metric[k]  = store_metric[k];
+      parent_symbols[k] = {store_sym[k], store_hist[k]};
     end
   end
 
@@ -612,6 +635,12 @@ module usfd_bm #(
       s5_last    <= s4_last;
       stage_done <= s5_last;
     end
+  end
+
+  // No reset, or synthesis merges the copy back into stage_done. s5_last is
+  // reset, so the copy is 0 from the second reset cycle on.
+  always_ff @(posedge clk) begin
+    store_done <= s5_last;
   end
 
   // All four candidates share the parent, so only metric and point differ.
