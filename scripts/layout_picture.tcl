@@ -2,14 +2,18 @@
 # layout_picture.tcl : writes the README's layout picture
 # ---------------------------------------------------------------
 
-# Run in a plain session; the picture is drawn by a hidden GUI.
+# Run in a plain session; the picture is drawn by a hidden GUI. Cells,
+# SRAMs, pins and the routing of M4 to M7 are shown; M1 to M3 would hide
+# the cells at this size.
 proc draw_picture {} {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Misc/Instances/Pins" visible true
-  save_image -resolution 0.5 $::env(USFD_PICTURE)
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Heat Maps/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  foreach layer {M1 M2 M3 V1 V2 V3 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  save_image -resolution 0.25 $::env(USFD_PICTURE)
 }
 
 read_db $::env(USFD_DB)

@@ -26,9 +26,12 @@ export CTS_CLUSTER_DIAMETER = 40
 # The clock stays on the two thickest signal layers.
 export MIN_CLK_ROUTING_LAYER = M6
 
-# Flat timing of the abutted copies reads hold a few ps worse than the
-# block alone, so hold is repaired with margin (ps).
-export HOLD_SLACK_MARGIN = 10
+# Detailed routing took 9 ps of setup slack and 7 ps of hold slack from
+# the global-route figures (run r08), and flat timing of the abutted copies
+# reads hold a few ps worse than the block alone, so both are repaired with
+# margin (ps).
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 15
 
 # ---------------------------------------------------------------
 # Global route
