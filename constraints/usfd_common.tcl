@@ -6,7 +6,10 @@
 # Port environment
 # ---------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views leave it out, as write_timing_model adds its delay at clk to every arc.
+if {![info exists ::env(USFD_NO_DRIVING_CELL)] || $::env(USFD_NO_DRIVING_CELL) ne "1"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ---------------------------------------------------------------
