@@ -1,0 +1,135 @@
+# ---------------------------------------------------------------
+# views.mk : hand-off views and the checks on them
+# ---------------------------------------------------------------
+
+.PHONY: views clean_views check_liberty test_check_liberty check_pins test_check_pins
+
+# ---------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------
+
+# The views are taken from the final database. Any other stage may be
+# named for a trial, with estimated parasitics before detailed routing
+# (USFD_PARASITICS = placement or global_routing).
+USFD_DB         ?= $(BUILD)/final.odb
+USFD_GDS        ?= $(BUILD)/final.gds
+USFD_PARASITICS ?= extract
+VIEWS           := $(BUILD)/views
+
+# A SPEF given for a corner replaces the extraction.
+USFD_SPEF_ss ?= $(wildcard $(BUILD)/final_slow.spef)
+USFD_SPEF_tt ?= $(wildcard $(BUILD)/final_typ.spef)
+USFD_SPEF_ff ?= $(wildcard $(BUILD)/final_fast.spef)
+view_spef = $(or $(USFD_SPEF_$(1)),$(VIEWS)/usfd_rcx.spef)
+
+# ---------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------
+
+# Cell lists of the platform. The SRAM views are typical only and serve
+# every corner.
+LIBS_ss := WC
+LIBS_tt := TC
+LIBS_ff := BC
+view_libs = $$($(ORFS) print-$(LIBS_$(1))_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
+
+# Input slew of the models and of their check (ps). It is the output
+# slew of BUFx4_ASAP7_75t_R, the specification's driver, into 2.88 fF.
+SLEW_ss := 21
+SLEW_tt := 14
+SLEW_ff := 10
+
+.SECONDEXPANSION:
+
+VIEW_THREADS ?= 1
+OPENROAD_VIEW = openroad -exit -no_splash -threads $(VIEW_THREADS)
+
+VIEWS_INPUTS = $(USFD_DB) $(foreach corner,ss tt ff,$(USFD_SPEF_$(corner))) \
+	$(addprefix flow/usfd/,view_corner.tcl timing_model.tcl abstract.tcl extract.tcl) \
+	$(wildcard constraints/*)
+
+# ---------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------
+
+VIEW_FILES := $(addprefix $(VIEWS)/,usfd.gds usfd.lef usfd.v usfd.sdc \
+	usfd_ss.lib usfd_tt.lib usfd_ff.lib usfd_ss.spef usfd_tt.spef usfd_ff.spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/usfd.gds: $(USFD_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/usfd_rcx.spef: $(BUILD)/views.sha
+	@mkdir -p $(VIEWS)/logs
+	USFD_DB=$(USFD_DB) USFD_PARASITICS=$(USFD_PARASITICS) USFD_SPEF_OUT=$@.new \
+	USFD_LIBS="$(call view_libs,ss)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD_VIEW) flow/usfd/extract.tcl 2>&1 | tee $(VIEWS)/logs/extract.log
+	mv $@.new $@
+
+$(VIEWS)/usfd.lef $(VIEWS)/usfd.v $(VIEWS)/usfd.sdc &: $(BUILD)/views.sha $(call view_spef,ss)
+	@mkdir -p $(VIEWS)/logs
+	USFD_DB=$(USFD_DB) USFD_SPEF=$(call view_spef,ss) USFD_LIBS="$(call view_libs,ss)" \
+	USFD_VIEWS=$(VIEWS) \
+		$(OPENROAD_VIEW) flow/usfd/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
+
+# One session a corner, since a model written with several corners loaded
+# takes the slow corner's clock-to-output.
+define timing_model
+$(VIEWS)/usfd_$(1).lib: $(BUILD)/views.sha $(call view_spef,$(1))
+	@mkdir -p $(VIEWS)/logs
+	USFD_DB=$(USFD_DB) USFD_SPEF=$(call view_spef,$(1)) USFD_LIBS="$$(call view_libs,$(1))" \
+	USFD_CORNER=$(1) USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_LIBERTY=$$@.new \
+		$(OPENROAD_VIEW) flow/usfd/timing_model.tcl 2>&1 | tee $(VIEWS)/logs/timing_model_$(1).log
+	mv $$@.new $$@
+endef
+$(foreach corner,ss tt ff,$(eval $(call timing_model,$(corner))))
+
+$(VIEWS)/usfd_%.spef: $$$$(call view_spef,$$$$*)
+	cp $< $@
+
+# ---------------------------------------------------------------
+# Liberty models against the extracted macro
+# ---------------------------------------------------------------
+
+# The macro is timed once a corner. Its arcs are compared with the model
+# of that corner at the same input slew and at the specification's output
+# load of 10 fF.
+OUTPUT_LOAD := 10
+
+define macro_arcs
+$(VIEWS)/check/macro_$(1).arcs: $(BUILD)/views.sha $(call view_spef,$(1)) scripts/check_liberty.tcl
+	@mkdir -p $(VIEWS)/check
+	USFD_CHECK_STEP=macro USFD_ARCS=$$@ USFD_DB=$(USFD_DB) USFD_SPEF=$(call view_spef,$(1)) \
+	USFD_LIBS="$$(call view_libs,$(1))" USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_OUTPUT_LOAD=$(OUTPUT_LOAD) \
+		$(OPENROAD_VIEW) scripts/check_liberty.tcl > $(VIEWS)/check/macro_$(1).log 2>&1 \
+		|| { tail -20 $(VIEWS)/check/macro_$(1).log; exit 1; }
+endef
+$(foreach corner,ss tt ff,$(eval $(call macro_arcs,$(corner))))
+
+CHECK_MODEL = USFD_CHECK_STEP=model sta -no_init -no_splash -exit scripts/check_liberty.tcl
+
+check_liberty: $(foreach corner,ss tt ff,$(VIEWS)/usfd_$(corner).lib $(VIEWS)/check/macro_$(corner).arcs)
+	@failed=0; \
+	for corner in ss tt ff; do \
+		USFD_LIBERTY=$(VIEWS)/usfd_$$corner.lib USFD_ARCS=$(VIEWS)/check/macro_$$corner.arcs \
+			$(CHECK_MODEL) 2>&1 | tee $(VIEWS)/check/check_liberty_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# The case moves one setup arc of the slow model by 20 ps. The check must
+# fail on it, and on that arc.
+test_check_liberty: $(VIEWS)/usfd_ss.lib $(VIEWS)/check/macro_ss.arcs
+	awk -f tests/cases/liberty_shifted_arc.awk $(VIEWS)/usfd_ss.lib > $(VIEWS)/check/usfd_ss_shifted.lib
+	@if USFD_LIBERTY=$(VIEWS)/check/usfd_ss_shifted.lib USFD_ARCS=$(VIEWS)/check/macro_ss.arcs \
+		$(CHECK_MODEL) > $(VIEWS)/check/check_liberty_case.log 2>&1; then \
+		echo "FAIL check_liberty passed the shifted arc"; exit 1; \
+	fi
+	@grep "^  over: setup smp_in\[17\] clk" $(VIEWS)/check/check_liberty_case.log
+	@grep "^check_liberty .*: FAIL$$" $(VIEWS)/check/check_liberty_case.log
+	@echo "PASS check_liberty rejects the shifted arc"
+
+clean_views:
+	rm -rf $(VIEWS) $(BUILD)/views.sha
