@@ -76,12 +76,13 @@ $(VIEWS)/usfd.lef $(VIEWS)/usfd.v $(VIEWS)/usfd.sdc &: $(BUILD)/views.sha $(call
 		$(OPENROAD_VIEW) flow/usfd/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
 
 # One session a corner, since a model written with several corners loaded
-# takes the slow corner's clock-to-output.
+# takes the slow corner's clock-to-output. The model is timed without
+# output load, as write_timing_model adds the load from its own tables.
 define timing_model
 $(VIEWS)/usfd_$(1).lib: $(BUILD)/views.sha $(call view_spef,$(1))
 	@mkdir -p $(VIEWS)/logs
 	USFD_DB=$(USFD_DB) USFD_SPEF=$(call view_spef,$(1)) USFD_LIBS="$$(call view_libs,$(1))" \
-	USFD_CORNER=$(1) USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_LIBERTY=$$@.new \
+	USFD_CORNER=$(1) USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_OUTPUT_LOAD=0 USFD_LIBERTY=$$@.new \
 		$(OPENROAD_VIEW) flow/usfd/timing_model.tcl 2>&1 | tee $(VIEWS)/logs/timing_model_$(1).log
 	mv $$@.new $$@
 endef
@@ -130,6 +131,37 @@ test_check_liberty: $(VIEWS)/usfd_ss.lib $(VIEWS)/check/macro_ss.arcs
 	@grep "^  over: setup smp_in\[17\] clk" $(VIEWS)/check/check_liberty_case.log
 	@grep "^check_liberty .*: FAIL$$" $(VIEWS)/check/check_liberty_case.log
 	@echo "PASS check_liberty rejects the shifted arc"
+
+# ---------------------------------------------------------------
+# Sample pins on the abstract
+# ---------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+USFD_LEF   ?= $(VIEWS)/usfd.lef
+
+check_pins: $(USFD_LEF)
+	@mkdir -p $(VIEWS)/check
+	$(PYTHON_EXE) scripts/check_pins.py $(USFD_LEF) 2>&1 | tee $(VIEWS)/check/check_pins.log
+
+# The first case moves smp_out[17] onto the offset of bit 18, the second
+# adds a statement that the check does not read. The check must fail on
+# both, for those reasons.
+test_check_pins: $(USFD_LEF)
+	@mkdir -p $(VIEWS)/check
+	awk -f tests/cases/lef_moved_pin.awk $(USFD_LEF) > $(VIEWS)/check/usfd_moved_pin.lef
+	@if $(PYTHON_EXE) scripts/check_pins.py $(VIEWS)/check/usfd_moved_pin.lef \
+		> $(VIEWS)/check/check_pins_moved.log 2>&1; then \
+		echo "FAIL check_pins passed the moved pin"; exit 1; \
+	fi
+	@grep "^FAIL smp_in\[17\] at .*, smp_out\[17\] at " $(VIEWS)/check/check_pins_moved.log
+	@grep "^FAIL abutment: smp_out\[17\] of the west copy touches smp_in\[18\]" $(VIEWS)/check/check_pins_moved.log
+	awk -f tests/cases/lef_unknown_statement.awk $(USFD_LEF) > $(VIEWS)/check/usfd_unknown_statement.lef
+	@if $(PYTHON_EXE) scripts/check_pins.py $(VIEWS)/check/usfd_unknown_statement.lef \
+		> $(VIEWS)/check/check_pins_unknown.log 2>&1; then \
+		echo "FAIL check_pins passed the unknown statement"; exit 1; \
+	fi
+	@grep "^FAIL .*PROPERTY in PIN smp_in\[0\] is not read" $(VIEWS)/check/check_pins_unknown.log
+	@echo "PASS check_pins rejects the moved pin and the unknown statement"
 
 clean_views:
 	rm -rf $(VIEWS) $(BUILD)/views.sha

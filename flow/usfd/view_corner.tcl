@@ -27,3 +27,11 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(USFD_INPUT_SLEW)] && $::env(USFD_INPUT_SLEW) ne ""} {
   set_input_transition $::env(USFD_INPUT_SLEW) [all_inputs]
 }
+
+# Output load of the views and their check (fF). A load is folded into the
+# reduced parasitics when the design is first timed, and a later set_load
+# does not reach them, so the SPEF is read again once the load is set.
+if {[info exists ::env(USFD_OUTPUT_LOAD)] && $::env(USFD_OUTPUT_LOAD) ne ""} {
+  set_load $::env(USFD_OUTPUT_LOAD) [all_outputs]
+  read_spef $::env(USFD_SPEF)
+}

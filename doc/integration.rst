@@ -1,0 +1,95 @@
+.. ---------------------------------------------------------------
+.. integration.rst : hand-off views of the usfd macro
+.. ---------------------------------------------------------------
+
+===========================
+USFD hand-off views
+===========================
+
+1. Views
+========
+
+The usfd macro is handed to chip integration as the views in the following
+table. ``make views`` writes them to ``build/usfd/views/`` from the
+database named by ``USFD_DB`` (``build/usfd/final.odb`` by default).
+
+================  ==========================================================
+File              Content
+================  ==========================================================
+``usfd.gds``      Layout, copied from ``USFD_GDS``
+``usfd.lef``      Abstract from ``write_abstract_lef -bloat_occupied_layers``
+``usfd.v``        Netlist without tap, filler and decap cells
+``usfd.sdc``      Functional constraints with every query resolved
+``usfd_ss.lib``   Timing model at SS, 0.63 V, 100 C
+``usfd_tt.lib``   Timing model at TT, 0.70 V, 0 C
+``usfd_ff.lib``   Timing model at FF, 0.77 V, 25 C
+``usfd_*.spef``   Parasitics that each model was written from
+================  ==========================================================
+
+The constraints are written in the slow corner session with the driving
+cell of every input, as signed off. The port budgets reference the clock
+pin of the register nearest the mean clock arrival, so ``usfd.sdc`` holds
+for the macro's own netlist and not for the model.
+
+2. Timing models
+================
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of
+its own, with one corner's cell libraries loaded. With several corners in
+one session the fast model takes the slow corner's clock-to-output. The
+SRAM Liberty views are typical only and serve all three corners, so every
+figure through an SRAM is an estimate.
+
+The session reads the parasitics of its corner. A SPEF given as
+``USFD_SPEF_ss``, ``USFD_SPEF_tt`` or ``USFD_SPEF_ff`` is used as it is.
+Otherwise the routed database is extracted once with the platform's
+OpenRCX rules, which hold a single process corner, and that SPEF serves the
+three models. ``USFD_PARASITICS`` set to ``placement`` or ``global_routing``
+gives estimates for a database before detailed routing, for trials only.
+
+The clocks are propagated and the inputs carry no driving cell
+(``USFD_NO_DRIVING_CELL=1``), because the driver's delay at ``clk`` would
+otherwise be counted into every arc. The inputs see instead the output
+slew of ``BUFx4_ASAP7_75t_R`` into 2.88 fF, as listed in the following
+table. The outputs carry no load, since the model adds the load from the
+tables of the output drivers.
+
+======  ==============
+Corner  Input slew (ps)
+======  ==============
+SS      21
+TT      14
+FF      10
+======  ==============
+
+A model holds the following arcs: setup and hold of each input against
+``clk`` or ``hclk`` as scalars, clock to output as a table over the output
+load, and the insertion delay of each clock (``min_clock_tree_path`` and
+``max_clock_tree_path``). It carries no derate, so the chip applies its
+own on-chip variation to the macro's arcs. Note that the setup and hold
+values do not follow the input slew, and that the clock-to-output arc holds
+the late path only.
+
+3. Checks
+=========
+
+``make check_liberty`` compares every arc of each model with the same arc
+timed on the extracted macro at that corner, at the input slews above and
+10 fF on every output. Setup and hold are compared as margins against the
+clock pin, clock to output on both the late and the early path, and the
+insertion delay as the latency report shows it. An arc that differs by more
+than 10 ps, an arc found on one side only and a model arc that the check
+did not compare each fail it.
+
+``make check_pins`` reads the abstract and requires that bit k of
+``smp_out`` leaves the east edge at exactly the offset and layer at which
+bit k of ``smp_in`` enters the west edge. It then places a second copy at
+x = the macro width and requires that every ``smp_out`` shape of the west
+copy touches the ``smp_in`` shape of the same bit of the east copy, and that
+no other pin shapes of the two copies touch. Obstructions are not part of
+this check. The abstract obstructs every routing layer over the whole
+outline, so the sample pins lie inside the obstruction of their own copy
+and touch that of the other copy at the common edge.
+
+``make test_check_liberty`` and ``make test_check_pins`` run the cases of
+``tests/cases`` on which each check must fail.

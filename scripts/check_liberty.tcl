@@ -1,0 +1,344 @@
+# ---------------------------------------------------------------
+# check_liberty.tcl : Liberty models against the extracted macro
+# ---------------------------------------------------------------
+
+# Run from the project root in two steps a corner:
+#   USFD_CHECK_STEP=macro  openroad -exit scripts/check_liberty.tcl
+#     times the macro (flow/usfd/view_corner.tcl) and writes USFD_ARCS
+#   USFD_CHECK_STEP=model  sta -exit scripts/check_liberty.tcl
+#     times USFD_LIBERTY under the same clocks, slew and load, and
+#     compares it with USFD_ARCS
+# Values are in ps. Setup and hold are the margins of the port against the
+# clock pin (data delay less clock latency plus the register's own check),
+# as a Liberty check arc states them. Delays are taken along each path from
+# its start, so the edge that launched it does not count.
+
+set limit 10.0
+
+proc stop {message} {
+  puts "FAIL $message"
+  puts "check_liberty: could not run"
+  exit 1
+}
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
+  return $::env($name)
+}
+
+proc ps {seconds} { return [expr {$seconds * 1e12}] }
+
+# Launch clock and edge of a data path
+proc launch_of {path} {
+  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock edge]} {
+    stop "unparsed path tag: [$path tag]"
+  }
+  return [list $clock $edge]
+}
+
+# Keep the larger value of an arc, as the model keeps the worst margin
+proc keep {key value} {
+  upvar 1 arcs arcs
+  if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} { dict set arcs $key $value }
+}
+
+# ---------------------------------------------------------------
+# Arcs of the timed design
+# ---------------------------------------------------------------
+
+proc measure_arcs {} {
+  set arcs {}
+
+  # Setup and hold from every data input
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      set ends [find_timing_paths -${rf}_from $port -path_delay min_max \
+        -group_path_count 50 -endpoint_path_count 1]
+      foreach end $ends {
+        if {[$end is_output_delay]} {
+          stop "$name reaches an output without a register"
+        }
+        if {![$end is_check] && ![$end is_path_delay]} continue
+        set clock [get_name [$end target_clk]]
+        set path  [$end path]
+        set data  [ps [expr {[$path arrival] - [[$path start_path] arrival]}]]
+        set latency [ps [$end target_clk_delay]]
+        set margin  [ps [$end margin]]
+        if {[$end min_max] eq "max"} {
+          keep "setup $name $clock $rf max" [expr {$data - $latency + $margin}]
+        } else {
+          keep "hold $name $clock $rf min" [expr {$latency - $data + $margin}]
+        }
+      }
+    }
+  }
+
+  # Clock to output, both the late and the early path
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      foreach rf {rise fall} {
+        foreach end [find_timing_paths -from $clock -${rf}_to $port -path_delay min_max -group_path_count 4] {
+          if {![$end is_output_delay]} continue
+          if {[lindex [launch_of [$end path]] 1] ne "^"} {
+            stop "$name is launched by a falling edge of $clock_name"
+          }
+          set value [ps [[$end path] arrival]]
+          set side [$end min_max]
+          set key "clock_to_output $name $clock_name $rf $side"
+          if {$side eq "min"} {
+            if {![dict exists $arcs $key] || $value < [dict get $arcs $key]} { dict set arcs $key $value }
+          } else {
+            keep $key $value
+          }
+        }
+      }
+    }
+  }
+
+  # Insertion delay of each clock, as a tree above the macro sees it
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    sta::redirect_string_begin
+    report_clock_latency -include_internal_latency -clock $clock
+    set report [sta::redirect_string_end]
+    set rf ""
+    foreach line [split $report "\n"] {
+      if {[regexp {^\s*$} $line] || [regexp {^-+$} $line]
+          || [regexp {^\s*min\s+max\s*$} $line] || [regexp {^Clock \S+$} $line]} continue
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set rf $from
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+source latency} $line]} {
+        continue
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+network latency} $line]} {
+        continue
+      } elseif {[regexp {^\s*(-?[0-9.]+)(\s+-?[0-9.]+)?\s+internal clock latency$} $line]} {
+        continue
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+        if {$rf eq ""} { stop "unparsed clock latency report of $name" }
+        dict set arcs "clock_tree $name $name $rf min" $early
+        dict set arcs "clock_tree $name $name $rf max" $late
+      } elseif {[regexp {^\s+(-?[0-9.]+)\s+skew$} $line]} {
+        continue
+      } else {
+        stop "unparsed clock latency line: $line"
+      }
+    }
+  }
+  return $arcs
+}
+
+# ---------------------------------------------------------------
+# Macro step
+# ---------------------------------------------------------------
+
+set step [need USFD_CHECK_STEP]
+set arcs_file [need USFD_ARCS]
+
+if {$step eq "macro"} {
+  set ::env(USFD_NO_DRIVING_CELL) 1
+  if {[catch {source flow/usfd/view_corner.tcl} message]} { stop $message }
+
+  # The models carry no derates. The port budgets of the constraints
+  # only launch the paths, as the margins are taken from their starts.
+  unset_timing_derate
+
+
+  set load [need USFD_OUTPUT_LOAD]
+
+  set arcs [measure_arcs]
+  set out [open $arcs_file.new w]
+  puts $out "slew [need USFD_INPUT_SLEW]"
+  puts $out "load $load"
+  foreach clock [all_clocks] {
+    puts $out "clock [get_name $clock] [get_property $clock period] [get_full_name [get_property $clock sources]]"
+  }
+  dict for {key value} $arcs { puts $out "arc $key [format %.3f $value]" }
+  close $out
+  file rename -force $arcs_file.new $arcs_file
+  puts "check_liberty: [dict size $arcs] arcs of the macro in $arcs_file"
+  exit 0
+}
+
+if {$step ne "model"} { stop "USFD_CHECK_STEP is $step, not macro or model" }
+
+# ---------------------------------------------------------------
+# Model step
+# ---------------------------------------------------------------
+
+set liberty [need USFD_LIBERTY]
+foreach file [list $liberty $arcs_file] {
+  if {![file readable $file]} { stop "cannot read $file" }
+}
+
+# Macro arcs and the conditions they were timed at
+set macro {}
+set clocks {}
+set load ""
+set slew ""
+set in [open $arcs_file]
+set number 0
+while {[gets $in line] >= 0} {
+  incr number
+  if {[regexp {^arc (\S+ \S+ \S+ (?:rise|fall) (?:min|max)) (-?[0-9.]+)$} $line -> key value]} {
+    dict set macro $key $value
+  } elseif {[regexp {^clock (\S+) ([0-9.]+) (\S+)$} $line -> name period source]} {
+    dict set clocks $name [list $period $source]
+  } elseif {[regexp {^load ([0-9.]+)$} $line -> load]} {
+  } elseif {[regexp {^slew ([0-9.]+)$} $line -> slew]} {
+  } else {
+    stop "$arcs_file line $number unparsed: $line"
+  }
+}
+close $in
+if {$slew eq "" || $load eq "" || ![dict size $clocks] || ![dict size $macro]} { stop "$arcs_file is incomplete" }
+
+# Model in a wrapper of its own
+if {[catch {read_liberty $liberty} message]} { stop "$liberty: $message" }
+set cell [get_lib_cells -quiet */usfd]
+if {[llength $cell] != 1} { stop "$liberty holds no single cell usfd" }
+set library [[$cell liberty_library] name]
+
+set declarations {}
+set connections {}
+set ports [$cell liberty_port_iterator]
+while {[$ports has_next]} {
+  set port [$ports next]
+  set name [get_name $port]
+  set direction [get_property $port direction]
+  if {[$port is_bus]} {
+    set bits {}
+    set members [$port member_iterator]
+    while {[$members has_next]} {
+      regexp {\[([0-9]+)\]$} [get_name [$members next]] -> bit
+      lappend bits $bit
+    }
+    $members finish
+    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+  } else {
+    set range ""
+  }
+  switch $direction {
+    input  { lappend declarations "  input $range$name;" }
+    output { lappend declarations "  output $range$name;" }
+    default { stop "port $name of the model is $direction" }
+  }
+  lappend connections "    .$name\($name\)"
+  lappend names $name
+}
+$ports finish
+
+set wrapper [file rootname $arcs_file]_wrapper.v
+set out [open $wrapper w]
+puts $out "module usfd_check ([join $names {, }]);"
+puts $out [join $declarations "\n"]
+puts $out "  usfd model (\n[join $connections ",\n"]\n  );"
+puts $out "endmodule"
+close $out
+read_verilog $wrapper
+link_design usfd_check
+
+# Same clocks, slew and load as the macro
+dict for {name clock} $clocks {
+  lassign $clock period source
+  create_clock -name $name -period $period [get_ports $source]
+}
+set_propagated_clock [all_clocks]
+set_input_transition $slew [all_inputs]
+set_load $load [all_outputs]
+foreach clock [all_clocks] {
+  set_input_delay  0 -clock $clock -add_delay [all_inputs -no_clocks]
+  set_output_delay 0 -clock $clock -add_delay [all_outputs]
+}
+set model [measure_arcs]
+
+# ---------------------------------------------------------------
+# Every arc of the model is compared
+# ---------------------------------------------------------------
+
+set port_clocks {}
+dict for {name clock} $clocks { dict set port_clocks [lindex $clock 1] $name }
+set uncovered {}
+foreach arc_set [$cell timing_arc_sets] {
+  set to [get_name [$arc_set to]]
+  set from [expr {[$arc_set from] eq "NULL" ? $to : [get_name [$arc_set from]]}]
+  switch [$arc_set role] {
+    setup                 { set type setup }
+    hold                  { set type hold }
+    {Reg Clk to Q}        { set type clock_to_output }
+    {min clock tree path} -
+    {max clock tree path} { set type clock_tree }
+    default               { set type "" }
+  }
+  set clock [expr {[dict exists $port_clocks $from] ? [dict get $port_clocks $from] : ""}]
+  if {$type eq "" || $clock eq "" || ![llength [dict keys $model [string map {[ \\[ ] \\] * \\* ? \\?} "$type $to $clock "]*]]} {
+    lappend uncovered "[$arc_set role] $from -> $to"
+  }
+}
+
+# ---------------------------------------------------------------
+# Comparison by arc group
+# ---------------------------------------------------------------
+
+set groups {}
+foreach key [lsort -unique [concat [dict keys $macro] [dict keys $model]]] {
+  lassign $key type port clock rf side
+  set base [regsub {\[[0-9]+\]$} $port ""]
+  dict lappend groups "$type $base $clock $side" $key
+}
+
+set compared 0
+set over 0
+set missing 0
+set worst 0.0
+set worst_key ""
+dict for {group keys} $groups {
+  set group_worst 0.0
+  set group_key ""
+  set group_over 0
+  set group_missing {}
+  foreach key $keys {
+    if {![dict exists $macro $key] || ![dict exists $model $key]} {
+      lappend group_missing $key
+      continue
+    }
+    incr compared
+    set difference [expr {[dict get $model $key] - [dict get $macro $key]}]
+    if {abs($difference) > abs($group_worst) || $group_key eq ""} {
+      set group_worst $difference
+      set group_key $key
+    }
+    if {abs($difference) > $limit} {
+      incr group_over
+      puts "  over: $key model [dict get $model $key] macro [dict get $macro $key]"
+    }
+  }
+  foreach key $group_missing {
+    set side [expr {[dict exists $macro $key] ? "model" : "macro"}]
+    puts "  missing in the $side: $key"
+  }
+  incr over $group_over
+  incr missing [llength $group_missing]
+  if {abs($group_worst) > abs($worst)} {
+    set worst $group_worst
+    set worst_key $group_key
+  }
+  set verdict [expr {$group_over || [llength $group_missing] ? "FAIL" : "PASS"}]
+  set detail ""
+  if {$group_key ne ""} {
+    lassign $group_key type port clock rf side
+    set detail [format "worst %+.2f ps at %s %s %s" $group_worst $port $rf $side]
+  }
+  puts [format "%s %-38s %4d arcs, %3d over, %2d missing, %s" $verdict $group \
+    [llength $keys] $group_over [llength $group_missing] $detail]
+}
+
+foreach arc $uncovered { puts "FAIL not compared: $arc" }
+
+set passed [expr {!$over && !$missing && ![llength $uncovered] && $compared}]
+puts [format "check_liberty %s: %d arcs compared at %s ps slew, %d over %.0f ps, %d missing, %d not compared, worst %+.2f ps (%s): %s" \
+  $library $compared $slew $over $limit $missing [llength $uncovered] $worst $worst_key \
+  [expr {$passed ? "PASS" : "FAIL"}]]
+exit [expr {!$passed}]
