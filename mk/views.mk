@@ -20,7 +20,7 @@ VIEWS           := $(BUILD)/views
 USFD_SPEF_ss ?= $(wildcard $(BUILD)/final_slow.spef)
 USFD_SPEF_tt ?= $(wildcard $(BUILD)/final_typ.spef)
 USFD_SPEF_ff ?= $(wildcard $(BUILD)/final_fast.spef)
-view_spef = $(or $(USFD_SPEF_$(1)),$(VIEWS)/usfd_rcx.spef)
+view_spef = $(or $(USFD_SPEF_$(1)),$(VIEWS)/work/usfd.spef)
 
 # ---------------------------------------------------------------
 # Corners
@@ -61,8 +61,8 @@ $(VIEWS)/usfd.gds: $(USFD_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/usfd_rcx.spef: $(BUILD)/views.sha
-	@mkdir -p $(VIEWS)/logs
+$(VIEWS)/work/usfd.spef: $(BUILD)/views.sha
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work
 	USFD_DB=$(USFD_DB) USFD_PARASITICS=$(USFD_PARASITICS) USFD_SPEF_OUT=$@.new \
 	USFD_LIBS="$(call view_libs,ss)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -88,7 +88,7 @@ $(VIEWS)/usfd_$(1).lib: $(BUILD)/views.sha $(call view_spef,$(1))
 endef
 $(foreach corner,ss tt ff,$(eval $(call timing_model,$(corner))))
 
-$(VIEWS)/usfd_%.spef: $$$$(call view_spef,$$$$*)
+$(VIEWS)/usfd_%.spef: $$(call view_spef,$$*)
 	cp $< $@
 
 # ---------------------------------------------------------------

@@ -43,8 +43,8 @@ record in `runs/`.
 | Idle power against full load | 14% | not measured | | open |
 | Static IR drop | 2% a rail | not measured | | open |
 | Signal layers | M1 to M7 | M2 to M7 in global route, M8 and M9 empty | r06 | open: not routed |
-| Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design | r04 | met |
-| Liberty port arcs against extraction | 10 ps | no views yet | | open |
+| Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design, and by `scripts/check_pins.py` on the LEF abstract of the globally routed database (36 of 36 pins connect in two abutted copies) | r04, v01 | met |
+| Liberty port arcs against extraction | 10 ps | setup, hold and insertion delay within 0.01 ps; late clock to output within 10 ps but for `scan_out[6]` at TT and FF (12.2 ps); early clock to output up to 55.5 ps over, since the model holds the late value only. Estimates on the global route | v01 | missed (pending) |
 
 The plan estimated 48,000 cells at M = 32. The first synthesis at M = 32 gave
 96,637 cells, so M is set to 24, the lowest value of the allowed range, which
@@ -55,15 +55,15 @@ it.
 ## Open work
 
 - Detailed routing, fill, GDS, the final netlist and SPEF, and the hand-off
-  views (LEF abstract, Liberty at SS, TT and FF).
+  views from the final database. `make views` and its checks run on any
+  stage, and have run only on the globally routed database so far.
 - The whole `signoff run signoff/usfd.toml` in both modes and at every
   corner, with IR drop from the chip grid's feed points.
 - The `clk` insertion delay (pending).
 - The project's own scripts for the targets that the command does not
   measure: the four-state Icarus simulation after reset (Icarus 13 does not
   yet compile `usfd_cmac.sv` and `usfd_sample_if.sv` as written), the scan
-  shift simulation, idle against full-load power, the abutment of two LEF
-  copies, and the Liberty arcs against extraction.
+  shift simulation and idle against full-load power.
 - Coverage in CI, and RTL freeze.
 
 ## Use
@@ -74,6 +74,9 @@ it.
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt` | Clock tree and global route from the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make views` | Hand-off views from `USFD_DB` into `build/usfd/views/` (GDS, LEF, netlist, SDC, Liberty and SPEF at SS, TT and FF) |
+| `make check_liberty`, `make test_check_liberty` | Liberty arcs against the extracted macro, and the check's failing case |
+| `make check_pins`, `make test_check_pins` | Sample pin matching and abutment on the LEF abstract, and the check's failing cases |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
 | `bash .ci/run` | The continuous-integration checks (the test command) |
 
@@ -92,4 +95,5 @@ Verilator, OpenROAD and Python 3 with NumPy.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
 - `doc/verification.rst`: the bench runs, the mutant survivors and what is not yet run.
+- `doc/integration.rst`: the hand-off views, how the timing models are written and their checks.
 - `runs/`: the table of runs and a record of each run that decided something.
