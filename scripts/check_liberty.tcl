@@ -138,15 +138,15 @@ set step [need USFD_CHECK_STEP]
 set arcs_file [need USFD_ARCS]
 
 if {$step eq "macro"} {
+  # view_corner.tcl sets the output load and the input slew.
+  set load [need USFD_OUTPUT_LOAD]
+  need USFD_INPUT_SLEW
   set ::env(USFD_NO_DRIVING_CELL) 1
   if {[catch {source flow/usfd/view_corner.tcl} message]} { stop $message }
 
   # The models carry no derates. The port budgets of the constraints
   # only launch the paths, as the margins are taken from their starts.
   unset_timing_derate
-
-
-  set load [need USFD_OUTPUT_LOAD]
 
   set arcs [measure_arcs]
   set out [open $arcs_file.new w]
