@@ -65,6 +65,10 @@ different one. The chip's hold check against the model is therefore
 optimistic by these amounts, and ``check_liberty`` fails on them.
 
 The late arc of ``scan_out[6]`` is 12.2 ps short at FF and 10.7 ps at TT.
-It is 8.9 ps short at SS. Its cause has not been diagnosed.
+It is 8.9 ps short at SS. Its port buffer (``scan_out_buffer_6``) stands at
+(110, 38) um and its pin at (57, 0) um, so the output net carries 15.9 fF
+of wire and 42.9 ps of wire delay at FF with 10 fF on the port. The wire
+delay grows with the load at its far end, while the model adds only the
+change in the driver's delay.
 
 Nothing was checked on a detailed route or an extracted SPEF.
