@@ -41,13 +41,13 @@ The checks gave the figures in the following table. Setup, hold and the
 clock insertion delay agree to 0.01 ps at every corner, because the model
 and the check time the same database at the same slew.
 
-======  ====  ====  ===========================  ================================
-Corner  Arcs  Over  Worst late clock to output   Worst early clock to output
-======  ====  ====  ===========================  ================================
-SS      850   151   -8.9 ps (``scan_out[6]``)   +55.5 ps (``hresp`` fall)
-TT      850   16    -10.7 ps (``scan_out[6]``)   +35.5 ps (``hresp`` fall)
-FF      850   7     -12.2 ps (``scan_out[6]``)   +24.1 ps (``hresp`` fall)
-======  ====  ====  ===========================  ================================
+======  ====  ====  ============================  ================================
+Corner  Arcs  Over  Worst late clock to output    Worst early clock to output
+======  ====  ====  ============================  ================================
+SS      850   151   -8.9 ps (``scan_out[6]``)     +55.5 ps (``hresp`` fall)
+TT      850   16    -10.7 ps (``scan_out[6]``)    +35.5 ps (``hresp`` fall)
+FF      850   7     -12.2 ps (``scan_out[6]``)    +24.1 ps (``hresp`` fall)
+======  ====  ====  ============================  ================================
 
 ``check_pins`` passed: 36 of 36 sample bits at equal offsets on M4, 36
 connections in two abutted copies and no other contact. Both of its cases

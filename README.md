@@ -43,8 +43,8 @@ record in `runs/`.
 | Idle power against full load | 14% | not measured | | open |
 | Static IR drop | 2% a rail | not measured | | open |
 | Signal layers | M1 to M7 | M2 to M7 in global route, M8 and M9 empty | r06 | open: not routed |
-| Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design, and by `scripts/check_pins.py` on the LEF abstract of the globally routed database (36 of 36 pins connect in two abutted copies) | r04, v01 | met |
-| Liberty port arcs against extraction | 10 ps | setup, hold and insertion delay within 0.01 ps; late clock to output within 10 ps but for `scan_out[6]` at TT and FF (12.2 ps); early clock to output up to 55.5 ps over, since the model holds the late value only. Estimates on the global route | v01 | missed (pending) |
+| Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design, and by `scripts/check_pins.py` on the LEF abstract of the detailed route (36 of 36 pins connect in two abutted copies) | r04, v02 | met |
+| Liberty port arcs against extraction | 10 ps | setup, hold and insertion delay within 0.01 ps; late clock to output within 10 ps but for `scan_out[6]` at FF (10.0 ps); early clock to output up to 46.3 ps over, since the model holds the late value only. Detailed route before fill, extracted | v02 | missed (pending) |
 
 The plan estimated 48,000 cells at M = 32. The first synthesis at M = 32 gave
 96,637 cells, so M is set to 24, the lowest value of the allowed range, which
@@ -56,7 +56,7 @@ it.
 
 - Detailed routing, fill, GDS, the final netlist and SPEF, and the hand-off
   views from the final database. `make views` and its checks run on any
-  stage, and have run only on the globally routed database so far.
+  stage, and have run on the global and the detailed route so far.
 - The whole `signoff run signoff/usfd.toml` in both modes and at every
   corner, with IR drop from the chip grid's feed points.
 - The `clk` insertion delay (pending).
