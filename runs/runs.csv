@@ -6,3 +6,5 @@ r03_no_slvt,2026-12-23,019dfed+rtl,place,-208.5,-23407.0,11.4,,,10870.3,83452,52
 r04_place,2026-12-23,019dfed+rtl,place,0.2,0.0,15.8,,,10684.7,81356,52.8,full RTL; SLVT in synthesis; 28.0% SLVT; early sign-off PARTIAL with no failure
 r05_cts,2026-12-23,adf37d0+cts,cts,2.4,0.0,9.7,,,11105.6,85322,52.8,SLVT BUFx12 tree; clk insertion 369.9 ps over the 350 limit; skew 56.8 ps; 28.03% SLVT before the limit fix (27.99% after)
 r06_grt,2026-12-23,adf37d0+cts,grt,0.35,0.0,10.0,0,,11110.7,85378,52.8,M2 to M7 with no overflow; 22.0% usage; clk insertion 378.4 ps over the 350 limit; skew 59.8 ps; 28.00% SLVT
+v01_views_trial,2026-12-23,3672d04,views,,,,,,,,,global-route estimates; Liberty early clock-to-output up to 55.5 ps over; pins 36 of 36
+v02_views_routed,2026-12-23,3672d04,views,,,,,,,,,detailed route extracted; Liberty early clock-to-output up to 46.3 ps over; pins 36 of 36
