@@ -43,8 +43,8 @@ record in `runs/`.
 | Idle power against full load | 14% | not measured | | open |
 | Static IR drop | 2% a rail | not measured | | open |
 | Signal layers | M1 to M7 | M2 to M7 in global route, M8 and M9 empty | r06 | open: not routed |
-| Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design | r04 | met |
-| Liberty port arcs against extraction | 10 ps | no views yet | | open |
+| Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design, and by `scripts/check_pins.py` on the LEF abstract of the detailed route (36 of 36 pins connect in two abutted copies) | r04, v02 | met |
+| Liberty port arcs against extraction | 10 ps | setup, hold and insertion delay within 0.01 ps; late clock to output within 10 ps but for `scan_out[6]` at FF (10.0 ps); early clock to output up to 46.3 ps over, since the model holds the late value only. Detailed route before fill, extracted | v02 | missed (pending) |
 
 The plan estimated 48,000 cells at M = 32. The first synthesis at M = 32 gave
 96,637 cells, so M is set to 24, the lowest value of the allowed range, which
@@ -55,7 +55,8 @@ it.
 ## Open work
 
 - Detailed routing, fill, GDS, the final netlist and SPEF, and the hand-off
-  views (LEF abstract, Liberty at SS, TT and FF).
+  views from the final database. `make views` and its checks run on any
+  stage, and have run on the global and the detailed route so far.
 - The whole `signoff run signoff/usfd.toml` in both modes and at every
   corner, with IR drop from the chip grid's feed points.
 - The `clk` insertion delay (pending).
@@ -95,4 +96,5 @@ Verilator, Icarus Verilog 13, OpenROAD and Python 3 with NumPy.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
 - `doc/verification.rst`: the bench runs, the mutant survivors and what is not yet run.
+- `doc/integration.rst`: the hand-off views, how the timing models are written and their checks.
 - `runs/`: the table of runs and a record of each run that decided something.
