@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
 	check_floorplan test_check_floorplan early report_place \
-	cts grt route final clean_cts clean_grt power_sources
+	cts grt route final clean_cts clean_grt power_sources signoff
 
 all: place
 
@@ -135,6 +135,28 @@ test_check_floorplan:
 	fi
 	@grep "^FAIL macro_u_tb1" $(BUILD)/check_floorplan_case.log
 	@echo "PASS check_floorplan rejects the flipped SRAM"
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+
+# The layout from the committed sources, the sign-off command and the
+# project's own checks. A failing check does not stop the ones after it;
+# the target fails if any of them failed.
+OWN_CHECKS := xsim test_xsim scan_shift test_scan_shift check_clock check_slvt \
+	check_util check_power check_pins check_liberty
+
+signoff: final views
+	@status=0; \
+	signoff run signoff/usfd.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then \
+			echo "PASS $$check"; \
+		else \
+			echo "FAIL $$check ($(BUILD)/$$check.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # IR-drop feed points of the sign-off configuration, from the grid
 power_sources:
