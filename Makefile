@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
 	check_floorplan test_check_floorplan early report_place \
-	cts grt route final clean_cts clean_grt power_sources signoff
+	cts grt route eco final clean_cts clean_grt power_sources signoff
 
 all: place
 
@@ -44,8 +44,9 @@ FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins
 	$(wildcard constraints/*)
 PLACE_INPUTS     := flow/usfd/chains.tcl
 CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl)
-GRT_INPUTS       := flow/usfd/grt.tcl
+GRT_INPUTS       := flow/usfd/grt.tcl flow/usfd/clock_slew.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
+ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/clock_slew.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl
 
 .PHONY: FORCE
@@ -89,14 +90,25 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(BUILD)/grt.sha
 route: $(BUILD)/route.odb
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(RESULTS)/5_route.odb $@
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+# Repair on the routed database with extracted parasitics, then only the
+# nets of new, resized or moved cells are routed again.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.sha
+	cp $(BUILD)/route.odb $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	cp $(RESULTS)/5_2_eco.odb $@
 
 # Fill, extraction and the stream. The final netlist leaves out the
 # physical-only cells.
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/final.sha
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.sha
+	cp $(BUILD)/eco.odb $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
