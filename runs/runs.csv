@@ -8,3 +8,5 @@ r05_cts,2026-12-23,adf37d0+cts,cts,2.4,0.0,9.7,,,11105.6,85322,52.8,SLVT BUFx12 
 r06_grt,2026-12-23,adf37d0+cts,grt,0.35,0.0,10.0,0,,11110.7,85378,52.8,M2 to M7 with no overflow; 22.0% usage; clk insertion 378.4 ps over the 350 limit; skew 59.8 ps; 28.00% SLVT
 v01_views_trial,2026-12-23,3672d04,views,,,,,,,,,global-route estimates; Liberty early clock-to-output up to 55.5 ps over; pins 36 of 36
 v02_views_routed,2026-12-23,3672d04,views,,,,,,,,,detailed route extracted; Liberty early clock-to-output up to 46.3 ps over; pins 36 of 36
+r07_clock_tree,2026-12-23,2c1aca0,grt,0.52,0.0,9.89,0,,,84251,52.8,clock on M6 and M7 with 40-register clusters; root buffer at the clk pin; clk insertion 347.1 ps and skew 61.5 ps at global route; 27.46% SLVT
+r08_trial_route,2026-12-23,2c1aca0,final,-8.62,-67.1,2.94,0,0,10943,84251,,first detailed route and GDS; signoff FAIL on slack (setup -8.6 ps) and clocks (16 clock pins over 60 ps at TT); clk insertion 304.4 ps and skew 55.3 ps extracted; power and ir not measured (netlist older than the RTL)
