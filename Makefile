@@ -43,8 +43,8 @@ SYNTH_INPUTS     := $(CONFIG) design.json $(wildcard rtl/*.sv)
 FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan.tcl) \
 	$(wildcard constraints/*)
 PLACE_INPUTS     := flow/usfd/chains.tcl
-CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl)
-GRT_INPUTS       := flow/usfd/grt.tcl flow/usfd/clock_slew.tcl
+CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl clock_slew.tcl)
+GRT_INPUTS       := flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/clock_slew.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl

@@ -267,22 +267,24 @@ the last list and the copy to ``SOFT``.
 
 The core is a rectangle twice as tall as wide, with the long edges west and
 east, sized for 53% utilization at the floorplan. The following table derives
-it from the synthesis of run r04 at M = 24.
+it from the synthesis of the frozen RTL at M = 24 (run r09).
 
 =======================================  ===========
 Item                                     Area (um2)
 =======================================  ===========
-Standard cells after synthesis           10,521
-Scan flip-flops over plain ones          568
-SRAMs (2 x 702.2 + 2 x 1,556.1)          4,517
-Tap cells                                105
-Total                                    15,711
-Core at 53% (15,711 / 0.53)              29,644
+Standard cells after synthesis           10,912.0
+Scan flip-flops over plain ones          606.9
+SRAMs (2 x 702.2 + 2 x 1,556.1)          4,516.7
+Tap cells                                106.4
+Total                                    16,142.0
+Core at 53% (16,142.0 / 0.53)            30,456.6
 =======================================  ===========
 
-With the height twice the width, the width is sqrt(29,644 / 2) = 121.7 um,
-rounded up to 122.04 um on the placement grid, and the height is 244.08 um.
-The floorplan then measures 52.8%.
+With the height twice the width, the width is sqrt(30,456.6 / 2) = 123.4 um,
+which ``flow/usfd/floorplan.tcl`` rounds to 123.12 um on the placement grid,
+and the height is 246.24 um. The core measures 30,317.1 um2 and 53.2% at the
+floorplan. With the 2.16 um margin on every side the die is 127.44 x
+250.56 um (31,931.4 um2).
 
 6.2 Placement of macros and pins
 --------------------------------
@@ -318,8 +320,25 @@ of the same net, and 2.5 mW for each SRAM.
 6.3 Clocks
 ----------
 
-``clk`` enters at the centre of the south edge. The four root clock gates of
-section 4.1 sit near the root, so that insertion delay stays within 350 ps and
-skew within 80 ps with the gates included. The SRAM clock pins join the
-register tree after it is built. ``hclk`` drives only the AHB slave and its
-synchronizers.
+``clk`` enters at the centre of the south edge, where the root buffer sits,
+and the trunk runs north to the centre of the core. The four root clock gates
+of section 4.1 are the first gated level below the trunk, so that their delay
+is inside the insertion delay, and each drives its own subtree from the
+centre of its registers. Clock nets are routed on M6 and M7, and the leaves
+serve up to 40 registers within 40 um. Each SRAM clock pin has its own buffer
+beside the pin, fed from the level above the nearest free leaf, so that the
+SRAM is clocked with its registers. A clock buffer whose sinks see edges
+slower than 55 ps at the slow corner after global route is replaced by a
+BUFx24. Insertion delay must stay within 350 ps and skew within 80 ps at the
+slow corner, with the gates included. ``hclk`` drives only the AHB slave and
+its synchronizers.
+
+7. RTL freeze
+=============
+
+The RTL is frozen at M = 24 from the commit that records run r09. Its
+synthesis measures 10,912.0 um2 of standard cells (90,092 cells with the
+SRAMs), and the 53% starting utilization of section 6.1 gives a core of
+123.12 x 246.24 um and a die of 127.44 x 250.56 um (31,931.4 um2). After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and the reason is recorded with the change.

@@ -124,6 +124,15 @@ estimate_parasitics -placement
 # Reports only, so a failure in them must not stop the stage
 if {[catch {usfd_clock_report cts_pre_repair} message]} { puts "usfd cts: report failed: $message" }
 
+# Clock buffers with slow edges
+# The placement estimate reads clock edges about 15 ps faster than global
+# route, hence the lower limit here.
+source $::env(USFD_FLOW)/clock_slew.tcl
+if {[usfd_upsize_clock_buffers cts 45.0]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Timing repair
 repair_timing_helper
 detailed_placement
