@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 .PHONY: checks test_checks check_slvt check_util check_clock check_power \
-	test_check_slvt test_check_util test_check_clock test_check_power
+	test_check_slvt test_check_util test_check_clock test_check_power power_sim
 
 CHECK_DB   ?= $(BUILD)/final.odb
 CHECK_SPEF ?=
@@ -100,18 +100,27 @@ $(POWER)/ICGx1_ASAP7_75t_%.sv: sim/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(POWER)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/' $< > $@
 
-# Verilator 5.046 stops with an internal error in its localize step on
-# this bench with the flat netlist, so that step is switched off.
+# Verilator 5.046 stops on the flat netlist with an internal error in its
+# localize step, and crashes with that step alone switched off. Without
+# localize, gate and DFG optimization it builds.
+POWER_VERILATOR_FLAGS ?= -fno-localize -fno-gate -fno-dfg
+
 power_sim: $(POWER_MODELS)
 	@mkdir -p $(POWER_RUN)
-	USFD_DB=$(POWER_DB) USFD_NETLIST=$(POWER_RUN)/usfd.v USFD_CASE=$(POWER_CASE) \
+	USFD_DB=$(POWER_DB) USFD_NETLIST=$(POWER_RUN)/usfd.v.new USFD_CASE=$(POWER_CASE) \
 		$(OPENROAD_CHECK) scripts/power_netlist.tcl 2>&1 | tee $(POWER_RUN)/netlist.log
-	rm -rf $(POWER_RUN)/obj
-	verilator --binary --timing --trace -j $(NUM_CORES) $(POWER_VERILATOR_FLAGS) \
-		-Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --Mdir $(POWER_RUN)/obj -o sim \
-		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-		$(POWER_BENCH) sim/usfd_activity.sv $(POWER_RUN)/usfd.v $(addprefix -v ,$(POWER_MODELS)) \
-		> $(POWER_RUN)/build.log 2>&1 || { tail -20 $(POWER_RUN)/build.log; echo "FAIL power: netlist bench does not build"; exit 1; }
+
+	# The bench is built again only when the netlist changes.
+	if cmp -s $(POWER_RUN)/usfd.v.new $(POWER_RUN)/usfd.v && [ -x $(POWER_RUN)/obj/sim ]; then \
+		rm $(POWER_RUN)/usfd.v.new; echo "netlist unchanged, $(POWER_RUN)/obj/sim kept"; \
+	else \
+		mv $(POWER_RUN)/usfd.v.new $(POWER_RUN)/usfd.v; rm -rf $(POWER_RUN)/obj; \
+		verilator --binary --timing --trace -j $(NUM_CORES) $(POWER_VERILATOR_FLAGS) \
+			-Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --Mdir $(POWER_RUN)/obj -o sim \
+			-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+			$(POWER_BENCH) sim/usfd_activity.sv $(POWER_RUN)/usfd.v $(addprefix -v ,$(POWER_MODELS)) \
+			> $(POWER_RUN)/build.log 2>&1 || { tail -20 $(POWER_RUN)/build.log; echo "FAIL power: netlist bench does not build"; exit 1; }; \
+	fi
 
 	# Full run for the windows, then one run for each window
 	$(POWER_RUN)/obj/sim +test=workload +period_ns=1.25 > $(POWER_RUN)/workload.log 2>&1 || true
@@ -128,5 +137,10 @@ power_sim: $(POWER_MODELS)
 	done
 
 check_power: power_sim
+	@mkdir -p $(CHECKS)
 	USFD_DB=$(POWER_DB) USFD_SPEF=$(POWER_SPEF) USFD_RUN=$(POWER_RUN) \
 		$(OPENROAD_CHECK) scripts/check_power.tcl 2>&1 | tee $(CHECKS)/power.log
+
+test_check_power:
+	$(MAKE) --no-print-directory power_sim POWER_CASE=tests/cases/power_gates_open.tcl POWER_RUN=$(POWER)/case
+	$(call reject,check_power,tests/cases/power_gates_open.tcl,$(CHECKS)/power_case.log,^FAIL power: idle,$(POWER_DB),USFD_RUN=$(POWER)/case USFD_SPEF=$(POWER_SPEF))

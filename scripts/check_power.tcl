@@ -1,0 +1,126 @@
+# ---------------------------------------------------------------
+# check_power.tcl : idle standard-cell power against full load
+# ---------------------------------------------------------------
+
+# Run from the project root after the netlist bench of mk/checks.mk.
+# USFD_DB names the database, USFD_RUN the folder with workload.log,
+# load.vcd and idle.vcd, and USFD_SPEF may name extracted parasitics.
+# USFD_CASE names the case that the netlist of USFD_RUN was written with.
+
+proc verdict {ok text} {
+  puts "[expr {$ok ? "PASS" : "FAIL"}] power: $text"
+  exit [expr {!$ok}]
+}
+
+foreach name {USFD_DB USFD_RUN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { verdict 0 "$name is not set" }
+}
+set run $::env(USFD_RUN)
+foreach file [list $::env(USFD_DB) $run/workload.log $run/load.vcd $run/idle.vcd] {
+  if {![file exists $file]} { verdict 0 "missing $file" }
+}
+set spef ""
+if {[info exists ::env(USFD_SPEF)] && $::env(USFD_SPEF) ne ""} {
+  set spef $::env(USFD_SPEF)
+  if {![file exists $spef]} { verdict 0 "no parasitics at '$spef'" }
+}
+
+# ---------------------------------------------------------------
+# Windows
+# ---------------------------------------------------------------
+
+# The netlist must pass the workload, or its activity is not the design's.
+set log [open $run/workload.log]
+set lines [split [string trim [read $log]] "\n"]
+close $log
+set windows {}
+set passed 0
+foreach line $lines {
+  if {[regexp {^FIGURE (\w+_ns) ([0-9]+)$} $line -> name value]} { dict set windows $name $value }
+  if {$line eq "BENCH PASS"} { set passed 1 }
+  if {[string match "BENCH FAIL*" $line]} { set passed 0; break }
+}
+if {!$passed} { verdict 0 "the workload does not pass on the netlist ($run/workload.log)" }
+foreach name {load_start_ns load_end_ns idle_start_ns idle_end_ns} {
+  if {![dict exists $windows $name]} { verdict 0 "no FIGURE $name in $run/workload.log" }
+}
+set load_ns [expr {[dict get $windows load_end_ns] - [dict get $windows load_start_ns]}]
+set idle_ns [expr {[dict get $windows idle_end_ns] - [dict get $windows idle_start_ns]}]
+puts [format "full load %d to %d ns (%d clk cycles), idle %d to %d ns (%d clk cycles)" \
+  [dict get $windows load_start_ns] [dict get $windows load_end_ns] [expr {round($load_ns / 1.25)}] \
+  [dict get $windows idle_start_ns] [dict get $windows idle_end_ns] [expr {round($idle_ns / 1.25)}]]
+
+# ---------------------------------------------------------------
+# Typical corner
+# ---------------------------------------------------------------
+
+# Power is taken at TT, 0.7 V, 25 C, the corner of the standby budget and
+# of the SRAM views.
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_TT_nldm_*.lib*]] {
+  read_liberty $lib
+}
+foreach macro {fakeram_256x64 fakeram7_64x256} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(USFD_DB)
+puts "database: $::env(USFD_DB)"
+if {[info exists ::env(USFD_CASE)] && $::env(USFD_CASE) ne ""} {
+  puts "case: $::env(USFD_CASE)"
+  source $::env(USFD_CASE)
+}
+set ::clock_tree_built 1
+read_sdc constraints/usfd_func.sdc
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+if {$spef ne ""} {
+  read_spef $spef
+  puts "parasitics: $spef"
+} elseif {[llength [[[ord::get_db_block] findNet clk] getGuides]]} {
+  estimate_parasitics -global_routing
+  puts "parasitics: estimated from the global route"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "parasitics: estimated from placement"
+}
+
+# ---------------------------------------------------------------
+# Power of each window
+# ---------------------------------------------------------------
+
+# Standard-cell power is the total less the macro and pad groups.
+proc cell_power {window} {
+  global run
+  read_vcd -scope usfd_tb/dut $run/$window.vcd
+  sta::redirect_string_begin
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  puts "$window window:"
+  puts -nonewline $annotation
+  sta::redirect_string_begin
+  report_power
+  set report [sta::redirect_string_end]
+  set groups {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+      if {![string is double -strict $total]} { verdict 0 "unparsed power line '$line'" }
+      dict set groups $group $total
+    }
+  }
+  foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![dict exists $groups $group]} { verdict 0 "no $group row in the power report of the $window window" }
+  }
+  puts -nonewline $report
+  return [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
+}
+
+set load [cell_power load]
+set idle [cell_power idle]
+if {$load <= 0.0} { verdict 0 "no standard-cell power under full load" }
+
+set limit 14.0
+set share [expr {100.0 * $idle / $load}]
+puts [format "standard-cell power: full load %.3f mW, idle %.3f mW" [expr {$load * 1e3}] [expr {$idle * 1e3}]]
+verdict [expr {$share <= $limit}] [format "idle %.2f%% of full load, limit %.1f%%" $share $limit]
