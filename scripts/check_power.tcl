@@ -99,6 +99,13 @@ proc cell_power {window} {
   set annotation [sta::redirect_string_end]
   puts "$window window:"
   puts -nonewline $annotation
+  if {![regexp {vcd\s+([0-9]+)} $annotation -> annotated] || ![regexp {unannotated\s+([0-9]+)} $annotation -> missing]} {
+    verdict 0 "unparsed activity annotation of the $window window"
+  }
+  # The sign-off power check asks the same share of its own workload.
+  if {$annotated < 0.95 * ($annotated + $missing)} {
+    verdict 0 "the $window window annotates $annotated of [expr {$annotated + $missing}] pins, under 95%"
+  }
   sta::redirect_string_begin
   report_power
   set report [sta::redirect_string_end]
