@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
 	check_floorplan test_check_floorplan early report_place \
-	cts grt route eco final clean_cts clean_grt power_sources signoff
+	cts grt route eco final clean_cts clean_grt power_sources signoff test_checks
 
 all: place
 
@@ -155,8 +155,8 @@ test_check_floorplan:
 # The layout from the committed sources, the sign-off command and the
 # project's own checks. A failing check does not stop the ones after it;
 # the target fails if any of them failed.
-OWN_CHECKS := xsim test_xsim scan_shift test_scan_shift check_clock check_slvt \
-	check_util check_power check_pins check_liberty
+OWN_CHECKS := xsim scan_shift check_clock check_slvt check_util check_power \
+	check_pins check_liberty
 
 signoff: final views
 	@status=0; \
@@ -169,6 +169,10 @@ signoff: final views
 		fi; \
 	done; \
 	exit $$status
+
+# Each own check on its bad input, which it must reject
+test_checks: test_xsim test_scan_shift test_check_clock test_check_slvt \
+	test_check_util test_check_power test_check_pins test_check_liberty
 
 # IR-drop feed points of the sign-off configuration, from the grid
 power_sources:
