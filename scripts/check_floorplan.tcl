@@ -44,11 +44,13 @@ foreach name {USFD_FLOORPLAN USFD_PLACED} {
 
 # Flow settings
 set settings {}
-set config [open flow/usfd/config.mk]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} { dict set settings $key $value }
+foreach file {flow/usfd/config.mk flow/usfd/place.mk flow/usfd/route.mk} {
+  set config [open $file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} { dict set settings $key $value }
+  }
+  close $config
 }
-close $config
 foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   need [expr {[dict exists $settings $key] ? [dict get $settings $key] : ""}] "setting $key"
 }
