@@ -97,10 +97,17 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.sha
 # nets of new, resized or moved cells are routed again.
 eco: $(BUILD)/eco.odb
 
+# ECO=0 passes the routed database on unchanged.
+ECO ?= 1
+
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.sha
+ifeq ($(ECO),1)
 	cp $(BUILD)/route.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	cp $(RESULTS)/5_2_eco.odb $@
+else
+	cp $(BUILD)/route.odb $@
+endif
 
 # Fill, extraction and the stream. The final netlist leaves out the
 # physical-only cells.
