@@ -234,8 +234,12 @@ database that fails the check without the case shows nothing new.
 7. Open
 =======
 
-Gate-level simulation is not yet run. The scan shift simulation has not yet
-run on the routed final database. TRACE lasts 22 cycles, which is shorter
+In run r09 the sign-off command's gate-level simulation passed every bench
+run on the synthesized and the final netlist, and the scan shift simulation
+passed all eight chains of the final database (lengths 1,176 to 1,178 on
+``clk`` and 87 on ``hclk``). ``check_power`` stopped on the final netlist
+with a Tcl error while reading the load window's power report, so idle power
+is not measured on the routed layout. TRACE lasts 22 cycles, which is shorter
 than the bench's status poll, so ``ahb_errors`` prints that TRACE ended
 before its refused reads were checked. The refusal of ``SOFT``, ``LIST`` and
 ``TBDATA`` reads in TRACE is therefore not exercised by any run.

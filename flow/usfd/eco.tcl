@@ -31,6 +31,39 @@ if {$setup >= 0 && $hold >= 0} {
   exit
 }
 
+# Threshold swap on the failing paths
+# An SLVT cell has the footprint and pins of its LVT and RVT twins, so the
+# cells of each failing setup path become SLVT without moving a wire.
+proc usfd_swap_failing_paths {} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} continue
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster eq "NULL"} continue
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  return $swapped
+}
+set swapped [usfd_swap_failing_paths]
+
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+puts [format "usfd eco: %d cells to SLVT, setup %.2f ps, hold %.2f ps" $swapped [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+if {$setup >= 0 && $hold >= 0} {
+  usfd_timing_report eco
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  exit
+}
+
 # Cells before repair
 set before {}
 foreach inst [$block getInsts] {

@@ -9,75 +9,86 @@ the soft values with the eight USF codewords over the four bursts of a radio
 block. It is hardened as one ASAP7 macro at 800 MHz with four SRAMs, and the
 modem places four copies abutted west to east.
 
-<img src="doc/images/usfd_place.png" width="160" alt="usfd placed layout">
+<img src="doc/images/usfd_layout.png" width="160" alt="usfd routed layout">
 
-The picture shows the placed macro of run r04 (122 x 244 um core, burst
-buffers at the west edge and traceback memories in the north corners). It is written by `scripts/layout_picture.tcl`.
+The picture shows the routed macro of run r09 (127.44 x 250.56 um die, burst
+buffers at the west edge, traceback memories in the north corners, cells
+coloured by unit, routing on M4 to M7). It is written by
+`scripts/layout_picture.tcl`.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size with
-M = 24 and passes its bench and the mutant check. The macro is placed on the
-designed floorplan, its clock trees are built and it is globally routed on M2
-to M7 with no overflow and setup met at the slow corner. Detailed routing, the
-GDS, the hand-off views and the whole sign-off run are open, so most targets
-below are not yet measured by the sign-off command. Open misses stand in
-`signoff/pending`.
+The design is **not signed off**. The RTL is complete at full size with M = 24,
+frozen, and passes its bench, mutant and coverage checks. The macro is laid
+out to GDS on the designed floorplan and the whole `signoff run` (both
+modes, every corner, IR drop from the chip grid's feed points) gave
+`SIGNOFF FAIL usfd (not signed off): 25 passed; failed: slack, clocks,
+electrical` on run r09. DRC, LVS, routing, gate-level simulation, RTL and
+netlist equivalence, crossings, power and IR drop passed. One setup endpoint
+misses by 15.9 ps (met at +6.56 ps by the scripted ECO of run r10, which is
+not yet filled or signed off), 14 clock pins are 1.4 ps over the clock-slew
+limit at TT, and 29 pins of one net are over the 320 ps slew limit.
 
-The following table lists the specification's targets against the measured
-results. The flow runs r04 to r06 used the RTL of commit f6ca735
-with the flow scripts as committed in 462912c, and the bench figures come from
-`signoff run --only lock,design,bench` at commit 5100086. Each run has a
-record in `runs/`.
+The RTL is frozen at M = 24 (specification section 7). The following table
+lists the specification's targets against run r09, which built the layout
+from commit 0fb6f75 with `make final` and judged it with
+`signoff run signoff/usfd.toml` and the project's own checks. `usfd` is one
+flat level, so its flat timing is the level's own timing. Each run has a
+record in `runs/`, and every open item stands in `signoff/pending`.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Setup, `clk` at SS with OCV | 0 ps | +0.35 ps WNS, global-route parasitics | r06 | open: not routed |
-| Hold at SS and FF | 0 ps | +20.0 ps (SS), +10.0 ps (FF), global route | r06 | open: not routed |
-| Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | bench workload | met |
-| Search cycles a radio block | 50,000 | 37,164 | bench workload | met |
-| Cells, planned about 48,000 | 96,000 in sign-off | 86,698 synthesized, 81,356 placed | r04 | over the plan, see below |
-| Utilization at the floorplan | 53% | 52.8% | r04 | met |
-| SLVT share of cells | 28% | 28.00% | r06 | met, no margin |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 378.4 ps, 59.8 ps | r06 | insertion missed (pending) |
-| Idle power against full load | 14% | not measured | | open |
-| Static IR drop | 2% a rail | not measured | | open |
-| Signal layers | M1 to M7 | M2 to M7 in global route, M8 and M9 empty | r06 | open: not routed |
-| Sample pin matching | every pin | held by `scripts/check_floorplan.tcl` on the placed design, and by `scripts/check_pins.py` on the LEF abstract of the detailed route (36 of 36 pins connect in two abutted copies) | r04, v02 | met |
-| Liberty port arcs against extraction | 10 ps | setup, hold and insertion delay within 0.01 ps; late clock to output within 10 ps but for `scan_out[6]` at FF (10.0 ps); early clock to output up to 46.3 ps over, since the model holds the late value only. Detailed route before fill, extracted | v02 | missed (pending) |
+| Target | Limit | Measured (r09) | State |
+|---|---|---|---|
+| Setup, `clk` at SS with OCV | 0 ps | -15.9 ps on one endpoint (r10 ECO: +6.56 ps, not signed off) | missed (pending) |
+| Hold at FF | 0 ps | +8.9 ps | met |
+| Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | met |
+| Search cycles a radio block | 50,000 | 37,164 | met |
+| Cells, planned about 48,000 | 96,000 in sign-off | 90,088 synthesized, 89,371 placed | over the plan, see below |
+| Utilization at the floorplan | 53% | 53.28% (`check_util`) | met |
+| SLVT share of cells | 28% | 25.85% (`check_slvt`) | met |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 296.7 ps, 56.7 ps at SS, root gates included (`check_clock`) | met |
+| Clock-pin slew (sign-off) | 60 ps at TT | 61.4 ps on 14 pins | missed (pending) |
+| Signal slew (sign-off) | 320 ps | 406 ps on 29 pins of one net | missed (pending) |
+| Idle power against full load | 14% | check stopped on the final netlist; 13.71% on an earlier clock-tree database | open (pending) |
+| Static IR drop | 2% a rail | 0.68% (4.7 mV), 26.2 mW with 2.5 mW a SRAM | met |
+| Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
+| Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact (`check_pins`) | met |
+| Liberty port arcs against extraction | 10 ps | setup, hold and insertion within 0.01 ps; early clock to output up to 28.9 ps over at SS (`check_liberty`) | missed (pending) |
+| Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,178 flops (`scan_shift`) | met |
+| Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 
 The plan estimated 48,000 cells at M = 32. The first synthesis at M = 32 gave
 96,637 cells, so M is set to 24, the lowest value of the allowed range, which
-comes nearest to the plan. The list (16,336 cells), the branch metrics
-(17,764), the register bank (14,639) and the MAC lanes (13,299) carry most of
-it.
+comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 
 ## Open work
 
-- Detailed routing, fill, GDS, the final netlist and SPEF, and the hand-off
-  views from the final database. `make views` and its checks run on any
-  stage, and have run on the global and the detailed route so far.
-- The whole `signoff run signoff/usfd.toml` in both modes and at every
-  corner, with IR drop from the chip grid's feed points.
-- The `clk` insertion delay (pending).
-- The project's own scripts for the targets that the command does not
-  measure: the scan
-  shift simulation on the final database (it passes on the placed,
-  clock-tree and globally routed databases), idle against full-load power, the abutment of two LEF
-  copies, and the Liberty arcs against extraction.
-- RTL freeze.
+- Take the r10 ECO (threshold swap of the failing setup path) through fill,
+  GDS and a full sign-off run, and clear the clock-pin slew (a lower limit
+  for widening clock buffers after the tree) and the signal slew (a slew
+  margin at global route, or an ECO that can route resized cells; the
+  scripted ECO's detailed route reached 37 GB and was stopped).
+- Idle power on the routed netlist: `check_power` stopped with a Tcl error.
+- Early clock-to-output arcs in the Liberty models (one model holds the late
+  value only).
+- Survivor mutants and the TRACE refusals that no run reaches, as listed in
+  `doc/verification.rst`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, timing ECO on the routed database, fill, extraction and GDS |
+| `make views` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
+| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks |
+| `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make cts`, `make grt` | Clock tree and global route from the placed database |
-| `make xsim`, `make test_xsim` | Four-state Icarus simulation after reset, and its failing case |
+| `make xsim` | Four-state Icarus simulation after reset |
+| `make scan_shift` | Scan shift simulation through every chain |
+| `make check_clock`, `check_slvt`, `check_util`, `check_power` | Clock latency, SLVT share, utilization and idle power |
+| `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, Liberty arcs against the extracted macro |
+| `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan_shift` | Scan shift simulation through every chain of `build/usfd/final.odb`, or of `USFD_DB` |
-| `make test_scan_shift` | The scan shift simulation's rejection cases |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
 | `bash .ci/run` | The continuous-integration checks (the test command) |
 
@@ -86,15 +97,15 @@ it.
 The project needs the installed `signoff` command, which is the sign-off of
 this design: only its `SIGNOFF PASS` counts as signed off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-Verilator, Icarus Verilog 13, OpenROAD and Python 3 with NumPy.
+Verilator, Icarus Verilog 13, OpenROAD, KLayout and Python 3 with NumPy.
 
 ## Documents
 
-- `doc/specification.rst`: function, clocks, cycle budget, floorplan and clocking.
+- `doc/specification.rst`: function, clocks, cycle budget, floorplan, clocking and RTL freeze.
 - `doc/interface.rst`: ports, registers, resets, handshakes and requests that meet.
 - `doc/units.rst`: the unit partition and internal interfaces.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
-- `doc/verification.rst`: the bench runs, the mutant survivors and what is not yet run.
+- `doc/verification.rst`: the bench runs, mutants, coverage, the own checks and what is not yet run.
 - `doc/integration.rst`: the hand-off views, how the timing models are written and their checks.
 - `runs/`: the table of runs and a record of each run that decided something.
