@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins
 	$(wildcard constraints/*)
 PLACE_INPUTS     := flow/usfd/chains.tcl
 CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl clock_slew.tcl)
-GRT_INPUTS       := flow/usfd/grt.tcl
+GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/clock_slew.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl

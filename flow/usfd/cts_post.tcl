@@ -125,10 +125,14 @@ estimate_parasitics -placement
 if {[catch {usfd_clock_report cts_pre_repair} message]} { puts "usfd cts: report failed: $message" }
 
 # Clock buffers with slow edges
-# The placement estimate reads clock edges about 15 ps faster than global
-# route, hence the lower limit here.
+# The placement estimate reads clock edges 15 to 20 ps faster than the
+# routed layout at the typical corner (run r09), hence the low limits here.
 source $::env(USFD_FLOW)/clock_slew.tcl
-if {[usfd_upsize_clock_buffers cts 45.0]} {
+if {[usfd_upsize_clock_buffers cts 40.0]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {[usfd_split_clock_leaves cts 45.0]} {
   detailed_placement
   estimate_parasitics -placement
 }

@@ -37,6 +37,7 @@ export HOLD_SLACK_MARGIN  = 15
 # Global route
 # ---------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = $(USFD_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(USFD_FLOW)/grt.tcl
 
 # ---------------------------------------------------------------
