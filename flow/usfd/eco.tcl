@@ -25,86 +25,76 @@ set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 puts [format "usfd eco: before repair, setup %.2f ps, hold %.2f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
   puts "usfd eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
   exit
 }
 
-# Threshold swap on the failing paths
-# An SLVT cell has the footprint and pins of its LVT and RVT twins, so the
-# cells of each failing setup path become SLVT without moving a wire.
+# Threshold swap
+# An SLVT cell has the footprint and pins of its LVT and RVT twins, so a
+# swap moves no wire and needs no new routing. The cells of each failing
+# setup path and the drivers of nets over the slew limit become SLVT.
+proc usfd_faster {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} { return 0 }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} { return 0 }
+  $inst swapMaster $faster
+  return 1
+}
+
 proc usfd_swap_failing_paths {} {
   set swapped 0
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set cell [get_cells -quiet -of_objects $pin]
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell eq ""} continue
       set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL"} continue
-      set name [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
-      set faster [[ord::get_db] findMaster ${stem}SL]
-      if {$faster eq "NULL"} continue
-      $inst swapMaster $faster
-      incr swapped
+      if {$inst ne "NULL"} { incr swapped [usfd_faster $inst] }
     }
   }
   return $swapped
 }
-set swapped [usfd_swap_failing_paths]
 
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
-puts [format "usfd eco: %d cells to SLVT, setup %.2f ps, hold %.2f ps" $swapped [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-if {$setup >= 0 && $hold >= 0} {
-  usfd_timing_report eco
-  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
-  exit
-}
-
-# Cells before repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-usfd_upsize_clock_buffers eco
-
-# Repair on the extracted wires
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
-check_placement -verbose
-
-# New, resized or moved cells lose the wires of their nets, which the
-# incremental global route and the detailed router then route again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+proc usfd_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
   }
+  return [lsort -unique $pins]
 }
-set rerouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "usfd eco: [dict size $touched] nets touched, $rerouted wires removed"
-global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
-usfd_extract
+proc usfd_swap_slow_drivers {pins} {
+  set swapped 0
+  foreach name $pins {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL"} { incr swapped [usfd_faster $inst] }
+    }
+  }
+  return $swapped
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set slow [usfd_slew_violators]
+  set swapped [expr {[usfd_swap_failing_paths] + [usfd_swap_slow_drivers $slow]}]
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set over  [llength [usfd_slew_violators]]
+  puts [format "usfd eco: round %d, %d cells to SLVT, setup %.2f ps, hold %.2f ps, %d pins over the slew limit" \
+    $round $swapped [expr {$setup * 1e12}] [expr {$hold * 1e12}] $over]
+  if {$swapped == 0 || ($setup >= 0 && $hold >= 0 && $over == 0)} break
+}
+if {$setup < 0 || $hold < 0 || $over > 0} {
+  puts "usfd eco: not met by the threshold swap"
+}
 usfd_timing_report eco
-usfd_clock_report eco
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
