@@ -328,8 +328,10 @@ centre of its registers. Clock nets are routed on M6 and M7, and the leaves
 serve up to 40 registers within 40 um. Each SRAM clock pin has its own buffer
 beside the pin, fed from the level above the nearest free leaf, so that the
 SRAM is clocked with its registers. A clock buffer whose sinks see edges
-slower than 55 ps at the slow corner after global route is replaced by a
-BUFx24. Insertion delay must stay within 350 ps and skew within 80 ps at the
+slower than 40 ps at the slow corner in the placement estimate is replaced
+by a BUFx24, and a leaf still slower than 45 ps is cut in two, each half
+with its own buffer, because the routed edges at the typical corner came
+15 to 20 ps slower than that estimate (run r09). Insertion delay must stay within 350 ps and skew within 80 ps at the
 slow corner, with the gates included. ``hclk`` drives only the AHB slave and
 its synchronizers.
 

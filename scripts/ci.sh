@@ -8,11 +8,21 @@ passed=0
 failed=0
 mkdir -p build/ci
 
-step() {
+run() {
   local name=$1
   shift
-  echo "=== $name"
+  rm -f "build/ci/$name.status"
   if "$@" > "build/ci/$name.log" 2>&1; then
+    echo pass > "build/ci/$name.status"
+  else
+    echo fail > "build/ci/$name.status"
+  fi
+}
+
+result() {
+  local name=$1
+  echo "=== $name"
+  if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = pass ]; then
     echo "PASS $name"
     passed=$((passed + 1))
   else
@@ -23,15 +33,21 @@ step() {
   grep -E "^SIGNOFF " "build/ci/$name.log" || true
 }
 
+step() {
+  run "$@"
+  result "$1"
+}
+
 # Reference model
 step model python3 model/test_model.py
 
-# Function checks on the RTL
-step signoff_function signoff run signoff/usfd.toml -j 8 \
-  --only "${USFD_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/ci/signoff_function
-
-# Flow through placement
-step place make place NUM_CORES=6
+# Function checks on the RTL, and the flow through placement beside them
+run signoff_function signoff run signoff/usfd.toml -j 8 \
+  --only "${USFD_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/ci/signoff_function &
+run place make place NUM_CORES=6
+wait
+result signoff_function
+result place
 
 # Floorplan and scan targets on the placed design, and the check's own case
 step check_floorplan make check_floorplan NUM_CORES=4
