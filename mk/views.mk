@@ -53,7 +53,8 @@ VIEWS_INPUTS = $(USFD_DB) $(foreach corner,ss tt ff,$(USFD_SPEF_$(corner))) \
 # ---------------------------------------------------------------
 
 VIEW_FILES := $(addprefix $(VIEWS)/,usfd.gds usfd.lef usfd.v usfd.sdc \
-	usfd_ss.lib usfd_tt.lib usfd_ff.lib usfd_ss.spef usfd_tt.spef usfd_ff.spef)
+	usfd_ss.lib usfd_tt.lib usfd_ff.lib usfd_ss_min.lib usfd_tt_min.lib usfd_ff_min.lib \
+	usfd_ss.spef usfd_tt.spef usfd_ff.spef)
 
 views: $(VIEW_FILES)
 
@@ -76,15 +77,17 @@ $(VIEWS)/usfd.lef $(VIEWS)/usfd.v $(VIEWS)/usfd.sdc &: $(BUILD)/views.sha $(call
 		$(OPENROAD_VIEW) flow/usfd/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
 
 # One session a corner, since a model written with several corners loaded
-# takes the slow corner's clock-to-output. The model is timed without
+# takes the slow corner's clock-to-output. The late model is timed without
 # output load, as write_timing_model adds the load from its own tables.
+# The early model (_min) is written in the same session.
 define timing_model
-$(VIEWS)/usfd_$(1).lib: $(BUILD)/views.sha $(call view_spef,$(1))
+$(VIEWS)/usfd_$(1).lib $(VIEWS)/usfd_$(1)_min.lib &: $(BUILD)/views.sha $(call view_spef,$(1))
 	@mkdir -p $(VIEWS)/logs
 	USFD_DB=$(USFD_DB) USFD_SPEF=$(call view_spef,$(1)) USFD_LIBS="$$(call view_libs,$(1))" \
-	USFD_CORNER=$(1) USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_OUTPUT_LOAD=0 USFD_LIBERTY=$$@.new \
+	USFD_CORNER=$(1) USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_OUTPUT_LOAD=0 \
+	USFD_LIBERTY=$(VIEWS)/usfd_$(1).lib.new USFD_LIBERTY_MIN=$(VIEWS)/usfd_$(1)_min.lib \
 		$(OPENROAD_VIEW) flow/usfd/timing_model.tcl 2>&1 | tee $(VIEWS)/logs/timing_model_$(1).log
-	mv $$@.new $$@
+	mv $(VIEWS)/usfd_$(1).lib.new $(VIEWS)/usfd_$(1).lib
 endef
 $(foreach corner,ss tt ff,$(eval $(call timing_model,$(corner))))
 
@@ -95,9 +98,9 @@ $(VIEWS)/usfd_%.spef: $$(call view_spef,$$*)
 # Liberty models against the extracted macro
 # ---------------------------------------------------------------
 
-# The macro is timed once a corner. Its arcs are compared with the model
-# of that corner at the same input slew and at the specification's output
-# load of 10 fF.
+# The macro is timed once a corner. Its late arcs are compared with the
+# model of that corner and its early arcs with the early model, at the same
+# input slew and at the specification's output load of 10 fF.
 OUTPUT_LOAD := 10
 
 define macro_arcs
@@ -112,25 +115,37 @@ $(foreach corner,ss tt ff,$(eval $(call macro_arcs,$(corner))))
 
 CHECK_MODEL = USFD_CHECK_STEP=model sta -no_init -no_splash -exit scripts/check_liberty.tcl
 
-check_liberty: $(foreach corner,ss tt ff,$(VIEWS)/usfd_$(corner).lib $(VIEWS)/check/macro_$(corner).arcs)
+check_liberty: $(foreach corner,ss tt ff,$(VIEWS)/usfd_$(corner).lib $(VIEWS)/usfd_$(corner)_min.lib \
+		$(VIEWS)/check/macro_$(corner).arcs)
 	@failed=0; \
 	for corner in ss tt ff; do \
-		USFD_LIBERTY=$(VIEWS)/usfd_$$corner.lib USFD_ARCS=$(VIEWS)/check/macro_$$corner.arcs \
+		USFD_LIBERTY=$(VIEWS)/usfd_$$corner.lib USFD_LIBERTY_MIN=$(VIEWS)/usfd_$${corner}_min.lib \
+		USFD_ARCS=$(VIEWS)/check/macro_$$corner.arcs \
 			$(CHECK_MODEL) 2>&1 | tee $(VIEWS)/check/check_liberty_$$corner.log || failed=1; \
 	done; \
 	exit $$failed
 
-# The case moves one setup arc of the slow model by 20 ps. The check must
-# fail on it, and on that arc.
-test_check_liberty: $(VIEWS)/usfd_ss.lib $(VIEWS)/check/macro_ss.arcs
+# The first case moves one setup arc of the slow late model by 20 ps, the
+# second one early clock-to-output table of the slow early model. The
+# check must fail on each, and on that arc.
+test_check_liberty: $(VIEWS)/usfd_ss.lib $(VIEWS)/usfd_ss_min.lib $(VIEWS)/check/macro_ss.arcs
 	awk -f tests/cases/liberty_shifted_arc.awk $(VIEWS)/usfd_ss.lib > $(VIEWS)/check/usfd_ss_shifted.lib
-	@if USFD_LIBERTY=$(VIEWS)/check/usfd_ss_shifted.lib USFD_ARCS=$(VIEWS)/check/macro_ss.arcs \
+	@if USFD_LIBERTY=$(VIEWS)/check/usfd_ss_shifted.lib USFD_LIBERTY_MIN=$(VIEWS)/usfd_ss_min.lib \
+		USFD_ARCS=$(VIEWS)/check/macro_ss.arcs \
 		$(CHECK_MODEL) > $(VIEWS)/check/check_liberty_case.log 2>&1; then \
 		echo "FAIL check_liberty passed the shifted arc"; exit 1; \
 	fi
 	@grep "^  over: setup smp_in\[17\] clk" $(VIEWS)/check/check_liberty_case.log
 	@grep "^check_liberty .*: FAIL$$" $(VIEWS)/check/check_liberty_case.log
-	@echo "PASS check_liberty rejects the shifted arc"
+	awk -f tests/cases/liberty_shifted_early_arc.awk $(VIEWS)/usfd_ss_min.lib > $(VIEWS)/check/usfd_ss_min_shifted.lib
+	@if USFD_LIBERTY=$(VIEWS)/usfd_ss.lib USFD_LIBERTY_MIN=$(VIEWS)/check/usfd_ss_min_shifted.lib \
+		USFD_ARCS=$(VIEWS)/check/macro_ss.arcs \
+		$(CHECK_MODEL) > $(VIEWS)/check/check_liberty_early_case.log 2>&1; then \
+		echo "FAIL check_liberty passed the shifted early arc"; exit 1; \
+	fi
+	@grep "^  over: clock_to_output res_data\[0\] clk rise min" $(VIEWS)/check/check_liberty_early_case.log
+	@grep "^check_liberty .*: FAIL$$" $(VIEWS)/check/check_liberty_early_case.log
+	@echo "PASS check_liberty rejects the shifted late and early arcs"
 
 # ---------------------------------------------------------------
 # Sample pins on the abstract
