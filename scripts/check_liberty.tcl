@@ -6,8 +6,9 @@
 #   USFD_CHECK_STEP=macro  openroad -exit scripts/check_liberty.tcl
 #     times the macro (flow/usfd/view_corner.tcl) and writes USFD_ARCS
 #   USFD_CHECK_STEP=model  sta -exit scripts/check_liberty.tcl
-#     times USFD_LIBERTY under the same clocks, slew and load, and
-#     compares it with USFD_ARCS
+#     times the late model USFD_LIBERTY and the early model
+#     USFD_LIBERTY_MIN under the same clocks, slew and load, and
+#     compares them with USFD_ARCS
 # Values are in ps. Setup and hold are the margins of the port against the
 # clock pin (data delay less clock latency plus the register's own check),
 # as a Liberty check arc states them. Delays are taken along each path from
@@ -169,7 +170,8 @@ if {$step ne "model"} { stop "USFD_CHECK_STEP is $step, not macro or model" }
 # ---------------------------------------------------------------
 
 set liberty [need USFD_LIBERTY]
-foreach file [list $liberty $arcs_file] {
+set liberty_min [need USFD_LIBERTY_MIN]
+foreach file [list $liberty $liberty_min $arcs_file] {
   if {![file readable $file]} { stop "cannot read $file" }
 }
 
@@ -195,11 +197,33 @@ while {[gets $in line] >= 0} {
 close $in
 if {$slew eq "" || $load eq "" || ![dict size $clocks] || ![dict size $macro]} { stop "$arcs_file is incomplete" }
 
-# Model in a wrapper of its own
-if {[catch {read_liberty $liberty} message]} { stop "$liberty: $message" }
+# Late and early models in a wrapper of their own. The late one is linked,
+# and the early one serves the early (min) analysis.
+if {[catch {read_liberty -max $liberty} message]} { stop "$liberty: $message" }
 set cell [get_lib_cells -quiet */usfd]
 if {[llength $cell] != 1} { stop "$liberty holds no single cell usfd" }
 set library [[$cell liberty_library] name]
+
+if {[catch {read_liberty -min $liberty_min} message]} { stop "$liberty_min: $message" }
+set cell_min {}
+foreach candidate [get_lib_cells -quiet */usfd] {
+  if {[[$candidate liberty_library] name] ne $library} { lappend cell_min $candidate }
+}
+if {[llength $cell_min] != 1} { stop "$liberty_min holds no single cell usfd of its own library" }
+set library_min [[$cell_min liberty_library] name]
+
+# Both models must have the same ports, in the same directions.
+proc port_list {cell} {
+  set ports {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    lappend ports "[get_name $port] [get_property $port direction]"
+  }
+  $iterator finish
+  return [lsort $ports]
+}
+if {[port_list $cell] ne [port_list $cell_min]} { stop "$library and $library_min differ in their ports" }
 
 set declarations {}
 set connections {}
@@ -261,7 +285,7 @@ set model [measure_arcs]
 set port_clocks {}
 dict for {name clock} $clocks { dict set port_clocks [lindex $clock 1] $name }
 set uncovered {}
-foreach arc_set [$cell timing_arc_sets] {
+foreach arc_set [concat [$cell timing_arc_sets] [$cell_min timing_arc_sets]] {
   set to [get_name [$arc_set to]]
   set from [expr {[$arc_set from] eq "NULL" ? $to : [get_name [$arc_set from]]}]
   switch [$arc_set role] {
@@ -338,7 +362,7 @@ dict for {group keys} $groups {
 foreach arc $uncovered { puts "FAIL not compared: $arc" }
 
 set passed [expr {!$over && !$missing && ![llength $uncovered] && $compared}]
-puts [format "check_liberty %s: %d arcs compared at %s ps slew, %d over %.0f ps, %d missing, %d not compared, worst %+.2f ps (%s): %s" \
-  $library $compared $slew $over $limit $missing [llength $uncovered] $worst $worst_key \
+puts [format "check_liberty %s %s: %d arcs compared at %s ps slew, %d over %.0f ps, %d missing, %d not compared, worst %+.2f ps (%s): %s" \
+  $library $library_min $compared $slew $over $limit $missing [llength $uncovered] $worst $worst_key \
   [expr {$passed ? "PASS" : "FAIL"}]]
 exit [expr {!$passed}]
