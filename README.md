@@ -52,7 +52,7 @@ record in `runs/`, and every open item stands in `signoff/pending`.
 | Static IR drop | 2% a rail | 0.68% (4.7 mV), 26.2 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | setup, hold and insertion within 0.01 ps; early clock to output up to 28.9 ps over at SS (`check_liberty`) | missed (pending) |
+| Liberty port arcs against extraction | 10 ps | 850 arcs a corner within 0.2 ps at SS, TT and FF, late and early models (`check_liberty`, run v03 on the r09 layout) | met |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,178 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 
@@ -68,8 +68,6 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
   margin at global route, or an ECO that can route resized cells; the
   scripted ECO's detailed route reached 37 GB and was stopped).
 - Idle power on the routed netlist: `check_power` stopped with a Tcl error.
-- Early clock-to-output arcs in the Liberty models (one model holds the late
-  value only).
 - Survivor mutants and the TRACE refusals that no run reaches, as listed in
   `doc/verification.rst`.
 
@@ -79,7 +77,7 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 |---|---|
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, timing ECO on the routed database, fill, extraction and GDS |
-| `make views` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
+| `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
 | `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
