@@ -76,10 +76,10 @@ $(VIEWS)/usfd.lef $(VIEWS)/usfd.v $(VIEWS)/usfd.sdc &: $(BUILD)/views.sha $(call
 	USFD_VIEWS=$(VIEWS) \
 		$(OPENROAD_VIEW) flow/usfd/abstract.tcl 2>&1 | tee $(VIEWS)/logs/abstract.log
 
-# One session a corner, since a model written with several corners loaded
-# takes the slow corner's clock-to-output. The late model is timed without
-# output load, as write_timing_model adds the load from its own tables.
-# The early model (_min) is written in the same session.
+# One session a corner writes the late and the early (_min) model, since a
+# model written with several corners loaded takes the slow corner's
+# clock-to-output. write_timing_model runs without output load, and the
+# clock-to-output tables are then timed at each load of their axis.
 define timing_model
 $(VIEWS)/usfd_$(1).lib $(VIEWS)/usfd_$(1)_min.lib &: $(BUILD)/views.sha $(call view_spef,$(1))
 	@mkdir -p $(VIEWS)/logs
