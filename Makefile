@@ -47,7 +47,7 @@ CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_r
 GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/clock_slew.tcl
-FINAL_INPUTS     := flow/usfd/final.tcl
+FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/wire_ends.py
 
 .PHONY: FORCE
 $(BUILD)/%.sha: FORCE
@@ -115,6 +115,8 @@ final: $(BUILD)/final.odb
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.sha
 	cp $(BUILD)/eco.odb $(RESULTS)/5_2_route.odb
+	openroad -python -no_init $(ROOT)/flow/usfd/wire_ends.py $(RESULTS)/5_2_route.odb 2>&1 | tee $(BUILD)/wire_ends.log
+	grep -q "^wire_ends: [0-9]* wire ends moved" $(BUILD)/wire_ends.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
