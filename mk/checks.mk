@@ -82,6 +82,7 @@ POWER_MODELS = $(POWER)/cells.v $(foreach vt,L SL,$(POWER)/ICGx1_ASAP7_75t_$(vt)
 	sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
 POWER_BENCH = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 PYTHON_EXE ?= python3
+POWER_SOURCES = sim/usfd_activity.vlt sim/usfd_activity.sv
 
 # The bench builds into a folder of its own for each case, so that a
 # case netlist never replaces the design's.
@@ -110,15 +111,16 @@ power_sim: $(POWER_MODELS)
 	USFD_DB=$(POWER_DB) USFD_NETLIST=$(POWER_RUN)/usfd.v.new USFD_CASE=$(POWER_CASE) \
 		$(OPENROAD_CHECK) scripts/power_netlist.tcl 2>&1 | tee $(POWER_RUN)/netlist.log
 
-	# The bench is built again only when the netlist changes.
-	if cmp -s $(POWER_RUN)/usfd.v.new $(POWER_RUN)/usfd.v && [ -x $(POWER_RUN)/obj/sim ]; then \
+	# The bench is built again only when the netlist or a source changes.
+	if cmp -s $(POWER_RUN)/usfd.v.new $(POWER_RUN)/usfd.v && [ -x $(POWER_RUN)/obj/sim ] \
+		&& [ -z "$$(find $(POWER_BENCH) $(POWER_SOURCES) $(POWER_MODELS) -newer $(POWER_RUN)/obj/sim)" ]; then \
 		rm $(POWER_RUN)/usfd.v.new; echo "netlist unchanged, $(POWER_RUN)/obj/sim kept"; \
 	else \
 		mv $(POWER_RUN)/usfd.v.new $(POWER_RUN)/usfd.v; rm -rf $(POWER_RUN)/obj; \
 		verilator --binary --timing --trace -j $(NUM_CORES) $(POWER_VERILATOR_FLAGS) \
 			-Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --Mdir $(POWER_RUN)/obj -o sim \
 			-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-			$(POWER_BENCH) sim/usfd_activity.sv $(POWER_RUN)/usfd.v $(addprefix -v ,$(POWER_MODELS)) \
+			$(POWER_SOURCES) $(POWER_BENCH) $(POWER_RUN)/usfd.v $(addprefix -v ,$(POWER_MODELS)) \
 			> $(POWER_RUN)/build.log 2>&1 || { tail -20 $(POWER_RUN)/build.log; echo "FAIL power: netlist bench does not build"; exit 1; }; \
 	fi
 

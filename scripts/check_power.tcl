@@ -90,10 +90,49 @@ if {$spef ne ""} {
 # Power of each window
 # ---------------------------------------------------------------
 
+# The VCD reader of OpenSTA takes the identifier after a real value for
+# a time or a value, so it stops or counts the wrong signal. A dump must
+# hold wires only, start at its window and end in the last clk cycle of
+# it, which also finds a truncated file.
+proc check_dump {window} {
+  global run windows
+  set file $run/$window.vcd
+  set dump [open $file]
+  set header ""
+  while {[gets $dump line] >= 0 && ![string match {*$enddefinitions*} $line]} {
+    if {[string match {*$var wire *} $line]} continue
+    if {[regexp {^\s*\$var\s+(\S+)\s+\S+\s+\S+\s+(\S+)} $line -> type name] && $type ni {wire reg}} {
+      close $dump
+      verdict 0 "$file declares $name as $type, which the VCD reader cannot parse"
+    }
+    append header $line "\n"
+  }
+  if {![regexp {\$timescale\s+1\s*ps\s+\$end} $header]} {
+    close $dump
+    verdict 0 "no 1 ps timescale in $file"
+  }
+  set first ""
+  while {[gets $dump line] >= 0} {
+    if {[regexp {^#([0-9]+)$} $line -> first]} break
+  }
+  seek $dump [expr {max(0, [file size $file] - 1000000)}]
+  set last [lindex [regexp -all -line -inline {^#([0-9]+)$} [read $dump]] end]
+  close $dump
+  if {$last eq ""} { verdict 0 "no time in the last megabyte of $file, so the dump is cut short" }
+  set start [expr {[dict get $windows ${window}_start_ns] * 1000}]
+  set end [expr {[dict get $windows ${window}_end_ns] * 1000}]
+  if {$first ne $start || $last > $end || $last < $end - 1250} {
+    verdict 0 "$file spans #$first to #$last ps, not the $window window #$start to #$end"
+  }
+}
+
 # Standard-cell power is the total less the macro and pad groups.
 proc cell_power {window} {
   global run
-  read_vcd -scope usfd_tb/dut $run/$window.vcd
+  check_dump $window
+  if {[catch {read_vcd -scope usfd_tb/dut $run/$window.vcd} message]} {
+    verdict 0 "read_vcd stopped on $run/$window.vcd: $message"
+  }
   sta::redirect_string_begin
   report_activity_annotation
   set annotation [sta::redirect_string_end]
@@ -109,12 +148,17 @@ proc cell_power {window} {
   sta::redirect_string_begin
   report_power
   set report [sta::redirect_string_end]
+  # Every group row must hold four finite powers, as NaN or inf would pass
+  # a plain number test.
+  set number {[0-9]\.[0-9]+e[-+][0-9]+}
   set groups {}
   foreach line [split $report "\n"] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-      if {![string is double -strict $total]} { verdict 0 "unparsed power line '$line'" }
-      dict set groups $group $total
+    if {![regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s} $line -> group]} continue
+    if {![regexp "^$group\\s+($number)\\s+($number)\\s+($number)\\s+($number)\\s+\[0-9.\]+%\$" $line -> internal switching leakage total]} {
+      verdict 0 "unparsed power line '$line' in the $window window"
     }
+    if {[dict exists $groups $group]} { verdict 0 "two $group rows in the power report of the $window window" }
+    dict set groups $group $total
   }
   foreach group {Sequential Combinational Clock Macro Pad Total} {
     if {![dict exists $groups $group]} { verdict 0 "no $group row in the power report of the $window window" }
@@ -126,6 +170,7 @@ proc cell_power {window} {
 set load [cell_power load]
 set idle [cell_power idle]
 if {$load <= 0.0} { verdict 0 "no standard-cell power under full load" }
+if {$idle < 0.0} { verdict 0 "negative standard-cell power in the idle window" }
 
 set limit 14.0
 set share [expr {100.0 * $idle / $load}]
