@@ -215,6 +215,15 @@ SS Liberty functions. The clock gate, whose Liberty view is a state table,
 takes the model in ``sim/``. The run must end in ``BENCH PASS``, and each
 window must annotate at least 95% of the netlist's pins.
 
+Only the design under test is traced (``sim/usfd_activity.vlt``), because
+Verilator dumps the whole model whatever scope ``$dumpvars`` names and the
+VCD reader of OpenSTA misreads the value of a real variable. The check
+rejects a dump that declares anything but wires, has another timescale
+than 1 ps, or does not start at its window and end in the window's last
+``clk`` cycle, so a truncated dump fails. It reads the power report with
+five digits and rejects any group row that does not hold four finite
+numbers.
+
 Each check has a case in ``tests/cases`` that its ``test_`` target must see
 rejected, as listed in the following table.
 

@@ -145,8 +145,10 @@ proc cell_power {window} {
   if {$annotated < 0.95 * ($annotated + $missing)} {
     verdict 0 "the $window window annotates $annotated of [expr {$annotated + $missing}] pins, under 95%"
   }
+  # Idle cell power is a small difference of two totals, so the report
+  # is read with five digits instead of its default three.
   sta::redirect_string_begin
-  report_power
+  report_power -digits 5
   set report [sta::redirect_string_end]
   # Every group row must hold four finite powers, as NaN or inf would pass
   # a plain number test.
