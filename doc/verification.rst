@@ -235,6 +235,9 @@ Test target            Case                        Change
 ``test_check_util``    ``util_wide_core.tcl``      Core widened by a tenth
 ``test_check_clock``   ``clock_weak_root.tcl``     Buffers on the ``clk`` port net set to BUFx2
 ``test_check_power``   ``power_gates_open.tcl``    Every clock-gate enable tied high
+``test_check_power``   ``power_dump_real.awk``     Real variable with identifier ``#(`` in the idle
+                                                   window's dump
+``test_check_power``   ``power_dump_cut.awk``      Idle window's dump cut after 100 times
 =====================  ==========================  =================================================
 
 A case only adds to what the database already misses, so a test on a
@@ -246,11 +249,11 @@ database that fails the check without the case shows nothing new.
 In run r09 the sign-off command's gate-level simulation passed every bench
 run on the synthesized and the final netlist, and the scan shift simulation
 passed all eight chains of the final database (lengths 1,176 to 1,178 on
-``clk`` and 87 on ``hclk``). ``check_power`` stopped on the final netlist
-with a Tcl error while reading the load window's power report, so idle power
-is not measured on the routed layout. TRACE lasts 22 cycles, which is shorter
-than the bench's status poll, so ``ahb_errors`` prints that TRACE ended
-before its refused reads were checked. The refusal of ``SOFT``, ``LIST`` and
+``clk`` and 87 on ``hclk``). ``check_power`` gave an idle share of 10.83% on
+the final netlist of r09 with its extracted parasitics (record p01). TRACE
+lasts 22 cycles, which is shorter than the bench's status poll, so
+``ahb_errors`` prints that TRACE ended before its refused reads were
+checked. The refusal of ``SOFT``, ``LIST`` and
 ``TBDATA`` reads in TRACE is therefore not exercised by any run.
 
 The RTL was rewritten so that Icarus elaborates it (packed-array selects).

@@ -146,3 +146,13 @@ check_power: power_sim
 test_check_power:
 	$(MAKE) --no-print-directory power_sim POWER_CASE=tests/cases/power_gates_open.tcl POWER_RUN=$(POWER)/case
 	$(call reject,check_power,tests/cases/power_gates_open.tcl,$(CHECKS)/power_case.log,^FAIL power: idle,$(POWER_DB),USFD_RUN=$(POWER)/case USFD_SPEF=$(POWER_SPEF))
+
+	# Each dump case takes the case run's load window and a changed idle window.
+	@for dump in real cut; do \
+		mkdir -p $(POWER)/dump_$$dump; \
+		cp $(POWER)/case/workload.log $(POWER)/dump_$$dump/; \
+		ln -sfn $(POWER)/case/load.vcd $(POWER)/dump_$$dump/load.vcd; \
+		awk -f tests/cases/power_dump_$$dump.awk $(POWER)/case/idle.vcd > $(POWER)/dump_$$dump/idle.vcd || exit 1; \
+	done
+	$(call reject,check_power,tests/cases/power_dump_real.awk,$(CHECKS)/power_dump_real.log,^FAIL power: .*idle.vcd declares job_cmd_ns.* as real,$(POWER_DB),USFD_RUN=$(POWER)/dump_real)
+	$(call reject,check_power,tests/cases/power_dump_cut.awk,$(CHECKS)/power_dump_cut.log,^FAIL power: .*idle.vcd spans,$(POWER_DB),USFD_RUN=$(POWER)/dump_cut)

@@ -50,6 +50,45 @@ puts [format "full load %d to %d ns (%d clk cycles), idle %d to %d ns (%d clk cy
   [dict get $windows load_start_ns] [dict get $windows load_end_ns] [expr {round($load_ns / 1.25)}] \
   [dict get $windows idle_start_ns] [dict get $windows idle_end_ns] [expr {round($idle_ns / 1.25)}]]
 
+# The VCD reader of OpenSTA takes the identifier after a real value for
+# a time or a value, so it stops or counts the wrong signal. A dump must
+# hold wires only, start at its window and end in the last clk cycle of
+# it, which also finds a truncated file.
+proc check_dump {window} {
+  global run windows
+  set file $run/$window.vcd
+  set dump [open $file]
+  set header ""
+  while {[gets $dump line] >= 0 && ![string match {*$enddefinitions*} $line]} {
+    if {[string match {*$var wire *} $line]} continue
+    if {[regexp {^\s*\$var\s+(\S+)\s+\S+\s+\S+\s+(\S+)} $line -> type name] && $type ni {wire reg}} {
+      close $dump
+      verdict 0 "$file declares $name as $type, which the VCD reader cannot parse"
+    }
+    append header $line "\n"
+  }
+  if {![regexp {\$timescale\s+1\s*ps\s+\$end} $header]} {
+    close $dump
+    verdict 0 "no 1 ps timescale in $file"
+  }
+  set first ""
+  while {[gets $dump line] >= 0} {
+    if {[regexp {^#([0-9]+)$} $line -> first]} break
+  }
+  seek $dump [expr {max(0, [file size $file] - 1000000)}]
+  set last [lindex [regexp -all -line -inline {^#([0-9]+)$} [read $dump]] end]
+  close $dump
+  if {$last eq ""} { verdict 0 "no time in the last megabyte of $file, so the dump is cut short" }
+  set start [expr {[dict get $windows ${window}_start_ns] * 1000}]
+  set end [expr {[dict get $windows ${window}_end_ns] * 1000}]
+  if {$first ne $start || $last > $end || $last < $end - 1250} {
+    verdict 0 "$file spans #$first to #$last ps, not the $window window #$start to #$end"
+  }
+}
+
+check_dump load
+check_dump idle
+
 # ---------------------------------------------------------------
 # Typical corner
 # ---------------------------------------------------------------
@@ -90,46 +129,9 @@ if {$spef ne ""} {
 # Power of each window
 # ---------------------------------------------------------------
 
-# The VCD reader of OpenSTA takes the identifier after a real value for
-# a time or a value, so it stops or counts the wrong signal. A dump must
-# hold wires only, start at its window and end in the last clk cycle of
-# it, which also finds a truncated file.
-proc check_dump {window} {
-  global run windows
-  set file $run/$window.vcd
-  set dump [open $file]
-  set header ""
-  while {[gets $dump line] >= 0 && ![string match {*$enddefinitions*} $line]} {
-    if {[string match {*$var wire *} $line]} continue
-    if {[regexp {^\s*\$var\s+(\S+)\s+\S+\s+\S+\s+(\S+)} $line -> type name] && $type ni {wire reg}} {
-      close $dump
-      verdict 0 "$file declares $name as $type, which the VCD reader cannot parse"
-    }
-    append header $line "\n"
-  }
-  if {![regexp {\$timescale\s+1\s*ps\s+\$end} $header]} {
-    close $dump
-    verdict 0 "no 1 ps timescale in $file"
-  }
-  set first ""
-  while {[gets $dump line] >= 0} {
-    if {[regexp {^#([0-9]+)$} $line -> first]} break
-  }
-  seek $dump [expr {max(0, [file size $file] - 1000000)}]
-  set last [lindex [regexp -all -line -inline {^#([0-9]+)$} [read $dump]] end]
-  close $dump
-  if {$last eq ""} { verdict 0 "no time in the last megabyte of $file, so the dump is cut short" }
-  set start [expr {[dict get $windows ${window}_start_ns] * 1000}]
-  set end [expr {[dict get $windows ${window}_end_ns] * 1000}]
-  if {$first ne $start || $last > $end || $last < $end - 1250} {
-    verdict 0 "$file spans #$first to #$last ps, not the $window window #$start to #$end"
-  }
-}
-
 # Standard-cell power is the total less the macro and pad groups.
 proc cell_power {window} {
   global run
-  check_dump $window
   if {[catch {read_vcd -scope usfd_tb/dut $run/$window.vcd} message]} {
     verdict 0 "read_vcd stopped on $run/$window.vcd: $message"
   }
