@@ -48,7 +48,7 @@ record in `runs/`, and every open item stands in `signoff/pending`.
 | Clock insertion, skew (`clk`) | 350 ps, 80 ps | 296.7 ps, 56.7 ps at SS, root gates included (`check_clock`) | met |
 | Clock-pin slew (sign-off) | 60 ps at TT | 61.4 ps on 14 pins | missed (pending) |
 | Signal slew (sign-off) | 320 ps | 406 ps on 29 pins of one net | missed (pending) |
-| Idle power against full load | 14% | check stopped on the final netlist; 13.71% on an earlier clock-tree database | open (pending) |
+| Idle power against full load | 14% | 10.83% (1.750 of 16.164 mW, final netlist with SPEF, record p01) | met |
 | Static IR drop | 2% a rail | 0.68% (4.7 mV), 26.2 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact (`check_pins`) | met |
@@ -67,7 +67,6 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
   for widening clock buffers after the tree) and the signal slew (a slew
   margin at global route, or an ECO that can route resized cells; the
   scripted ECO's detailed route reached 37 GB and was stopped).
-- Idle power on the routed netlist: `check_power` stopped with a Tcl error.
 - Early clock-to-output arcs in the Liberty models (one model holds the late
   value only).
 - Survivor mutants and the TRACE refusals that no run reaches, as listed in
