@@ -215,6 +215,15 @@ SS Liberty functions. The clock gate, whose Liberty view is a state table,
 takes the model in ``sim/``. The run must end in ``BENCH PASS``, and each
 window must annotate at least 95% of the netlist's pins.
 
+Only the design under test is traced (``sim/usfd_activity.vlt``), because
+Verilator dumps the whole model whatever scope ``$dumpvars`` names and the
+VCD reader of OpenSTA misreads the value of a real variable. The check
+rejects a dump that declares anything but wires, has another timescale
+than 1 ps, or does not start at its window and end in the window's last
+``clk`` cycle, so a truncated dump fails. It reads the power report with
+five digits and rejects any group row that does not hold four finite
+numbers.
+
 Each check has a case in ``tests/cases`` that its ``test_`` target must see
 rejected, as listed in the following table.
 
@@ -226,6 +235,9 @@ Test target            Case                        Change
 ``test_check_util``    ``util_wide_core.tcl``      Core widened by a tenth
 ``test_check_clock``   ``clock_weak_root.tcl``     Buffers on the ``clk`` port net set to BUFx2
 ``test_check_power``   ``power_gates_open.tcl``    Every clock-gate enable tied high
+``test_check_power``   ``power_dump_real.awk``     Real variable with identifier ``#(`` in the idle
+                                                   window's dump
+``test_check_power``   ``power_dump_cut.awk``      Idle window's dump cut after 100 times
 =====================  ==========================  =================================================
 
 A case only adds to what the database already misses, so a test on a
@@ -237,11 +249,11 @@ database that fails the check without the case shows nothing new.
 In run r09 the sign-off command's gate-level simulation passed every bench
 run on the synthesized and the final netlist, and the scan shift simulation
 passed all eight chains of the final database (lengths 1,176 to 1,178 on
-``clk`` and 87 on ``hclk``). ``check_power`` stopped on the final netlist
-with a Tcl error while reading the load window's power report, so idle power
-is not measured on the routed layout. TRACE lasts 22 cycles, which is shorter
-than the bench's status poll, so ``ahb_errors`` prints that TRACE ended
-before its refused reads were checked. The refusal of ``SOFT``, ``LIST`` and
+``clk`` and 87 on ``hclk``). ``check_power`` gave an idle share of 10.83% on
+the final netlist of r09 with its extracted parasitics (record p01). TRACE
+lasts 22 cycles, which is shorter than the bench's status poll, so
+``ahb_errors`` prints that TRACE ended before its refused reads were
+checked. The refusal of ``SOFT``, ``LIST`` and
 ``TBDATA`` reads in TRACE is therefore not exercised by any run.
 
 The RTL was rewritten so that Icarus elaborates it (packed-array selects).
