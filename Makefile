@@ -46,8 +46,8 @@ PLACE_INPUTS     := flow/usfd/chains.tcl
 CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl clock_slew.tcl)
 GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
-ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/clock_slew.tcl
-FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/wire_ends.py
+ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/clock_slew.tcl
+FINAL_INPUTS     := flow/usfd/final.tcl
 
 .PHONY: FORCE
 $(BUILD)/%.sha: FORCE
@@ -103,8 +103,10 @@ ECO ?= 1
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.sha
 ifeq ($(ECO),1)
 	cp $(BUILD)/route.odb $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_2_eco_swaps.tcl
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	cp $(RESULTS)/5_2_eco.odb $@
+	USFD_ROUTED=$(BUILD)/route.odb USFD_SWAPS=$(RESULTS)/5_2_eco_swaps.tcl USFD_ECO=$@ \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/usfd/eco_apply.tcl
 else
 	cp $(BUILD)/route.odb $@
 endif
@@ -115,8 +117,6 @@ final: $(BUILD)/final.odb
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.sha
 	cp $(BUILD)/eco.odb $(RESULTS)/5_2_route.odb
-	openroad -python -no_init $(ROOT)/flow/usfd/wire_ends.py $(RESULTS)/5_2_route.odb 2>&1 | tee $(BUILD)/wire_ends.log
-	grep -q "^wire_ends: [0-9]* wire ends moved" $(BUILD)/wire_ends.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds

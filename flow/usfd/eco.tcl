@@ -19,6 +19,12 @@ proc usfd_extract {} {
   }
 }
 
+# Swaps, applied to the routed database in a session of its own
+# Extraction orders every wire of the block and drops the router's patch
+# shapes, so the database of this session is never written: run r11 lost
+# 162,000 patches that way and failed the router's rule check at sign-off.
+set ::usfd_swaps [open $::env(RESULTS_DIR)/5_2_eco_swaps.tcl w]
+
 set_propagated_clock [all_clocks]
 usfd_extract
 set setup [sta::worst_slack_cmd max]
@@ -27,7 +33,7 @@ puts [format "usfd eco: before repair, setup %.2f ps, hold %.2f ps" [expr {$setu
 
 if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
   puts "usfd eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  close $::usfd_swaps
   exit
 }
 
@@ -41,6 +47,7 @@ proc usfd_faster {inst} {
   set faster [[ord::get_db] findMaster ${stem}SL]
   if {$faster eq "NULL"} { return 0 }
   $inst swapMaster $faster
+  puts $::usfd_swaps [list usfd_swap [$inst getName] [$faster getName]]
   return 1
 }
 
@@ -97,4 +104,4 @@ if {$setup < 0 || $hold < 0 || $over > 0} {
   puts "usfd eco: not met by the threshold swap"
 }
 usfd_timing_report eco
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+close $::usfd_swaps
