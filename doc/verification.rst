@@ -186,7 +186,8 @@ project's own checks, listed in the following table. Each prints its
 figure, its limit and PASS or FAIL, and exits non-zero on a miss, a missing
 input or a report that it cannot read. The database comes from
 ``CHECK_DB`` (default ``build/usfd/final.odb``) or from the check's own
-variable, and ``CHECK_SPEF`` may give extracted parasitics.
+variable, and ``CHECK_SPEF`` gives the extracted parasitics, by default
+``build/usfd/final.spef`` with the final database.
 
 =================  ======================================  ===================================================
 Make target        Limit                                   Measurement
@@ -246,11 +247,11 @@ database that fails the check without the case shows nothing new.
 7. Open
 =======
 
-In run r09 the sign-off command's gate-level simulation passed every bench
+In run r11 the sign-off command's gate-level simulation passed every bench
 run on the synthesized and the final netlist, and the scan shift simulation
 passed all eight chains of the final database (lengths 1,176 to 1,178 on
-``clk`` and 87 on ``hclk``). ``check_power`` gave an idle share of 10.83% on
-the final netlist of r09 with its extracted parasitics (record p01). TRACE
+``clk`` and 87 on ``hclk``). ``check_power`` gave an idle share of 10.84% on
+the final netlist of r11 with its extracted parasitics. TRACE
 lasts 22 cycles, which is shorter than the bench's status poll, so
 ``ahb_errors`` prints that TRACE ended before its refused reads were
 checked. The refusal of ``SOFT``, ``LIST`` and

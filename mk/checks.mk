@@ -5,8 +5,9 @@
 .PHONY: checks test_checks check_slvt check_util check_clock check_power \
 	test_check_slvt test_check_util test_check_clock test_check_power power_sim
 
+# The final database goes with its extracted parasitics.
 CHECK_DB   ?= $(BUILD)/final.odb
-CHECK_SPEF ?=
+CHECK_SPEF ?= $(if $(filter $(BUILD)/final.odb,$(CHECK_DB)),$(BUILD)/final.spef)
 CHECKS     := $(BUILD)/checks
 SLVT_DB    ?= $(CHECK_DB)
 UTIL_DB    ?= $(BUILD)/floorplan.odb

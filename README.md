@@ -11,48 +11,44 @@ modem places four copies abutted west to east.
 
 <img src="doc/images/usfd_layout.png" width="160" alt="usfd routed layout">
 
-The picture shows the routed macro of run r09 (127.44 x 250.56 um die, burst
+The picture shows the routed macro of run r11 (127.44 x 250.56 um die, burst
 buffers at the west edge, traceback memories in the north corners, cells
 coloured by unit, routing on M4 to M7). It is written by
 `scripts/layout_picture.tcl`.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size with M = 24,
-frozen, and passes its bench, mutant and coverage checks. The macro is laid
-out to GDS on the designed floorplan and the whole `signoff run` (both
-modes, every corner, IR drop from the chip grid's feed points) gave
-`SIGNOFF FAIL usfd (not signed off): 25 passed; failed: slack, clocks,
-electrical` on run r09. DRC, LVS, routing, gate-level simulation, RTL and
-netlist equivalence, crossings, power and IR drop passed. One setup endpoint
-misses by 15.9 ps (met at +6.56 ps by the scripted ECO of run r10, which is
-not yet filled or signed off), 14 clock pins are 1.4 ps over the clock-slew
-limit at TT, and 29 pins of one net are over the 320 ps slew limit.
+The design is **signed off**: on run r11 the whole `signoff run
+signoff/usfd.toml` (both modes, every corner, IR drop from the chip grid's
+feed points) gave `SIGNOFF PASS usfd: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, and the project's own checks
+passed on the same layout. The RTL is complete at full size with M = 24 and
+frozen (specification section 7). Nothing stands in `signoff/pending`.
 
-The RTL is frozen at M = 24 (specification section 7). The following table
-lists the specification's targets against run r09, which built the layout
-from commit 0fb6f75 with `make final` and judged it with
-`signoff run signoff/usfd.toml` and the project's own checks. `usfd` is one
-flat level, so its flat timing is the level's own timing. Each run has a
-record in `runs/`, and every open item stands in `signoff/pending`.
+The following table lists the specification's targets against run r11,
+which built the layout from commit 26216e0 with `make final` (from the
+placed database of the frozen RTL) and judged it with
+`signoff run signoff/usfd.toml -j 8 --record` and the project's own checks.
+`usfd` is one flat level, so its flat timing is the level's own timing.
+Each run has a record in `runs/`.
 
-| Target | Limit | Measured (r09) | State |
+| Target | Limit | Measured (r11) | State |
 |---|---|---|---|
-| Setup, `clk` at SS with OCV | 0 ps | -15.9 ps on one endpoint (r10 ECO: +6.56 ps, not signed off) | missed (pending) |
-| Hold at FF | 0 ps | +8.9 ps | met |
+| Setup, `clk` at SS with OCV | 0 ps | +6.27 ps (`u_bm/fetch_metric[17]`), after the ECO's threshold swap of 19 cells | met |
+| Hold at FF | 0 ps | +10.0 ps | met |
 | Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | met |
 | Search cycles a radio block | 50,000 | 37,164 | met |
-| Cells, planned about 48,000 | 96,000 in sign-off | 90,088 synthesized, 89,371 placed | over the plan, see below |
+| Cells, planned about 48,000 | 96,000 in sign-off | 90,088 synthesized, 89,686 placed | over the plan, see below |
 | Utilization at the floorplan | 53% | 53.28% (`check_util`) | met |
-| SLVT share of cells | 28% | 25.85% (`check_slvt`) | met |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 296.7 ps, 56.7 ps at SS, root gates included (`check_clock`) | met |
-| Clock-pin slew (sign-off) | 60 ps at TT | 61.4 ps on 14 pins | missed (pending) |
-| Signal slew (sign-off) | 320 ps | 406 ps on 29 pins of one net | missed (pending) |
-| Idle power against full load | 14% | 10.83% (1.750 of 16.164 mW, final netlist with SPEF, record p01) | met |
-| Static IR drop | 2% a rail | 0.68% (4.7 mV), 26.2 mW with 2.5 mW a SRAM | met |
+| SLVT share of cells | 28% | 25.76% (`check_slvt`) | met |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 303.6 ps, 67.0 ps at SS, root gates included (`check_clock`) | met |
+| Clock-pin slew (sign-off) | 60 ps at TT | no pin over | met |
+| Signal slew (sign-off) | 320 ps | no pin over | met |
+| Idle power against full load | 14% | 10.84% (1.764 of 16.278 mW standard-cell power at TT, final netlist with SPEF, `check_power`) | met |
+| Static IR drop | 2% a rail | 0.70% (4.9 mV), 26.3 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 850 arcs a corner within 0.2 ps at SS, TT and FF, late and early models (`check_liberty`, run v03 on the r09 layout) | met |
+| Liberty port arcs against extraction | 10 ps | 850 arcs a corner within 0.22 ps at SS, TT and FF, late and early models (`check_liberty`) | met |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,178 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 
@@ -62,13 +58,10 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 
 ## Open work
 
-- Take the r10 ECO (threshold swap of the failing setup path) through fill,
-  GDS and a full sign-off run, and clear the clock-pin slew (a lower limit
-  for widening clock buffers after the tree) and the signal slew (a slew
-  margin at global route, or an ECO that can route resized cells; the
-  scripted ECO's detailed route reached 37 GB and was stopped).
 - Survivor mutants and the TRACE refusals that no run reaches, as listed in
   `doc/verification.rst`.
+- The cell count stays about 1.9 times the plan's estimate at the lowest
+  allowed M.
 
 ## Use
 
