@@ -107,6 +107,8 @@ analysis as the macro's arcs, so for them the check confirms the load axis,
 the pin capacitance and the interpolation at 10 fF. An arc that differs
 by more than 10 ps, an arc found on one side only and a model arc that the
 check did not compare each fail it.
+On the views of run r11 it compared 850 arcs at each corner, and none
+differed by more than 0.22 ps.
 
 ``make check_pins`` reads the abstract and requires that bit k of
 ``smp_out`` leaves the east edge at exactly the offset and layer at which
