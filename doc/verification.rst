@@ -234,7 +234,7 @@ Test target            Case                        Change
 ``test_check_slvt``    ``slvt_one_over.tcl``       LVT and RVT cells moved to SLVT until one cell
                                                    is past the share
 ``test_check_util``    ``util_wide_core.tcl``      Core widened by a tenth
-``test_check_clock``   ``clock_weak_root.tcl``     Buffers on the ``clk`` port net set to BUFx2
+``test_check_clock``   ``clock_weak_root.tcl``     Every clock tree buffer set to BUFx2
 ``test_check_power``   ``power_gates_open.tcl``    Every clock-gate enable tied high
 ``test_check_power``   ``power_dump_real.awk``     Real variable with identifier ``#(`` in the idle
                                                    window's dump
@@ -243,6 +243,10 @@ Test target            Case                        Change
 
 A case only adds to what the database already misses, so a test on a
 database that fails the check without the case shows nothing new.
+On run r11 the earlier form of ``clock_weak_root.tcl``, which set only the
+buffers on the ``clk`` port net to BUFx2, raised the insertion delay from
+303.6 to 336.8 ps, under the limit, so ``test_check_clock`` failed. The case
+now weakens every buffer of the tree (471.8 ps, rejected).
 
 7. Open
 =======
