@@ -164,7 +164,7 @@ test_check_floorplan:
 # The layout from the committed sources, the sign-off command and the
 # project's own checks. A failing check does not stop the ones after it;
 # the target fails if any of them failed.
-OWN_CHECKS := xsim scan_shift check_clock check_slvt check_util check_power \
+OWN_CHECKS := xsim gate_activity scan_shift check_clock check_slvt check_util check_power \
 	check_pins check_liberty
 
 signoff: final views
@@ -180,7 +180,7 @@ signoff: final views
 	exit $$status
 
 # Each own check on its bad input, which it must reject
-test_checks: test_xsim test_scan_shift test_check_clock test_check_slvt \
+test_checks: test_xsim test_gate_activity test_scan_shift test_check_clock test_check_slvt \
 	test_check_util test_check_power test_check_pins test_check_liberty
 
 # IR-drop feed points of the sign-off configuration, from the grid
