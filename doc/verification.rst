@@ -46,33 +46,90 @@ about 6 s together.
 2. Mutants
 ==========
 
-``signoff run --only lock,design,bench,mutants`` at commit fade74e caught 28
-of 30 mutants of the general draw and 18 of 20 of the control draw, with 1
-more proved without effect. The four survivors are listed in the following
-table. None has a test that catches it yet, so each stays listed.
+``signoff run signoff/usfd.toml --only lock,design,bench,mutants,coverage -j 8``
+at commit b708c06 caught 28 of 30 mutants of the general draw (93.3%, bar
+85%) and 19 of 20 of the control draw (95%, bar 70%). One control mutant was
+proved without effect, and one was set aside by the command's rule for a
+change seen only with a clock gate's test pin raised. Lines and branches
+were covered to 100% (1,112 and 440). The run's logs are in
+``build/sig_mutants``.
+
+The mutants that no bench run catches are listed in the following table.
+Mutants 8, 13 and 96 survived that run, and mutant 104 was set aside in it.
 
 =========  =======================================  ==========================
-Survivor   Mutant                                   Finding
+Mutant     Change                                   Finding
 =========  =======================================  ==========================
-8          ``usfd_ctrl.sv``: traceback clock-gate   Extra clock edges only;
-           enable held open                         every register behind the
-                                                    gate loads under an enable
-                                                    or from a register that
-                                                    holds, so no output
-                                                    changed (not proved)
-13         ``usfd_ahb.sv``: held write data also    The next request reloads
-           loads while the fabric side is in reset  the data on the edge on
-                                                    which it rises, so no
-                                                    output was seen to change
-96         ``usfd_ctrl.sv``: MAC clock-gate enable  Extra clock edges only;
-           held open                                no MAC state was seen to
-                                                    change (not proved)
-104        ``usfd_ctrl.sv``: reset value of the     The extra pulse comes in
-           traceback start pulse inverted           the first cycle after
-                                                    reset, while the traceback
-                                                    gate is closed, so no
-                                                    register sees it
+8          ``usfd_ctrl.sv``: soft-value clock-gate  Caught by the gate
+           enable held open                         activity check. No port
+                                                    changes.
+13         ``usfd_ahb.sv``: held write data also    Without effect on any
+           loads while the fabric side is in reset  specified behaviour, and
+                                                    not reached by the bench.
+96         ``usfd_ctrl.sv``: MAC clock-gate enable  Caught by the gate
+           held open                                activity check. No port
+                                                    changes.
+104        ``usfd_ctrl.sv``: reset value of the     Caught by the gate
+           traceback start pulse inverted           activity check. No port
+                                                    changes.
 =========  =======================================  ==========================
+
+Mutants 8 and 96 only let a gated branch clock while its unit is idle. Every
+register behind these gates loads under an enable that is low outside the
+unit's states, or loads from registers that hold, so the extra edges change
+no state. They break only the clock gating of section 4.1 (Clock gates) of
+the datasheet, on which the idle power target rests. Mutant 104 raises
+the traceback start pulse in the first cycle after a compute reset. The
+soft-value gate is closed in that cycle, so the traceback never sees it,
+and it would only act with ``scan_en`` high. The sign-off bench sees the
+ports alone, as the sign-off command requires, so it cannot observe any of
+the three.
+
+Mutant 13 loads ``hwdata`` into the held write data at an edge where the
+synchronized ``hresetn`` is active and the slave would raise a request. The
+reset holds the request low, and the next request reloads the data on the
+edge on which it rises. The compute side reads the held data at least two
+synchronizer stages after the request rises, so the extra load is never
+read. A probe bound into the slave for a trial build counted no edge at
+which the mutant acts in the ``rst_fabric`` run and both ``rst_both`` runs.
+A trial sequence of two back-to-back writes cut by ``hresetn`` at 19 points
+did not reach it either and was not kept. The mutant stays listed.
+
+2.1 Gate activity check
+-----------------------
+
+``make gate_activity`` builds the bench with ``tb/usfd_gate_monitor.sv``,
+which is bound into ``usfd`` and reads the gated clocks, the detector state
+and the unit start pulses, and runs every bench run of ``design.json``. The
+monitor fails a run when one of the following holds.
+
+* ``mac_clk`` pulses after a cycle outside ESTIMATE and SEARCH.
+* ``search_clk`` pulses after a cycle outside SEARCH.
+* ``trace_clk`` pulses after a cycle outside SEARCH, TRACE and CORR.
+* A start pulse of a unit falls in a cycle at whose end the unit's gated
+  clock does not pulse.
+
+A pulse is charged to the cycle before its edge, in which the gate latched
+its enable. Every gate may stay open for one cycle after its unit's states
+and throughout a compute reset. A gate that never pulses also fails the
+run. The register-bank gate is not checked, because it opens on register
+accesses in every state. The monitor stays out of the sign-off bench,
+because the mutant and netlist runs keep none of the internal names.
+
+The check passed every run on the RTL. The pulse counts of the workload
+run were 3,976 for ``mac_clk``, 37,144 for ``search_clk`` and 37,457 for
+``trace_clk``. ``make test_gate_activity`` applies each of the following
+cases to a copy of the RTL and requires the named failure. Each case
+failed in every bench run.
+
+==================================  ======  ==========================================
+Case                                Mutant  Failure
+==================================  ======  ==========================================
+``gate_mac_open.patch``             96      ``mac_clk`` pulsed after a cycle in IDLE
+``gate_trace_open.patch``           8       ``trace_clk`` pulsed after a cycle in IDLE
+``trace_start_reset_high.patch``    104     start pulse in IDLE while ``trace_clk``
+                                            was held
+==================================  ======  ==========================================
 
 3. Scan shift
 =============

@@ -74,6 +74,7 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make xsim` | Four-state Icarus simulation after reset |
+| `make gate_activity` | Bench runs with a monitor of the root clock gates against the detector state |
 | `make scan_shift` | Scan shift simulation through every chain |
 | `make check_clock`, `check_slvt`, `check_util`, `check_power` | Clock latency, SLVT share, utilization and idle power |
 | `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, Liberty arcs against the extracted macro |
