@@ -114,7 +114,9 @@ its enable. Every gate may stay open for one cycle after its unit's states
 and throughout a compute reset. A gate that never pulses also fails the
 run. The register-bank gate is not checked, because it opens on register
 accesses in every state. The monitor stays out of the sign-off bench,
-because the mutant and netlist runs keep none of the internal names.
+because the mutant and netlist runs keep none of the internal names, so the
+sign-off mutant count does not include what it catches. ``make signoff``
+runs the check with the other own checks, and CI does not run it.
 
 The check passed every run on the RTL. The pulse counts of the workload
 run were 3,976 for ``mac_clk``, 37,144 for ``search_clk`` and 37,457 for
