@@ -58,8 +58,10 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 
 ## Open work
 
-- Survivor mutants and the TRACE refusals that no run reaches, as listed in
-  `doc/verification.rst`.
+- Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
+  the ports. `make gate_activity` catches 8, 96 and 104 with a monitor of
+  the root clock gates; 13 changes no specified behaviour. The TRACE
+  refusals are reached by no run (`doc/verification.rst`).
 - The cell count stays about 1.9 times the plan's estimate at the lowest
   allowed M.
 
