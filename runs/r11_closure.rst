@@ -139,3 +139,8 @@ Check              Figure                                           Result
 ``check_liberty``  850 arcs a corner, worst 0.22 ps (SS/TT/FF)      pass
 ``check_power``    idle 10.84% of full load (1.764 of 16.278 mW)    pass
 =================  ===============================================  ======
+
+``make test_checks`` on this layout saw every own check reject its bad
+input, once the clock case weakened the whole tree. The root-only case of
+r09 raised the insertion delay to 336.8 ps only, under the limit, and
+``test_check_clock`` failed with it (``doc/verification.rst`` section 6).
