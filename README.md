@@ -22,17 +22,23 @@ The design is **signed off**: on run r11 the whole `signoff run
 signoff/usfd.toml` (both modes, every corner, IR drop from the chip grid's
 feed points) gave `SIGNOFF PASS usfd: 28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record`, and the project's own checks
-passed on the same layout. The RTL is complete at full size with M = 24 and
-frozen (specification section 7). Nothing stands in `signoff/pending`.
+passed on the same layout. Run r12 then rebuilt everything from a fresh
+clone of commit 54db4e5 with an empty `build/` by `make signoff
+NUM_CORES=8` (172 min): the layout came out equal to r11's (the final
+netlist identical byte for byte), `signoff run` gave `SIGNOFF PASS usfd:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and
+all nine own checks passed. The RTL is complete at full size with M = 24
+and frozen (specification section 7). Nothing stands in `signoff/pending`.
 
 The following table lists the specification's targets against run r11,
 which built the layout from commit 26216e0 with `make final` (from the
 placed database of the frozen RTL) and judged it with
 `signoff run signoff/usfd.toml -j 8 --record` and the project's own checks.
+Run r12, from commit 54db4e5 and from synthesis on, gave the same figures.
 `usfd` is one flat level, so its flat timing is the level's own timing.
 Each run has a record in `runs/`.
 
-| Target | Limit | Measured (r11) | State |
+| Target | Limit | Measured (r11, equal in r12) | State |
 |---|---|---|---|
 | Setup, `clk` at SS with OCV | 0 ps | +6.27 ps (`u_bm/fetch_metric[17]`), after the ECO's threshold swap of 19 cells | met |
 | Hold at FF | 0 ps | +10.0 ps | met |
@@ -64,6 +70,10 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
   refusals are reached by no run (`doc/verification.rst`).
 - The cell count stays about 1.9 times the plan's estimate at the lowest
   allowed M.
+- The port buffer of `scan_out[6]` stands 91 um from its pin, so the pin
+  sees about 111 ps of slew at 10 fF (within the 320 ps limit; shift-mode
+  timing has nanoseconds to spare). The Liberty models carry that wire
+  (`doc/integration.rst`).
 
 ## Use
 
@@ -72,7 +82,7 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, timing ECO on the routed database, fill, extraction and GDS |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
-| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks |
+| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (172 min at `NUM_CORES=8`, run r12) |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make xsim` | Four-state Icarus simulation after reset |
