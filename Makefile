@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
 
 .PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
-	check_floorplan test_check_floorplan early report_place \
+	check_floorplan check_floorplan_final test_check_floorplan early report_place \
 	cts grt route eco final clean_cts clean_grt power_sources signoff test_checks
 
 all: place
@@ -147,6 +147,12 @@ CHECK_FLOORPLAN = USFD_FLOORPLAN=$(BUILD)/floorplan.odb USFD_PLACED=$(BUILD)/pla
 check_floorplan:
 	$(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/check_floorplan.log
 
+# The same targets on the routed database, where the clock ports have
+# their root buffers and repair has added its cells
+check_floorplan_final:
+	USFD_FLOORPLAN=$(BUILD)/floorplan.odb USFD_PLACED=$(BUILD)/final.odb \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
 # The case mirrors the north-east SRAM so that its pins face the core
 # edge. The check must fail on it.
 test_check_floorplan:
@@ -156,6 +162,19 @@ test_check_floorplan:
 	fi
 	@grep "^FAIL macro_u_tb1" $(BUILD)/check_floorplan_case.log
 	@echo "PASS check_floorplan rejects the flipped SRAM"
+	@if USFD_CASE=tests/cases/floorplan_even_margin.tcl $(CHECK_FLOORPLAN) \
+		> $(BUILD)/check_floorplan_margin.log 2>&1; then \
+		echo "FAIL check_floorplan passed the even die margin"; exit 1; \
+	fi
+	@grep "^FAIL die_aspect" $(BUILD)/check_floorplan_margin.log
+	@grep "^FAIL margins" $(BUILD)/check_floorplan_margin.log
+	@echo "PASS check_floorplan rejects the even die margin"
+	@if USFD_CASE=tests/cases/floorplan_moved_buffer.tcl $(CHECK_FLOORPLAN) \
+		> $(BUILD)/check_floorplan_buffer.log 2>&1; then \
+		echo "FAIL check_floorplan passed the moved port buffer"; exit 1; \
+	fi
+	@grep "^FAIL port_buffers" $(BUILD)/check_floorplan_buffer.log
+	@echo "PASS check_floorplan rejects the moved port buffer"
 
 # ---------------------------------------------------------------
 # Sign-off
@@ -165,7 +184,7 @@ test_check_floorplan:
 # project's own checks. A failing check does not stop the ones after it;
 # the target fails if any of them failed.
 OWN_CHECKS := xsim gate_activity scan_shift check_clock check_slvt check_util check_power \
-	check_pins check_liberty
+	check_pins check_liberty check_floorplan_final
 
 signoff: final views
 	@status=0; \

@@ -283,8 +283,16 @@ Core at 53% (16,142.0 / 0.53)            30,456.6
 With the height twice the width, the width is sqrt(30,456.6 / 2) = 123.4 um,
 which ``flow/usfd/floorplan.tcl`` rounds to 123.12 um on the placement grid,
 and the height is 246.24 um. The core measures 30,317.1 um2 and 53.2% at the
-floorplan. With the 2.16 um margin on every side the die is 127.44 x
-250.56 um (31,931.4 um2).
+floorplan.
+
+The die is the outline that the chip floorplan, the LEF abstract and the
+abutted copies see, so it must be twice as tall as wide too (1.99 to 2.01),
+within the 31,932 um2 frozen at the RTL freeze. Around a 2:1 core that holds
+only when the north and south margins are twice the west and east ones. The
+margins are 1.08 um west and east and 2.16 um north and south, one width step
+and one height step of the core, which gives a die of 125.28 x 250.56 um
+(31,390.2 um2, aspect 2.000). The west margin lies on the site grid and the
+south margin on the row and M4 track grids.
 
 6.2 Placement of macros and pins
 --------------------------------
@@ -308,7 +316,20 @@ South edge             AHB-Lite, clocks, resets and scan on M5, ``clk`` at
 =====================  =====================================================
 
 Each SRAM keeps a channel of at least 5 um in front of its pin edge for hold
-buffers. The power grid has M1 and M2 rails, M5 and M6 straps and M7 straps
+buffers.
+
+Every signal port has one buffer, and each clock port its tree's root buffer,
+placed beside its pin, so that the pin's wire stays out of the models and the
+chip sees one cell input or output at the pin. The distance from the pin's
+centre to the cell's centre (Manhattan) must not exceed 5 um. The nearest
+legal place lies in the first row or column of the core, at most 2.4 um from
+the pin (the 2.16 um margin, half the 0.192 um pin depth and half a 0.27 um
+row). The rest allows the legalizer to slide a buffer along the edge where
+the buffers stand closer than their own widths (pins 0.288 um apart on the
+sample bus and 0.384 um apart on M5, BUFx2 to BUFx4 cells 0.32 to 0.43 um
+wide). Five micrometres of M4 or M5 wire add about 1 fF and well under 1 ps.
+The port nets themselves are kept from timing repair, so that repair buffers
+go behind the port buffer. The power grid has M1 and M2 rails, M5 and M6 straps and M7 straps
 that are the block's supply pins. M8 and M9 stay empty for the chip grid.
 
 The chip grid's M8 straps run east-west over the block, VDD and VSS
@@ -341,6 +362,40 @@ its synchronizers.
 The RTL is frozen at M = 24 from the commit that records run r09. Its
 synthesis measures 10,912.0 um2 of standard cells (90,092 cells with the
 SRAMs), and the 53% starting utilization of section 6.1 gives a core of
-123.12 x 246.24 um and a die of 127.44 x 250.56 um (31,931.4 um2). After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test, and the reason is recorded with the change.
+123.12 x 246.24 um. The die area of the first layout, 127.44 x 250.56 um
+(31,931.4 um2), is the frozen outline's upper bound, and section 6.1 gives
+the 2:1 die of 125.28 x 250.56 um within it. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and the reason is
+recorded with the change.
+
+7.1 Planned size
+----------------
+
+The requirements estimated about 48,000 cells at M = 32. Trial synthesis of
+the full RTL at M = 24, the lowest value allowed, gave 90,088 standard cells
+and the four SRAMs (run r09), and this count is the planned size of the
+macro. The following table sets the requirements' estimate of each unit
+against the synthesized count, taken from the hierarchy of the synthesis
+report with each unit's submodules included.
+
+==========================  ===========  ============  =====================================
+Unit                        Estimate     Synthesized   Main contributor
+                            (M = 32)     (M = 24)
+==========================  ===========  ============  =====================================
+``usfd_sample_if``          1,000        967
+``usfd_mac``                6,000        13,206        two Booth complex lanes, 4,480 each
+``usfd_bm``                 10,500       25,924        parent store, four lanes of 1,771
+``usfd_list``               17,000       17,057        sorted list with four-way merge
+``usfd_traceback``          4,500        8,615         eight paths, soft values
+``usfd_corr``               1,500        7,869         eight 24-bit accumulators and adders
+``usfd_regs``               5,500        14,758        1,711 flip-flops behind the read mux
+``usfd_ahb``, bridge        1,200        734
+``usfd_ctrl``               1,500        736
+Top level, gates, resets    none         222           glue, four clock gates, two resets
+SRAMs                       none         4
+Total                       48,700       90,092
+==========================  ===========  ============  =====================================
+
+Nothing is added or removed to reach a size. Scan, the clock tree and
+repair change the count after synthesis, and the README gives the count of
+the signed-off layout.

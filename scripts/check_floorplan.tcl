@@ -105,6 +105,22 @@ set height [expr {$core_uy - $core_ly}]
 check outline [expr {abs($height - 2.0 * $width) < 0.01}] \
   [format "core %.3f um wide, %.3f um tall" $width $height]
 
+# Die: twice as tall as wide, within the frozen area (specification 6.1)
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_height / $die_width}]
+check die_aspect [expr {$aspect >= 1.99 && $aspect <= 2.01 && abs($die_height - 2.0 * $die_width) < 0.01}] \
+  [format "die %.3f x %.3f um, height / width %.4f (1.99 to 2.01)" $die_width $die_height $aspect]
+check die_area [expr {$die_width * $die_height <= 31932.0}] \
+  [format "die %.1f um2 (at most 31,932)" [expr {$die_width * $die_height}]]
+
+set west  [um [expr {[$core xMin] - [$die xMin]}]]
+set east  [um [expr {[$die xMax] - [$core xMax]}]]
+set south [um [expr {[$core yMin] - [$die yMin]}]]
+set north [um [expr {[$die yMax] - [$core yMax]}]]
+check margins [expr {abs($west - $east) < 0.001 && abs($south - $north) < 0.001 && abs($south - 2.0 * $west) < 0.001}] \
+  [format "west %.3f, east %.3f, south %.3f, north %.3f um (north and south twice west and east)" $west $east $south $north]
+
 # ---------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------
@@ -168,6 +184,49 @@ for {set bit 0} {$bit < 36} {incr bit} {
   }
 }
 check sample_pins [expr {![llength $unmatched]}] "36 bit pairs west/east on M4 in the middle band; unmatched bits: $unmatched"
+
+# Port buffers beside their pins
+# Each signal port drives or is driven by exactly one cell, which must
+# stand within 5 um of its pin (specification section 6.2). Before the
+# tree the clock ports drive their registers directly, so they are
+# judged only on a database that holds the tree.
+set port_limit 5.0
+set has_tree [expr {[$block findInst clkbuf_0_clk] ne "NULL"}]
+set worst 0.0
+set worst_port ""
+set far {}
+set judged 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$name in {clk hclk} && !$has_tree} continue
+  set net [$bterm getNet]
+  set cells [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  if {![llength $cells] && [$bterm getIoType] eq "INPUT"} continue
+  if {[llength $cells] != 1} {
+    lappend unbuffered "$name ([llength $cells] cells)"
+    continue
+  }
+  set box  [$bterm getBBox]
+  set cell [[[lindex $cells 0] getInst] getBBox]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) / 2)
+                          + abs(([$box yMin] + [$box yMax] - [$cell yMin] - [$cell yMax]) / 2)}]]
+  incr judged
+  if {$distance > $worst} {
+    set worst $distance
+    set worst_port "$name ([[[lindex $cells 0] getInst] getName])"
+  }
+  if {$distance > $port_limit} { lappend far [list $distance $name] }
+}
+set clocks [expr {$has_tree ? "clock ports included" : "clock ports left to the routed database"}]
+set over {}
+foreach entry [lrange [lsort -real -decreasing -index 0 $far] 0 5] {
+  lappend over [format "%s %.1f um" [lindex $entry 1] [lindex $entry 0]]
+}
+check port_buffers [expr {$judged > 0 && ![llength $far] && ![llength $unbuffered]}] \
+  [format "%d ports, worst %.2f um at %s (at most %.1f), %s; over: %s; not one cell: %s" \
+    $judged $worst $worst_port $port_limit $clocks [join $over ", "] [lrange $unbuffered 0 5]]
 
 # ---------------------------------------------------------------
 # Macros

@@ -110,7 +110,8 @@ dict set chains [lindex $usfd::hclk_chains 0] [usfd::serpentine $hclk_units]
 # Stitching
 # ---------------------------------------------------------------
 
-# A buffer at each scan port isolates it from the chain.
+# A buffer at each scan port isolates it from the chain. It is created
+# here and placed at its pin with the other port buffers below.
 proc usfd::port_buffer {bterm name buffer x y} {
   set block [block]
   set port_net [$bterm getNet]
@@ -134,8 +135,7 @@ dict for {chain entries} $chains {
 
   # Scan input through its buffer to the first SI
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  lassign [[lindex $members 0] getLocation] x y
-  set input [usfd::port_buffer $scan_in "scan_in_buffer_$chain" $buffer $x $y]
+  set input [usfd::port_buffer $scan_in "scan_in_buffer_$chain" $buffer 0 0]
   [$input findITerm A] connect [$scan_in getNet]
   set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$input findITerm Y] connect $net
@@ -153,8 +153,7 @@ dict for {chain entries} $chains {
     foreach pin [$tie_net getITerms] { odb::dbInst_destroy [$pin getInst] }
     odb::dbNet_destroy $tie_net
   }
-  lassign [[lindex $members end] getLocation] x y
-  set output [usfd::port_buffer $scan_out "scan_out_buffer_$chain" $buffer $x $y]
+  set output [usfd::port_buffer $scan_out "scan_out_buffer_$chain" $buffer 0 0]
   [$output findITerm A] connect $net
   set out_name "scan_out\[$chain\]"
   if {[$block findNet $out_name] ne "NULL"} { set out_name "scan_out_$chain" }
@@ -168,3 +167,63 @@ dict for {chain entries} $chains {
   puts [format "usfd chains: chain %d on %s, %d flip-flops" $chain $domain [llength $members]]
 }
 close $report
+
+# ---------------------------------------------------------------
+# Port buffers at their pins
+# ---------------------------------------------------------------
+
+# The global placer puts a port's buffer anywhere between the pin and the
+# logic, and the scan port buffers were first put on their chain's end
+# flip-flop: the buffer of scan_out[6] stood 91 um from its pin (run r11).
+# Each signal port's single cell moves to the pin, inside the core edge,
+# and the detailed placement of the next stage legalises it there. The
+# wire from the buffer to the logic is then internal, and the port's own
+# net is kept from repair, so that no hold or repair buffer comes between
+# the pin and its buffer. The clock ports get their root buffers at the
+# pin after the tree (cts_post.tcl).
+proc usfd::to_pin {inst bterm} {
+  set block [block]
+  set box  [$bterm getBBox]
+  set die  [$block getDieArea]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMin] == [$die yMin]} {
+    set x [expr {$cx - $w / 2}]; set y [$core yMin]
+  } elseif {[$box yMax] == [$die yMax]} {
+    set x [expr {$cx - $w / 2}]; set y [expr {[$core yMax] - $h}]
+  } elseif {[$box xMin] == [$die xMin]} {
+    set x [$core xMin]; set y [expr {$cy - $h / 2}]
+  } elseif {[$box xMax] == [$die xMax]} {
+    set x [expr {[$core xMax] - $w}]; set y [expr {$cy - $h / 2}]
+  } else {
+    utl::error FLW 933 "usfd port buffers: [$bterm getName] is on no die edge"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set name [$bterm getName]
+  if {$name in {clk hclk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { utl::error FLW 934 "usfd port buffers: $name has no net" }
+  set cells [$net getITerms]
+  # An input that the logic does not read (htrans[0]) has no cell.
+  if {![llength $cells] && [$bterm getIoType] eq "INPUT"} {
+    puts "usfd port buffers: $name drives no cell"
+    continue
+  }
+  if {[llength $cells] != 1} {
+    utl::error FLW 935 "usfd port buffers: $name has [llength $cells] cell pins on its net, not one buffer"
+  }
+  usfd::to_pin [[lindex $cells 0] getInst] $bterm
+  $net setDoNotTouch 1
+  incr moved
+}
+puts "usfd port buffers: $moved port cells placed at their pins, port nets kept from repair"

@@ -41,26 +41,31 @@ proc usfd_driver_distance {net x y} {
   return 1e12
 }
 
-# Root buffer at the clk pin
+# Root buffers at the clock pins
 # The tree builder puts its root buffer at the centre of its sinks, so
-# the port alone drives the 115 um trunk from the south edge. The root
-# buffer moves to the pin and takes over the port's other loads, so that
-# the port drives a single input and the trunk gets a strong driver.
-set clk_port [$block findBTerm clk]
-set port_net [$clk_port getNet]
-set root [$block findInst clkbuf_0_clk]
-if {$root eq "NULL"} { utl::error FLW 932 "usfd cts: no root buffer clkbuf_0_clk" }
-set root_net [[$root getFirstOutput] getNet]
-foreach term [$port_net getITerms] {
-  if {[$term getInst] ne $root} {
-    $term disconnect
-    $term connect $root_net
-  }
-}
-set pin_box [lindex [[lindex [$clk_port getBPins] 0] getBoxes] 0]
+# the port alone drives the 115 um trunk from the south edge (clk), and
+# hclk's root buffer stood 20 um from its pin (run r11). Each root buffer
+# moves to its pin and takes over the port's other loads, so that the port
+# drives a single input and the trunk gets a strong driver.
 set core [$block getCoreArea]
-$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
-puts "usfd cts: root buffer [$root getName] at the clk pin, [llength [$root_net getITerms]] pins on its net"
+foreach clock {clk hclk} {
+  set clk_port [$block findBTerm $clock]
+  set port_net [$clk_port getNet]
+  set root [$block findInst clkbuf_0_$clock]
+  if {$root eq "NULL"} { utl::error FLW 932 "usfd cts: no root buffer clkbuf_0_$clock" }
+  set root_net [[$root getFirstOutput] getNet]
+  foreach term [$port_net getITerms] {
+    if {[$term getInst] ne $root} {
+      $term disconnect
+      $term connect $root_net
+    }
+  }
+  set pin_box [lindex [[lindex [$clk_port getBPins] 0] getBoxes] 0]
+  set width [[$root getMaster] getWidth]
+  $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}] [$core yMin]
+  $port_net setDoNotTouch 1
+  puts "usfd cts: root buffer [$root getName] at the $clock pin, [llength [$root_net getITerms]] pins on its net"
+}
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the

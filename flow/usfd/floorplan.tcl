@@ -52,11 +52,18 @@ if {$width < 2 * ($tb_width + $usfd::channel)} {
   utl::error FLW 901 "usfd core width $width um leaves no channel between the traceback SRAMs"
 }
 
-set margin $usfd::margin
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+set mx $usfd::margin_x
+set my $usfd::margin_y
+if {abs($my - 2.0 * $mx) > 1e-6} {
+  utl::error FLW 905 "usfd margins $mx um west and east, $my um north and south: the die would not be 2:1"
+}
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$width + 2 * $mx}] [expr {$height + 2 * $my}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
 
 puts [format "usfd outline: cells %.1f um2, scan flops +%.1f, macros %.1f, taps %.1f" \
   $cell_area $scan_extra $macro_area $tap_total]
 puts [format "usfd outline: core %.3f x %.3f um, %.1f%% utilization expected" \
   $width $height [expr {100.0 * ($cell_area + $scan_extra + $macro_area + $tap_total) / ($width * $height)}]]
+puts [format "usfd outline: die %.3f x %.3f um (%.1f um2), aspect %.4f" \
+  [expr {$width + 2 * $mx}] [expr {$height + 2 * $my}] \
+  [expr {($width + 2 * $mx) * ($height + 2 * $my)}] [expr {($height + 2 * $my) / ($width + 2 * $mx)}]]

@@ -6,7 +6,13 @@ namespace eval usfd {
 
   # Outline
   variable utilization 0.53
-  variable margin      2.16
+  # Die margins around the core. The core is twice as tall as wide, so the
+  # die is twice as tall as wide only when the north and south margins are
+  # twice the west and east ones (specification section 6.1). The west
+  # margin lies on the site grid (0.054 um), the south margin on the row
+  # (0.27 um) and M4 track (0.048 um) grids.
+  variable margin_x    1.08
+  variable margin_y    2.16
   # Core widths step by 1.08 um and heights by 2.16 um, so that every core
   # corner lies on the row (0.27), site (0.054) and M4 track (0.048) grids.
   variable width_step  1.08
