@@ -9,6 +9,6 @@
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set margin [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
-$block setDieArea [odb::Rect \
+$block setDieArea [odb::new_Rect \
   [expr {[$core xMin] - $margin}] [expr {[$core yMin] - $margin}] \
   [expr {[$core xMax] + $margin}] [expr {[$core yMax] + $margin}]]
