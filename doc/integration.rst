@@ -116,9 +116,15 @@ bit k of ``smp_in`` enters the west edge. It then places a second copy at
 x = the macro width and requires that every ``smp_out`` shape of the west
 copy touches the ``smp_in`` shape of the same bit of the east copy, and that
 no other pin shapes of the two copies touch. Obstructions are not part of
-this check. The abstract obstructs every routing layer over the whole
+the abutment, because the abstract obstructs M1 to M7 over the whole
 outline, so the sample pins lie inside the obstruction of their own copy
 and touch that of the other copy at the common edge.
+
+The same check fails on any obstruction or pin shape on a layer above M7
+(V7, M8, V8, M9, V9 or Pad), since those layers belong to the chip grid. It
+also requires ``VDD`` with ``USE POWER`` and ``VSS`` with ``USE GROUND``,
+each with at least one shape on M7, and fails on any other supply pin. A
+layer name outside the ASAP7 stack stops the check.
 
 ``make test_check_liberty`` and ``make test_check_pins`` run the cases of
 ``tests/cases`` on which each check must fail.

@@ -158,9 +158,9 @@ check_pins: $(USFD_LEF)
 	@mkdir -p $(VIEWS)/check
 	$(PYTHON_EXE) scripts/check_pins.py $(USFD_LEF) 2>&1 | tee $(VIEWS)/check/check_pins.log
 
-# The first case moves smp_out[17] onto the offset of bit 18, the second
-# adds a statement that the check does not read. The check must fail on
-# both, for those reasons.
+# The cases move smp_out[17] onto the offset of bit 18, add a statement
+# that the check does not read, add an M8 obstruction and remove the VSS
+# pin. The check must fail on each, for that reason.
 test_check_pins: $(USFD_LEF)
 	@mkdir -p $(VIEWS)/check
 	awk -f tests/cases/lef_moved_pin.awk $(USFD_LEF) > $(VIEWS)/check/usfd_moved_pin.lef
@@ -176,7 +176,19 @@ test_check_pins: $(USFD_LEF)
 		echo "FAIL check_pins passed the unknown statement"; exit 1; \
 	fi
 	@grep "^FAIL .*PROPERTY in PIN smp_in\[0\] is not read" $(VIEWS)/check/check_pins_unknown.log
-	@echo "PASS check_pins rejects the moved pin and the unknown statement"
+	awk -f tests/cases/lef_m8_obstruction.awk $(USFD_LEF) > $(VIEWS)/check/usfd_m8_obstruction.lef
+	@if $(PYTHON_EXE) scripts/check_pins.py $(VIEWS)/check/usfd_m8_obstruction.lef \
+		> $(VIEWS)/check/check_pins_m8.log 2>&1; then \
+		echo "FAIL check_pins passed the M8 obstruction"; exit 1; \
+	fi
+	@grep "^FAIL obstruction on M8: " $(VIEWS)/check/check_pins_m8.log
+	awk -f tests/cases/lef_missing_vss.awk $(USFD_LEF) > $(VIEWS)/check/usfd_missing_vss.lef
+	@if $(PYTHON_EXE) scripts/check_pins.py $(VIEWS)/check/usfd_missing_vss.lef \
+		> $(VIEWS)/check/check_pins_vss.log 2>&1; then \
+		echo "FAIL check_pins passed the missing VSS pin"; exit 1; \
+	fi
+	@grep "^FAIL VSS: no such pin" $(VIEWS)/check/check_pins_vss.log
+	@echo "PASS check_pins rejects the moved pin, the unknown statement, the M8 obstruction and the missing VSS pin"
 
 clean_views:
 	rm -rf $(VIEWS) $(BUILD)/views.sha

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# check_pins.py : sample pin matching and abutment on the LEF abstract
+# check_pins.py : sample pins, supplies and free layers of the abstract
 # ---------------------------------------------------------------
 
 """Usage: check_pins.py LEF [--macro usfd] [--bits 36]
@@ -8,7 +8,8 @@
 Bit k of smp_out must leave the east edge at exactly the offset and layer
 at which bit k of smp_in enters the west edge. Two copies placed side by
 side, the second at x = the macro width, must then connect on every sample
-pin and nowhere else.
+pin and nowhere else. No obstruction or pin shape may lie above M7, and
+VDD and VSS must be supply pins with their shapes on M7.
 """
 
 import argparse
@@ -25,10 +26,18 @@ class Unparsed(Exception):
 # ---------------------------------------------------------------
 
 # Statements that the abstract may hold and that the check does not need
-PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "MUSTJOIN", "TAPERRULE", "NETEXPR",
+PIN_STATEMENTS = {"DIRECTION", "SHAPE", "MUSTJOIN", "TAPERRULE", "NETEXPR",
                   "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"}
 ANTENNA = re.compile(r"^ANTENNA[A-Z]+$")
 MACRO_STATEMENTS = {"CLASS", "SYMMETRY", "SITE", "EEQ", "SOURCE"}
+
+# Layer stack of the ASAP7 technology LEF, bottom to top
+LAYERS = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active",
+          "V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7",
+          "V7", "M8", "V8", "M9", "V9", "Pad"]
+TOP_LAYER = "M7"
+CHIP_LAYERS = LAYERS[LAYERS.index(TOP_LAYER) + 1:]
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 
 def tokens(text):
@@ -108,7 +117,8 @@ def read_geometry(reader, owner):
 
 
 def read_macro(reader, name):
-    macro = {"name": name, "origin": (0.0, 0.0), "size": None, "pins": {}}
+    macro = {"name": name, "origin": (0.0, 0.0), "size": None, "pins": {}, "uses": {},
+             "obstructions": []}
     while True:
         number, token = reader.next()
         if token == "END":
@@ -118,9 +128,9 @@ def read_macro(reader, name):
             return macro
         if token == "PIN":
             pin_name = reader.next()[1]
-            macro["pins"][pin_name] = read_pin(reader, pin_name)
+            macro["pins"][pin_name], macro["uses"][pin_name] = read_pin(reader, pin_name)
         elif token == "OBS":
-            read_geometry(reader, "OBS")
+            macro["obstructions"].extend(read_geometry(reader, "OBS"))
         elif token == "SIZE":
             words = reader.statement()
             if len(words) != 3 or words[1] != "BY":
@@ -139,15 +149,21 @@ def read_macro(reader, name):
 
 def read_pin(reader, name):
     shapes = []
+    use = None
     while True:
         number, token = reader.next()
         if token == "END":
             number, word = reader.next()
             if word != name:
                 raise Unparsed("line %d: END %s closes PIN %s" % (number, word, name))
-            return shapes
+            return shapes, use
         if token == "PORT":
             shapes.extend(read_geometry(reader, "PIN " + name))
+        elif token == "USE":
+            words = reader.statement()
+            if len(words) != 1:
+                raise Unparsed("line %d: USE in PIN %s unparsed" % (number, name))
+            use = words[0]
         elif token in PIN_STATEMENTS or ANTENNA.match(token):
             reader.statement()
         else:
@@ -203,13 +219,26 @@ def to_grid(value, units, what):
     return int(round(scaled))
 
 
+def placed(shapes, origin, units, what):
+    """Shapes in database units from the lower left corner of the outline."""
+    origin_x, origin_y = origin
+    found = []
+    for layer, x1, y1, x2, y2 in shapes:
+        if layer not in LAYERS:
+            raise Unparsed("%s has a shape on %s, which is not an ASAP7 layer" % (what, layer))
+        found.append((layer,
+                      to_grid(x1 + origin_x, units, what), to_grid(y1 + origin_y, units, what),
+                      to_grid(x2 + origin_x, units, what), to_grid(y2 + origin_y, units, what)))
+    return found
+
+
 def touch(a, b):
     """Closed rectangles on one layer that share at least a point."""
     return a[0] == b[0] and a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sample pin matching and abutment on the LEF abstract")
+    parser = argparse.ArgumentParser(description="Sample pins, supplies and free layers of the LEF abstract")
     parser.add_argument("lef")
     parser.add_argument("--macro", default="usfd")
     parser.add_argument("--bits", type=int, default=36)
@@ -232,15 +261,10 @@ def main():
             raise Unparsed("MACRO %s has no SIZE" % arguments.macro)
         width = to_grid(macro["size"][0], units, "width")
         height = to_grid(macro["size"][1], units, "height")
-        origin_x, origin_y = macro["origin"]
-
-        # Shapes in database units from the lower left corner of the outline
-        pins = {}
-        for name, shapes in macro["pins"].items():
-            pins[name] = [(layer,
-                           to_grid(x1 + origin_x, units, name), to_grid(y1 + origin_y, units, name),
-                           to_grid(x2 + origin_x, units, name), to_grid(y2 + origin_y, units, name))
-                          for layer, x1, y1, x2, y2 in shapes]
+        pins = {name: placed(shapes, macro["origin"], units, name)
+                for name, shapes in macro["pins"].items()}
+        obstructions = placed(macro["obstructions"], macro["origin"], units, "OBS")
+        uses = macro["uses"]
     except (OSError, Unparsed) as error:
         print("FAIL %s: %s" % (arguments.lef, error))
         print("check_pins: could not run")
@@ -327,6 +351,59 @@ def main():
     for (name, other), length in sorted(contacts.items()):
         report(False, "abutment: %s of the west copy touches %s of the east copy" % (name, other))
     report(not contacts, "abutment: %d other pin contacts" % len(contacts))
+
+    # ---------------------------------------------------------------
+    # Layers above M7 left to the chip grid
+    # ---------------------------------------------------------------
+
+    def extent(boxes):
+        x1, y1 = min(box[1] for box in boxes), min(box[2] for box in boxes)
+        x2, y2 = max(box[3] for box in boxes), max(box[4] for box in boxes)
+        return "x %.3f-%.3f y %.3f-%.3f" % (um(x1), um(x2), um(y1), um(y2))
+
+    def rectangles(count):
+        return "%d rectangle%s" % (count, "" if count == 1 else "s")
+
+    above = 0
+    for layer in CHIP_LAYERS:
+        boxes = [box for box in obstructions if box[0] == layer]
+        if boxes:
+            report(False, "obstruction on %s: %s, %s" % (layer, rectangles(len(boxes)), extent(boxes)))
+            above += len(boxes)
+    layers = sorted({box[0] for box in obstructions}, key=LAYERS.index)
+    report(not above, "obstruction layers: %s, rectangles above %s: %d"
+           % (" ".join(layers) or "none", TOP_LAYER, above))
+
+    above = 0
+    for name in sorted(pins):
+        for layer in CHIP_LAYERS:
+            boxes = [box for box in pins[name] if box[0] == layer]
+            if boxes:
+                report(False, "pin %s on %s: %s, %s" % (name, layer, rectangles(len(boxes)), extent(boxes)))
+                above += len(boxes)
+    report(not above, "pin rectangles above %s: %d" % (TOP_LAYER, above))
+
+    # ---------------------------------------------------------------
+    # Supply pins on M7
+    # ---------------------------------------------------------------
+
+    for name, use in sorted(SUPPLIES.items()):
+        if name not in pins:
+            report(False, "%s: no such pin, USE %s on %s expected" % (name, use, TOP_LAYER))
+            continue
+        straps = [box for box in pins[name] if box[0] == TOP_LAYER]
+        if uses[name] != use:
+            report(False, "%s: USE %s, %s expected" % (name, uses[name] or "missing", use))
+        elif not straps:
+            report(False, "%s: USE %s, no shape on %s" % (name, use, TOP_LAYER))
+        else:
+            widths = sorted({box[3] - box[1] for box in straps})
+            report(True, "%s: USE %s, %s on %s, width %s um, %s"
+                   % (name, use, rectangles(len(straps)), TOP_LAYER,
+                      "/".join("%.3f" % um(size) for size in widths), extent(straps)))
+    for name in sorted(pins):
+        if uses[name] in ("POWER", "GROUND") and name not in SUPPLIES:
+            report(False, "%s: USE %s, not a supply of the block" % (name, uses[name]))
 
     print("check_pins %s: %d sample bits, %d connected, %d failed: %s"
           % (arguments.lef, arguments.bits, connected, len(failed), "FAIL" if failed else "PASS"))
