@@ -2,7 +2,7 @@
 # views.mk : hand-off views and the checks on them
 # ---------------------------------------------------------------
 
-.PHONY: views clean_views check_liberty test_check_liberty check_pins test_check_pins
+.PHONY: views clean_views check_liberty test_check_liberty check_pins test_check_pins pin_table
 
 # ---------------------------------------------------------------
 # Sources
@@ -189,6 +189,12 @@ test_check_pins: $(USFD_LEF)
 	fi
 	@grep "^FAIL VSS: no such pin" $(VIEWS)/check/check_pins_vss.log
 	@echo "PASS check_pins rejects the moved pin, the unknown statement, the M8 obstruction and the missing VSS pin"
+
+# Abstract and pin tables of the integration notes. RUN names the run
+# that wrote the LEF, since the tables carry its figures.
+pin_table: $(USFD_LEF)
+	@test -n "$(RUN)" || { echo "pin_table: RUN must name the run of the LEF"; exit 1; }
+	$(PYTHON_EXE) scripts/pin_table.py $(USFD_LEF) --run $(RUN) --doc doc/integration.rst
 
 clean_views:
 	rm -rf $(VIEWS) $(BUILD)/views.sha

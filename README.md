@@ -89,7 +89,8 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 | `make gate_activity` | Bench runs with a monitor of the root clock gates against the detector state |
 | `make scan_shift` | Scan shift simulation through every chain |
 | `make check_clock`, `check_slvt`, `check_util`, `check_power` | Clock latency, SLVT share, utilization and idle power |
-| `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, Liberty arcs against the extracted macro |
+| `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, nothing above M7 and supply pins on M7 in the abstract, Liberty arcs against the extracted macro |
+| `make pin_table RUN=r11` | Abstract, supply and pin tables of `doc/integration.rst` from the LEF of the named run |
 | `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
@@ -110,5 +111,5 @@ Verilator, Icarus Verilog 13, OpenROAD, KLayout and Python 3 with NumPy.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
 - `doc/verification.rst`: the bench runs, mutants, coverage, the own checks and what is not yet run.
-- `doc/integration.rst`: the hand-off views, how the timing models are written and their checks.
+- `doc/integration.rst`: the hand-off views, the abstract and its pins, how the timing models are written and their checks.
 - `runs/`: the table of runs and a record of each run that decided something.
