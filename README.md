@@ -9,12 +9,16 @@ the soft values with the eight USF codewords over the four bursts of a radio
 block. It is hardened as one ASAP7 macro at 800 MHz with four SRAMs, and the
 modem places four copies abutted west to east.
 
-<img src="doc/images/usfd_layout.png" width="160" alt="usfd routed layout">
+<img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, SRAMs and pins">
 
-The picture shows the routed macro of run r11 (127.44 x 250.56 um die, burst
-buffers at the west edge, traceback memories in the north corners, cells
-coloured by unit, routing on M4 to M7). It is written by
-`scripts/layout_picture.tcl`.
+The picture shows the routed macro of run r11 (127.44 x 250.56 um die). The
+standard cells are coloured by their top-level unit as the legend names it,
+with the clock tree, buffers inserted by the flow, SRAM wrappers and
+top-level logic in grey (other), and filler and tap cells left out. The
+hatched boxes are the SRAMs (burst buffers `u_bb0` and `u_bb1` at the west
+edge, traceback memories `u_tb0` and `u_tb1` in the north corners), and the
+marks outside the die are the signal pins by group. `make picture` writes it
+from `build/usfd/final.odb`.
 
 ## Status
 
