@@ -28,7 +28,9 @@ saturate       noiseless blocks with every soft value saturated (R2)
 buffers        interleaved stream, dropped bursts (S4), prefilter
                saturation in I and Q, result backpressure held for
                65,600 cycles so that ``BUSY_CY`` saturates
-ahb_errors     every refused access of the interface document
+ahb_errors     every refused access of the interface document, with the
+               reads refused in TRACE over a radio block of four bursts
+               (section 1.1)
 rst_compute    ``rst_n`` in each cycle of a read and a write (R3)
 rst_fabric     ``hresetn`` in each cycle of a write (R4), access in the
                first cycle after the reset (S3)
@@ -40,22 +42,62 @@ early_usf      32-QAM radio block, 48 span symbols, in which the rival of a
 =============  ==============================================================
 
 Every run also checks the three-cycle sample pass-through, the AHB
-response rules and the control outputs after each reset. The runs take
-about 6 s together.
+response rules and the control outputs after each reset. The protocol
+monitor fails any ERROR response that is not two cycles long. In run t01
+the twelve runs took 4.7 s together.
+
+1.1 Reads in TRACE
+------------------
+
+TRACE lasts 22 ``clk`` cycles, which is shorter than one AHB transfer
+through the bridge, so a STATUS poll cannot place a further read inside it.
+The ``ahb_errors`` run therefore times its reads from the ``CMD.START``
+write. Both transfers cross the bridge by the same path, so the read
+reaches the register bank a whole number of ``hclk`` periods after the
+start, within one ``clk`` cycle. SEARCH lasts the model's ``SEARCH_CY``
+cycles from the cycle after the start, and TRACE follows for 22 cycles. The
+bench takes the read at the ``hclk`` edge nearest to the middle of TRACE,
+2,907 ``hclk`` cycles after the start for a ``SEARCH_CY`` of 9,291. The bus
+is idle for 16 ``hclk`` cycles before each of the two transfers, because a
+request also waits for the previous acknowledge to fall.
+
+In burst 0 of the ``workload`` case the timed read goes to ``STATUS``, which
+must read TRACE. In bursts 1, 2 and 3 it goes to ``TBDATA[5]``, ``LIST[8]``
+and ``SOFT[7]``, which must each end in ERROR. ``TB_ROW`` must then read
+the value written before the read, and ``SOFT``, ``CORR``, ``LIST``, every
+traceback row, ``SEARCH_CY``, the programmed registers and the result word
+of burst 3 must match the model. A trial copy of the bench moved the
+``STATUS`` read from 8 ``hclk`` cycles before to 8 after the planned edge,
+one burst for each offset, with the ``hclk`` phases of seeds 1, 6, 13 and
+28. It read TRACE from 3 cycles before to 3 after, SEARCH earlier and CORR
+later, for every seed, so the planned edge has 3 ``hclk`` cycles (9.6
+``clk`` cycles) of margin on each side. The trial copy was not kept.
+
+In run t01 the ``ahb_errors`` run passed, so the RTL refuses the three
+reads in TRACE as the interface document states. ``make test_trace_refusals``
+applies ``tests/cases/trace_reads_granted.patch``, which grants the three
+reads in TRACE, to a copy of the RTL and requires the following line. The
+run failed on all three reads::
+
+  BENCH FAIL ahb_errors: errors burst 1: read of 294 in TRACE answered OKAY, expected ERROR
 
 2. Mutants
 ==========
 
-``signoff run signoff/usfd.toml --only lock,design,bench,mutants,coverage -j 8``
-at commit b708c06 caught 28 of 30 mutants of the general draw (93.3%, bar
-85%) and 19 of 20 of the control draw (95%, bar 70%). One control mutant was
-proved without effect, and one was set aside by the command's rule for a
-change seen only with a clock gate's test pin raised. Lines and branches
-were covered to 100% (1,112 and 440). The run's logs are in
-``build/sig_mutants``.
+``signoff run signoff/usfd.toml --only lock,design,bench,mutants -j 2`` at
+commit 434c4c3 (run t01) caught 28 of 30 mutants of the general draw
+(93.3%, bar 85%) and 19 of 20 of the control draw (95%, bar 70%). One
+control mutant was proved without effect, and one was set aside by the
+command's rule for a change seen only with a clock gate's test pin raised.
+The same command at commit 0d75808, before the reads timed into TRACE, gave
+the same counts with the same survivors, so the new reads catch no mutant of
+this draw. The mutant run at commit b708c06 also gave these counts, and
+with coverage it reached 100% of lines and branches (1,112 and 440).
 
 The mutants that no bench run catches are listed in the following table.
-Mutants 8, 13 and 96 survived that run, and mutant 104 was set aside in it.
+Mutants 8, 13 and 96 survived run t01, and mutant 104 was set aside in it.
+In the run at commit 0d75808 the set-aside mutant was numbered 103,
+because the control mutants from 102 on moved by one place.
 
 =========  =======================================  ==========================
 Mutant     Change                                   Finding
@@ -63,9 +105,9 @@ Mutant     Change                                   Finding
 8          ``usfd_ctrl.sv``: soft-value clock-gate  Caught by the gate
            enable held open                         activity check. No port
                                                     changes.
-13         ``usfd_ahb.sv``: held write data also    Without effect on any
-           loads while the fabric side is in reset  specified behaviour, and
-                                                    not reached by the bench.
+13         ``usfd_ahb.sv``: held write data also    No port or register
+           loads while the fabric side is in reset  outside the slave
+                                                    changes.
 96         ``usfd_ctrl.sv``: MAC clock-gate enable  Caught by the gate
            held open                                activity check. No port
                                                     changes.
@@ -77,23 +119,27 @@ Mutant     Change                                   Finding
 Mutants 8 and 96 only let a gated branch clock while its unit is idle. Every
 register behind these gates loads under an enable that is low outside the
 unit's states, or loads from registers that hold, so the extra edges change
-no state. They break only the clock gating of section 4.1 (Clock gates) of
-the datasheet, on which the idle power target rests. Mutant 104 raises
-the traceback start pulse in the first cycle after a compute reset. The
+no state. This holds for every register of the traceback, correlation and
+MAC units, which were read again for run t01. They break only the clock gating of section 4.1 (Clock gates) of the
+datasheet, on which the idle power target rests. Mutant 104 raises the
+traceback start pulse in the first cycle after a compute reset. The
 soft-value gate is closed in that cycle, so the traceback never sees it,
 and it would only act with ``scan_en`` high. The sign-off bench sees the
-ports alone, as the sign-off command requires, so it cannot observe any of
-the three.
+ports alone, as the sign-off command requires, so no check of it can
+observe any of the three.
 
 Mutant 13 loads ``hwdata`` into the held write data at an edge where the
-synchronized ``hresetn`` is active and the slave would raise a request. The
-reset holds the request low, and the next request reloads the data on the
-edge on which it rises. The compute side reads the held data at least two
-synchronizer stages after the request rises, so the extra load is never
-read. A probe bound into the slave for a trial build counted no edge at
-which the mutant acts in the ``rst_fabric`` run and both ``rst_both`` runs.
-A trial sequence of two back-to-back writes cut by ``hresetn`` at 19 points
-did not reach it either and was not kept. The mutant stays listed.
+synchronized ``hresetn`` is active while an accepted transfer waits with its
+request and the synchronized acknowledge low. The reset holds the request
+low, and the request rises again only at an edge that loads the held data
+from ``hwdata`` once more. The compute side takes the held data only after
+it has seen the request high, and it had answered the previous request
+before that request fell, so the extra value is never read. The mutant
+therefore changes no port and no register outside the slave from any start
+state. The sign-off proof starts from zeros and stayed undecided, so the
+mutant stays a survivor that no bench run can catch. A probe bound into the
+slave for a trial build counted no edge at which the mutant acts in the
+``rst_fabric`` run and both ``rst_both`` runs.
 
 2.1 Gate activity check
 -----------------------
@@ -314,11 +360,9 @@ In run r11 the sign-off command's gate-level simulation passed every bench
 run on the synthesized and the final netlist, and the scan shift simulation
 passed all eight chains of the final database (lengths 1,176 to 1,178 on
 ``clk`` and 87 on ``hclk``). ``check_power`` gave an idle share of 10.84% on
-the final netlist of r11 with its extracted parasitics. TRACE
-lasts 22 cycles, which is shorter than the bench's status poll, so
-``ahb_errors`` prints that TRACE ended before its refused reads were
-checked. The refusal of ``SOFT``, ``LIST`` and
-``TBDATA`` reads in TRACE is therefore not exercised by any run.
+the final netlist of r11 with its extracted parasitics. These runs
+came before the reads timed into TRACE (section 1.1), which have run on
+the RTL alone (run t01). Coverage was not run in t01.
 
 The RTL was rewritten so that Icarus elaborates it (packed-array selects).
 Each rewritten module was proved equal to its earlier text with Yosys

@@ -65,9 +65,12 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 ## Open work
 
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
-  the ports. `make gate_activity` catches 8, 96 and 104 with a monitor of
-  the root clock gates; 13 changes no specified behaviour. The TRACE
-  refusals are reached by no run (`doc/verification.rst`).
+  the ports (run t01: 28 of 30 and 19 of 20 caught, the same as before the
+  reads timed into TRACE). No port check can catch them.
+  `make gate_activity` catches 8, 96 and 104 with a monitor of the root
+  clock gates, and 13 only changes a held value that is reloaded before it
+  is read. The reads refused in TRACE are timed into it by the `ahb_errors`
+  run, which passed in run t01 (`doc/verification.rst`).
 - The cell count stays about 1.9 times the plan's estimate at the lowest
   allowed M.
 - The port buffer of `scan_out[6]` stands 91 um from its pin, so the pin
@@ -87,6 +90,7 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make xsim` | Four-state Icarus simulation after reset |
 | `make gate_activity` | Bench runs with a monitor of the root clock gates against the detector state |
+| `make test_trace_refusals` | The `ahb_errors` run on a copy of the RTL that grants reads in TRACE, which it must reject |
 | `make scan_shift` | Scan shift simulation through every chain |
 | `make check_clock`, `check_slvt`, `check_util`, `check_power` | Clock latency, SLVT share, utilization and idle power |
 | `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, Liberty arcs against the extracted macro |
