@@ -165,7 +165,7 @@ test_check_floorplan:
 # project's own checks. A failing check does not stop the ones after it;
 # the target fails if any of them failed.
 OWN_CHECKS := xsim gate_activity scan_shift check_clock check_slvt check_util check_power \
-	check_pins check_liberty
+	check_pins check_liberty check_array
 
 signoff: final views
 	@status=0; \
@@ -181,7 +181,7 @@ signoff: final views
 
 # Each own check on its bad input, which it must reject
 test_checks: test_xsim test_gate_activity test_scan_shift test_check_clock test_check_slvt \
-	test_check_util test_check_power test_check_pins test_check_liberty
+	test_check_util test_check_power test_check_pins test_check_liberty test_check_array
 
 # IR-drop feed points of the sign-off configuration, from the grid
 power_sources:
