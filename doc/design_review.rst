@@ -89,8 +89,12 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Minor
      - Minimum input and output delay of 0 ps on every port, so each copy
        carries its own hold margin.
-     - Fast-corner hold in sign-off; timing of two abutted copies on the
-       fast Liberty views (not yet run).
+     - Fast-corner hold in sign-off, and ``make check_array``, which times
+       four abutted copies flat from the netlists and from the Liberty
+       models. Run a01 on the r11 layout left +109.95 ps of hold between
+       neighbouring copies at FF and +769.07 ps of setup at SS, with the
+       models within 4.32 ps of the netlists (hand-off views document,
+       section 4.3).
    * - R9
      - Claim that the kit ships a model for ``fakeram7_64x256``.
      - Minor

@@ -122,3 +122,121 @@ and touch that of the other copy at the common edge.
 
 ``make test_check_liberty`` and ``make test_check_pins`` run the cases of
 ``tests/cases`` on which each check must fail.
+
+4. Four abutted copies
+======================
+
+4.1 Array
+---------
+
+The modem places four copies of the macro abutted west to east, and
+``smp_out`` of each copy drives ``smp_in`` of its east neighbour.
+``make check_array`` times that row flat in OpenSTA, once from the final
+netlists with their parasitics and once from the Liberty models, and
+writes its reports to ``build/usfd/array/``.
+
+The top (``usfd_array.v``, written by the check from ``final.v``) holds
+the copies ``u_copy1`` to ``u_copy4``. ``clk`` and ``hclk`` are array
+ports that reach every copy's clock pin with no delay between them, and
+the first copy's ``smp_in`` and the last copy's ``smp_out`` are array
+ports. ``rst_n``, ``hresetn``, ``hready`` and ``res_ready`` are tied high,
+every other input is tied low (``scan_en`` among them, so the functional
+mode is timed), and the other outputs are left open. The sample bus is
+therefore the only connection between copies.
+
+The array takes the clocks, the uncertainties and the derates of the
+functional constraints, with the SRAM arcs derated by 10%. Every array
+input sees the input slew of the corner's models (section 2) and every
+output 10 fF. The array ports carry the sample budgets of the macro
+(625 ps and 0 ps), counted from the clock pin of the reference register
+named in ``usfd.sdc``, in the first copy for ``smp_in`` and in the last
+for ``smp_out``. They are timed on the netlists only, because the models
+hold no such register (section 1).
+
+4.2 Netlist and model timing
+----------------------------
+
+Each copy reads ``final.v`` and the SPEF of the corner's models
+(``usfd_ss.spef`` or ``usfd_ff.spef``) under its instance path, with the
+platform's WC or BC cell libraries. A net that leaves one copy and enters
+the next is annotated only on the driver's side by ``read_spef -path``,
+and OpenSTA then counts neither copy's port wire. The check therefore
+joins the two port nets of each sample bit into one net of the top at
+their common port node, and does the same for the array ports, ``clk``
+and ``hclk``. On ``smp_out[5]`` into ``smp_in[5]`` at SS this raised the
+load of the port buffer from 0.51 to 0.92 fF (run a01). A session fails if a net
+stays partially annotated or a driver on a sample path has no parasitics.
+
+The model sessions read the late model with ``read_liberty -max`` and the
+early model with ``read_liberty -min`` at SS, TT and FF. Both kinds of
+session time every path with the derates and again without them. In run
+a01 a netlist session took about 3.7 minutes and 4.1 GB at two threads,
+and the whole check 7.5 minutes.
+
+The check traces the sample latency in the netlists. From every bit of
+the array's ``smp_out`` it follows the fan-in back to one register and
+then along that register's D pin, until it reaches the same bit of
+``smp_in``. It requires 12 registers, three in each copy, which are the
+three cycles of the pass-through (specification section 2.1).
+
+4.3 Results
+-----------
+
+The check fails on a negative slack, a bit without a path, a model that
+differs from the netlist by more than 10 ps without derates on any
+copy-to-copy path, a latency other than three cycles a copy, a missing
+file and any stop of a session. The copy-to-copy figures of run a01, on
+the views of run r11, are listed in the following table. The three
+neighbour pairs give equal figures, because the copies and their clocks
+are equal. A difference is the largest over the 36 bits of model slack
+less netlist slack.
+
+======  =====  ==========  ==========  ==================  ===============
+Corner  Check  Netlist     Model       Difference without  Difference with
+               slack (ps)  slack (ps)  derates (ps)        derates (ps)
+======  =====  ==========  ==========  ==================  ===============
+SS      Setup  +769.07     +785.06     -3.85               +17.83
+SS      Hold   +247.35     +270.45     +4.32               +24.79
+TT      Setup  not run     +929.55
+TT      Hold   not run     +180.77
+FF      Setup  +993.67     +1004.00    -1.50               +11.14
+FF      Hold   +109.95     +123.85     +1.82               +14.37
+======  =====  ==========  ==========  ==================  ===============
+
+The array ports, timed on the netlists with the macro's budgets, are
+listed in the following table (run a01).
+
+==========================  ========  =======  ========  =======
+Path                        SS setup  SS hold  FF setup  FF hold
+==========================  ========  =======  ========  =======
+``smp_in`` to ``u_copy1``   +365.33   +81.57   +483.92   +22.09
+``u_copy4`` to ``smp_out``  +323.35   +182.86  +455.07   +90.87
+==========================  ========  =======  ========  =======
+
+Every one of the 36 bits passes through 12 registers from ``smp_in`` to
+``smp_out``, three in each copy, so the row adds 12 ``clk`` cycles of
+latency.
+
+The hold slack between neighbours, +109.95 ps at FF, is the clock skew
+that the chip may spend between neighbouring copies with the east copy's
+clock later, on top of the 8 ps uncertainty and the 5% derates. With the
+east copy's clock earlier, the setup slack of +769.07 ps at SS bounds the
+skew instead.
+
+Without derates the models agree with the netlists within 4.32 ps. With
+the sign-off derates they read up to 17.83 ps of setup and 24.79 ps of
+hold optimistic. A setup or hold arc of a model holds the capture copy's
+clock latency and input delay, and a cell-delay derate at the chip does
+not reach a check arc. The chip should therefore take the skew it may
+spend from the netlist figure above, or keep 25 ps of it in reserve when
+it times the models with derates.
+
+Only the functional mode was timed. The netlists were not timed at TT, the
+tied ports carry no paths between copies, and the paths inside each copy
+are timed but not reported, since the macro's own sign-off covers them.
+
+``make test_check_array`` runs the check with
+``tests/cases/array_slow_sample.tcl``, which adds 1,250 ps of wire delay
+to bit 17 between ``u_copy2`` and ``u_copy3``. The check must fail on the
+setup of that path. In run a01 it failed at every corner, on both the
+netlists (-496.31 ps at SS) and the models (-480.61 ps at SS).

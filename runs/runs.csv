@@ -15,3 +15,4 @@ r10_eco_vt,2026-12-24,0fb6f75+eco,eco,6.56,0.0,8.88,,,,89371,,threshold swap of 
 v03_views_early,2026-12-24,c14f7ea,views,,,,,,,,,r09 final database and SPEF; late and early Liberty per corner; 0/0/0 arcs over 10 ps (was 153/26/4); worst 0.20 ps
 r11_closure,2026-12-24,26216e0,final,6.27,0.0,10.02,0,0,11505,89686,53.2,tie cells one a load; clock leaves widened at 40 ps and split at 45 ps; 20% slew margin at global route; ECO swaps 19 cells to SLVT on route.odb; SIGNOFF PASS 28 passed; clk insertion 303.6 ps skew 67.0 ps; IR 0.70%; 25.76% SLVT
 r12_clean_rebuild,2026-12-24,54db4e5,signoff,6.27,0.0,10.02,0,0,11505,89686,53.2,make signoff NUM_CORES=8 from a fresh clone with an empty build; 172 min 30 s; layout equal to r11 (final netlist identical); SIGNOFF PASS 29 passed; all 9 own checks pass
+a01_array,2026-12-24,4fbb73b,array,769.07,0.0,109.95,,,,,,four abutted copies of the r11 layout timed flat (make check_array); setup +769.07 ps at SS and hold +109.95 ps at FF between copies; models within 4.32 ps without derates and up to 24.79 ps optimistic with them; 12 cycles smp_in to smp_out; test_check_array fails on bit 17 as required

@@ -55,6 +55,7 @@ Each run has a record in `runs/`.
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact (`check_pins`) | met |
 | Liberty port arcs against extraction | 10 ps | 850 arcs a corner within 0.22 ps at SS, TT and FF, late and early models (`check_liberty`) | met |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +769.07 ps at SS, hold +109.95 ps at FF between copies, models within 4.32 ps without derates, 12 cycles from `smp_in` to `smp_out` (`check_array`, run a01) | met |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,178 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 
@@ -70,6 +71,11 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
   refusals are reached by no run (`doc/verification.rst`).
 - The cell count stays about 1.9 times the plan's estimate at the lowest
   allowed M.
+- With the sign-off derates, the Liberty models read the paths between
+  abutted copies up to 24.79 ps optimistic (hold at SS, run a01), because
+  the capture copy's clock latency sits in a check arc that a cell-delay
+  derate does not reach. The chip takes the skew it may spend from the
+  netlist figure (`doc/integration.rst`).
 - The port buffer of `scan_out[6]` stands 91 um from its pin, so the pin
   sees about 111 ps of slew at 10 fF (within the 320 ps limit; shift-mode
   timing has nanoseconds to spare). The Liberty models carry that wire
@@ -90,6 +96,7 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 | `make scan_shift` | Scan shift simulation through every chain |
 | `make check_clock`, `check_slvt`, `check_util`, `check_power` | Clock latency, SLVT share, utilization and idle power |
 | `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, Liberty arcs against the extracted macro |
+| `make check_array` | Four abutted copies timed flat from the netlists and from the Liberty models |
 | `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
