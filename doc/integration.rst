@@ -164,8 +164,9 @@ and OpenSTA then counts neither copy's port wire. The check therefore
 joins the two port nets of each sample bit into one net of the top at
 their common port node, and does the same for the array ports, ``clk``
 and ``hclk``. On ``smp_out[5]`` into ``smp_in[5]`` at SS this raised the
-load of the port buffer from 0.51 to 0.92 fF (run a01). A session fails if a net
-stays partially annotated or a driver on a sample path has no parasitics.
+load of the port buffer from 0.51 to 0.92 fF (run a01). A session fails if
+a net stays partially annotated or a driver on a sample path has no
+parasitics.
 
 The model sessions read the late model with ``read_liberty -max`` and the
 early model with ``read_liberty -min`` at SS, TT and FF. Both kinds of
