@@ -11,7 +11,7 @@ modem places four copies abutted west to east.
 
 <img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, SRAMs and pins">
 
-The picture shows the routed macro of run r11 (127.44 x 250.56 um die). The
+The picture shows the routed macro of run r13 (125.28 x 250.56 um die). The
 standard cells are coloured by their top-level unit as the legend names it,
 with the clock tree, buffers inserted by the flow, SRAM wrappers and
 top-level logic in grey (other), and filler and tap cells left out. The
@@ -22,50 +22,74 @@ from `build/usfd/final.odb`.
 
 ## Status
 
-The design is **signed off**: on run r11 the whole `signoff run
-signoff/usfd.toml` (both modes, every corner, IR drop from the chip grid's
-feed points) gave `SIGNOFF PASS usfd: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, and the project's own checks
-passed on the same layout. Run r12 then rebuilt everything from a fresh
-clone of commit 54db4e5 with an empty `build/` by `make signoff
-NUM_CORES=8` (172 min): the layout came out equal to r11's (the final
-netlist identical byte for byte), `signoff run` gave `SIGNOFF PASS usfd:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and
-all nine own checks passed. The RTL is complete at full size with M = 24
-and frozen (specification section 7). Nothing stands in `signoff/pending`.
+The design is **not signed off** on its current outline. The requirements'
+outline is the die, which must be twice as tall as wide within the 31,932
+um2 of the first layout (specification section 6.1). Runs r11 and r12 gave
+`SIGNOFF PASS` on a die of 127.44 x 250.56 um (aspect 1.966), which misses
+that goal. Run r13 rebuilt the layout from the floorplan with margins of
+1.08 um west and east and 2.16 um north and south, and with every port
+buffer at its pin. It meets the outline, timing, clock, IR-drop and
+utilization targets, but `signoff run signoff/usfd.toml -j 8 --record`
+gave `SIGNOFF FAIL usfd: 25 passed; failed: clocks, electrical, goals`.
+Three items miss, each by a few percent, and stand in `signoff/pending`:
 
-The following table lists the specification's targets against run r11,
-which built the layout from commit 26216e0 with `make final` (from the
-placed database of the frozen RTL) and judged it with
-`signoff run signoff/usfd.toml -j 8 --record` and the project's own checks.
-Run r12, from commit 54db4e5 and from synthesis on, gave the same figures.
-`usfd` is one flat level, so its flat timing is the level's own timing.
-Each run has a record in `runs/`.
+- clock-pin slew 62.8 ps at TT against 60 ps on 8 registers of one
+  `u_mac` leaf,
+- signal slew 324.4 ps at FF against 320 ps on one `u_regs` net of 50
+  loads,
+- 23.48 fF against 23.04 fF at FF on one `u_list` AOI21x1.
 
-| Target | Limit | Measured (r11, equal in r12) | State |
+The goals item failed only because the pending row of the die aspect was
+still listed, and that row is now removed. The ECO on the routed database
+swaps threshold voltages only, which cannot mend these three. An ECO stage
+that resizes the drivers, splits the load and routes the touched nets is
+being built. The RTL is complete at full size with M = 24 and frozen
+(specification section 7).
+
+The following table lists the specification's targets against run r13,
+which built the layout from commit 925a716 (floorplan to GDS with
+`make final NUM_CORES=8`, on the synthesis of the frozen RTL) and judged it
+with `signoff run signoff/usfd.toml -j 8 --record` and the project's own
+checks. `usfd` is one flat level, so its flat timing is the level's own
+timing. Each run has a record in `runs/`.
+
+| Target | Limit | Measured (r13) | State |
 |---|---|---|---|
-| Setup, `clk` at SS with OCV | 0 ps | +6.27 ps (`u_bm/fetch_metric[17]`), after the ECO's threshold swap of 19 cells | met |
-| Hold at FF | 0 ps | +10.0 ps | met |
+| Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 125.28 x 250.56 um, aspect 2.000, 31,390 um2; core 123.12 x 246.24 um (`check_floorplan`, sign-off goals) | met |
+| Port buffer to pin | 5 um | worst 3.69 um (`scan_en`), 213 ports with the clock roots (`check_floorplan_final`) | met |
+| Setup, `clk` at SS with OCV | 0 ps | +16.90 ps (`u_bridge/rsp_rdata[17]`), after the ECO's threshold swap of 22 cells | met |
+| Hold at FF | 0 ps | +8.02 ps | met |
 | Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | met |
 | Search cycles a radio block | 50,000 | 37,164 | met |
-| Cells, planned about 48,000 | 96,000 in sign-off | 90,088 synthesized, 89,686 placed | over the plan, see below |
+| Cells | 96,000 in sign-off | 90,088 synthesized, 89,474 placed (planned size below) | met |
 | Utilization at the floorplan | 53% | 53.28% (`check_util`) | met |
-| SLVT share of cells | 28% | 25.76% (`check_slvt`) | met |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 303.6 ps, 67.0 ps at SS, root gates included (`check_clock`) | met |
-| Clock-pin slew (sign-off) | 60 ps at TT | no pin over | met |
-| Signal slew (sign-off) | 320 ps | no pin over | met |
-| Idle power against full load | 14% | 10.84% (1.764 of 16.278 mW standard-cell power at TT, final netlist with SPEF, `check_power`) | met |
-| Static IR drop | 2% a rail | 0.70% (4.9 mV), 26.3 mW with 2.5 mW a SRAM | met |
+| SLVT share of cells | 28% | 25.79% (`check_slvt`) | met |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 291.6 ps, 56.8 ps at SS, root gates included (`check_clock`) | met |
+| Clock-pin slew (sign-off) | 60 ps at TT | 62.8 ps on 8 pins | **missed**, pending |
+| Signal slew (sign-off) | 320 ps | 324.4 ps at FF on 10 pins of one net | **missed**, pending |
+| Capacitance (sign-off) | Liberty limit | 23.48 fF against 23.04 fF at FF on one pin | **missed**, pending |
+| Idle power against full load | 14% | see `check_power` below | see below |
+| Static IR drop | 2% a rail | 0.65% (4.6 mV), 26.3 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
-| Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 850 arcs a corner within 0.22 ps at SS, TT and FF, late and early models (`check_liberty`) | met |
-| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +769.07 ps at SS, hold +109.95 ps at FF between copies, models within 4.32 ps without derates, 12 cycles from `smp_in` to `smp_out` (`check_array`, run a01) | met |
-| Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,178 flops (`scan_shift`) | met |
-| Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
+| Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
+| Liberty port arcs against extraction | 10 ps | see `check_liberty` below | see below |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | see `check_array` below | see below |
+| Scan shift through every chain | 8 chains | see `scan_shift` below | see below |
+| Four-state simulation after reset | no unknown control output | see `xsim` below | see below |
+| DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
 
-The plan estimated 48,000 cells at M = 32. The first synthesis at M = 32 gave
-96,637 cells, so M is set to 24, the lowest value of the allowed range, which
-comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
+The requirements estimated about 48,000 cells at M = 32. The first synthesis
+at M = 32 gave 96,637 cells, so M is set to 24, the lowest value of the
+allowed range, which comes nearest to the estimate. Trial synthesis at M = 24
+gave 90,088 standard cells, and that count is the planned size
+(specification section 7.1, with each unit's share). The following table
+sets the three side by side.
+
+| Count | Cells | Source |
+|---|---|---|
+| Requirements' estimate | about 48,000 | M = 32, sum of the unit estimates |
+| Planned size | 90,088 and 4 SRAMs | trial synthesis of the frozen RTL at M = 24 (run r09) |
+| Measured | 90,088 synthesized, 89,474 placed and routed | run r13 |
 
 ## Open work
 
@@ -76,17 +100,19 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
   clock gates, and 13 only changes a held value that is reloaded before it
   is read. The reads refused in TRACE are timed into it by the `ahb_errors`
   run, which passed in run t01 (`doc/verification.rst`).
-- The cell count stays about 1.9 times the plan's estimate at the lowest
-  allowed M.
+- The three sign-off misses of run r13 above (clock-pin slew at TT, slew
+  and capacitance at FF), which need the ECO stage to resize cells and
+  route them. Until then there is no signed-off layout on the 2:1 outline,
+  and release 1.0 is not declared.
+- The cell count stays about 1.9 times the requirements' estimate at the
+  lowest allowed M. The planned size is corrected to the trial synthesis
+  (specification section 7.1).
 - With the sign-off derates, the Liberty models read the paths between
   abutted copies up to 24.79 ps optimistic (hold at SS, run a01), because
   the capture copy's clock latency sits in a check arc that a cell-delay
-  derate does not reach. The chip takes the skew it may spend from the
+  derate does not reach. The check compares the models with the netlists
+  without derates, and the chip takes the skew it may spend from the
   netlist figure (`doc/integration.rst`).
-- The port buffer of `scan_out[6]` stands 91 um from its pin, so the pin
-  sees about 111 ps of slew at 10 fF (within the 320 ps limit; shift-mode
-  timing has nanoseconds to spare). The Liberty models carry that wire
-  (`doc/integration.rst`).
 
 ## Use
 
@@ -97,7 +123,9 @@ comes nearest to the plan. The frozen RTL synthesizes to 90,088 cells.
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
 | `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (172 min at `NUM_CORES=8`, run r12) |
 | `make test_checks` | Each own check on its bad input, which it must reject |
-| `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer and scan targets |
+| `make check_floorplan_final` | The same on the routed database, clock roots included |
+| `make picture` | The layout picture with its legend from `build/usfd/final.odb` |
 | `make xsim` | Four-state Icarus simulation after reset |
 | `make gate_activity` | Bench runs with a monitor of the root clock gates against the detector state |
 | `make test_trace_refusals` | The `ahb_errors` run on a copy of the RTL that grants reads in TRACE, which it must reject |
