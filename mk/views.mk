@@ -98,16 +98,23 @@ $(VIEWS)/usfd_%.spef: $$(call view_spef,$$*)
 # Liberty models against the extracted macro
 # ---------------------------------------------------------------
 
-# The macro is timed once a corner. Its late arcs are compared with the
-# model of that corner and its early arcs with the early model, at the same
-# input slew and at the specification's output load of 10 fF.
+# The macro is timed once a corner, at every pair of the lowest, nominal
+# and highest clock-pin slew and data input slew that the chip may present.
+# Its late arcs are compared with the model of that corner and its early
+# arcs with the early model, at the same slews and at the specification's
+# output load of 10 fF.
 OUTPUT_LOAD := 10
+CLOCK_SLEW_HIGH_ss := 85
+CLOCK_SLEW_HIGH_tt := 60
+CLOCK_SLEW_HIGH_ff := 50
+check_slews = USFD_CLOCK_SLEWS="5 $(SLEW_$(1)) $(CLOCK_SLEW_HIGH_$(1))" USFD_DATA_SLEWS="5 $(SLEW_$(1)) 320"
 
 define macro_arcs
-$(VIEWS)/check/macro_$(1).arcs: $(BUILD)/views.sha $(call view_spef,$(1)) scripts/check_liberty.tcl
+$(VIEWS)/check/macro_$(1).arcs: $(BUILD)/views.sha $(call view_spef,$(1)) scripts/check_liberty.tcl mk/views.mk
 	@mkdir -p $(VIEWS)/check
 	USFD_CHECK_STEP=macro USFD_ARCS=$$@ USFD_DB=$(USFD_DB) USFD_SPEF=$(call view_spef,$(1)) \
 	USFD_LIBS="$$(call view_libs,$(1))" USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_OUTPUT_LOAD=$(OUTPUT_LOAD) \
+	$(call check_slews,$(1)) \
 		$(OPENROAD_VIEW) scripts/check_liberty.tcl > $(VIEWS)/check/macro_$(1).log 2>&1 \
 		|| { tail -20 $(VIEWS)/check/macro_$(1).log; exit 1; }
 endef
@@ -115,37 +122,45 @@ $(foreach corner,ss tt ff,$(eval $(call macro_arcs,$(corner))))
 
 CHECK_MODEL = USFD_CHECK_STEP=model sta -no_init -no_splash -exit scripts/check_liberty.tcl
 
+# $(call check_model,corner,late model,early model)
+check_model = USFD_LIBERTY=$(2) USFD_LIBERTY_MIN=$(3) USFD_ARCS=$(VIEWS)/check/macro_$(1).arcs \
+	$(call check_slews,$(1)) $(CHECK_MODEL)
+
 check_liberty: $(foreach corner,ss tt ff,$(VIEWS)/usfd_$(corner).lib $(VIEWS)/usfd_$(corner)_min.lib \
 		$(VIEWS)/check/macro_$(corner).arcs)
 	@failed=0; \
-	for corner in ss tt ff; do \
-		USFD_LIBERTY=$(VIEWS)/usfd_$$corner.lib USFD_LIBERTY_MIN=$(VIEWS)/usfd_$${corner}_min.lib \
-		USFD_ARCS=$(VIEWS)/check/macro_$$corner.arcs \
-			$(CHECK_MODEL) 2>&1 | tee $(VIEWS)/check/check_liberty_$$corner.log || failed=1; \
-	done; \
+	$(foreach corner,ss tt ff,$(call check_model,$(corner),$(VIEWS)/usfd_$(corner).lib,$(VIEWS)/usfd_$(corner)_min.lib) \
+		2>&1 | tee $(VIEWS)/check/check_liberty_$(corner).log || failed=1;) \
 	exit $$failed
 
-# The first case moves one setup arc of the slow late model by 20 ps, the
-# second one early clock-to-output table of the slow early model. The
-# check must fail on each, and on that arc.
+# The first case moves one setup table of the slow late model by 20 ps,
+# the second one early clock-to-output table of the slow early model, and
+# the third sets every entry of one setup table to its value at the
+# nominal slews. The check must fail on each, and on that arc.
 test_check_liberty: $(VIEWS)/usfd_ss.lib $(VIEWS)/usfd_ss_min.lib $(VIEWS)/check/macro_ss.arcs
 	awk -f tests/cases/liberty_shifted_arc.awk $(VIEWS)/usfd_ss.lib > $(VIEWS)/check/usfd_ss_shifted.lib
-	@if USFD_LIBERTY=$(VIEWS)/check/usfd_ss_shifted.lib USFD_LIBERTY_MIN=$(VIEWS)/usfd_ss_min.lib \
-		USFD_ARCS=$(VIEWS)/check/macro_ss.arcs \
-		$(CHECK_MODEL) > $(VIEWS)/check/check_liberty_case.log 2>&1; then \
+	@if $(call check_model,ss,$(VIEWS)/check/usfd_ss_shifted.lib,$(VIEWS)/usfd_ss_min.lib) \
+		> $(VIEWS)/check/check_liberty_case.log 2>&1; then \
 		echo "FAIL check_liberty passed the shifted arc"; exit 1; \
 	fi
-	@grep "^  over: setup smp_in\[17\] clk" $(VIEWS)/check/check_liberty_case.log
+	@grep "^  over: setup smp_in\[17\] clk rise max, clock $(SLEW_ss) ps, data $(SLEW_ss) ps" $(VIEWS)/check/check_liberty_case.log
 	@grep "^check_liberty .*: FAIL$$" $(VIEWS)/check/check_liberty_case.log
 	awk -f tests/cases/liberty_shifted_early_arc.awk $(VIEWS)/usfd_ss_min.lib > $(VIEWS)/check/usfd_ss_min_shifted.lib
-	@if USFD_LIBERTY=$(VIEWS)/usfd_ss.lib USFD_LIBERTY_MIN=$(VIEWS)/check/usfd_ss_min_shifted.lib \
-		USFD_ARCS=$(VIEWS)/check/macro_ss.arcs \
-		$(CHECK_MODEL) > $(VIEWS)/check/check_liberty_early_case.log 2>&1; then \
+	@if $(call check_model,ss,$(VIEWS)/usfd_ss.lib,$(VIEWS)/check/usfd_ss_min_shifted.lib) \
+		> $(VIEWS)/check/check_liberty_early_case.log 2>&1; then \
 		echo "FAIL check_liberty passed the shifted early arc"; exit 1; \
 	fi
-	@grep "^  over: clock_to_output res_data\[0\] clk rise min" $(VIEWS)/check/check_liberty_early_case.log
+	@grep "^  over: clock_to_output res_data\[0\] clk rise min, clock $(SLEW_ss) ps" $(VIEWS)/check/check_liberty_early_case.log
 	@grep "^check_liberty .*: FAIL$$" $(VIEWS)/check/check_liberty_early_case.log
-	@echo "PASS check_liberty rejects the shifted late and early arcs"
+	awk -v clock=$(SLEW_ss) -v data=$(SLEW_ss) -f tests/cases/liberty_flat_setup.awk $(VIEWS)/usfd_ss.lib \
+		> $(VIEWS)/check/usfd_ss_flat.lib
+	@if $(call check_model,ss,$(VIEWS)/check/usfd_ss_flat.lib,$(VIEWS)/usfd_ss_min.lib) \
+		> $(VIEWS)/check/check_liberty_flat_case.log 2>&1; then \
+		echo "FAIL check_liberty passed the flat setup table"; exit 1; \
+	fi
+	@grep "^  over: setup smp_in\[17\] clk rise max, clock $(SLEW_ss) ps, data 320 ps" $(VIEWS)/check/check_liberty_flat_case.log
+	@grep "^check_liberty .*: FAIL$$" $(VIEWS)/check/check_liberty_flat_case.log
+	@echo "PASS check_liberty rejects the shifted late and early arcs and the flat setup table"
 
 # ---------------------------------------------------------------
 # Sample pins on the abstract

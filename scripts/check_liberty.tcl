@@ -4,10 +4,12 @@
 
 # Run from the project root in two steps a corner:
 #   USFD_CHECK_STEP=macro  openroad -exit scripts/check_liberty.tcl
-#     times the macro (flow/usfd/view_corner.tcl) and writes USFD_ARCS
+#     times the macro (flow/usfd/view_corner.tcl) at every pair of clock
+#     slew (USFD_CLOCK_SLEWS) and data slew (USFD_DATA_SLEWS) and writes
+#     USFD_ARCS
 #   USFD_CHECK_STEP=model  sta -exit scripts/check_liberty.tcl
 #     times the late model USFD_LIBERTY and the early model
-#     USFD_LIBERTY_MIN under the same clocks, slew and load, and
+#     USFD_LIBERTY_MIN under the same clocks, slews and load, and
 #     compares them with USFD_ARCS
 # Values are in ps. Setup and hold are the margins of the port against the
 # clock pin (data delay less clock latency plus the register's own check),
@@ -47,14 +49,20 @@ proc keep {key value} {
 # Arcs of the timed design
 # ---------------------------------------------------------------
 
-proc measure_arcs {} {
+# A search from one input visits every endpoint of the macro unless the
+# input's fanout endpoints are named, which makes it about 30 times faster.
+proc measure_arcs {fanout} {
   set arcs {}
 
   # Setup and hold from every data input
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
+    set to {}
+    if {[dict exists $fanout $name] && [llength [dict get $fanout $name]]} {
+      set to [list -to [dict get $fanout $name]]
+    }
     foreach rf {rise fall} {
-      set ends [find_timing_paths -${rf}_from $port -path_delay min_max \
+      set ends [find_timing_paths -${rf}_from $port {*}$to -path_delay min_max \
         -group_path_count 50 -endpoint_path_count 1]
       foreach end $ends {
         if {[$end is_output_delay]} {
@@ -138,8 +146,18 @@ proc measure_arcs {} {
 set step [need USFD_CHECK_STEP]
 set arcs_file [need USFD_ARCS]
 
+proc slew_list {name} {
+  set slews [need $name]
+  foreach slew $slews {
+    if {![string is double -strict $slew] || $slew <= 0} { stop "$name holds '$slew'" }
+  }
+  return $slews
+}
+set clock_slews [slew_list USFD_CLOCK_SLEWS]
+set data_slews [slew_list USFD_DATA_SLEWS]
+
 if {$step eq "macro"} {
-  # view_corner.tcl sets the output load and the input slew.
+  # view_corner.tcl sets the output load and the nominal input slew.
   set load [need USFD_OUTPUT_LOAD]
   need USFD_INPUT_SLEW
   set ::env(USFD_NO_DRIVING_CELL) 1
@@ -149,17 +167,38 @@ if {$step eq "macro"} {
   # only launch the paths, as the margins are taken from their starts.
   unset_timing_derate
 
-  set arcs [measure_arcs]
+  # Fanout endpoints through every arc, so that none is left out
+  set fanout {}
+  foreach port [all_inputs -no_clocks] {
+    dict set fanout [get_full_name $port] [get_fanout -from $port -endpoints_only -flat -trace_arcs all]
+  }
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_ports [get_full_name $source]] }
+  }
+
   set out [open $arcs_file.new w]
-  puts $out "slew [need USFD_INPUT_SLEW]"
+  puts $out "slews clock $clock_slews"
+  puts $out "slews data $data_slews"
   puts $out "load $load"
   foreach clock [all_clocks] {
     puts $out "clock [get_name $clock] [get_property $clock period] [get_full_name [get_property $clock sources]]"
   }
-  dict for {key value} $arcs { puts $out "arc $key [format %.3f $value]" }
+  set count 0
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew [all_inputs -no_clocks]
+      set arcs [measure_arcs $fanout]
+      dict for {key value} $arcs { puts $out "arc $clock_slew $data_slew $key [format %.3f $value]" }
+      puts "check_liberty: [dict size $arcs] arcs of the macro at clock $clock_slew ps, data $data_slew ps"
+      incr count [dict size $arcs]
+    }
+  }
   close $out
   file rename -force $arcs_file.new $arcs_file
-  puts "check_liberty: [dict size $arcs] arcs of the macro in $arcs_file"
+  puts "check_liberty: $count arcs of the macro in $arcs_file"
   exit 0
 }
 
@@ -179,23 +218,32 @@ foreach file [list $liberty $liberty_min $arcs_file] {
 set macro {}
 set clocks {}
 set load ""
-set slew ""
+set slews {clock {} data {}}
 set in [open $arcs_file]
 set number 0
 while {[gets $in line] >= 0} {
   incr number
-  if {[regexp {^arc (\S+ \S+ \S+ (?:rise|fall) (?:min|max)) (-?[0-9.]+)$} $line -> key value]} {
+  if {[regexp {^arc ([0-9.]+ [0-9.]+ \S+ \S+ \S+ (?:rise|fall) (?:min|max)) (-?[0-9.]+)$} $line -> key value]} {
     dict set macro $key $value
   } elseif {[regexp {^clock (\S+) ([0-9.]+) (\S+)$} $line -> name period source]} {
     dict set clocks $name [list $period $source]
   } elseif {[regexp {^load ([0-9.]+)$} $line -> load]} {
-  } elseif {[regexp {^slew ([0-9.]+)$} $line -> slew]} {
+  } elseif {[regexp {^slews (clock|data) ([0-9. ]+)$} $line -> kind values]} {
+    dict set slews $kind $values
   } else {
     stop "$arcs_file line $number unparsed: $line"
   }
 }
 close $in
-if {$slew eq "" || $load eq "" || ![dict size $clocks] || ![dict size $macro]} { stop "$arcs_file is incomplete" }
+if {$load eq "" || ![dict size $clocks] || ![dict size $macro]} { stop "$arcs_file is incomplete" }
+
+# The macro must have been timed at the points asked for.
+foreach kind {clock data} {
+  set asked [set ${kind}_slews]
+  if {[dict get $slews $kind] ne $asked} {
+    stop "$arcs_file holds $kind slews [dict get $slews $kind], not $asked"
+  }
+}
 
 # Late and early models in a wrapper of their own. The late one is linked,
 # and the early one serves the early (min) analysis.
@@ -264,19 +312,27 @@ close $out
 read_verilog $wrapper
 link_design usfd_check
 
-# Same clocks, slew and load as the macro
+# Same clocks, slews and load as the macro
+set clock_ports {}
 dict for {name clock} $clocks {
   lassign $clock period source
   create_clock -name $name -period $period [get_ports $source]
+  lappend clock_ports [get_ports $source]
 }
 set_propagated_clock [all_clocks]
-set_input_transition $slew [all_inputs]
 set_load $load [all_outputs]
 foreach clock [all_clocks] {
   set_input_delay  0 -clock $clock -add_delay [all_inputs -no_clocks]
   set_output_delay 0 -clock $clock -add_delay [all_outputs]
 }
-set model [measure_arcs]
+set model {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew [all_inputs -no_clocks]
+    dict for {key value} [measure_arcs {}] { dict set model "$clock_slew $data_slew $key" $value }
+  }
+}
 
 # ---------------------------------------------------------------
 # Every arc of the model is compared
@@ -297,18 +353,35 @@ foreach arc_set [concat [$cell timing_arc_sets] [$cell_min timing_arc_sets]] {
     default               { set type "" }
   }
   set clock [expr {[dict exists $port_clocks $from] ? [dict get $port_clocks $from] : ""}]
-  if {$type eq "" || $clock eq "" || ![llength [dict keys $model [string map {[ \\[ ] \\] * \\* ? \\?} "$type $to $clock "]*]]} {
+  if {$type eq "" || $clock eq "" || ![llength [dict keys $model "* * [string map {[ \\[ ] \\] * \\* ? \\?} "$type $to $clock "]*"]]} {
     lappend uncovered "[$arc_set role] $from -> $to"
   }
 }
 
 # ---------------------------------------------------------------
-# Comparison by arc group
+# Comparison by arc group and by slew point
 # ---------------------------------------------------------------
+
+proc point_of {key} {
+  lassign $key clock_slew data_slew
+  return "clock $clock_slew ps, data $data_slew ps"
+}
+
+proc arc_of {key} {
+  return [join [lrange $key 2 end]]
+}
+
+# Worst difference of a group or a point, with its arc
+proc keep_worst {name difference key} {
+  upvar 1 $name worst
+  if {![info exists worst] || abs($difference) > abs([lindex $worst 0])} {
+    set worst [list $difference $key]
+  }
+}
 
 set groups {}
 foreach key [lsort -unique [concat [dict keys $macro] [dict keys $model]]] {
-  lassign $key type port clock rf side
+  lassign [arc_of $key] type port clock rf side
   set base [regsub {\[[0-9]+\]$} $port ""]
   dict lappend groups "$type $base $clock $side" $key
 }
@@ -316,53 +389,83 @@ foreach key [lsort -unique [concat [dict keys $macro] [dict keys $model]]] {
 set compared 0
 set over 0
 set missing 0
-set worst 0.0
-set worst_key ""
+set point_compared {}
+set point_over {}
 dict for {group keys} $groups {
-  set group_worst 0.0
-  set group_key ""
+  unset -nocomplain group_worst
   set group_over 0
   set group_missing {}
   foreach key $keys {
+    set point [lrange $key 0 1]
+    dict incr point_compared $point 0
+    dict incr point_over $point 0
     if {![dict exists $macro $key] || ![dict exists $model $key]} {
       lappend group_missing $key
+      dict incr point_over $point
       continue
     }
     incr compared
+    dict incr point_compared $point
     set difference [expr {[dict get $model $key] - [dict get $macro $key]}]
-    if {abs($difference) > abs($group_worst) || $group_key eq ""} {
-      set group_worst $difference
-      set group_key $key
-    }
+    keep_worst group_worst $difference $key
+    keep_worst point_worst($point) $difference $key
+    keep_worst worst $difference $key
     if {abs($difference) > $limit} {
       incr group_over
-      puts "  over: $key model [dict get $model $key] macro [dict get $macro $key]"
+      dict incr point_over $point
+      puts [format "  over: %s, %s: model %.3f macro %.3f" [arc_of $key] [point_of $key] \
+        [dict get $model $key] [dict get $macro $key]]
     }
   }
   foreach key $group_missing {
     set side [expr {[dict exists $macro $key] ? "model" : "macro"}]
-    puts "  missing in the $side: $key"
+    puts "  missing in the $side: [arc_of $key], [point_of $key]"
   }
   incr over $group_over
   incr missing [llength $group_missing]
-  if {abs($group_worst) > abs($worst)} {
-    set worst $group_worst
-    set worst_key $group_key
-  }
   set verdict [expr {$group_over || [llength $group_missing] ? "FAIL" : "PASS"}]
   set detail ""
-  if {$group_key ne ""} {
-    lassign $group_key type port clock rf side
-    set detail [format "worst %+.2f ps at %s %s %s" $group_worst $port $rf $side]
+  if {[info exists group_worst]} {
+    lassign $group_worst difference key
+    lassign [arc_of $key] type port clock rf side
+    set detail [format "worst %+.2f ps at %s %s %s, %s" $difference $port $rf $side [point_of $key]]
   }
   puts [format "%s %-38s %4d arcs, %3d over, %2d missing, %s" $verdict $group \
     [llength $keys] $group_over [llength $group_missing] $detail]
 }
 
+# ---------------------------------------------------------------
+# Summary by slew point
+# ---------------------------------------------------------------
+
+foreach clock_slew $clock_slews {
+  foreach data_slew $data_slews {
+    set point "$clock_slew $data_slew"
+    if {![dict exists $point_compared $point]} {
+      puts [format "FAIL point clock %5s ps, data %5s ps: no arc" $clock_slew $data_slew]
+      incr missing
+      continue
+    }
+    set detail ""
+    if {[info exists point_worst($point)]} {
+      lassign $point_worst($point) difference key
+      set detail [format "worst %+.2f ps (%s)" $difference [arc_of $key]]
+    }
+    puts [format "%s point clock %5s ps, data %5s ps: %4d arcs, %3d over or missing, %s" \
+      [expr {[dict get $point_over $point] ? "FAIL" : "PASS"}] $clock_slew $data_slew \
+      [dict get $point_compared $point] [dict get $point_over $point] $detail]
+  }
+}
+
 foreach arc $uncovered { puts "FAIL not compared: $arc" }
 
+set worst_text "none"
+if {[info exists worst]} {
+  lassign $worst difference key
+  set worst_text [format "%+.2f ps (%s, %s)" $difference [arc_of $key] [point_of $key]]
+}
 set passed [expr {!$over && !$missing && ![llength $uncovered] && $compared}]
-puts [format "check_liberty %s %s: %d arcs compared at %s ps slew, %d over %.0f ps, %d missing, %d not compared, worst %+.2f ps (%s): %s" \
-  $library $library_min $compared $slew $over $limit $missing [llength $uncovered] $worst $worst_key \
-  [expr {$passed ? "PASS" : "FAIL"}]]
+puts [format "check_liberty %s %s: %d arcs compared at clock slews %s ps and data slews %s ps, %d over %.0f ps, %d missing, %d not compared, worst %s: %s" \
+  $library $library_min $compared [join $clock_slews /] [join $data_slews /] $over $limit $missing \
+  [llength $uncovered] $worst_text [expr {$passed ? "PASS" : "FAIL"}]]
 exit [expr {!$passed}]
