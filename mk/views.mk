@@ -39,6 +39,12 @@ SLEW_ss := 21
 SLEW_tt := 14
 SLEW_ff := 10
 
+# Slew axes of the setup, hold, clock-to-output and insertion delay tables
+# (ps). The data axis is that of the cell libraries up to the sign-off
+# limit, the clock axis covers a chip tree held to 60 ps at TT.
+DATA_SLEWS  := 5 10 20 40 80 160 320
+CLOCK_SLEWS := 5 10 20 40 60 90
+
 .SECONDEXPANSION:
 
 VIEW_THREADS ?= 1
@@ -85,6 +91,7 @@ $(VIEWS)/usfd_$(1).lib $(VIEWS)/usfd_$(1)_min.lib &: $(BUILD)/views.sha $(call v
 	@mkdir -p $(VIEWS)/logs
 	USFD_DB=$(USFD_DB) USFD_SPEF=$(call view_spef,$(1)) USFD_LIBS="$$(call view_libs,$(1))" \
 	USFD_CORNER=$(1) USFD_INPUT_SLEW=$(SLEW_$(1)) USFD_OUTPUT_LOAD=0 \
+	USFD_DATA_SLEWS="$(DATA_SLEWS)" USFD_CLOCK_SLEWS="$(CLOCK_SLEWS)" \
 	USFD_LIBERTY=$(VIEWS)/usfd_$(1).lib.new USFD_LIBERTY_MIN=$(VIEWS)/usfd_$(1)_min.lib \
 		$(OPENROAD_VIEW) flow/usfd/timing_model.tcl 2>&1 | tee $(VIEWS)/logs/timing_model_$(1).log
 	mv $(VIEWS)/usfd_$(1).lib.new $(VIEWS)/usfd_$(1).lib

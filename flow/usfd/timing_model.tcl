@@ -2,7 +2,8 @@
 # timing_model.tcl : late and early Liberty models at one corner
 # ---------------------------------------------------------------
 
-foreach name {USFD_CORNER USFD_LIBERTY USFD_LIBERTY_MIN USFD_SPEF} {
+foreach name {USFD_CORNER USFD_LIBERTY USFD_LIBERTY_MIN USFD_SPEF USFD_INPUT_SLEW
+              USFD_DATA_SLEWS USFD_CLOCK_SLEWS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "timing_model: $name is not set" }
 }
 set corner $::env(USFD_CORNER)
@@ -16,13 +17,73 @@ source flow/usfd/view_corner.tcl
 # ---------------------------------------------------------------
 
 # The model leaves out port delays, loads and derates by itself.
-set written $::env(USFD_LIBERTY).written
-write_timing_model -library_name usfd_$corner -cell_name usfd $written
+proc written_model {file} {
+  write_timing_model -library_name usfd -cell_name usfd $file.written
+  set in [open $file.written]
+  set lines [split [read $in] "\n"]
+  close $in
+  file delete $file.written
+  return $lines
+}
 
-set in [open $written]
-set model [split [read $in] "\n"]
-close $in
-file delete $written
+set model [written_model $::env(USFD_LIBERTY)]
+
+unset_timing_derate
+
+# ---------------------------------------------------------------
+# Setup, hold and insertion delay over the slew axes
+# ---------------------------------------------------------------
+
+# write_timing_model gives these arcs as scalars at the slews that are
+# set, so it is run again at every point of the data slew axis with the
+# clocks at the nominal slew, and at every point of the clock slew axis
+# with the data inputs at the nominal slew. A data slew moves only the
+# input's own path and a clock slew only the clock arrival at the
+# registers, so each table entry is the nominal value plus both changes.
+
+proc scalar_arcs {lines} {
+  set arcs {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related $pin
+      set type ""
+      set template ""
+    } elseif {$pin ne "" && [regexp {^\s*timing\(\)} $line]} {
+      set related $pin
+      set type ""
+      set template ""
+    } elseif {$pin ne "" && [regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {$pin ne "" && [regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {$pin ne "" && [regexp {^\s*(\w+)\((\w+)\) \{} $line -> table template]} {
+    } elseif {$pin ne "" && $template eq "scalar" && [regexp {^\s*values\("([-0-9.eE+]+)"\);} $line -> value]} {
+      dict set arcs "$pin $related $type $table" $value
+    }
+  }
+  return $arcs
+}
+
+set nominal $::env(USFD_INPUT_SLEW)
+set data_slews $::env(USFD_DATA_SLEWS)
+set clock_slews $::env(USFD_CLOCK_SLEWS)
+set data_ports [all_inputs -no_clocks]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_ports [get_full_name $source]] }
+}
+
+set nominal_arcs [scalar_arcs $model]
+if {![dict size $nominal_arcs]} { error "timing_model: no setup, hold or insertion arc from write_timing_model" }
+
+set data_arcs {}
+foreach slew $data_slews {
+  set_input_transition $slew $data_ports
+  dict set data_arcs $slew [scalar_arcs [written_model $::env(USFD_LIBERTY)]]
+  if {[dict size [dict get $data_arcs $slew]] != [dict size $nominal_arcs]} {
+    error "timing_model: other arcs at data slew $slew than at $nominal ps"
+  }
+}
+set_input_transition $nominal $data_ports
 
 # ---------------------------------------------------------------
 # Clock-to-output tables
@@ -35,9 +96,9 @@ file delete $written
 # leaves out. Both models therefore take these tables from the macro,
 # timed late and early at every load of the table axis. The axis then
 # counts the model's output pin capacitance, which a parent adds to the
-# load on the pin.
-
-unset_timing_derate
+# load on the pin. The clock slew axis is timed at zero load and added to
+# the load axis, since a clock slew changes the arrival at every load
+# alike.
 
 set pin ""
 set groups {}
@@ -61,20 +122,17 @@ foreach clock [all_clocks] {
   dict set clock_of [get_full_name [get_property $clock sources]] $clock
 }
 
-# The SPEF is read again after each load, as in view_corner.tcl, so that
-# the reduced parasitics see it.
-set tables {max {} min {}}
-foreach load $loads {
-  set_load $load [all_outputs]
-  read_spef $::env(USFD_SPEF)
-  foreach group [dict keys $groups] {
+# Late and early arrival and slew of every clocked output
+proc clocked_outputs {} {
+  set values {max {} min {}}
+  foreach group [dict keys $::groups] {
     lassign $group name related
-    if {![dict exists $clock_of $related]} { error "timing_model: $related of $name is no clock source" }
+    if {![dict exists $::clock_of $related]} { error "timing_model: $related of $name is no clock source" }
     set port [get_ports $name]
     foreach side {max min} {
       foreach rf {rise fall} {
         set arrival ""
-        foreach end [find_timing_paths -from [dict get $clock_of $related] -${rf}_to $port \
+        foreach end [find_timing_paths -from [dict get $::clock_of $related] -${rf}_to $port \
                        -path_delay $side -group_path_count 4] {
           if {![$end is_output_delay]} continue
           set value [expr {[[$end path] arrival] * 1e12}]
@@ -83,13 +141,85 @@ foreach load $loads {
           }
         }
         if {$arrival eq ""} { error "timing_model: no $side path from $related to $name $rf" }
-        dict with tables {
-          dict lappend $side "$name $related cell_$rf" [format %.5f $arrival]
-          dict lappend $side "$name $related ${rf}_transition" \
-            [format %.5f [get_property $port slew_${side}_$rf]]
-        }
+        dict set values $side "$name $related cell_$rf" $arrival
+        dict set values $side "$name $related ${rf}_transition" [get_property $port slew_${side}_$rf]
       }
     }
+  }
+  return $values
+}
+
+# Clock slew axis at zero load, with setup, hold and insertion delay
+set clock_arcs {}
+set clock_steps {}
+set zero_load [clocked_outputs]
+foreach slew $clock_slews {
+  set_input_transition $slew $clock_ports
+  dict set clock_arcs $slew [scalar_arcs [written_model $::env(USFD_LIBERTY)]]
+  if {[dict size [dict get $clock_arcs $slew]] != [dict size $nominal_arcs]} {
+    error "timing_model: other arcs at clock slew $slew than at $nominal ps"
+  }
+  dict set clock_steps $slew [clocked_outputs]
+}
+set_input_transition $nominal $clock_ports
+
+# The SPEF is read again after each load, as in view_corner.tcl, so that
+# the reduced parasitics see it.
+set tables {max {} min {}}
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef $::env(USFD_SPEF)
+  set values [clocked_outputs]
+  foreach side {max min} {
+    set table [dict get $tables $side]
+    dict for {key value} [dict get $values $side] { dict lappend table $key $value }
+    dict set tables $side $table
+  }
+}
+
+# ---------------------------------------------------------------
+# Tables of both models
+# ---------------------------------------------------------------
+
+proc row {values} {
+  return [join [lmap value $values { format %.5f $value }] ,]
+}
+
+# Setup and hold over clock slew (rows) and data slew, insertion delay
+# over clock slew
+set slew_tables {}
+dict for {key value} $nominal_arcs {
+  lassign $key pin related type table
+  set rows {}
+  foreach clock_slew $clock_slews {
+    if {![dict exists $clock_arcs $clock_slew $key]} { error "timing_model: no $key at clock slew $clock_slew" }
+    set clock_value [dict get $clock_arcs $clock_slew $key]
+    if {[string match *_clock_tree_path $type]} {
+      lappend rows $clock_value
+      continue
+    }
+    set row {}
+    foreach data_slew $data_slews {
+      if {![dict exists $data_arcs $data_slew $key]} { error "timing_model: no $key at data slew $data_slew" }
+      lappend row [expr {[dict get $data_arcs $data_slew $key] + $clock_value - $value}]
+    }
+    lappend rows [row $row]
+  }
+  if {[string match *_clock_tree_path $type]} { set rows [list [row $rows]] }
+  dict set slew_tables $key $rows
+}
+
+# Clock-to-output over clock slew (rows) and load
+set output_tables {max {} min {}}
+foreach side {max min} {
+  dict for {key values} [dict get $tables $side] {
+    set reference [dict get $zero_load $side $key]
+    set rows {}
+    foreach clock_slew $clock_slews {
+      set step [expr {[dict get $clock_steps $clock_slew $side $key] - $reference}]
+      lappend rows [row [lmap value $values { expr {$value + $step} }]]
+    }
+    dict set output_tables $side $key $rows
   }
 }
 
@@ -97,47 +227,90 @@ foreach load $loads {
 # Late and early models
 # ---------------------------------------------------------------
 
-proc write_model {model library loads values file} {
+proc write_model {model library loads slew_tables output_tables file} {
+  set data_axis [join $::data_slews ", "]
+  set clock_axis [join $::clock_slews ", "]
   set out [open $file w]
   set pin ""
-  set table ""
+  set skip 0
   set replaced 0
+  set templates 0
   foreach line $model {
+    if {$skip} {
+      if {[regexp {^\s*\}} $line]} { set skip 0 }
+      continue
+    }
     if {[regexp {^library \(} $line]} {
       set line "library ($library) \{"
+    } elseif {!$templates && [regexp {^\s*(type|cell) \(} $line]} {
+      puts $out "  lu_table_template(clock_output) \{"
+      puts $out "    variable_1 : input_net_transition;"
+      puts $out "    variable_2 : total_output_net_capacitance;"
+      puts $out "    index_1(\"$clock_axis\");"
+      puts $out "    index_2(\"[join $loads {, }]\");"
+      puts $out "  \}"
+      puts $out "  lu_table_template(clock_insertion) \{"
+      puts $out "    variable_1 : input_net_transition;"
+      puts $out "    index_1(\"$clock_axis\");"
+      puts $out "  \}"
+      puts $out "  lu_table_template(constraint) \{"
+      puts $out "    variable_1 : related_pin_transition;"
+      puts $out "    variable_2 : constrained_pin_transition;"
+      puts $out "    index_1(\"$clock_axis\");"
+      puts $out "    index_2(\"$data_axis\");"
+      puts $out "  \}"
+      set templates 1
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set capacitance ""
-      set related ""
-      set clocked 0
+      set related $pin
+      set type ""
     } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> capacitance]} {
     } elseif {$pin ne "" && [regexp {^\s*timing\(\)} $line]} {
-      set related ""
-      set clocked 0
+      set related $pin
+      set type ""
     } elseif {$pin ne "" && [regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
-    } elseif {$pin ne "" && [regexp {^\s*timing_type : rising_edge;} $line]} {
-      set clocked 1
-    } elseif {$pin ne "" && $clocked
-              && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-    } elseif {$table ne "" && [regexp {^(\s*)index_1\(} $line -> indent]} {
-      if {$capacitance eq ""} { error "timing_model: $pin has no capacitance" }
-      set index {}
-      foreach load $loads { lappend index [format %.5f [expr {$capacitance + $load}]] }
-      set line "${indent}index_1(\"[join $index {, }]\");"
-    } elseif {$table ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
-      set key "$pin $related $table"
-      if {![dict exists $values $key]} { error "timing_model: no values for $key in $library" }
-      set line "${indent}values(\"[join [dict get $values $key] ,]\");"
-      dict unset values $key
-      set table ""
+    } elseif {$pin ne "" && [regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {$pin ne "" && [regexp {^(\s*)(\w+)\((\w+)\) \{} $line -> indent table template]} {
+      if {$type eq "rising_edge"} {
+        set key "$pin $related $table"
+        if {![dict exists $output_tables $key]} { error "timing_model: no values for $key in $library" }
+        if {$capacitance eq ""} { error "timing_model: $pin has no capacitance" }
+        set index {}
+        foreach load $loads { lappend index [format %.5f [expr {$capacitance + $load}]] }
+        set header "${indent}$table\(clock_output\) \{"
+        set body [list "index_1(\"$clock_axis\");" "index_2(\"[join $index {, }]\");"]
+        set rows [dict get $output_tables $key]
+        dict unset output_tables $key
+      } else {
+        set key "$pin $related $type $table"
+        if {![dict exists $slew_tables $key]} { error "timing_model: no table for $key in $library" }
+        set kind [expr {[string match *_clock_tree_path $type] ? "clock_insertion" : "constraint"}]
+        set header "${indent}$table\($kind\) \{"
+        set body [list "index_1(\"$clock_axis\");"]
+        if {$kind eq "constraint"} { lappend body "index_2(\"$data_axis\");" }
+        set rows [dict get $slew_tables $key]
+      }
+      puts $out $header
+      foreach text $body { puts $out "$indent  $text" }
+      set last [expr {[llength $rows] - 1}]
+      for {set i 0} {$i <= $last} {incr i} {
+        set lead [expr {$i ? "$indent         " : "$indent  values("}]
+        set tail [expr {$i < $last ? ", \\" : ");"}]
+        puts $out "$lead\"[lindex $rows $i]\"$tail"
+      }
+      puts $out "$indent\}"
       incr replaced
+      set skip 1
+      continue
     }
     puts $out $line
   }
   close $out
-  if {[dict size $values]} { error "timing_model: tables left out of $library: [dict keys $values]" }
-  puts "timing_model: $replaced clock-to-output tables over [llength $loads] loads in $library"
+  if {[dict size $output_tables]} { error "timing_model: tables left out of $library: [dict keys $output_tables]" }
+  puts "timing_model: $replaced tables over [llength $::clock_slews] clock slews, [llength $::data_slews] data slews\
+        and [llength $loads] loads in $library"
 }
 
-write_model $model usfd_$corner $loads [dict get $tables max] $::env(USFD_LIBERTY)
-write_model $model usfd_${corner}_min $loads [dict get $tables min] $::env(USFD_LIBERTY_MIN).new
+write_model $model usfd_$corner $loads $slew_tables [dict get $output_tables max] $::env(USFD_LIBERTY)
+write_model $model usfd_${corner}_min $loads $slew_tables [dict get $output_tables min] $::env(USFD_LIBERTY_MIN).new
 file rename -force $::env(USFD_LIBERTY_MIN).new $::env(USFD_LIBERTY_MIN)
