@@ -52,25 +52,39 @@ gives estimates for a database before detailed routing, for trials only.
 
 The clocks are propagated and the inputs carry no driving cell
 (``USFD_NO_DRIVING_CELL=1``), because the driver's delay at ``clk`` would
-otherwise be counted into every arc. The inputs see instead the output
-slew of ``BUFx4_ASAP7_75t_R`` into 2.88 fF, as listed in the following
-table. ``write_timing_model`` runs with no load on the outputs, as it adds
-the load from the tables of the output drivers.
+otherwise be counted into every arc. ``write_timing_model`` runs with no
+load on the outputs, as it adds the load from the tables of the output
+drivers.
 
-======  ==============
-Corner  Input slew (ps)
-======  ==============
-SS      21
-TT      14
-FF      10
-======  ==============
+A model holds the arcs listed in the following table. It carries no
+derate, so the chip applies its own on-chip variation to the macro's arcs.
 
-A model holds the following arcs: setup and hold of each input against
-``clk`` or ``hclk`` as scalars, clock to output as a table over the output
-load, and the insertion delay of each clock (``min_clock_tree_path`` and
-``max_clock_tree_path``). It carries no derate, so the chip applies its
-own on-chip variation to the macro's arcs. Note that the setup and hold
-values do not follow the input slew.
+=======================  ==============================  ==============================
+Arc                      Table axes                      Range
+=======================  ==============================  ==============================
+Setup and hold           clock pin slew, input slew      5 to 90 ps, 5 to 320 ps
+Clock to output          clock pin slew, output load     5 to 90 ps, 1.44 to 92.16 fF
+Insertion delay          clock pin slew                  5 to 90 ps
+=======================  ==============================  ==============================
+
+Setup and hold are ``rise_constraint`` and ``fall_constraint`` tables over
+``related_pin_transition`` (the ``clk`` or ``hclk`` pin) and
+``constrained_pin_transition`` (the input). The clock-to-output delay and
+slew tables run over ``input_net_transition`` at the clock pin and
+``total_output_net_capacitance``, and the insertion delay
+(``min_clock_tree_path``, ``max_clock_tree_path``) over
+``input_net_transition``. The clock slew axis has points at 5, 10, 20, 40,
+60 and 90 ps, and the input slew axis those of the cell libraries, 5, 10,
+20, 40, 80, 160 and 320 ps.
+
+``write_timing_model`` gives setup, hold and insertion delay as scalars at
+the slews that are set. The session therefore runs it once at the nominal
+slews of section 3, again at every point of the data slew axis with the
+clock pins at the nominal slew, and at every point of the clock slew axis
+with the data inputs at the nominal slew. Each table entry is the nominal
+value plus the change along each axis. A data slew moves only the path
+from its own input to the registers, and a clock slew only the clock
+arrival at the registers, so the two changes add.
 
 ``write_timing_model`` writes one clock-to-output table for each output and
 edge. It holds the latest arrival over every register that reaches the
@@ -87,28 +101,61 @@ early model, which the chip reads as a pair, for example::
 Both are written in one session from the model of ``write_timing_model``
 and differ only in the clock-to-output tables. These hold the late or the
 early arrival and slew at the pin, timed on the macro without derates at
-every load of the table axis, with the SPEF read again after each load.
-Their axis counts the pin capacitance of the model, since the chip adds it
-to the load on the pin. Setup, hold and the insertion delays are those of
-``write_timing_model`` in both models.
+every load of the table axis with the clock pins at the nominal slew, with
+the SPEF read again after each load. The change with clock slew is timed
+at zero load and added to every load. The load axis counts the pin
+capacitance of the model, since the chip adds it to the load on the pin.
+The setup, hold and insertion delay tables are the same in both models.
 
-3. Checks
+3. Input and clock slews
+========================
+
+The models hold over the range of slew that the chip may present at the
+data inputs and at the ``clk`` and ``hclk`` pins, as listed in the
+following table. The nominal point of both ranges is the output slew of
+``BUFx4_ASAP7_75t_R`` into 2.88 fF, the specification's driver.
+
+======  ==============  ==================  ==============  ===============
+Corner  Low, both (ps)  Nominal, both (ps)  Data high (ps)  Clock high (ps)
+======  ==============  ==================  ==============  ===============
+SS      5               21                  320             85
+TT      5               14                  320             60
+FF      5               10                  320             50
+======  ==============  ==================  ==============  ===============
+
+The data range ends at the signal slew limit of sign-off, 320 ps, which is
+also the highest point of the cell libraries' tables. The clock range
+covers a chip tree built like the macro's own from ``BUFx12_ASAP7_75t_SL``
+and held to the clock-pin slew limit of sign-off, 60 ps at TT. Such a
+buffer reaches 60 ps of output slew at TT into 83 fF, and 84.8 ps at SS
+and 47.3 ps at FF into the same load, read from the cell libraries with
+the input slew equal to the output slew, as in a chain of these buffers.
+The high points are these figures rounded up to a multiple of 5 ps. The
+same buffer into its lowest table load of 5.76 fF (the pin and a short
+wire) gives 15.5, 10.9 and 9.3 ps. Both ranges start at 5 ps, the lowest
+point of the cell libraries' tables, so that a stronger driver or a clock
+mesh at the pin is covered as well.
+
+4. Checks
 =========
 
 ``make check_liberty`` compares every arc of each pair of models with the
-same arc timed on the extracted macro at that corner, at the input slews
-above and 10 fF on every output. The late arcs (setup, late clock to output
+same arc timed on the extracted macro at that corner, with 10 fF on every
+output, at the nine pairs of the low, nominal and high clock pin slew and
+data input slew of section 3. The late arcs (setup, late clock to output
 and late insertion delay) are taken from the late model and the early arcs
 (hold, early clock to output and early insertion delay) from the early
 model, which the check reads with ``read_liberty -min``. Setup and hold are
 compared as margins against the clock pin, and the insertion delay as the
 latency report shows it. The clock-to-output tables come from the same
 analysis as the macro's arcs, so for them the check confirms the load axis,
-the pin capacitance and the interpolation at 10 fF. An arc that differs
-by more than 10 ps, an arc found on one side only and a model arc that the
-check did not compare each fail it.
-On the views of run r11 it compared 850 arcs at each corner, and none
-differed by more than 0.22 ps.
+the pin capacitance, the added clock slew change and the interpolation at
+10 fF. An arc that differs by more than 10 ps, an arc found on one side
+only and a model arc that the check did not compare each fail it.
+On the views of run r11 (run v04) it compared 7,650 arcs at each corner,
+850 at each point, and none differed by more than 0.31 ps. The
+scalar setup, hold and insertion delays written before missed by up to
+74.1 ps at SS.
 
 ``make check_pins`` reads the abstract and requires that bit k of
 ``smp_out`` leaves the east edge at exactly the offset and layer at which

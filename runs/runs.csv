@@ -15,3 +15,4 @@ r10_eco_vt,2026-12-24,0fb6f75+eco,eco,6.56,0.0,8.88,,,,89371,,threshold swap of 
 v03_views_early,2026-12-24,c14f7ea,views,,,,,,,,,r09 final database and SPEF; late and early Liberty per corner; 0/0/0 arcs over 10 ps (was 153/26/4); worst 0.20 ps
 r11_closure,2026-12-24,26216e0,final,6.27,0.0,10.02,0,0,11505,89686,53.2,tie cells one a load; clock leaves widened at 40 ps and split at 45 ps; 20% slew margin at global route; ECO swaps 19 cells to SLVT on route.odb; SIGNOFF PASS 28 passed; clk insertion 303.6 ps skew 67.0 ps; IR 0.70%; 25.76% SLVT
 r12_clean_rebuild,2026-12-24,54db4e5,signoff,6.27,0.0,10.02,0,0,11505,89686,53.2,make signoff NUM_CORES=8 from a fresh clone with an empty build; 172 min 30 s; layout equal to r11 (final netlist identical); SIGNOFF PASS 29 passed; all 9 own checks pass
+v04_views_slews,2026-12-24,54a89ec,views,,,,,,,,,r11 final database; setup hold clock-to-output and insertion delay as tables over clock-pin slew 5 to 90 ps and data slew 5 to 320 ps; checked at 9 slew points a corner; 0/0/0 of 7650 arcs over 10 ps (scalar models 3338/1358/1080); worst 0.31 ps

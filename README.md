@@ -54,7 +54,7 @@ Each run has a record in `runs/`.
 | Static IR drop | 2% a rail | 0.70% (4.9 mV), 26.3 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 850 arcs a corner within 0.22 ps at SS, TT and FF, late and early models (`check_liberty`) | met |
+| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.31 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew and input slew up to 320 ps (`check_liberty`, run v04) | met |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,178 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 
