@@ -68,14 +68,14 @@ timing. Each run has a record in `runs/`.
 | Clock-pin slew (sign-off) | 60 ps at TT | 62.8 ps on 8 pins | **missed**, pending |
 | Signal slew (sign-off) | 320 ps | 324.4 ps at FF on 10 pins of one net | **missed**, pending |
 | Capacitance (sign-off) | Liberty limit | 23.48 fF against 23.04 fF at FF on one pin | **missed**, pending |
-| Idle power against full load | 14% | see `check_power` below | see below |
+| Idle power against full load | 14% | 10.97% (1.784 of 16.263 mW standard-cell power at TT, final netlist with SPEF, `check_power`) | met |
 | Static IR drop | 2% a rail | 0.65% (4.6 mV), 26.3 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | see `check_liberty` below | see below |
-| Four abutted copies, flat timing | slack >= 0, models within 10 ps | see `check_array` below | see below |
-| Scan shift through every chain | 8 chains | see `scan_shift` below | see below |
-| Four-state simulation after reset | no unknown control output | see `xsim` below | see below |
+| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.24 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps) (`check_liberty`) | met |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.45 ps at SS, hold +89.98 ps at FF between copies, models within 0.63 ps of the netlists without derates (21.69 ps with the sign-off derates, see open work), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met without derates |
+| Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops (`scan_shift`) | met |
+| Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
 
 The requirements estimated about 48,000 cells at M = 32. The first synthesis
@@ -108,7 +108,8 @@ sets the three side by side.
   lowest allowed M. The planned size is corrected to the trial synthesis
   (specification section 7.1).
 - With the sign-off derates, the Liberty models read the paths between
-  abutted copies up to 24.79 ps optimistic (hold at SS, run a01), because
+  abutted copies up to 21.69 ps optimistic (setup at SS, run r13; 24.79 ps
+  on the scalar models of run a01), because
   the capture copy's clock latency sits in a check arc that a cell-delay
   derate does not reach. The check compares the models with the netlists
   without derates, and the chip takes the skew it may spend from the
