@@ -116,7 +116,7 @@ check_array              setup +749.45 ps SS, hold +89.98 ps FF, models        P
                          within 0.63 ps without derates (21.69 ps with)
 scan_shift               8 chains, 8,325 scan flip-flops                       PASS
 xsim                     control outputs known after reset                     PASS
-gate_activity            GATE_RESULT                                           GATE_STATE
+gate_activity            12 runs, root clock gates against the detector state  PASS
 =======================  ====================================================  ======
 
 Before and after
