@@ -46,7 +46,7 @@ PLACE_INPUTS     := flow/usfd/chains.tcl
 CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl clock_slew.tcl)
 GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
-ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/clock_slew.tcl
+ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/clock_slew.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl
 
 .PHONY: FORCE
@@ -107,6 +107,12 @@ ifeq ($(ECO),1)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	USFD_ROUTED=$(BUILD)/route.odb USFD_SWAPS=$(RESULTS)/5_2_eco_swaps.tcl USFD_ECO=$@ \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/usfd/eco_apply.tcl
+	if grep -q -E "^usfd_(resize|split) " $(RESULTS)/5_2_eco_swaps.tcl; then \
+		cp $@ $(RESULTS)/5_2_eco_apply.odb && \
+		USFD_SWAPS=$(RESULTS)/5_2_eco_swaps.tcl $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_route.tcl \
+			RUN_LOG_NAME_STEM=5_2_eco_route && \
+		cp $(RESULTS)/5_2_eco_route.odb $@; \
+	fi
 else
 	cp $(BUILD)/route.odb $@
 endif

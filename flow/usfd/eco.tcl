@@ -31,12 +31,6 @@ set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 puts [format "usfd eco: before repair, setup %.2f ps, hold %.2f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
-if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0} {
-  puts "usfd eco: nothing to repair"
-  close $::usfd_swaps
-  exit
-}
-
 # Threshold swap
 # An SLVT cell has the footprint and pins of its LVT and RVT twins, so a
 # swap moves no wire and needs no new routing. The cells of each failing
@@ -103,5 +97,83 @@ for {set round 1} {$round <= 3} {incr round} {
 if {$setup < 0 || $hold < 0 || $over > 0} {
   puts "usfd eco: not met by the threshold swap"
 }
+
+# Resizes and load splits
+# A threshold swap does nothing for a net whose load is too large for its
+# driver. Such a driver takes the next drive strength of its kind where
+# one exists, and otherwise the far half of its loads moves behind a new
+# buffer. A clock buffer whose sinks see slow edges becomes a BUFx24: the
+# typical-corner limit of 60 ps was missed by 62.8 ps on one leaf whose
+# sinks read 66.5 ps at the slow corner (run r13), hence 60 ps here.
+# These change the footprint, so eco_route.tcl places and routes them.
+proc usfd_violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -max_$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc usfd_stronger {master} {
+  if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind drive vt]} { return "" }
+  set best ""
+  set best_drive 1000
+  foreach candidate [[ord::get_db] getLibs] {
+    foreach cell [$candidate getMasters] {
+      if {[regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" [$cell getName] -> other]
+          && $other > $drive && $other < $best_drive && ![string match *x1p* [$cell getName]]} {
+        set best [$cell getName]
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+set resized {}
+set split {}
+foreach name [concat [usfd_violators slew] [usfd_violators capacitance]] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq ""} continue
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [dict exists $resized [$inst getName]]} continue
+    set stronger [usfd_stronger [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      dict set resized [$inst getName] $stronger
+    } else {
+      dict set split [get_full_name $net] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match BUFx12_* [[$inst getMaster] getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  foreach term [[$output getNet] getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+    if {$pin ne "" && [get_property $pin slew_max] > 60.0} {
+      regsub {BUFx12_} [[$inst getMaster] getName] {BUFx24_} wider
+      dict set resized [$inst getName] $wider
+      break
+    }
+  }
+}
+dict for {name master} $resized {
+  puts "usfd eco: resize $name to $master"
+  puts $::usfd_swaps [list usfd_resize $name $master]
+}
+foreach name [dict keys $split] {
+  puts "usfd eco: split the loads of $name"
+  puts $::usfd_swaps [list usfd_split $name]
+}
+puts "usfd eco: [dict size $resized] cells to resize, [dict size $split] nets to split"
+
 usfd_timing_report eco
 close $::usfd_swaps

@@ -16,7 +16,12 @@ proc usfd_swap {name master} {
   incr ::swapped
 }
 
+# Resizes and splits change the footprint: eco_route.tcl does them.
+proc usfd_resize {name master} { incr ::placed }
+proc usfd_split {name} { incr ::placed }
+
 set swapped 0
+set placed 0
 source $::env(USFD_SWAPS)
-puts "eco_apply: $swapped cells swapped"
+puts "eco_apply: $swapped cells swapped, $placed resizes and splits left to eco_route.tcl"
 write_db $::env(USFD_ECO)

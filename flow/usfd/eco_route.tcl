@@ -1,0 +1,102 @@
+# ---------------------------------------------------------------
+# eco_route.tcl : resized and split cells placed and routed
+# ---------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco_apply.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Edits
+set touched {}
+proc usfd_swap {name master} {}
+
+proc usfd_resize {name master} {
+  set inst [$::block findInst $name]
+  set cell [$::db findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} { error "eco_route: no $name or no $master" }
+  $inst swapMaster $cell
+  dict set ::touched $name 1
+}
+
+# The loads of the net farthest from its driver, half of them, move to a
+# new buffer placed at their centre.
+proc usfd_split {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "eco_route: no net $name" }
+  set driver ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term } else { lappend loads $term }
+  }
+  if {$driver eq "" || [llength $loads] < 4} { error "eco_route: $name has no driver or too few loads to split" }
+  lassign [[$driver getInst] getLocation] dx dy
+  set ranked {}
+  foreach term $loads {
+    lassign [[$term getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $term]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx4f_ASAP7_75t_SL] "eco_split_[llength [dict keys $::touched]]"]
+  set new_net [odb::dbNet_create $::block "[$buffer getName]_net"]
+  set sx 0
+  set sy 0
+  foreach entry $far {
+    set term [lindex $entry 1]
+    lassign [[$term getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    $term disconnect
+    $term connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  dict set ::touched [$buffer getName] 1
+  dict set ::touched [[$driver getInst] getName] 1
+}
+
+source $::env(USFD_SWAPS)
+puts "eco_route: [dict size $touched] cells resized or added"
+if {![dict size $touched]} {
+  global_route -end_incremental
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
+  exit
+}
+global_connect
+
+# Legalization
+# Only the touched cells may move. Every other cell is locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $touched [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Wires of the touched nets
+set nets {}
+foreach name [dict keys $touched] {
+  foreach term [[$block findInst $name] getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_route: [dict size $nets] nets rerouted"
+global_route -end_incremental
+
+set arguments {-verbose 1 -drc_report_iter_step 5}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} { set arguments $::env(DETAILED_ROUTE_ARGS) }
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt {*}$arguments
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
