@@ -98,5 +98,24 @@ global_route -end_incremental
 
 set arguments {-verbose 1 -drc_report_iter_step 5}
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} { set arguments $::env(DETAILED_ROUTE_ARGS) }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt {*}$arguments
+# A pin that the moved cells leave without an access point stops the router
+# (DRT-1231), on nets that were not touched. That net loses its wires too,
+# and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt {*}$arguments} message]} break
+  set log [open $::env(LOG_DIR)/5_2_eco_route.log]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt > 4 || ![llength $pins]} { error "eco_route: $message" }
+  global_route -start_incremental
+  foreach {match pin} $pins {
+    set term [$block findITerm [string map {\\ {}} $pin]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco_route: no pin $pin" }
+    set wire [[$term getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco_route: attempt $attempt, wires of [[$term getNet] getName] destroyed for $pin"
+  }
+  global_route -end_incremental
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
