@@ -110,7 +110,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 4 || ![llength $pins]} { error "eco_route: $message" }
   global_route -start_incremental
   foreach {match pin} $pins {
-    set term [$block findITerm [string map {\\ {}} $pin]]
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} { set term [$block findITerm [string map [list "\\" ""] $pin]] }
     if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco_route: no pin $pin" }
     set wire [[$term getNet] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
