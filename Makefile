@@ -97,14 +97,16 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.sha
 # nets of new, resized or moved cells are routed again.
 eco: $(BUILD)/eco.odb
 
-# ECO=0 passes the routed database on unchanged.
+# ECO=0 passes the routed database on unchanged. ECO_RESIZE=1 adds the
+# resizes and load splits that need placement and routing (eco_route.tcl).
 ECO ?= 1
+ECO_RESIZE ?= 0
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.sha
 ifeq ($(ECO),1)
 	cp $(BUILD)/route.odb $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_2_eco_swaps.tcl
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	USFD_ECO_RESIZE=$(ECO_RESIZE) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	USFD_ROUTED=$(BUILD)/route.odb USFD_SWAPS=$(RESULTS)/5_2_eco_swaps.tcl USFD_ECO=$@ \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/usfd/eco_apply.tcl
 	if grep -q -E "^usfd_(resize|split) " $(RESULTS)/5_2_eco_swaps.tcl; then \

@@ -106,6 +106,9 @@ if {$setup < 0 || $hold < 0 || $over > 0} {
 # typical-corner limit of 60 ps was missed by 62.8 ps on one leaf whose
 # sinks read 66.5 ps at the slow corner (run r13), hence 60 ps here.
 # These change the footprint, so eco_route.tcl places and routes them.
+# The step is taken only with USFD_ECO_RESIZE = 1 (make ECO_RESIZE=1),
+# since its routing has not yet been carried to sign-off; without it the
+# resizes are only listed.
 proc usfd_violators {kind} {
   sta::redirect_string_begin
   report_check_types -max_$kind -violators
@@ -165,13 +168,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set apply [expr {[info exists ::env(USFD_ECO_RESIZE)] && $::env(USFD_ECO_RESIZE) eq "1"}]
 dict for {name master} $resized {
   puts "usfd eco: resize $name to $master"
-  puts $::usfd_swaps [list usfd_resize $name $master]
+  if {$apply} { puts $::usfd_swaps [list usfd_resize $name $master] }
 }
 foreach name [dict keys $split] {
   puts "usfd eco: split the loads of $name"
-  puts $::usfd_swaps [list usfd_split $name]
+  if {$apply} { puts $::usfd_swaps [list usfd_split $name] }
 }
 puts "usfd eco: [dict size $resized] cells to resize, [dict size $split] nets to split"
 
