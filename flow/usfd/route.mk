@@ -27,9 +27,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Detailed routing took 9 ps of setup slack and 7 ps of hold slack from
-# the global-route figures (run r08), and flat timing of the abutted copies
-# reads hold a few ps worse than the block alone, so both are repaired with
-# margin (ps).
+# the global-route figures (run r08), so both are repaired with margin
+# (ps). The sample paths between abutted copies need none of it, as flat
+# timing left them +109.95 ps of hold at FF (run a01).
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN  = 15
 
