@@ -41,10 +41,17 @@ Three items miss, each by a few percent, and stand in `signoff/pending`:
 
 The goals item failed only because the pending row of the die aspect was
 still listed, and that row is now removed. The ECO on the routed database
-swaps threshold voltages only, which cannot mend these three. An ECO stage
-that resizes the drivers, splits the load and routes the touched nets is
-being built. The RTL is complete at full size with M = 24 and frozen
-(specification section 7).
+swaps threshold voltages only, which cannot mend these three. The ECO stage
+can now also resize drivers and clock buffers, split a load and route the
+touched nets (`make eco ECO_RESIZE=1`, `flow/usfd/eco_route.tcl`), but that
+step has not yet been carried to sign-off, so it is off by default and the
+committed flow rebuilds the layout of r13. On r13's routed database it chose
+two resizes (the `u_mac` leaf to BUFx24, the `u_regs` driver to BUFx12) and
+did not see the capacitance miss, whose load reads about 2% lower in the
+ECO's own extraction. Its router stopped twice on a flip-flop's scan-enable
+pin left without an access point (DRT-1231) next to a moved cell, and the
+trial was not finished. The RTL is complete at full size with M = 24 and
+frozen (specification section 7).
 
 The following table lists the specification's targets against run r13,
 which built the layout from commit 925a716 (floorplan to GDS with
@@ -121,6 +128,7 @@ sets the three side by side.
 |---|---|
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, timing ECO on the routed database, fill, extraction and GDS |
+| `make eco ECO_RESIZE=1` | The ECO with resizes and load splits, placed and routed by `flow/usfd/eco_route.tcl` (trial) |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
 | `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (172 min at `NUM_CORES=8`, run r12) |
 | `make test_checks` | Each own check on its bad input, which it must reject |
