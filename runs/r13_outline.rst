@@ -92,6 +92,32 @@ The three stand in ``signoff/pending``. They need an ECO that resizes
 drivers and clock buffers, or splits a load, and routes the touched nets
 again on the routed database.
 
+ECO trial
+=========
+
+The ECO stage was extended to do that (``make eco ECO_RESIZE=1``, with
+``flow/usfd/eco_route.tcl``) and tried on a copy of this run's routed
+database. Its analysis chose two resizes::
+
+  usfd eco: resize clkbuf_leaf_0_mac_clk to BUFx24_ASAP7_75t_SL
+  usfd eco: resize u_regs/place9528 to BUFx12_ASAP7_75t_SL
+  usfd eco: 2 cells to resize, 0 nets to split
+
+It did not flag the capacitance miss, whose load reads about 2% lower in
+the ECO's extraction than in sign-off's fast-corner parasitics, so a
+margin on the limits is needed there. The routing step locked every other
+cell, legalized the two, and destroyed the wires of their four nets. The
+router ended its first pass with 122 violations after about 8 minutes at
+29 GB, then stopped on a pin left without an access point next to a moved
+cell::
+
+  [ERROR DRT-1231] Pin u_list/entries\[777\]$_SDFF_PP0_/SE does not have access point
+
+A retry that destroys that net's wires as well was added and was still
+running when the session ended, so the trial reached no routed database.
+The step is therefore off by default, and the committed flow rebuilds this
+run's layout.
+
 Own checks
 ==========
 
