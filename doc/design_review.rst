@@ -93,8 +93,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
        four abutted copies flat from the netlists and from the Liberty
        models. Run a01 on the r11 layout left +109.95 ps of hold between
        neighbouring copies at FF and +769.07 ps of setup at SS, with the
-       models within 4.32 ps of the netlists (hand-off views document,
-       section 4.3).
+       models within 4.32 ps of the netlists. On the r13 layout it left
+       +89.98 ps of hold at FF and +749.45 ps of setup at SS, with the
+       models within 0.63 ps (hand-off views document, section 6.3).
    * - R9
      - Claim that the kit ships a model for ``fakeram7_64x256``.
      - Minor
