@@ -115,8 +115,9 @@ cell::
 
 A retry that destroys that net's wires as well was added and was still
 running when the session ended, so the trial reached no routed database.
-The step is therefore off by default, and the committed flow rebuilds this
-run's layout.
+The step is therefore off by default. With it off, the stage keeps this
+run's threshold-swap rounds unchanged, as read from the script; the stage
+was not rerun since.
 
 Own checks
 ==========

@@ -44,8 +44,9 @@ still listed, and that row is now removed. The ECO on the routed database
 swaps threshold voltages only, which cannot mend these three. The ECO stage
 can now also resize drivers and clock buffers, split a load and route the
 touched nets (`make eco ECO_RESIZE=1`, `flow/usfd/eco_route.tcl`), but that
-step has not yet been carried to sign-off, so it is off by default and the
-committed flow rebuilds the layout of r13. On r13's routed database it chose
+step has not yet been carried to sign-off, so it is off by default. With it
+off the stage keeps r13's threshold-swap rounds unchanged (read from the
+script, not rerun since). On r13's routed database it chose
 two resizes (the `u_mac` leaf to BUFx24, the `u_regs` driver to BUFx12) and
 did not see the capacitance miss, whose load reads about 2% lower in the
 ECO's own extraction. Its router stopped twice on a flip-flop's scan-enable
