@@ -113,8 +113,11 @@ cell::
 
   [ERROR DRT-1231] Pin u_list/entries\[777\]$_SDFF_PP0_/SE does not have access point
 
-A retry that destroys that net's wires as well was added and was still
-running when the session ended, so the trial reached no routed database.
+A retry that destroys that net's wires as well was added. Run in the same
+session, the router then started over on the whole block (14,092
+violations at 60% of its first pass, against 122 before), so the retry was
+stopped and the trial reached no routed database. A retry needs a session
+of its own.
 The step is therefore off by default. With it off, the stage keeps this
 run's threshold-swap rounds unchanged, as read from the script; the stage
 was not rerun since.

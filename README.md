@@ -49,9 +49,10 @@ off the stage keeps r13's threshold-swap rounds unchanged (read from the
 script, not rerun since). On r13's routed database it chose
 two resizes (the `u_mac` leaf to BUFx24, the `u_regs` driver to BUFx12) and
 did not see the capacitance miss, whose load reads about 2% lower in the
-ECO's own extraction. Its router stopped twice on a flip-flop's scan-enable
-pin left without an access point (DRT-1231) next to a moved cell, and the
-trial was not finished. The RTL is complete at full size with M = 24 and
+ECO's own extraction. Its router stopped on a flip-flop's scan-enable pin
+left without an access point (DRT-1231) next to a moved cell. A retry in the
+same session started the whole route over and was stopped, so the trial
+reached no routed database. The RTL is complete at full size with M = 24 and
 frozen (specification section 7).
 
 The following table lists the specification's targets against run r13,
