@@ -117,10 +117,9 @@ sets the three side by side.
   lowest allowed M. The planned size is corrected to the trial synthesis
   (specification section 7.1).
 - With the sign-off derates, the Liberty models read the paths between
-  abutted copies up to 21.69 ps optimistic (setup at SS, run r13; 24.79 ps
-  on the scalar models of run a01), because
-  the capture copy's clock latency sits in a check arc that a cell-delay
-  derate does not reach. The check compares the models with the netlists
+  abutted copies up to 21.69 ps optimistic (run r13; 24.79 ps on the scalar
+  models of run a01), because the capture copy's clock latency sits in a
+  check arc that a cell-delay derate does not reach. The check compares the models with the netlists
   without derates, and the chip takes the skew it may spend from the
   netlist figure (`doc/integration.rst`).
 
