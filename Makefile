@@ -48,11 +48,12 @@ GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/clock_slew.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl
+ECO_VARS          = ECO=$(ECO) ECO_RESIZE=$(ECO_RESIZE)
 
 .PHONY: FORCE
 $(BUILD)/%.sha: FORCE
 	@mkdir -p $(BUILD)
-	@cat $($(shell echo $* | tr a-z A-Z)_INPUTS) | sha256sum > $@.new
+	@{ cat $($(shell echo $* | tr a-z A-Z)_INPUTS); printf '%s' "$($(shell echo $* | tr a-z A-Z)_VARS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 synth: $(BUILD)/synth.v
@@ -97,10 +98,10 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.sha
 # nets of new, resized or moved cells are routed again.
 eco: $(BUILD)/eco.odb
 
-# ECO=0 passes the routed database on unchanged. ECO_RESIZE=1 adds the
-# resizes and load splits that need placement and routing (eco_route.tcl).
+# ECO=0 passes the routed database on unchanged. ECO_RESIZE=0 leaves out
+# the resizes and load splits that need placement and routing (eco_route.tcl).
 ECO ?= 1
-ECO_RESIZE ?= 0
+ECO_RESIZE ?= 1
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.sha
 ifeq ($(ECO),1)
@@ -109,10 +110,20 @@ ifeq ($(ECO),1)
 	USFD_ECO_RESIZE=$(ECO_RESIZE) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	USFD_ROUTED=$(BUILD)/route.odb USFD_SWAPS=$(RESULTS)/5_2_eco_swaps.tcl USFD_ECO=$@ \
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/usfd/eco_apply.tcl
+	rm -f $(RESULTS)/5_2_eco_pins.txt $(RESULTS)/5_2_eco_route.odb
 	if grep -q -E "^usfd_(resize|split) " $(RESULTS)/5_2_eco_swaps.tcl; then \
-		cp $@ $(RESULTS)/5_2_eco_apply.odb && \
-		USFD_SWAPS=$(RESULTS)/5_2_eco_swaps.tcl $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_route.tcl \
-			RUN_LOG_NAME_STEM=5_2_eco_route && \
+		cp $@ $(RESULTS)/5_2_eco_apply.odb; \
+		for attempt in 1 2 3 4 5; do \
+			status=0; \
+			USFD_SWAPS=$(RESULTS)/5_2_eco_swaps.tcl USFD_ECO_PINS=$(RESULTS)/5_2_eco_pins.txt \
+			USFD_ECO_LOG=$(BUILD)/orfs/logs/asap7/usfd/base/5_2_eco_route_$$attempt.log \
+				$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_route.tcl \
+				RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt || status=$$?; \
+			if [ $$status = 0 ] && [ -f $(RESULTS)/5_2_eco_route.odb ]; then break; fi; \
+			grep -q "listed for the next attempt" $(BUILD)/orfs/logs/asap7/usfd/base/5_2_eco_route_$$attempt.log \
+				|| { echo "eco_route: attempt $$attempt failed ($$status)"; exit 1; }; \
+		done; \
+		[ $$status = 0 ] && [ -f $(RESULTS)/5_2_eco_route.odb ] || { echo "eco_route: no route after five attempts"; exit 1; }; \
 		cp $(RESULTS)/5_2_eco_route.odb $@; \
 	fi
 else

@@ -106,19 +106,26 @@ if {$setup < 0 || $hold < 0 || $over > 0} {
 # typical-corner limit of 60 ps was missed by 62.8 ps on one leaf whose
 # sinks read 66.5 ps at the slow corner (run r13), hence 60 ps here.
 # These change the footprint, so eco_route.tcl places and routes them.
-# The step is taken only with USFD_ECO_RESIZE = 1 (make ECO_RESIZE=1),
-# since its routing has not yet been carried to sign-off; without it the
-# resizes are only listed.
+# With USFD_ECO_RESIZE = 0 (make ECO_RESIZE=0) they are only listed.
+#
+# The extraction of this session reads less load than sign-off's parasitics
+# (run r14 passed a pin that sign-off read at 23.48 fF against 23.04 fF), so
+# a pin within 3% of its slew or capacitance limit counts as over it.
+set ::usfd_limit_margin 0.97
 proc usfd_violators {kind} {
   sta::redirect_string_begin
-  report_check_types -max_$kind -violators
+  report_check_types -max_$kind -max_count 200
   set text [sta::redirect_string_end]
   set pins {}
+  set parsed 0
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $line -> pin limit value]} {
+      incr parsed
+      if {$value > $::usfd_limit_margin * $limit} { lappend pins $pin }
     }
   }
+  if {!$parsed} { error "usfd eco: no line of report_check_types -max_$kind was read" }
+  puts "usfd eco: [llength [lsort -unique $pins]] pins within [expr {round((1 - $::usfd_limit_margin) * 100)}]% of the $kind limit"
   return [lsort -unique $pins]
 }
 

@@ -89,6 +89,49 @@ foreach name [dict keys $touched] {
     dict set nets [$net getName] $net
   }
 }
+# A pin that the router found without an access point in an earlier
+# attempt (DRT-1231, on nets that were not touched) has its net's wires
+# destroyed too, so that the router builds that net anew.
+# A pin listed twice was not freed by its own net, so every net of the
+# cells within 2 um of it loses its wires as well.
+proc usfd_neighbour_nets {inst} {
+  set reach 2000
+  set box [$inst getBBox]
+  set found {}
+  foreach other [$::block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} continue
+    if {[$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
+set pins_file $::env(USFD_ECO_PINS)
+if {[file exists $pins_file]} {
+  set handle [open $pins_file]
+  set listed {}
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    if {$pin ne ""} { dict incr listed $pin }
+  }
+  close $handle
+  dict for {pin count} $listed {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} { set term [$block findITerm [string map [list "\\" ""] $pin]] }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco_route: no pin $pin" }
+    dict set nets [[$term getNet] getName] [$term getNet]
+    puts "eco_route: wires of [[$term getNet] getName] destroyed for $pin"
+    if {$count > 1} {
+      set around [usfd_neighbour_nets [$term getInst]]
+      set nets [dict merge $nets $around]
+      puts "eco_route: wires of [dict size $around] nets around $pin destroyed"
+    }
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -98,25 +141,20 @@ global_route -end_incremental
 
 set arguments {-verbose 1 -drc_report_iter_step 5}
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} { set arguments $::env(DETAILED_ROUTE_ARGS) }
-# A pin that the moved cells leave without an access point stops the router
-# (DRT-1231), on nets that were not touched. That net loses its wires too,
-# and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt {*}$arguments} message]} break
-  set log [open $::env(LOG_DIR)/5_2_eco_route.log]
+# A second detailed_route in the same session starts the whole route anew
+# (run r14: 14,092 violations at 60% of its first pass), so a stop on
+# DRT-1231 ends the session: its pins go to the list above and the
+# Makefile starts the next attempt in a new session.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt {*}$arguments} message]} {
+  set log [open $::env(USFD_ECO_LOG)]
   set text [read $log]
   close $log
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt > 4 || ![llength $pins]} { error "eco_route: $message" }
-  global_route -start_incremental
-  foreach {match pin} $pins {
-    set term [$block findITerm $pin]
-    if {$term eq "NULL"} { set term [$block findITerm [string map [list "\\" ""] $pin]] }
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco_route: no pin $pin" }
-    set wire [[$term getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco_route: attempt $attempt, wires of [[$term getNet] getName] destroyed for $pin"
-  }
-  global_route -end_incremental
+  if {![llength $pins]} { error "eco_route: $message" }
+  set handle [open $pins_file a]
+  foreach {match pin} $pins { puts $handle $pin }
+  close $handle
+  puts "eco_route: [expr {[llength $pins] / 2}] pins without access point, listed for the next attempt"
+  exit 3
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
