@@ -109,7 +109,8 @@ $(VIEWS)/usfd_%.spef: $$(call view_spef,$$*)
 # and highest clock-pin slew and data input slew that the chip may present.
 # Its late arcs are compared with the model of that corner and its early
 # arcs with the early model, at the same slews and at the specification's
-# output load of 10 fF.
+# output load of 10 fF. Setup and hold are timed with the derates of the
+# constraints, since the models hold them in their check arcs.
 OUTPUT_LOAD := 10
 CLOCK_SLEW_HIGH_ss := 85
 CLOCK_SLEW_HIGH_tt := 60

@@ -14,7 +14,9 @@
 # Values are in ps. Setup and hold are the margins of the port against the
 # clock pin (data delay less clock latency plus the register's own check),
 # as a Liberty check arc states them. Delays are taken along each path from
-# its start, so the edge that launched it does not count.
+# its start, so the edge that launched it does not count. The macro's setup
+# and hold are timed with the derates of the constraints, as the models
+# hold them, and every other arc without.
 
 set limit 10.0
 
@@ -51,7 +53,7 @@ proc keep {key value} {
 
 # A search from one input visits every endpoint of the macro unless the
 # input's fanout endpoints are named, which makes it about 30 times faster.
-proc measure_arcs {fanout} {
+proc check_arcs {fanout} {
   set arcs {}
 
   # Setup and hold from every data input
@@ -82,6 +84,11 @@ proc measure_arcs {fanout} {
       }
     }
   }
+  return $arcs
+}
+
+proc delay_arcs {} {
+  set arcs {}
 
   # Clock to output, both the late and the early path
   foreach port [all_outputs] {
@@ -139,6 +146,10 @@ proc measure_arcs {fanout} {
   return $arcs
 }
 
+proc measure_arcs {fanout} {
+  return [dict merge [check_arcs $fanout] [delay_arcs]]
+}
+
 # ---------------------------------------------------------------
 # Macro step
 # ---------------------------------------------------------------
@@ -163,9 +174,8 @@ if {$step eq "macro"} {
   set ::env(USFD_NO_DRIVING_CELL) 1
   if {[catch {source flow/usfd/view_corner.tcl} message]} { stop $message }
 
-  # The models carry no derates. The port budgets of the constraints
-  # only launch the paths, as the margins are taken from their starts.
-  unset_timing_derate
+  # The port budgets of the constraints only launch the paths, as the
+  # margins are taken from their starts.
 
   # Fanout endpoints through every arc, so that none is left out
   set fanout {}
@@ -185,15 +195,28 @@ if {$step eq "macro"} {
   foreach clock [all_clocks] {
     puts $out "clock [get_name $clock] [get_property $clock period] [get_full_name [get_property $clock sources]]"
   }
+  # Setup and hold with the derates, the rest without. Clock
+  # reconvergence pessimism removal is turned off while derated, so that
+  # the worst slack from an input is also its largest margin.
   set count 0
-  foreach clock_slew $clock_slews {
-    set_input_transition $clock_slew $clock_ports
-    foreach data_slew $data_slews {
-      set_input_transition $data_slew [all_inputs -no_clocks]
-      set arcs [measure_arcs $fanout]
-      dict for {key value} $arcs { puts $out "arc $clock_slew $data_slew $key [format %.3f $value]" }
-      puts "check_liberty: [dict size $arcs] arcs of the macro at clock $clock_slew ps, data $data_slew ps"
-      incr count [dict size $arcs]
+  foreach derated {1 0} {
+    set ::sta_crpr_enabled [expr {!$derated}]
+    if {!$derated} { unset_timing_derate }
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_ports
+      foreach data_slew $data_slews {
+        set_input_transition $data_slew [all_inputs -no_clocks]
+        if {$derated} {
+          set arcs [check_arcs $fanout]
+          set kind "derated setup and hold"
+        } else {
+          set arcs [delay_arcs]
+          set kind "delay"
+        }
+        dict for {key value} $arcs { puts $out "arc $clock_slew $data_slew $key [format %.3f $value]" }
+        puts "check_liberty: [dict size $arcs] $kind arcs of the macro at clock $clock_slew ps, data $data_slew ps"
+        incr count [dict size $arcs]
+      }
     }
   }
   close $out

@@ -28,18 +28,15 @@ proc written_model {file} {
 
 set model [written_model $::env(USFD_LIBERTY)]
 
-unset_timing_derate
-
 # ---------------------------------------------------------------
 # Setup, hold and insertion delay over the slew axes
 # ---------------------------------------------------------------
 
-# write_timing_model gives these arcs as scalars at the slews that are
-# set, so it is run again at every point of the data slew axis with the
-# clocks at the nominal slew, and at every point of the clock slew axis
-# with the data inputs at the nominal slew. A data slew moves only the
-# input's own path and a clock slew only the clock arrival at the
-# registers, so each table entry is the nominal value plus both changes.
+# Each table is timed at every point of the data slew axis with the clocks
+# at the nominal slew, and at every point of the clock slew axis with the
+# data inputs at the nominal slew. A data slew moves only the input's own
+# path and a clock slew only the clock arrival at the registers, so each
+# table entry is the nominal value plus both changes.
 
 proc scalar_arcs {lines} {
   set arcs {}
@@ -75,15 +72,98 @@ foreach clock [all_clocks] {
 set nominal_arcs [scalar_arcs $model]
 if {![dict size $nominal_arcs]} { error "timing_model: no setup, hold or insertion arc from write_timing_model" }
 
-set data_arcs {}
+# ---------------------------------------------------------------
+# Setup and hold with the sign-off derates
+# ---------------------------------------------------------------
+
+# write_timing_model sets the derates aside, and a derate at the chip
+# reaches the delay arcs of the model but not its check arcs. Setup and
+# hold are therefore timed here on the derated macro, with the data path
+# late and the capture clock early for setup and the other way for hold,
+# so that each check arc holds the macro's own variation. Clock
+# reconvergence pessimism removal is turned off, so that the worst slack
+# from an input is also its largest margin.
+set ::sta_crpr_enabled 0
+
+set fanout {}
+foreach port $data_ports {
+  dict set fanout [get_full_name $port] [get_fanout -from $port -endpoints_only -flat -trace_arcs all]
+}
+
+set clock_port_of {}
+foreach clock [all_clocks] {
+  dict set clock_port_of [get_name $clock] [get_full_name [get_property $clock sources]]
+}
+
+# Largest setup and hold margin of every data input against each clock
+proc check_arcs {} {
+  set arcs {}
+  foreach port $::data_ports {
+    set name [get_full_name $port]
+    set to {}
+    if {[llength [dict get $::fanout $name]]} { set to [list -to [dict get $::fanout $name]] }
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -${rf}_from $port {*}$to -path_delay min_max \
+                     -group_path_count 50 -endpoint_path_count 1] {
+        if {![$end is_check] && ![$end is_path_delay]} continue
+        set path [$end path]
+        set data [expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}]
+        set latency [expr {[$end target_clk_delay] * 1e12}]
+        set margin [expr {[$end margin] * 1e12}]
+        set related [dict get $::clock_port_of [get_name [$end target_clk]]]
+        if {[$end min_max] eq "max"} {
+          set key "$name $related setup_rising ${rf}_constraint"
+          set value [expr {$data - $latency + $margin}]
+        } else {
+          set key "$name $related hold_rising ${rf}_constraint"
+          set value [expr {$latency - $data + $margin}]
+        }
+        if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} { dict set arcs $key $value }
+      }
+    }
+  }
+  return $arcs
+}
+
+# The derated arcs must be those that write_timing_model found.
+set check_keys [lsort [dict keys [dict filter $nominal_arcs script {key value} {
+  expr {![string match *_clock_tree_path [lindex $key 2]]}
+}]]]
+proc same_checks {arcs label} {
+  if {[lsort [dict keys $arcs]] ne $::check_keys} {
+    error "timing_model: other setup and hold arcs with derates at $label than from write_timing_model"
+  }
+  return $arcs
+}
+
+set check_nominal [same_checks [check_arcs] "the nominal slews"]
+foreach type {setup hold} {
+  set shifts {}
+  dict for {key value} $check_nominal {
+    if {[lindex $key 2] eq "${type}_rising"} { lappend shifts [expr {$value - [dict get $nominal_arcs $key]}] }
+  }
+  puts [format "timing_model: derates add %+.2f to %+.2f ps to the %s arcs at the nominal slews" \
+    [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts] $type]
+}
+
+set check_data {}
 foreach slew $data_slews {
   set_input_transition $slew $data_ports
-  dict set data_arcs $slew [scalar_arcs [written_model $::env(USFD_LIBERTY)]]
-  if {[dict size [dict get $data_arcs $slew]] != [dict size $nominal_arcs]} {
-    error "timing_model: other arcs at data slew $slew than at $nominal ps"
-  }
+  dict set check_data $slew [same_checks [check_arcs] "data slew $slew ps"]
 }
 set_input_transition $nominal $data_ports
+
+set check_clock {}
+foreach slew $clock_slews {
+  set_input_transition $slew $clock_ports
+  dict set check_clock $slew [same_checks [check_arcs] "clock slew $slew ps"]
+}
+set_input_transition $nominal $clock_ports
+
+# Clock-to-output and insertion delay stay without derates, since the chip
+# derates them as delay arcs.
+set ::sta_crpr_enabled 1
+unset_timing_derate
 
 # ---------------------------------------------------------------
 # Clock-to-output tables
@@ -192,16 +272,16 @@ dict for {key value} $nominal_arcs {
   lassign $key pin related type table
   set rows {}
   foreach clock_slew $clock_slews {
-    if {![dict exists $clock_arcs $clock_slew $key]} { error "timing_model: no $key at clock slew $clock_slew" }
-    set clock_value [dict get $clock_arcs $clock_slew $key]
     if {[string match *_clock_tree_path $type]} {
-      lappend rows $clock_value
+      if {![dict exists $clock_arcs $clock_slew $key]} { error "timing_model: no $key at clock slew $clock_slew" }
+      lappend rows [dict get $clock_arcs $clock_slew $key]
       continue
     }
+    set clock_value [dict get $check_clock $clock_slew $key]
+    set value [dict get $check_nominal $key]
     set row {}
     foreach data_slew $data_slews {
-      if {![dict exists $data_arcs $data_slew $key]} { error "timing_model: no $key at data slew $data_slew" }
-      lappend row [expr {[dict get $data_arcs $data_slew $key] + $clock_value - $value}]
+      lappend row [expr {[dict get $check_data $data_slew $key] + $clock_value - $value}]
     }
     lappend rows [row $row]
   }
