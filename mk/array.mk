@@ -8,9 +8,9 @@ ARRAY       := $(BUILD)/array
 ARRAY_VIEWS := $(BUILD)/views
 STA_ARRAY    = sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_array.tcl
 
-# Netlists are timed with the SPEF of the corner's model, setup and hold
-# at both corners. The models are timed at every corner.
-ARRAY_NETLIST_CORNERS := ss ff
+# Netlists and models are timed at every corner, setup and hold at each,
+# the netlists with the SPEF of the corner's model.
+ARRAY_NETLIST_CORNERS := ss tt ff
 ARRAY_MODEL_CORNERS   := ss tt ff
 
 # A failing session leaves no figures, and the summary then fails on them.

@@ -624,10 +624,10 @@ foreach corner $netlist_corners {
 # Models against the netlists
 # ---------------------------------------------------------------
 
-# The models carry no derates, so they are compared with the netlists
-# without them. With the derates of sign-off the models read optimistic,
-# because a check arc holds the capture copy's clock latency, which a
-# cell-delay derate does not reach. That difference is shown, not judged.
+# The check arcs of the models hold the macro's own derates, so the models
+# are held to the netlists with the derates of sign-off. Without derates a
+# model reads pessimistic by the derates of the capture copy's clock
+# latency and input delay, and is then only held against optimism.
 set largest ""
 foreach corner $netlist_corners {
   if {$corner ni $model_corners} continue
@@ -636,25 +636,33 @@ foreach corner $netlist_corners {
       set label [format "%-7s %s %-5s %s -> %s" model-netlist $corner $side [copy $k] [copy [expr {$k + 1}]]]
       set model [expr {[dict exists $paths "model $corner $k $side"] ? [dict get $paths "model $corner $k $side"] : {}}]
       set netlist [expr {[dict exists $paths "netlist $corner $k $side"] ? [dict get $paths "netlist $corner $k $side"] : {}}]
-      set plain ""
       set derated ""
+      set lowest ""
+      set highest ""
       set missing 0
       dict for {bit figure} $netlist {
         if {![dict exists $model $bit]} { incr missing; continue }
-        foreach index {1 0} name {plain derated} {
-          set difference [expr {[lindex [dict get $model $bit] $index] - [lindex $figure $index]}]
-          if {[set $name] eq "" || abs($difference) > abs([lindex [set $name] 0])} { set $name [list $difference $bit] }
-        }
+        set difference [expr {[lindex [dict get $model $bit] 0] - [lindex $figure 0]}]
+        if {$derated eq "" || abs($difference) > abs([lindex $derated 0])} { set derated [list $difference $bit] }
+        set difference [expr {[lindex [dict get $model $bit] 1] - [lindex $figure 1]}]
+        if {$lowest eq "" || $difference < [lindex $lowest 0]} { set lowest [list $difference $bit] }
+        if {$highest eq "" || $difference > [lindex $highest 0]} { set highest [list $difference $bit] }
       }
-      if {$missing || [dict size $netlist] != $width || $plain eq ""} {
+      if {$missing || [dict size $netlist] != $width || $derated eq ""} {
         puts "[verdict 0] $label: [expr {[dict size $netlist] - $missing}] of $width paths on both sides"
         continue
       }
-      lassign $plain difference bit
-      puts [format "%s %s: %d paths, worst %+.2f ps (bit %d), %+.2f ps with derates (bit %d)" \
-        [verdict [expr {abs($difference) <= $limit}]] $label $width $difference $bit {*}$derated]
+      lassign $derated difference bit
+      set ok [expr {abs($difference) <= $limit && [lindex $highest 0] <= $limit}]
+      puts [format "%s %s: %d paths, worst %+.2f ps (bit %d), %+.2f to %+.2f ps without derates (bits %d, %d)" \
+        [verdict $ok] $label $width $difference $bit [lindex $lowest 0] [lindex $highest 0] [lindex $lowest 1] [lindex $highest 1]]
       if {$largest eq "" || abs($difference) > abs([lindex $largest 0])} { set largest [list $difference $corner $side $k] }
-      if {![info exists optimism($side)] || [lindex $derated 0] > $optimism($side)} { set optimism($side) [lindex $derated 0] }
+      foreach bound {lowest highest} {
+        set value [lindex [set $bound] 0]
+        if {![info exists underated($bound)] || ($bound eq "lowest" ? $value < $underated($bound) : $value > $underated($bound))} {
+          set underated($bound) $value
+        }
+      }
     }
   }
 }
@@ -690,8 +698,8 @@ foreach side {setup hold} {
   }
 }
 if {$largest ne ""} {
-  lappend figures [format "models within %.2f ps (%+.2f setup, %+.2f hold with derates)" \
-    [expr {abs([lindex $largest 0])}] $optimism(setup) $optimism(hold)]
+  lappend figures [format "models within %.2f ps with derates (%+.2f to %+.2f ps without)" \
+    [expr {abs([lindex $largest 0])}] $underated(lowest) $underated(highest)]
 }
 lappend figures "latency $expected cycles"
 puts "check_array: [join $figures {, }]: [expr {$failed ? "FAIL" : "PASS"}]"
