@@ -95,7 +95,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        neighbouring copies at FF and +769.07 ps of setup at SS, with the
        models within 4.32 ps of the netlists. On the r13 layout it left
        +89.98 ps of hold at FF and +749.45 ps of setup at SS, with the
-       models within 0.63 ps (hand-off views document, section 6.3).
+       models within 0.60 ps of the netlists with the sign-off derates at
+       SS, TT and FF (run a02, hand-off views document, section 6.3).
    * - R9
      - Claim that the kit ships a model for ``fakeram7_64x256``.
      - Minor

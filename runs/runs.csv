@@ -20,3 +20,5 @@ a01_array,2026-12-24,4fbb73b,array,769.07,0.0,109.95,,,,,,four abutted copies of
 v04_views_slews,2026-12-24,54a89ec,views,,,,,,,,,r11 final database; setup hold clock-to-output and insertion delay as tables over clock-pin slew 5 to 90 ps and data slew 5 to 320 ps; checked at 9 slew points a corner; 0/0/0 of 7650 arcs over 10 ps (scalar models 3338/1358/1080); worst 0.31 ps
 r13_outline,2026-12-24,925a716,signoff,16.90,0.0,8.02,0,0,11490,89474,53.3,2:1 die 125.28 x 250.56 um (margins 1.08 W/E and 2.16 N/S); port buffers at their pins (worst 3.69 um); ECO swaps 22 cells; SIGNOFF FAIL 25 passed: clock-pin slew 62.8 ps TT on one u_mac leaf; slew 324.4 ps FF on one u_regs net; 23.48 fF FF on one u_list AOI21x1; all own checks pass; clk 291.6 ps / 56.8 ps; IR 0.65%; idle 10.97%
 r14_eco_trial,2026-12-24,f4d807d,eco,,,,,,,,,ECO_RESIZE trial on a copy of the r13 routed database; resizes clkbuf_leaf_0_mac_clk to BUFx24 and u_regs/place9528 to BUFx12; capacitance miss not seen; detailed route stopped on DRT-1231 at u_list/entries[777]/SE; in-session retry restarted the whole route and was stopped; no routed database
+v05_views_ocv,2026-12-24,567d866,views,,,,,,,,,r13 final database; setup and hold arcs timed with the sign-off derates (data late and capture clock early for setup and the other way for hold); clock-to-output and insertion delay unchanged; check_liberty against the derated macro 0/0/0 of 7650 arcs over 10 ps (r13 models 1752/1656/1587); worst 0.24 ps
+a02_array,2026-12-24,0d940a3,array,749.45,0.0,89.98,,,,,,four abutted copies of the r13 layout with the v05 models (record v05_views_ocv); netlists at SS TT and FF; models within 0.60 ps with derates (r13 models 21.69 ps) and 11.25 to 21.77 ps pessimistic without; test_check_array fails on bit 17 as required

@@ -81,8 +81,8 @@ timing. Each run has a record in `runs/`.
 | Static IR drop | 2% a rail | 0.65% (4.6 mV), 26.3 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.24 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps) (`check_liberty`) | met |
-| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.45 ps at SS, hold +89.98 ps at FF between copies, models within 0.63 ps of the netlists without derates (21.69 ps with the sign-off derates, see open work), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met without derates |
+| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.24 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`, run v05) | met |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.45 ps at SS, hold +89.98 ps at FF between copies, models within 0.60 ps of the netlists with the sign-off derates at SS, TT and FF (11.25 to 21.77 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`, run a02) | met |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
@@ -116,12 +116,6 @@ sets the three side by side.
 - The cell count stays about 1.9 times the requirements' estimate at the
   lowest allowed M. The planned size is corrected to the trial synthesis
   (specification section 7.1).
-- With the sign-off derates, the Liberty models read the paths between
-  abutted copies up to 21.69 ps optimistic (run r13; 24.79 ps on the scalar
-  models of run a01), because the capture copy's clock latency sits in a
-  check arc that a cell-delay derate does not reach. The check compares the models with the netlists
-  without derates, and the chip takes the skew it may spend from the
-  netlist figure (`doc/integration.rst`).
 
 ## Use
 
