@@ -143,6 +143,7 @@ sets the three side by side.
 | `make check_clock`, `check_slvt`, `check_util`, `check_power` | Clock latency, SLVT share, utilization and idle power |
 | `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, nothing above M7 and supply pins on M7 in the abstract, Liberty arcs against the extracted macro |
 | `make pin_table RUN=r11` | Abstract, supply and pin tables of `doc/integration.rst` from the LEF of the named run |
+| `make integration_figures RUN=r13` | Insertion delay, power, feed point, IR-drop and abutment tables of `doc/integration.rst` from the build folder and sign-off record of the named run |
 | `make check_array` | Four abutted copies timed flat from the netlists and from the Liberty models |
 | `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
 | `make early` | `signoff run --early` on the placed database |
@@ -164,5 +165,5 @@ Verilator, Icarus Verilog 13, OpenROAD, KLayout and Python 3 with NumPy.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
 - `doc/verification.rst`: the bench runs, mutants, coverage, the own checks and what is not yet run.
-- `doc/integration.rst`: the hand-off views, the abstract and its pins, how the timing models are written and their checks.
+- `doc/integration.rst`: the hand-off views, the abstract and its pins, how the timing models are written and their checks, and the figures for placing four copies (clock insertion, resets, power, feed points, abutment).
 - `runs/`: the table of runs and a record of each run that decided something.
