@@ -41,13 +41,13 @@ model = ["sim/fakeram7_64x256.sv"]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_rst_sync.meta"]
-reason = "compute reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "compute reset, asserted and released through its two-flop synchronizer, two clk edges after the pin"
 
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_hrst_sync.meta"]
-reason = "fabric reset, asserted asynchronously and released through its two-flop synchronizer"
+reason = "fabric reset, asserted and released through its two-flop synchronizer, two hclk edges after the pin"
 
 [[crossing]]
 scheme = "reset"

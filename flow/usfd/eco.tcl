@@ -100,9 +100,10 @@ if {$setup < 0 || $hold < 0 || $over > 0} {
 
 # Resizes and load splits
 # A threshold swap does nothing for a net whose load is too large for its
-# driver. Such a driver takes the next drive strength of its kind where
-# one exists, and otherwise the far half of its loads moves behind a new
-# buffer. A clock buffer whose sinks see slow edges becomes a BUFx24: the
+# driver. On a signal net of eight loads or more, the far half of the loads
+# moves behind a new buffer, and a smaller net's driver takes the next drive
+# strength of its kind. A wider driver alone made the u_regs net of 50 loads
+# over 43 um worse after its new route (324.4 to 342.3 ps at FF, run r15). A clock buffer whose sinks see slow edges becomes a BUFx24: the
 # typical-corner limit of 60 ps was missed by 62.8 ps on one leaf whose
 # sinks read 66.5 ps at the slow corner (run r13), hence 60 ps here.
 # These change the footprint, so eco_route.tcl places and routes them.
@@ -153,11 +154,17 @@ foreach name [concat [usfd_violators slew] [usfd_violators capacitance]] {
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL" || [dict exists $resized [$inst getName]]} continue
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    set clock [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
     set stronger [usfd_stronger [[$inst getMaster] getName]]
-    if {$stronger ne ""} {
-      dict set resized [$inst getName] $stronger
-    } else {
+    if {$loads >= 8 && !$clock} {
       dict set split [get_full_name $net] 1
+    } elseif {$stronger ne ""} {
+      dict set resized [$inst getName] $stronger
+    } elseif {$loads >= 4 && !$clock} {
+      dict set split [get_full_name $net] 1
+    } else {
+      puts "usfd eco: no resize or split for [get_full_name $net]"
     }
   }
 }

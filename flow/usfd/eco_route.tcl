@@ -158,3 +158,17 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt
   exit 3
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
+
+# Limits after the route
+# Extraction drops the router's patch shapes, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_route.spef
+}
+set_propagated_clock [all_clocks]
+report_check_types -max_slew -max_capacitance -violators
+puts [format "eco_route: after routing, setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
