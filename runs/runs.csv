@@ -22,3 +22,5 @@ r13_outline,2026-12-24,925a716,signoff,16.90,0.0,8.02,0,0,11490,89474,53.3,2:1 d
 r14_eco_trial,2026-12-24,f4d807d,eco,,,,,,,,,ECO_RESIZE trial on a copy of the r13 routed database; resizes clkbuf_leaf_0_mac_clk to BUFx24 and u_regs/place9528 to BUFx12; capacitance miss not seen; detailed route stopped on DRT-1231 at u_list/entries[777]/SE; in-session retry restarted the whole route and was stopped; no routed database
 v05_views_ocv,2026-12-24,567d866,views,,,,,,,,,r13 final database; setup and hold arcs timed with the sign-off derates (data late and capture clock early for setup and the other way for hold); clock-to-output and insertion delay unchanged; check_liberty against the derated macro 0/0/0 of 7650 arcs over 10 ps (r13 models 1752/1656/1587); worst 0.24 ps
 a02_array,2026-12-24,0d940a3,array,749.45,0.0,89.98,,,,,,four abutted copies of the r13 layout with the v05 models (record v05_views_ocv); netlists at SS TT and FF; models within 0.60 ps with derates (r13 models 21.69 ps) and 11.25 to 21.77 ps pessimistic without; test_check_array fails on bit 17 as required
+r15_eco_resize,2026-12-24,df8e36c,signoff,16.90,0.0,7.70,0,0,11490,89475,53.3,r13 routed database through make eco final with resizes; clock leaf to BUFx24 and two buffers to BUFx12; u_list AOI21x1 net split; DRT-1231 at u_list/entries[777]/SE in attempt 1 and clean in attempt 2; SIGNOFF FAIL 27 passed: u_regs net slew 342.3 ps FF and 322.5 ps TT after the widened driver was rerouted
+r16_eco_split,2026-12-24,1dfaf43,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,r13 routed database through make eco final; clock leaf to BUFx24; u_regs u_list and one scan-enable net split behind BUFx4f; DRT-1231 once then clean; SIGNOFF PASS 28 passed with --record and 29 passed with --release; pending empty; clock-pin slew 58.38 ps TT; clk 292.4 ps / 56.2 ps; IR 0.65%; idle 10.97%

@@ -11,7 +11,7 @@ modem places four copies abutted west to east.
 
 <img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, SRAMs and pins">
 
-The picture shows the routed macro of run r13 (125.28 x 250.56 um die). The
+The picture shows the routed macro of run r16 (125.28 x 250.56 um die). The
 standard cells are coloured by their top-level unit as the legend names it,
 with the clock tree, buffers inserted by the flow, SRAM wrappers and
 top-level logic in grey (other), and filler and tap cells left out. The
@@ -22,67 +22,59 @@ from `build/usfd/final.odb`.
 
 ## Status
 
-The design is **not signed off** on its current outline. The requirements'
-outline is the die, which must be twice as tall as wide within the 31,932
-um2 of the first layout (specification section 6.1). Runs r11 and r12 gave
-`SIGNOFF PASS` on a die of 127.44 x 250.56 um (aspect 1.966), which misses
-that goal. Run r13 rebuilt the layout from the floorplan with margins of
-1.08 um west and east and 2.16 um north and south, and with every port
-buffer at its pin. It meets the outline, timing, clock, IR-drop and
-utilization targets, but `signoff run signoff/usfd.toml -j 8 --record`
-gave `SIGNOFF FAIL usfd: 25 passed; failed: clocks, electrical, goals`.
-Three items miss, each by a few percent, and stand in `signoff/pending`:
+The design is **signed off** on its 2:1 outline. Run r16 gave
+`SIGNOFF PASS usfd: 28 passed` with `signoff/pending` empty, from
+`signoff run signoff/usfd.toml -j 8 --record`, then
+`SIGNOFF PASS usfd: 29 passed` with the release bars (`--release`), and
+every own check passed on the same layout. Release 1.0 is **not yet
+declared**, because the `make signoff` of a fresh clone with an empty
+`build/`, which the release needs, has not been run on this flow (about
+four hours).
 
-- clock-pin slew 62.8 ps at TT against 60 ps on 8 registers of one
-  `u_mac` leaf,
-- signal slew 324.4 ps at FF against 320 ps on one `u_regs` net of 50
-  loads,
-- 23.48 fF against 23.04 fF at FF on one `u_list` AOI21x1.
+Run r16 took the routed database of run r13 (commit 925a716, whose
+route-stage inputs differ from today's only in a comment) through the ECO stage and the final
+stages of commit 1dfaf43. Run r13 had missed three sign-off items by a few
+percent, and the ECO stage now resizes and splits on the routed database
+(`flow/usfd/eco.tcl`, `eco_route.tcl`). It widened the `u_mac` clock leaf
+to BUFx24 and split three signal nets behind new buffers (the `u_regs` net
+of 50 loads, the `u_list` AOI21x1 net and one scan-enable leaf), then
+routed the touched nets again. The router stopped once on a scan-enable
+pin without access point (DRT-1231), and the second attempt, which
+reroutes that pin's net too, ended clean. Run r15, which only widened the
+drivers, left the `u_regs` net worse (342.3 ps at FF), so such nets are
+now split. The RTL is complete at full size with M = 24 and frozen
+(specification section 7).
 
-The goals item failed only because the pending row of the die aspect was
-still listed, and that row is now removed. The ECO on the routed database
-swaps threshold voltages only, which cannot mend these three. The ECO stage
-can now also resize drivers and clock buffers, split a load and route the
-touched nets (`make eco ECO_RESIZE=1`, `flow/usfd/eco_route.tcl`), but that
-step has not yet been carried to sign-off, so it is off by default. With it
-off the stage keeps r13's threshold-swap rounds unchanged (read from the
-script, not rerun since). On r13's routed database it chose
-two resizes (the `u_mac` leaf to BUFx24, the `u_regs` driver to BUFx12) and
-did not see the capacitance miss, whose load reads about 2% lower in the
-ECO's own extraction. Its router stopped on a flip-flop's scan-enable pin
-left without an access point (DRT-1231) next to a moved cell. A retry in the
-same session started the whole route over and was stopped, so the trial
-reached no routed database. The RTL is complete at full size with M = 24 and
-frozen (specification section 7).
-
-The following table lists the specification's targets against run r13,
-which built the layout from commit 925a716 (floorplan to GDS with
-`make final NUM_CORES=8`, on the synthesis of the frozen RTL) and judged it
-with `signoff run signoff/usfd.toml -j 8 --record` and the project's own
-checks. `usfd` is one flat level, so its flat timing is the level's own
+The following table lists the specification's targets against run r16,
+whose layout came from the routed database of run r13 (commit 925a716,
+floorplan to route with `make final NUM_CORES=8` on the synthesis of the
+frozen RTL) through `make eco final NUM_CORES=8` of commit 1dfaf43, and
+which was judged with `signoff run signoff/usfd.toml -j 8 --record`, again
+with `--release`, and the project's own checks (views and checks of
+commit 9d26fcb). `usfd` is one flat level, so its flat timing is the level's own
 timing. Each run has a record in `runs/`.
 
-| Target | Limit | Measured (r13) | State |
+| Target | Limit | Measured (r16) | State |
 |---|---|---|---|
 | Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 125.28 x 250.56 um, aspect 2.000, 31,390 um2; core 123.12 x 246.24 um (`check_floorplan`, sign-off goals) | met |
 | Port buffer to pin | 5 um | worst 3.69 um (`scan_en`), 213 ports with the clock roots (`check_floorplan_final`) | met |
-| Setup, `clk` at SS with OCV | 0 ps | +16.90 ps (`u_bridge/rsp_rdata[17]`), after the ECO's threshold swap of 22 cells | met |
-| Hold at FF | 0 ps | +8.02 ps | met |
+| Setup, `clk` at SS with OCV | 0 ps | +16.90 ps, after the ECO's threshold swap of 22 cells | met |
+| Hold at FF | 0 ps | +7.83 ps | met |
 | Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | met |
 | Search cycles a radio block | 50,000 | 37,164 | met |
-| Cells | 96,000 in sign-off | 90,088 synthesized, 89,474 placed (planned size below) | met |
+| Cells | 96,000 in sign-off | 90,088 synthesized, 89,477 placed (planned size below) | met |
 | Utilization at the floorplan | 53% | 53.28% (`check_util`) | met |
-| SLVT share of cells | 28% | 25.79% (`check_slvt`) | met |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 291.6 ps, 56.8 ps at SS, root gates included (`check_clock`) | met |
-| Clock-pin slew (sign-off) | 60 ps at TT | 62.8 ps on 8 pins | **missed**, pending |
-| Signal slew (sign-off) | 320 ps | 324.4 ps at FF on 10 pins of one net | **missed**, pending |
-| Capacitance (sign-off) | Liberty limit | 23.48 fF against 23.04 fF at FF on one pin | **missed**, pending |
-| Idle power against full load | 14% | 10.97% (1.784 of 16.263 mW standard-cell power at TT, final netlist with SPEF, `check_power`) | met |
+| SLVT share of cells | 28% | 25.80% (`check_slvt`) | met |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 292.4 ps, 56.2 ps at SS, root gates included (`check_clock`) | met |
+| Clock-pin slew (sign-off) | 60 ps at TT | 58.38 ps, after the ECO widened one `u_mac` leaf to BUFx24 (62.8 ps in r13) | met |
+| Signal slew (sign-off) | 320 ps | no pin over at SS, TT or FF, after the ECO split one `u_regs` net (324.4 ps at FF in r13) | met |
+| Capacitance (sign-off) | Liberty limit | no pin over, after the ECO split one `u_list` net (23.48 fF against 23.04 fF in r13) | met |
+| Idle power against full load | 14% | 10.97% (1.784 of 16.264 mW standard-cell power at TT, final netlist with SPEF, `check_power`) | met |
 | Static IR drop | 2% a rail | 0.65% (4.6 mV), 26.3 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.24 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`, run v05) | met |
-| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.45 ps at SS, hold +89.98 ps at FF between copies, models within 0.60 ps of the netlists with the sign-off derates at SS, TT and FF (11.25 to 21.77 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`, run a02) | met |
+| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.23 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.32 ps at SS, hold +89.87 ps at FF between copies, models within 0.60 ps of the netlists with the sign-off derates at SS, TT and FF (11.29 to 21.80 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
@@ -98,34 +90,40 @@ sets the three side by side.
 |---|---|---|
 | Requirements' estimate | about 48,000 | M = 32, sum of the unit estimates |
 | Planned size | 90,088 and 4 SRAMs | trial synthesis of the frozen RTL at M = 24 (run r09) |
-| Measured | 90,088 synthesized, 89,474 placed and routed | run r13 |
+| Measured | 90,088 synthesized, 89,477 placed and routed | run r16 |
 
 ## Open work
 
+- Release 1.0 needs `make signoff` from a fresh clone of the release commit
+  with an empty `build/` (the whole flow, views, sign-off and own checks,
+  about four hours at `NUM_CORES=8`), which has not been run on this flow.
+  Run r12 rebuilt the earlier flow from a clean checkout and equalled r11.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
-  the ports (run t01: 28 of 30 and 19 of 20 caught, the same as before the
-  reads timed into TRACE). No port check can catch them.
-  `make gate_activity` catches 8, 96 and 104 with a monitor of the root
-  clock gates, and 13 only changes a held value that is reloaded before it
-  is read. The reads refused in TRACE are timed into it by the `ahb_errors`
-  run, which passed in run t01 (`doc/verification.rst`).
-- The three sign-off misses of run r13 above (clock-pin slew at TT, slew
-  and capacitance at FF), which need the ECO stage to resize cells and
-  route them. Until then there is no signed-off layout on the 2:1 outline,
-  and release 1.0 is not declared.
+  the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
+  check can catch them. `make gate_activity` catches 8, 96 and 104 with a
+  monitor of the root clock gates, and 13 only changes a held value that is
+  reloaded before it is read (`doc/verification.rst`).
 - The cell count stays about 1.9 times the requirements' estimate at the
   lowest allowed M. The planned size is corrected to the trial synthesis
   (specification section 7.1).
+- The models carry the sign-off derates in their setup and hold arcs, so a
+  chip that sets a `-cell_check` derate must set it back to 1.0 on the
+  macro's instances (`doc/integration.rst` section 3). Nothing at the chip
+  enforces this. No test case holds models without derates in their check
+  arcs; the 10 ps limit of `check_array` with derates was seen to fail on
+  the models of run r13 only.
+- The abutted row of four copies is checked on the abstracts, not by a DRC
+  of the abutted GDS.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, timing ECO on the routed database, fill, extraction and GDS |
-| `make eco ECO_RESIZE=1` | The ECO with resizes and load splits, placed and routed by `flow/usfd/eco_route.tcl` (trial) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, ECO on the routed database (threshold swaps, resizes and load splits), fill, extraction and GDS |
+| `make eco ECO_RESIZE=0` | The ECO with threshold swaps only, without the resizes and load splits that `flow/usfd/eco_route.tcl` places and routes |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
-| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (172 min at `NUM_CORES=8`, run r12) |
+| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (172 min at `NUM_CORES=8` for the flow of run r12, before the ECO's routing and the table models) |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer and scan targets |
 | `make check_floorplan_final` | The same on the routed database, clock roots included |
@@ -137,7 +135,7 @@ sets the three side by side.
 | `make check_clock`, `check_slvt`, `check_util`, `check_power` | Clock latency, SLVT share, utilization and idle power |
 | `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, nothing above M7 and supply pins on M7 in the abstract, Liberty arcs against the extracted macro |
 | `make pin_table RUN=r11` | Abstract, supply and pin tables of `doc/integration.rst` from the LEF of the named run |
-| `make integration_figures RUN=r13` | Insertion delay, power, feed point, IR-drop and abutment tables of `doc/integration.rst` from the build folder and sign-off record of the named run |
+| `make integration_figures RUN=r16` | Insertion delay, power, feed point, IR-drop and abutment tables of `doc/integration.rst` from the build folder and sign-off record of the named run |
 | `make check_array` | Four abutted copies timed flat from the netlists and from the Liberty models |
 | `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
 | `make early` | `signoff run --early` on the placed database |
