@@ -219,7 +219,8 @@ signoff: final views
 
 # Each own check on its bad input, which it must reject
 test_checks: test_xsim test_gate_activity test_trace_refusals test_scan_shift test_check_clock test_check_slvt \
-	test_check_util test_check_power test_check_pins test_check_liberty test_check_array test_integration_figures
+	test_check_util test_check_power test_check_pins test_check_liberty test_check_array \
+	test_check_array_underated test_integration_figures
 
 # IR-drop feed points of the sign-off configuration, from the grid
 power_sources:

@@ -56,3 +56,26 @@ test_check_array:
 .PHONY: array_case
 array_case:
 	$(call array_run,$(ARRAY)_case,$(ROOT)/tests/cases/array_slow_sample.tcl)
+
+# The case lowers every smp_in setup arc of the SS model by 15 ps, as a
+# model without the derates in its check arcs would read. Only SS is timed.
+# The check must fail on the model-to-netlist difference there.
+ARRAY_UNDERATED := $(ARRAY)_underated
+
+.PHONY: test_check_array_underated array_underated
+test_check_array_underated:
+	@rm -rf $(ARRAY_UNDERATED)_views && mkdir -p $(ARRAY_UNDERATED)_views
+	@for view in $(BUILD)/views/*; do ln -s $$view $(ARRAY_UNDERATED)_views/; done
+	rm $(ARRAY_UNDERATED)_views/usfd_ss.lib
+	awk -v shift=15 -f tests/cases/liberty_underated_setup.awk $(BUILD)/views/usfd_ss.lib \
+		> $(ARRAY_UNDERATED)_views/usfd_ss.lib
+	@if $(MAKE) --no-print-directory array_underated ARRAY_VIEWS=$(ARRAY_UNDERATED)_views \
+		ARRAY_NETLIST_CORNERS=ss ARRAY_MODEL_CORNERS=ss > $(ARRAY_UNDERATED).log 2>&1; then \
+		echo "FAIL test_check_array_underated: check_array passed tests/cases/liberty_underated_setup.awk"; exit 1; \
+	fi
+	@grep "^FAIL model-netlist ss setup u_copy1 -> u_copy2: " $(ARRAY_UNDERATED)/summary.log
+	@grep "^check_array: .*: FAIL$$" $(ARRAY_UNDERATED)/summary.log
+	@echo "PASS test_check_array_underated: check_array rejects tests/cases/liberty_underated_setup.awk"
+
+array_underated:
+	$(call array_run,$(ARRAY_UNDERATED),)

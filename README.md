@@ -109,9 +109,7 @@ sets the three side by side.
 - The models carry the sign-off derates in their setup and hold arcs, so a
   chip that sets a `-cell_check` derate must set it back to 1.0 on the
   macro's instances (`doc/integration.rst` section 3). Nothing at the chip
-  enforces this. No test case holds models without derates in their check
-  arcs; the 10 ps limit of `check_array` with derates was seen to fail on
-  the models of run r13 only.
+  enforces this.
 - The abutted row of four copies is checked on the abstracts, not by a DRC
   of the abutted GDS.
 
@@ -136,7 +134,7 @@ sets the three side by side.
 | `make check_pins`, `check_liberty` | Sample pin matching with two abutted abstracts, nothing above M7 and supply pins on M7 in the abstract, Liberty arcs against the extracted macro |
 | `make pin_table RUN=r11` | Abstract, supply and pin tables of `doc/integration.rst` from the LEF of the named run |
 | `make integration_figures RUN=r16` | Insertion delay, power, feed point, IR-drop and abutment tables of `doc/integration.rst` from the build folder and sign-off record of the named run |
-| `make check_array` | Four abutted copies timed flat from the netlists and from the Liberty models |
+| `make check_array` | Four abutted copies timed flat from the netlists and from the Liberty models (`make test_check_array` and `test_check_array_underated` on its bad inputs) |
 | `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
