@@ -236,6 +236,9 @@ soft values is open in SEARCH as well as in TRACE and CORR, because the soft
 values are formed during the search. The sample interface,
 bridge, control and result register are on the free branch.
 
+The standard-cell power in IDLE must be at most 14% of its power at full
+load, both taken at TT.
+
 5. Cycle budget
 ===============
 
@@ -336,7 +339,8 @@ The chip grid's M8 straps run east-west over the block, VDD and VSS
 alternating, with one strap of each net every 21.6 um (VDD at 5.4 um and VSS
 at 16.2 um above the south die edge, then every 21.6 um). Static IR drop is
 judged with the supply fed at each crossing of such a strap with an M7 strap
-of the same net, and 2.5 mW for each SRAM.
+of the same net, and 2.5 mW for each SRAM. The drop must stay within 2% of
+the supply on each rail.
 
 6.3 Clocks
 ----------

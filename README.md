@@ -32,8 +32,8 @@ declared**, because the `make signoff` of a fresh clone with an empty
 four hours).
 
 Run r16 took the routed database of run r13 (commit 925a716, whose
-route-stage inputs differ from today's only in a comment) through the ECO stage and the final
-stages of commit 1dfaf43. Run r13 had missed three sign-off items by a few
+route-stage inputs differ from today's only in a comment) through the ECO
+stage and the final stages of commit 1dfaf43. Run r13 had missed three sign-off items by a few
 percent, and the ECO stage now resizes and splits on the routed database
 (`flow/usfd/eco.tcl`, `eco_route.tcl`). It widened the `u_mac` clock leaf
 to BUFx24 and split three signal nets behind new buffers (the `u_regs` net
@@ -112,6 +112,15 @@ sets the three side by side.
   enforces this.
 - The abutted row of four copies is checked on the abstracts, not by a DRC
   of the abutted GDS.
+- The ECO's router stops once on the same scan-enable pin
+  (`u_list/entries[777]`, DRT-1231) in every run so far (r14 to r16), so
+  its second attempt costs about 13 minutes more.
+- `check_liberty` times the derated setup and hold with the same method as
+  the model generator, so it confirms the tables, not the method; the flat
+  timing of `check_array` is the independent comparison.
+- Sign-off's SRAM power on the workload (19.13 mW) equals their Liberty
+  power (9.13 mW) plus the 2.5 mW a SRAM of its configuration, so the IR
+  drop appears to be judged at that sum.
 
 ## Use
 
