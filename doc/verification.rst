@@ -311,6 +311,12 @@ Make target        Limit                                   Measurement
 ``check_power``    idle at most 14% of full load           Standard-cell power (total less SRAMs and pads) at
                                                            TT over the workload's load and idle windows, from
                                                            the netlist's own activity in Verilator.
+``check_row_drc``  no deck marker added by abutting four   Markers of the ASAP7 KLayout deck for each rule in
+                   copies                                  5 um bands either side of each seam of the row,
+                                                           against the same bands at the west and east edges
+                                                           of one copy, from ``ROW_GDS`` (default
+                                                           ``build/usfd/final.gds``). Hand-off views
+                                                           document, section 7.6.
 =================  ======================================  ===================================================
 
 For the power check the netlist of the database is written without
@@ -333,18 +339,21 @@ numbers.
 Each check has a case in ``tests/cases`` that its ``test_`` target must see
 rejected, as listed in the following table.
 
-=====================  ==========================  =================================================
-Test target            Case                        Change
-=====================  ==========================  =================================================
-``test_check_slvt``    ``slvt_one_over.tcl``       LVT and RVT cells moved to SLVT until one cell
-                                                   is past the share
-``test_check_util``    ``util_wide_core.tcl``      Core widened by a tenth
-``test_check_clock``   ``clock_weak_root.tcl``     Every clock tree buffer set to BUFx2
-``test_check_power``   ``power_gates_open.tcl``    Every clock-gate enable tied high
-``test_check_power``   ``power_dump_real.awk``     Real variable with identifier ``#(`` in the idle
-                                                   window's dump
-``test_check_power``   ``power_dump_cut.awk``      Idle window's dump cut after 100 times
-=====================  ==========================  =================================================
+======================  ==========================  =================================================
+Test target             Case                        Change
+======================  ==========================  =================================================
+``test_check_slvt``     ``slvt_one_over.tcl``       LVT and RVT cells moved to SLVT until one cell
+                                                    is past the share
+``test_check_util``     ``util_wide_core.tcl``      Core widened by a tenth
+``test_check_clock``    ``clock_weak_root.tcl``     Every clock tree buffer set to BUFx2
+``test_check_power``    ``power_gates_open.tcl``    Every clock-gate enable tied high
+``test_check_power``    ``power_dump_real.awk``     Real variable with identifier ``#(`` in the idle
+                                                    window's dump
+``test_check_power``    ``power_dump_cut.awk``      Idle window's dump cut after 100 times
+``test_check_row_drc``  ``row_metal_bridge.py``     M4 bar of 16 nm across the second seam of the
+                                                    row, 16 nm from the bit 17 wires
+``test_check_row_drc``  ``row_overlap.py``          Second copy of the row 0.05 um too far west
+======================  ==========================  =================================================
 
 A case only adds to what the database already misses, so a test on a
 database that fails the check without the case shows nothing new.

@@ -314,8 +314,8 @@ def main():
         for column in columns[2:]:
             if counts[rule][column] != expected:
                 failed.append(rule)
-                print("FAIL %s %s: %d markers, the edges of one copy give %d" % (
-                    column, rule, counts[rule][column], expected))
+                print("FAIL %s %s: %d marker%s, the edges of one copy give %d" % (
+                    column, rule, counts[rule][column], "" if counts[rule][column] == 1 else "s", expected))
     for seam, rule, box in crossing:
         failed.append(rule)
         print("FAIL seam %d %s: marker across the seam at %s" % (seam, rule, box))
