@@ -311,10 +311,14 @@ Make target        Limit                                   Measurement
 ``check_power``    idle at most 14% of full load           Standard-cell power (total less SRAMs and pads) at
                                                            TT over the workload's load and idle windows, from
                                                            the netlist's own activity in Verilator.
-``check_row_drc``  no deck marker added by abutting four   Markers of the ASAP7 KLayout deck for each rule in
-                   copies                                  5 um bands either side of each seam of the row,
-                                                           against the same bands at the west and east edges
-                                                           of one copy, from ``ROW_GDS`` (default
+``check_row_drc``  every sample bit joined in drawn metal  Port shapes (x/251) on the east and west edges,
+                   at each seam of four abutted copies,    paired across each seam as ``smp_out[i]`` and
+                   and no deck marker added by abutment    ``smp_in[i]``, with the drawn metal (x/0) of the
+                                                           two copies merged at each pair. Markers of the
+                                                           ASAP7 KLayout deck in 5 um bands either side of
+                                                           each seam, each matched by rule and place to a
+                                                           marker of the same bands at the west and east
+                                                           edges of one copy. From ``ROW_GDS`` (default
                                                            ``build/usfd/final.gds``). Hand-off views
                                                            document, section 7.6.
 =================  ======================================  ===================================================
@@ -353,6 +357,9 @@ Test target             Case                        Change
 ``test_check_row_drc``  ``row_metal_bridge.py``     M4 bar of 16 nm across the second seam of the
                                                     row, 16 nm from the bit 17 wires
 ``test_check_row_drc``  ``row_overlap.py``          Second copy of the row 0.05 um too far west
+``test_check_row_drc``  ``row_open_seam.py``        Drawn metal removed from every port shape, as in
+                                                    the stream of run r16, so 36 bits open at each
+                                                    seam
 ======================  ==========================  =================================================
 
 A case only adds to what the database already misses, so a test on a
@@ -361,6 +368,18 @@ On run r11 the earlier form of ``clock_weak_root.tcl``, which set only the
 buffers on the ``clk`` port net to BUFx2, raised the insertion delay from
 303.6 to 336.8 ps, under the limit, so ``test_check_clock`` failed. The case
 now weakens every buffer of the tree (471.8 ps, rejected).
+
+``check_row_drc`` found the sample bus of run r16's stream open in drawn
+metal at every seam, in all 36 bits with a gap of 0.336 um, because each
+port shape lay on the pin purpose alone. On r16's GDS with the port shapes
+drawn by ``flow/usfd/pin_metal.py`` it joined 36 of 36 bits at each of the
+three seams, and every one of the 21,012 markers of each seam band matched
+a marker of the edge bands, with none gone and none across a seam (11.0
+minutes at two threads). These figures are to be repeated on the final
+layout. On the same GDS ``test_check_row_drc`` saw all three cases
+rejected in 30.6 minutes: the bar with three markers across seam 2, the
+shifted copy on the die areas and with 36 open bits at seam 2, and
+``row_open_seam.py`` with 36 open bits at each seam.
 
 7. Open
 =======

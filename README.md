@@ -26,10 +26,12 @@ The design is **signed off** on its 2:1 outline. Run r16 gave
 `SIGNOFF PASS usfd: 28 passed` with `signoff/pending` empty, from
 `signoff run signoff/usfd.toml -j 8 --record`, then
 `SIGNOFF PASS usfd: 29 passed` with the release bars (`--release`), and
-every own check passed on the same layout. Release 1.0 is **not yet
-declared**, because the `make signoff` of a fresh clone with an empty
-`build/`, which the release needs, has not been run on this flow (about
-four hours).
+every own check of that time passed on the same layout. `check_row_drc`,
+added after the run, fails on r16's stream as written, whose sample bus is
+open in drawn metal at every seam of the row (open work below). Release
+1.0 is **not yet declared**, because the `make signoff` of a fresh clone
+with an empty `build/`, which the release needs, has not been run on this
+flow (about four hours).
 
 Run r16 took the routed database of run r13 (commit 925a716, whose
 route-stage inputs differ from today's only in a comment) through the ECO
@@ -75,7 +77,7 @@ timing. Each run has a record in `runs/`.
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
 | Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.23 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
 | Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.32 ps at SS, hold +89.87 ps at FF between copies, models within 0.60 ps of the netlists with the sign-off derates at SS, TT and FF (11.29 to 21.80 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
-| Four abutted copies, DRC of the seams | no marker added by abutment | each of the 3 seams gives, rule by rule, exactly the markers of the west and east edge bands of one copy (44 of 258 rules with markers, 21,012 markers in each 10 um seam band), none across a seam, 11.5 min at 2 threads (`check_row_drc`) | met |
+| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, and every one of the 21,012 markers of each 10 um seam band repeats a marker of the west or east edge band of one copy (44 of 258 rules with markers), none gone, none across a seam, 11.0 min at 2 threads (`check_row_drc`). These figures are of r16's GDS with the port shapes drawn by `flow/usfd/pin_metal.py`. r16's stream as written had all 36 bits open at every seam | missed in r16's stream, met with the port shapes drawn |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
@@ -111,12 +113,20 @@ sets the three side by side.
   chip that sets a `-cell_check` derate must set it back to 1.0 on the
   macro's instances (`doc/integration.rst` section 3). Nothing at the chip
   enforces this.
+- In the stream of run r16 every port shape lay on the pin purpose alone
+  (40/251 on M4), and the drawn M4 of every sample bit ended 0.18 um short
+  of the east edge and 0.156 um short of the west edge. The sample bus was
+  therefore open in drawn metal at every seam of the row, in all 36 bits.
+  The flow now draws every port shape on its metal
+  (`flow/usfd/pin_metal.py`), and `check_row_drc` follows each bit across
+  the seams. Its figures above are of r16's GDS with the port shapes drawn
+  by that step after the run, so the check must be repeated on the final
+  layout that the flow builds with it.
 - The DRC deck runs on 5 um bands around the seams of the abutted row
   (`check_row_drc`), not on the whole row, and its latch-up rule reaches
-  30 um, beyond the bands. In the GDS the drawn M4 of every sample bit ends
-  0.18 um short of the east edge and 0.156 um short of the west edge, so
-  the connection across a seam rests on the pin shapes (40/251), which
-  neither the deck nor `check_pins` reads as metal.
+  30 um, beyond the bands. The deck marks no gap of 0.05 um between the
+  M4 ends of two copies, which only the die areas and the joined bits
+  reject.
 - The ECO's router stops once on the same scan-enable pin
   (`u_list/entries[777]`, DRT-1231) in every run so far (r14 to r16), so
   its second attempt costs about 13 minutes more.
@@ -149,7 +159,7 @@ sets the three side by side.
 | `make pin_table RUN=r11` | Abstract, supply and pin tables of `doc/integration.rst` from the LEF of the named run |
 | `make integration_figures RUN=r16` | Insertion delay, power, feed point, IR-drop and abutment tables of `doc/integration.rst` from the build folder and sign-off record of the named run |
 | `make check_array` | Four abutted copies timed flat from the netlists and from the Liberty models (`make test_check_array` and `test_check_array_underated` on its bad inputs) |
-| `make check_row_drc` | The ASAP7 KLayout deck on 5 um bands either side of each seam of four abutted copies of `build/usfd/final.gds`, against the same bands at the edges of one copy (`make test_check_row_drc` on its bad inputs) |
+| `make check_row_drc` | Four abutted copies of `build/usfd/final.gds`: every sample bit joined in drawn metal across each seam, and the ASAP7 KLayout deck on 5 um bands either side of each seam against the same bands at the edges of one copy (`make test_check_row_drc` on its bad inputs) |
 | `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
