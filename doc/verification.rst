@@ -375,8 +375,9 @@ port shape lay on the pin purpose alone. On r16's GDS with the port shapes
 drawn by ``flow/usfd/pin_metal.py`` it joined 36 of 36 bits at each of the
 three seams, and every one of the 21,012 markers of each seam band matched
 a marker of the edge bands, with none gone and none across a seam (11.0
-minutes at two threads). These figures are to be repeated on the final
-layout. On the same GDS ``test_check_row_drc`` saw all three cases
+minutes at two threads). On the release layout of run r18, whose stream
+draws the port shapes, it gave the same figures in 12.6 minutes. On r16's
+GDS with the port shapes drawn ``test_check_row_drc`` saw all three cases
 rejected in 30.6 minutes: the bar with three markers across seam 2, the
 shifted copy on the die areas and with 36 open bits at seam 2, and
 ``row_open_seam.py`` with 36 open bits at each seam.

@@ -11,7 +11,8 @@ modem places four copies abutted west to east.
 
 <img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, SRAMs and pins">
 
-The picture shows the routed macro of run r16 (125.28 x 250.56 um die). The
+The picture shows the routed macro of run r18, whose database equals that of
+runs r16 and r17 (125.28 x 250.56 um die). The
 standard cells are coloured by their top-level unit as the legend names it,
 with the clock tree, buffers inserted by the flow, SRAM wrappers and
 top-level logic in grey (other), and filler and tap cells left out. The
@@ -22,41 +23,38 @@ from `build/usfd/final.odb`.
 
 ## Status
 
-The design is **signed off** on its 2:1 outline. Run r16 gave
-`SIGNOFF PASS usfd: 28 passed` with `signoff/pending` empty, from
-`signoff run signoff/usfd.toml -j 8 --record`, then
-`SIGNOFF PASS usfd: 29 passed` with the release bars (`--release`), and
-every own check of that time passed on the same layout. `check_row_drc`,
-added after the run, fails on r16's stream as written, whose sample bus is
-open in drawn metal at every seam of the row (open work below). Release
-1.0 is **not yet declared**, because the `make signoff` of a fresh clone
-with an empty `build/`, which the release needs, has not been run on this
-flow (about four hours).
+This is **release candidate 1.0**. The figures below come from run r18 on
+commit 094466b, whose layout was judged `SIGNOFF PASS usfd: 29 passed`
+with the release bars (`signoff run signoff/usfd.toml -j 6 --release`),
+with `signoff/pending` empty, and every own check passed on it. Release
+1.0 is declared once `make signoff` has passed from a fresh clone of the
+release commit with an empty `build/`. That run (about four and a half
+hours) has not been made on the release commit itself, as described
+below.
 
-Run r16 took the routed database of run r13 (commit 925a716, whose
-route-stage inputs differ from today's only in a comment) through the ECO
-stage and the final stages of commit 1dfaf43. Run r13 had missed three sign-off items by a few
-percent, and the ECO stage now resizes and splits on the routed database
-(`flow/usfd/eco.tcl`, `eco_route.tcl`). It widened the `u_mac` clock leaf
-to BUFx24 and split three signal nets behind new buffers (the `u_regs` net
-of 50 loads, the `u_list` AOI21x1 net and one scan-enable leaf), then
-routed the touched nets again. The router stopped once on a scan-enable
-pin without access point (DRT-1231), and the second attempt, which
-reroutes that pin's net too, ended clean. Run r15, which only widened the
-drivers, left the `u_regs` net worse (342.3 ps at FF), so such nets are
-now split. The RTL is complete at full size with M = 24 and frozen
-(specification section 7).
+- Run r17: a fresh clone of commit b512b0e with an empty `build/` ran
+  `make signoff NUM_CORES=8` in 4 h 12 min, exit 0, `SIGNOFF PASS usfd:
+  29 passed`, all 11 own checks of that commit passed. It rebuilt the
+  layout of run r16 exactly (final netlist identical, no GDS difference
+  on any layer).
+- The new seam check of the abutted row (`check_row_drc`) then showed that
+  the stream of every run up to r17 left the sample bus open in drawn
+  metal at every seam: each port shape lay on the pin purpose only, and
+  the routed M4 stopped 0.16 to 0.18 um inside the die edge. Commit
+  094466b draws every port shape on its metal after the stream
+  (`flow/usfd/pin_metal.py`).
+- Run r18: commit 094466b from r17's ECO database (its stages from
+  synthesis to the ECO have the same inputs, so make ran none of them
+  again) through `make final`, the views, `make signoff NUM_CORES=6` and
+  `--release`. Only the 237 drawn port shapes differ from r17's layout,
+  and `check_row_drc` finds 36 of 36 sample bits joined at each seam.
 
-The following table lists the specification's targets against run r16,
-whose layout came from the routed database of run r13 (commit 925a716,
-floorplan to route with `make final NUM_CORES=8` on the synthesis of the
-frozen RTL) through `make eco final NUM_CORES=8` of commit 1dfaf43, and
-which was judged with `signoff run signoff/usfd.toml -j 8 --record`, again
-with `--release`, and the project's own checks (views and checks of
-commit 9d26fcb). `usfd` is one flat level, so its flat timing is the level's own
-timing. Each run has a record in `runs/`.
+The RTL is complete at full size with M = 24 and frozen (specification
+section 7). Every run has a record in `runs/`. The following table lists
+the specification's targets against run r18. `usfd` is one flat level, so
+its flat timing is the level's own timing.
 
-| Target | Limit | Measured (r16) | State |
+| Target | Limit | Measured (r18) | State |
 |---|---|---|---|
 | Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 125.28 x 250.56 um, aspect 2.000, 31,390 um2; core 123.12 x 246.24 um (`check_floorplan`, sign-off goals) | met |
 | Port buffer to pin | 5 um | worst 3.69 um (`scan_en`), 213 ports with the clock roots (`check_floorplan_final`) | met |
@@ -77,7 +75,7 @@ timing. Each run has a record in `runs/`.
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
 | Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.23 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
 | Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.32 ps at SS, hold +89.87 ps at FF between copies, models within 0.60 ps of the netlists with the sign-off derates at SS, TT and FF (11.29 to 21.80 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
-| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, and every one of the 21,012 markers of each 10 um seam band repeats a marker of the west or east edge band of one copy (44 of 258 rules with markers), none gone, none across a seam, 11.0 min at 2 threads (`check_row_drc`). These figures are of r16's GDS with the port shapes drawn by `flow/usfd/pin_metal.py`. r16's stream as written had all 36 bits open at every seam | missed in r16's stream, met with the port shapes drawn |
+| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, and every marker of each 10 um seam band repeats one of the edge bands of one copy (44 of 258 rules with markers), none gone, none across a seam, 12.6 min at 2 threads (`check_row_drc`). The streams up to r17 had all 36 bits open at every seam | met in r18 |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
@@ -98,9 +96,10 @@ sets the three side by side.
 ## Open work
 
 - Release 1.0 needs `make signoff` from a fresh clone of the release commit
-  with an empty `build/` (the whole flow, views, sign-off and own checks,
-  about four hours at `NUM_CORES=8`), which has not been run on this flow.
-  Run r12 rebuilt the earlier flow from a clean checkout and equalled r11.
+  with an empty `build/` (about four and a half hours at `NUM_CORES=8`).
+  Run r17 did this for commit b512b0e, and run r18 took the release
+  commit's changed stages from there, so the one command has not yet run
+  whole on the release commit.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
   the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
   check can catch them. `make gate_activity` catches 8, 96 and 104 with a
@@ -113,23 +112,18 @@ sets the three side by side.
   chip that sets a `-cell_check` derate must set it back to 1.0 on the
   macro's instances (`doc/integration.rst` section 3). Nothing at the chip
   enforces this.
-- In the stream of run r16 every port shape lay on the pin purpose alone
-  (40/251 on M4), and the drawn M4 of every sample bit ended 0.18 um short
-  of the east edge and 0.156 um short of the west edge. The sample bus was
-  therefore open in drawn metal at every seam of the row, in all 36 bits.
-  The flow now draws every port shape on its metal
-  (`flow/usfd/pin_metal.py`), and `check_row_drc` follows each bit across
-  the seams. Its figures above are of r16's GDS with the port shapes drawn
-  by that step after the run, so the check must be repeated on the final
-  layout that the flow builds with it.
+- The port shapes are drawn on their metal by a step after the stream
+  (`flow/usfd/pin_metal.py`), so they lie in the GDS but not as wires of
+  the database. Sign-off accepts added shapes in the top cell, and its DRC
+  and LVS passed on them in r18.
 - The DRC deck runs on 5 um bands around the seams of the abutted row
   (`check_row_drc`), not on the whole row, and its latch-up rule reaches
   30 um, beyond the bands. The deck marks no gap of 0.05 um between the
   M4 ends of two copies, which only the die areas and the joined bits
   reject.
 - The ECO's router stops once on the same scan-enable pin
-  (`u_list/entries[777]`, DRT-1231) in every run so far (r14 to r16), so
-  its second attempt costs about 13 minutes more.
+  (`u_list/entries[777]`, DRT-1231) in every run so far (r14 to r17), so
+  its second attempt costs about 20 minutes more.
 - `check_liberty` times the derated setup and hold with the same method as
   the model generator, so it confirms the tables, not the method; the flat
   timing of `check_array` is the independent comparison.
@@ -145,7 +139,7 @@ sets the three side by side.
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, ECO on the routed database (threshold swaps, resizes and load splits), fill, extraction and GDS |
 | `make eco ECO_RESIZE=0` | The ECO with threshold swaps only, without the resizes and load splits that `flow/usfd/eco_route.tcl` places and routes |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
-| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (172 min at `NUM_CORES=8` for the flow of run r12, before the ECO's routing and the table models) |
+| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (4 h 12 min at `NUM_CORES=8` for run r17) |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer and scan targets |
 | `make check_floorplan_final` | The same on the routed database, clock roots included |
