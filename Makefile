@@ -205,9 +205,15 @@ test_check_floorplan:
 OWN_CHECKS := xsim gate_activity scan_shift check_clock check_slvt check_util check_power \
 	check_pins check_liberty check_floorplan_final check_array check_row_drc
 
-signoff: final views
+# The corners' views are written in sessions of their own, VIEW_JOBS at a
+# time. SIGNOFF_FLAGS=--release applies the release bars.
+VIEW_JOBS     ?= 3
+SIGNOFF_FLAGS ?=
+
+signoff: final
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views
 	@status=0; \
-	signoff run signoff/usfd.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	signoff run signoff/usfd.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then \
 			echo "PASS $$check"; \
