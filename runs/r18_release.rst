@@ -91,4 +91,4 @@ Not run
 ``build/``. Its stages from synthesis to the ECO came from run r17, a fresh
 clone of b512b0e with an empty ``build/``, whose inputs to those stages
 are the same files. A run of the release commit from an empty ``build/``
-takes about four and a half hours and has not been made.
+takes about four hours and has not been made.

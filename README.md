@@ -28,7 +28,7 @@ commit 094466b, whose layout was judged `SIGNOFF PASS usfd: 29 passed`
 with the release bars (`signoff run signoff/usfd.toml -j 6 --release`),
 with `signoff/pending` empty, and every own check passed on it. Release
 1.0 is declared once `make signoff` has passed from a fresh clone of the
-release commit with an empty `build/`. That run (about four and a half
+release commit with an empty `build/`. That run (about four
 hours) has not been made on the release commit itself, as described
 below.
 
@@ -95,8 +95,9 @@ sets the three side by side.
 
 ## Open work
 
-- Release 1.0 needs `make signoff` from a fresh clone of the release commit
-  with an empty `build/` (about four and a half hours at `NUM_CORES=8`).
+- Release 1.0 needs `make signoff SIGNOFF_FLAGS=--release` from a fresh
+  clone of the release commit with an empty `build/` (about four hours at
+  `NUM_CORES=8`).
   Run r17 did this for commit b512b0e, and run r18 took the release
   commit's changed stages from there, so the one command has not yet run
   whole on the release commit.
@@ -139,7 +140,8 @@ sets the three side by side.
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, ECO on the routed database (threshold swaps, resizes and load splits), fill, extraction and GDS |
 | `make eco ECO_RESIZE=0` | The ECO with threshold swaps only, without the resizes and load splits that `flow/usfd/eco_route.tcl` places and routes |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
-| `make signoff` | The layout from the committed sources, `signoff run signoff/usfd.toml` and the project's own checks (4 h 12 min at `NUM_CORES=8` for run r17) |
+| `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (4 h 12 min at `NUM_CORES=8` for run r17, with the views one at a time) |
+| `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars of the sign-off command |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer and scan targets |
 | `make check_floorplan_final` | The same on the routed database, clock roots included |
