@@ -47,6 +47,13 @@ ran none of them again. Then:
 
     check_row_drc: 3 seams, 258 rules, 0 markers added and 0 gone against the edges, 0 across a seam, 36/36/36 of 36 sample bits joined, 12.6 min: PASS
 
+Commit 93f388a then made ``make signoff`` write the views three at a time
+and take ``SIGNOFF_FLAGS``. Its ``make signoff NUM_CORES=6
+SIGNOFF_FLAGS=--release`` on the same build rebuilt nothing, ran the
+sign-off command with the release bars (``SIGNOFF PASS usfd: 29 passed``,
+record 23 of 23) and the 12 own checks of that commit, which all passed,
+``check_row_drc`` included (10.1 min), in 59 minutes with exit status 0.
+
 The final netlist is identical to that of r16 and r17 and the SPEF
 differs only in its date. The GDS differs from r16's only in the 237
 drawn port shapes (no XOR difference against r16's stream with the shapes

@@ -48,6 +48,10 @@ below.
   again) through `make final`, the views, `make signoff NUM_CORES=6` and
   `--release`. Only the 237 drawn port shapes differ from r17's layout,
   and `check_row_drc` finds 36 of 36 sample bits joined at each seam.
+- On the same build, `make signoff NUM_CORES=6 SIGNOFF_FLAGS=--release`
+  of commit 93f388a (nothing rebuilt, 59 min) gave `SIGNOFF PASS usfd:
+  29 passed` with the release bars, and all 12 own checks passed,
+  `check_row_drc` included.
 
 The RTL is complete at full size with M = 24 and frozen (specification
 section 7). Every run has a record in `runs/`. The following table lists
