@@ -97,10 +97,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
        +89.98 ps of hold at FF and +749.45 ps of setup at SS, with the
        models within 0.60 ps of the netlists with the sign-off derates at
        SS, TT and FF (run a02, hand-off views document, section 6.3).
-       On the release layout of run r18 it left +89.87 ps of hold at FF and
-       +749.32 ps of setup at SS, and ``make check_row_drc`` found the 36
-       sample bits joined in drawn metal at each seam of four abutted GDS
-       copies (section 7.6 of the same document).
+       On the release layout of runs r18 and r19 it left +89.87 ps of hold
+       at FF and +749.32 ps of setup at SS, and ``make check_row_drc`` found
+       the 36 sample bits joined in drawn metal at each seam of four
+       abutted GDS copies (section 7.6 of the same document).
    * - R9
      - Claim that the kit ships a model for ``fakeram7_64x256``.
      - Minor

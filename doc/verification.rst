@@ -376,7 +376,8 @@ drawn by ``flow/usfd/pin_metal.py`` it joined 36 of 36 bits at each of the
 three seams, and every one of the 21,012 markers of each seam band matched
 a marker of the edge bands, with none gone and none across a seam (11.0
 minutes at two threads). On the release layout of run r18, whose stream
-draws the port shapes, it gave the same figures in 12.6 minutes. On r16's
+draws the port shapes, it gave the same figures in 12.6 minutes, and on
+that of run r19, built from a clean checkout, in 8.3 minutes. On r16's
 GDS with the port shapes drawn ``test_check_row_drc`` saw all three cases
 rejected in 30.6 minutes: the bar with three markers across seam 2, the
 shifted copy on the die areas and with 36 open bits at seam 2, and
@@ -391,7 +392,11 @@ passed all eight chains of the final database (lengths 1,176 to 1,178 on
 ``clk`` and 87 on ``hclk``). ``check_power`` gave an idle share of 10.84% on
 the final netlist of r11 with its extracted parasitics. These runs
 came before the reads timed into TRACE (section 1.1), which have run on
-the RTL alone (run t01). Coverage was not run in t01.
+the RTL alone (run t01). Coverage was not run in t01. Run r19, from a
+clean checkout of the release commit, whose bench times those reads in
+``test=ahb_errors``, passed the sign-off command's gate-level simulation
+on the synthesized and final netlists (24 of 24 items), its coverage
+(4 of 4 items), ``scan_shift`` (8 chains) and ``check_power`` (10.97%).
 
 The RTL was rewritten so that Icarus elaborates it (packed-array selects).
 Each rewritten module was proved equal to its earlier text with Yosys

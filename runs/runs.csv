@@ -26,3 +26,4 @@ r15_eco_resize,2026-12-24,df8e36c,signoff,16.90,0.0,7.70,0,0,11490,89475,53.3,r1
 r16_eco_split,2026-12-24,1dfaf43,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,r13 routed database through make eco final; clock leaf to BUFx24; u_regs u_list and one scan-enable net split behind BUFx4f; DRT-1231 once then clean; SIGNOFF PASS 28 passed with --record and 29 passed with --release; pending empty; clock-pin slew 58.38 ps TT; clk 292.4 ps / 56.2 ps; IR 0.65%; idle 10.97%
 r17_clean_clone,2026-12-25,b512b0e,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,make signoff NUM_CORES=8 from a fresh clone with an empty build; 4 h 12 min; layout equal to r16 (final netlist identical; no GDS difference on any layer); ECO DRT-1231 once then clean; SIGNOFF PASS 29 passed; all 11 own checks pass; stream leaves the sample bus open in drawn metal at every seam
 r18_release,2026-12-25,094466b,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,r17 build from its ECO database through make final (port shapes drawn on their metal) and views and make signoff NUM_CORES=6; SIGNOFF PASS 29 passed; --release SIGNOFF PASS 29 passed; all 11 own checks pass; check_row_drc 36 of 36 bits joined at each seam and no marker added; then make signoff SIGNOFF_FLAGS=--release of 93f388a on the same build: SIGNOFF PASS 29 passed and 12 own checks pass
+r19_release,2026-12-25,9d45092,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from a fresh clone of the release commit with an empty build; 3 h 21 min; exit 0; SIGNOFF PASS 29 passed with the release bars (release true; nothing not run); all 12 own checks pass (check_row_drc 36/36/36 bits; 0 markers added); layout equal to r18 (final netlist identical; no GDS difference on any layer; views identical); ECO DRT-1231 once then clean

@@ -12,7 +12,7 @@ modem places four copies abutted west to east.
 <img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, SRAMs and pins">
 
 The picture shows the routed macro of run r18, whose database equals that of
-runs r16 and r17 (125.28 x 250.56 um die). The
+runs r16, r17 and r19 (125.28 x 250.56 um die). The
 standard cells are coloured by their top-level unit as the legend names it,
 with the clock tree, buffers inserted by the flow, SRAM wrappers and
 top-level logic in grey (other), and filler and tap cells left out. The
@@ -23,42 +23,35 @@ from `build/usfd/final.odb`.
 
 ## Status
 
-This is **release candidate 1.0**. The figures below come from run r18 on
-commit 094466b, whose layout was judged `SIGNOFF PASS usfd: 29 passed`
-with the release bars (`signoff run signoff/usfd.toml -j 6 --release`),
-with `signoff/pending` empty, and every own check passed on it. Release
-1.0 is declared once `make signoff` has passed from a fresh clone of the
-release commit with an empty `build/`. That run (about four
-hours) has not been made on the release commit itself, as described
-below.
+This is **release 1.0** of the macro, from commit 9d45092. The figures
+below come from run r19 (`runs/r19_release.rst`): a fresh clone of that
+commit with an empty `build/` ran `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` in 3 h 21 min with exit status 0. It built the
+layout from synthesis to GDS, wrote the views, gave `SIGNOFF PASS usfd:
+29 passed` with the release bars (`signoff run signoff/usfd.toml -j 8
+--release`, nothing not run, `signoff/pending` empty), and all 12 own
+checks passed. Later commits change only the README, `doc/` and `runs/`.
 
-- Run r17: a fresh clone of commit b512b0e with an empty `build/` ran
-  `make signoff NUM_CORES=8` in 4 h 12 min, exit 0, `SIGNOFF PASS usfd:
-  29 passed`, all 11 own checks of that commit passed. It rebuilt the
-  layout of run r16 exactly (final netlist identical, no GDS difference
-  on any layer).
-- The new seam check of the abutted row (`check_row_drc`) then showed that
-  the stream of every run up to r17 left the sample bus open in drawn
-  metal at every seam: each port shape lay on the pin purpose only, and
-  the routed M4 stopped 0.16 to 0.18 um inside the die edge. Commit
-  094466b draws every port shape on its metal after the stream
-  (`flow/usfd/pin_metal.py`).
-- Run r18: commit 094466b from r17's ECO database (its stages from
-  synthesis to the ECO have the same inputs, so make ran none of them
-  again) through `make final`, the views, `make signoff NUM_CORES=6` and
-  `--release`. Only the 237 drawn port shapes differ from r17's layout,
-  and `check_row_drc` finds 36 of 36 sample bits joined at each seam.
-- On the same build, `make signoff NUM_CORES=6 SIGNOFF_FLAGS=--release`
-  of commit 93f388a (nothing rebuilt, 59 min) gave `SIGNOFF PASS usfd:
-  29 passed` with the release bars, and all 12 own checks passed,
-  `check_row_drc` included.
+- Run r19 rebuilt the layout of run r18 exactly: final netlist identical,
+  no GDS difference on any layer, every view identical, and all 110
+  figures of the sign-off report equal.
+- Run r18 had taken the stages from synthesis to the ECO from run r17 (a
+  fresh clone of b512b0e, whose inputs to those stages are the same
+  files) and drawn the port shapes on their metal in the stream, which
+  the seam check of the abutted row (`check_row_drc`) had found missing:
+  up to r17 the 36 sample bits were open in drawn metal at every seam.
+
+What release 1.0 meets is every target of the table below, sign-off with
+the release bars from a clean checkout, and the hand-off views and notes
+for the chip (`doc/integration.rst`). What stays open, each with its
+reason, is listed under "Open work".
 
 The RTL is complete at full size with M = 24 and frozen (specification
 section 7). Every run has a record in `runs/`. The following table lists
-the specification's targets against run r18. `usfd` is one flat level, so
+the specification's targets against run r19. `usfd` is one flat level, so
 its flat timing is the level's own timing.
 
-| Target | Limit | Measured (r18) | State |
+| Target | Limit | Measured (r19) | State |
 |---|---|---|---|
 | Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 125.28 x 250.56 um, aspect 2.000, 31,390 um2; core 123.12 x 246.24 um (`check_floorplan`, sign-off goals) | met |
 | Port buffer to pin | 5 um | worst 3.69 um (`scan_en`), 213 ports with the clock roots (`check_floorplan_final`) | met |
@@ -79,7 +72,7 @@ its flat timing is the level's own timing.
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
 | Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.23 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
 | Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.32 ps at SS, hold +89.87 ps at FF between copies, models within 0.60 ps of the netlists with the sign-off derates at SS, TT and FF (11.29 to 21.80 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
-| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, and every marker of each 10 um seam band repeats one of the edge bands of one copy (44 of 258 rules with markers), none gone, none across a seam, 12.6 min at 2 threads (`check_row_drc`). The streams up to r17 had all 36 bits open at every seam | met in r18 |
+| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, and every marker of each 10 um seam band repeats one of the edge bands of one copy (44 of 258 rules with markers), none gone, none across a seam, 8.3 min at 2 threads (`check_row_drc`). The streams up to r17 had all 36 bits open at every seam | met |
 | Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
@@ -99,12 +92,6 @@ sets the three side by side.
 
 ## Open work
 
-- Release 1.0 needs `make signoff SIGNOFF_FLAGS=--release` from a fresh
-  clone of the release commit with an empty `build/` (about four hours at
-  `NUM_CORES=8`).
-  Run r17 did this for commit b512b0e, and run r18 took the release
-  commit's changed stages from there, so the one command has not yet run
-  whole on the release commit.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
   the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
   check can catch them. `make gate_activity` catches 8, 96 and 104 with a
@@ -120,14 +107,14 @@ sets the three side by side.
 - The port shapes are drawn on their metal by a step after the stream
   (`flow/usfd/pin_metal.py`), so they lie in the GDS but not as wires of
   the database. Sign-off accepts added shapes in the top cell, and its DRC
-  and LVS passed on them in r18.
+  and LVS passed on them in r18 and r19.
 - The DRC deck runs on 5 um bands around the seams of the abutted row
   (`check_row_drc`), not on the whole row, and its latch-up rule reaches
   30 um, beyond the bands. The deck marks no gap of 0.05 um between the
   M4 ends of two copies, which only the die areas and the joined bits
   reject.
 - The ECO's router stops once on the same scan-enable pin
-  (`u_list/entries[777]`, DRT-1231) in every run so far (r14 to r17), so
+  (`u_list/entries[777]`, DRT-1231) in every run so far (r14 to r17 and r19), so
   its second attempt costs about 20 minutes more.
 - `check_liberty` times the derated setup and hold with the same method as
   the model generator, so it confirms the tables, not the method; the flat
