@@ -29,7 +29,7 @@ commit with an empty `build/` ran `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` in 3 h 21 min with exit status 0. It built the
 layout from synthesis to GDS, wrote the views, gave `SIGNOFF PASS usfd:
 29 passed` with the release bars (`signoff run signoff/usfd.toml -j 8
---release`, nothing not run, `signoff/pending` empty), and all 12 own
+--release`, no check left unrun, `signoff/pending` empty), and all 12 own
 checks passed. Later commits change only the README, `doc/` and `runs/`.
 
 - Run r19 rebuilt the layout of run r18 exactly: final netlist identical,
