@@ -40,7 +40,7 @@ all: place
 # hashed into a .sha file that is rewritten only when the hash moves, so a
 # fresh checkout with new dates rebuilds nothing that is current.
 SYNTH_INPUTS     := $(CONFIG) design.json $(wildcard rtl/*.sv)
-FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl scan.tcl) \
+FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins.tcl macros.tcl spares.tcl pdn.tcl scan.tcl) \
 	$(wildcard constraints/*)
 PLACE_INPUTS     := flow/usfd/chains.tcl
 CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl clock_slew.tcl)
@@ -48,7 +48,7 @@ GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/clock_slew.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/pin_metal.py
-ECO_VARS          = ECO=$(ECO) ECO_RESIZE=$(ECO_RESIZE)
+ECO_VARS          = ECO=$(TIMING_ECO) ECO_RESIZE=$(ECO_RESIZE)
 
 .PHONY: FORCE
 $(BUILD)/%.sha: FORCE
@@ -98,13 +98,14 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.sha
 # nets of new, resized or moved cells are routed again.
 eco: $(BUILD)/eco.odb
 
-# ECO=0 passes the routed database on unchanged. ECO_RESIZE=0 leaves out
-# the resizes and load splits that need placement and routing (eco_route.tcl).
-ECO ?= 1
+# TIMING_ECO=0 passes the routed database on unchanged. ECO_RESIZE=0 leaves
+# out the resizes and load splits that need placement and routing
+# (eco_route.tcl).
+TIMING_ECO ?= 1
 ECO_RESIZE ?= 1
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.sha
-ifeq ($(ECO),1)
+ifeq ($(TIMING_ECO),1)
 	cp $(BUILD)/route.odb $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_2_eco_swaps.tcl
 	USFD_ECO_RESIZE=$(ECO_RESIZE) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
@@ -194,6 +195,19 @@ test_check_floorplan:
 	fi
 	@grep "^FAIL port_buffers" $(BUILD)/check_floorplan_buffer.log
 	@echo "PASS check_floorplan rejects the moved port buffer"
+	@if USFD_CASE=tests/cases/floorplan_missing_spare.tcl $(CHECK_FLOORPLAN) \
+		> $(BUILD)/check_floorplan_spare.log 2>&1; then \
+		echo "FAIL check_floorplan passed the missing spare cluster"; exit 1; \
+	fi
+	@grep "^FAIL spare_grid: .*square 3_1 has no cluster" $(BUILD)/check_floorplan_spare.log
+	@echo "PASS check_floorplan rejects the missing spare cluster"
+	@if USFD_CASE=tests/cases/spare_flop_clocked.tcl $(CHECK_FLOORPLAN) \
+		> $(BUILD)/check_floorplan_clocked.log 2>&1; then \
+		echo "FAIL check_floorplan passed the clocked spare flip-flop"; exit 1; \
+	fi
+	@grep "^FAIL spare_grid: .*spare_3_1_sdf0/CLK is on the clock" $(BUILD)/check_floorplan_clocked.log
+	@grep "^FAIL scan_cover" $(BUILD)/check_floorplan_clocked.log
+	@echo "PASS check_floorplan rejects the clocked spare flip-flop"
 
 # ---------------------------------------------------------------
 # Sign-off

@@ -277,16 +277,21 @@ Item                                     Area (um2)
 =======================================  ===========
 Standard cells after synthesis           10,912.0
 Scan flip-flops over plain ones          606.9
+Spare clusters (32 x 1.983, section 6.4)  63.5
 SRAMs (2 x 702.2 + 2 x 1,556.1)          4,516.7
 Tap cells                                106.4
-Total                                    16,142.0
-Core at 53% (16,142.0 / 0.53)            30,456.6
+Total                                    16,205.4
+Core at 53% (16,205.4 / 0.53)            30,576.2
 =======================================  ===========
 
-With the height twice the width, the width is sqrt(30,456.6 / 2) = 123.4 um,
-which ``flow/usfd/floorplan.tcl`` rounds to 123.12 um on the placement grid,
-and the height is 246.24 um. The core measures 30,317.1 um2 and 53.2% at the
-floorplan.
+With the height twice the width, the width is sqrt(30,576.2 / 2) = 123.64 um,
+which ``flow/usfd/floorplan.tcl`` rounds to 123.12 um on the placement grid
+(steps of 1.08 um), and the height is 246.24 um. The core measures
+30,317.1 um2 and 53.45% at the floorplan. The width stays 123.12 um up to a
+total of 16,209 um2, above which it rounds up to 124.20 um and the die
+(126.36 x 252.72 um, 31,933.7 um2) leaves the frozen area. The spare
+clusters are budgeted at one for every square of their grid, which leaves
+3.6 um2 of that margin.
 
 The die is the outline that the chip floorplan, the LEF abstract and the
 abutted copies see, so it must be twice as tall as wide too (1.99 to 2.01),
@@ -359,6 +364,75 @@ with its own buffer, because the routed edges at the typical corner came
 15 to 20 ps slower than that estimate (run r09). Insertion delay must stay within 350 ps and skew within 80 ps at the
 slow corner, with the gates included. ``hclk`` drives only the AHB slave and
 its synchronizers.
+
+6.4 Spare cells
+---------------
+
+The macro carries spare cells in its base layers, so that a functional fix
+found after the chip's base layers are frozen can be made in the metal
+layers alone (section 8). The spares stand in clusters, each enough for a
+change of about 20 gates and two flip-flops when the clusters around it are
+counted. The contents of one cluster are listed in the following table.
+
+========  ======  ===========  ===============================================
+Type      Count   Cell         Use
+========  ======  ===========  ===============================================
+inv       2       INVx1        inversion, clock-free delay
+nand      2       NAND2x1      general logic
+nor       2       NOR2x1       general logic
+aoi       1       AOI22x1      two-way select, sum of products
+oai       1       OAI22x1      product of sums
+xor       1       XOR2x1       compare, parity
+buf       2       BUFx2        a delay pair for hold on a new path
+drive     1       BUFx4f       a new net with many loads
+sdf       2       SDFHx1       new state, with scan
+tielo     1       TIELOx1      ties every spare input of the cluster
+tiehi     1       TIEHIx1      a constant 1 for a change
+========  ======  ===========  ===============================================
+
+The cells are those that the flow allows (no ``xp`` or ``x1p`` drive). One
+cluster is 3.888 um wide and two rows tall (0.54 um), 16 cells and
+1.983 um2. Its cells are named ``spare_<row>_<col>_<type><n>``, with the grid
+row counted from the south and the column from the west, so that scripts,
+the sign-off configuration and ECO records name them by pattern.
+
+The clusters stand on a grid of 4 columns and 8 rows of 30.78 um squares over
+the core, one cluster at the centre of each square, or at the nearest
+position within 10 um of it that lies on two rows and clear of the taps, the
+SRAM halos (1.08 um) and the 5 um channels in front of the SRAM pins. The
+grid is computed by ``flow/usfd/spares.tcl`` from the core and macro boxes,
+found by query, after the taps and before the power grid and global
+placement. The cells are fixed, so the placer works around them. The two
+squares under the traceback SRAMs (7_0 and 7_3) hold no position within
+reach, so the macro carries 30 clusters, 480 cells and 59.5 um2.
+
+Every input of a cluster (the flip-flops' D, SI, SE and CLK included) is
+tied low by the cluster's ``TIELOx1``, and the outputs are open, so a spare
+switches never and adds leakage alone. A spare flip-flop with its clock pin
+on a tie cell loads no clock tree and holds no state that scan or function
+reads. Full scan means every functional flip-flop, so the chain stitching,
+the scan cover of ``check_floorplan`` and the chain trace of the scan shift
+simulation leave out exactly the ``spare_*`` flip-flops whose clock pin is
+on a tie cell. A spare flip-flop that an ECO clocks counts again and must be
+in a chain. The tie split of the clock-tree stage, which gives each further
+load of a long tie net its own tie cell, leaves the spare ties alone, since
+their loads stand within 2 um of them. The combinational spares and the tie
+nets are marked dont_touch, so that the placement stage's buffer removal
+and repair leave them. The flip-flops are not, because the tree builder
+stops on a dont_touch flip-flop.
+
+Each cluster takes the threshold voltage of the logic around it, chosen in
+the clock-tree stage once the logic is placed: the Vt that most logic cells
+within 10 um have, or SLVT where most of those cells belong to the register
+bank, the bridge or the AHB slave, whose read path is among the tightest of
+the block. The Vt variants of a cell have one footprint, so nothing moves.
+
+The spares count in every figure of cells: the SLVT share, the utilization,
+the idle power and the cell count against the plan. ``check_floorplan``
+holds every cluster to the grid. Each square clear of the SRAMs must hold
+one complete cluster within 11 um of its centre (10 um and the rounding to
+rows and sites), fixed, outside every keep-out, with every input on its own
+tie and no output loaded, and no spare flip-flop clock pin on a clock net.
 
 7. RTL freeze
 =============

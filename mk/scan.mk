@@ -14,7 +14,8 @@ scan_shift:
 
 # The first case opens one scan input, which the trace must report. The
 # second ties one scan enable low, which still traces, so the shift itself
-# must fail on that chain.
+# must fail on that chain. The third clocks a spare flip-flop that no chain
+# holds, which the trace must count.
 test_scan_shift:
 	@mkdir -p $(BUILD)
 	@if USFD_CASE=tests/cases/scan_chain_broken.tcl USFD_SCAN_DIR=$(BUILD)/scan_shift_case \
@@ -31,3 +32,9 @@ test_scan_shift:
 	@test "$$(grep -c '^chain [0-7] .* FAIL' $(BUILD)/scan_shift_tied.log)" -eq 1
 	@grep "^chain [0-7] .* FAIL" $(BUILD)/scan_shift_tied.log
 	@echo "PASS scan_shift rejects the tied scan enable"
+	@if USFD_CASE=tests/cases/spare_flop_clocked.tcl USFD_SCAN_DIR=$(BUILD)/scan_shift_case \
+		$(SCAN_SHIFT) > $(BUILD)/scan_shift_spare.log 2>&1; then \
+		echo "FAIL scan_shift passed the clocked spare flip-flop"; exit 1; \
+	fi
+	@grep "^FAIL trace: chains hold [0-9]* of [0-9]* scan flip-flops" $(BUILD)/scan_shift_spare.log
+	@echo "PASS scan_shift rejects the clocked spare flip-flop"

@@ -428,15 +428,118 @@ proc reaches_port {net port} {
   return 0
 }
 
-set scan_flops 0
+# ---------------------------------------------------------------
+# Spare clusters
+# ---------------------------------------------------------------
+
+# Each square of the 4 x 8 grid whose centre lies clear of the SRAMs, their
+# halos and the channels in front of their pins holds one cluster within
+# 10 um of its centre (specification section 6.4).
+set spare_mix {
+  sdf0 SDFHx1 sdf1 SDFHx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
+  xor0 XOR2x1 tielo0 TIELOx1 inv0 INVx1 inv1 INVx1 aoi0 AOI22x1 oai0 OAI22x1
+  buf0 BUFx2 buf1 BUFx2 drive0 BUFx4f tiehi0 TIEHIx1
+}
+set keep_outs {}
+foreach inst $macros {
+  lassign [box_of $inst] lx ly ux uy
+  set lx [expr {$lx - $halo_x}]; set ux [expr {$ux + $halo_x}]
+  switch [pin_edge $inst] {
+    east { set ux [expr {$ux + 5.0 * $unit}] }
+    west { set lx [expr {$lx - 5.0 * $unit}] }
+  }
+  lappend keep_outs [list $lx [expr {$ly - $halo_y}] $ux [expr {$uy + $halo_y}]]
+}
+
+set clusters {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[regexp {^spare_(\d+)_(\d+)_(\w+)$} [$inst getName] -> row col member]} {
+    dict set clusters "${row}_$col" $member $inst
+  }
+}
+set pitch_x [expr {[$core dx] / 4.0}]
+set pitch_y [expr {[$core dy] / 8.0}]
+set present 0
+set spare_cells 0
+set spare_area 0.0
+set problems {}
+for {set row 0} {$row < 8} {incr row} {
+  for {set col 0} {$col < 4} {incr col} {
+    set key "${row}_$col"
+    set cx [expr {[$core xMin] + ($col + 0.5) * $pitch_x}]
+    set cy [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
+    set centre [list $cx $cy [expr {$cx + 1}] [expr {$cy + 1}]]
+    set blocked 0
+    foreach box $keep_outs { if {[overlaps $centre $box]} { set blocked 1 } }
+    if {![dict exists $clusters $key]} {
+      if {!$blocked} { lappend problems "square $key has no cluster" }
+      continue
+    }
+    incr present
+    set members [dict get $clusters $key]
+    set tielo [expr {[dict exists $members tielo0] ? [[[dict get $members tielo0] findITerm L] getNet] : "NULL"}]
+    set lx 1e12; set ly 1e12; set ux -1e12; set uy -1e12
+    foreach {member cell} $spare_mix {
+      if {![dict exists $members $member]} {
+        lappend problems "spare_${key}_$member is missing"
+        continue
+      }
+      set inst [dict get $members $member]
+      set master [[$inst getMaster] getName]
+      incr spare_cells
+      set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+      if {![string match "${cell}_ASAP7_75t_*" $master]} { lappend problems "spare_${key}_$member is $master" }
+      if {![$inst isFixed]} { lappend problems "spare_${key}_$member is not fixed" }
+      lassign [box_of $inst] ilx ily iux iuy
+      set lx [expr {min($lx, $ilx)}]; set ly [expr {min($ly, $ily)}]
+      set ux [expr {max($ux, $iux)}]; set uy [expr {max($uy, $iuy)}]
+      foreach box $keep_outs {
+        if {[overlaps [box_of $inst] $box]} { lappend problems "spare_${key}_$member stands in an SRAM keep-out" }
+      }
+      foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$term getNet]
+        set pin [[$term getMTerm] getName]
+        if {[$term isInputSignal]} {
+          if {$net eq "NULL" || $net ne $tielo} { lappend problems "spare_${key}_$member/$pin is off its tie" }
+          if {$pin eq "CLK" && [clock_root $term] ne ""} { lappend problems "spare_${key}_$member/$pin is on the clock" }
+        } elseif {$net ne "NULL" && ![string match tie* $member]} {
+          foreach load [$net getITerms] {
+            if {$load ne $term} { lappend problems "spare_${key}_$member/$pin drives [[$load getInst] getName]" }
+          }
+        }
+      }
+    }
+    if {[dict size $members] != [llength $spare_mix] / 2} { lappend problems "cluster $key holds [dict size $members] cells" }
+    set distance [expr {abs(($lx + $ux) / 2.0 - $cx) + abs(($ly + $uy) / 2.0 - $cy)}]
+    if {$distance > 11.0 * $unit} { lappend problems [format "cluster %s stands %.1f um from its square's centre" $key [um $distance]] }
+  }
+}
+check spare_grid [expr {$present > 0 && ![llength $problems]}] \
+  [format "%d clusters, %d spare cells, %.1f um2 %s" $present $spare_cells $spare_area [join [lrange $problems 0 5] {, }]]
+
+# Spare flip-flops whose clock pin is on a tie cell are left out of the
+# chains. Any other scan flip-flop counts.
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set scan_flops 0
+set idle_spares 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[idle_spare $inst]} { incr idle_spares } else { incr scan_flops }
 }
 set plain 0
 foreach inst [$block getInsts] {
   if {[regexp {^DFF|^DHL|^DLL} [[$inst getMaster] getName]]} { incr plain }
 }
-check full_scan [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flip-flops, $plain plain"
+check full_scan [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flip-flops, $plain plain, $idle_spares idle spares left out"
 
 set seen 0
 set chains 0

@@ -108,6 +108,10 @@ if {[info exists ::env(USFD_CASE)] && $::env(USFD_CASE) ne ""} {
   puts "case: $::env(USFD_CASE)"
   source $::env(USFD_CASE)
 }
+# The spare clusters belong to the standard cells. Their inputs are tied,
+# so they add leakage alone.
+puts "spare cells counted in the standard-cell power: [llength [get_cells -quiet spare_*]]"
+
 set ::clock_tree_built 1
 read_sdc constraints/usfd_func.sdc
 set_propagated_clock [all_clocks]

@@ -28,7 +28,7 @@ if {$block eq "NULL"} { verdict 0 "the database holds no block" }
 # ---------------------------------------------------------------
 
 # Every standard cell counts, clock buffers, clock gates, tie and hold
-# cells included. Physical-only cells (taps, fill, decap, end caps,
+# cells and the spare clusters included. Physical-only cells (taps, fill, decap, end caps,
 # antenna diodes) and the SRAMs are left out.
 set physical {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
 set counted  0
@@ -36,6 +36,8 @@ set skipped  0
 set by_vt    {L 0 R 0 SL 0}
 set unknown  {}
 set clock_slvt 0
+set spares   0
+set spare_slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -44,11 +46,13 @@ foreach inst [$block getInsts] {
     continue
   }
   incr counted
+  if {[string match spare_* [$inst getName]]} { incr spares }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
     dict set unknown $name 1
     continue
   }
   dict incr by_vt $vt
+  if {$vt eq "SL" && [string match spare_* [$inst getName]]} { incr spare_slvt }
   if {$vt eq "SL"} {
     set output [$inst getFirstOutput]
     if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
@@ -65,6 +69,7 @@ foreach vt {SL L R} {
   puts [format "  %-2s %6d  %6.2f%%" $vt [dict get $by_vt $vt] [expr {100.0 * [dict get $by_vt $vt] / $counted}]]
 }
 puts "  SLVT cells driving clock nets: $clock_slvt"
+puts "  spare cells counted: $spares, of which SLVT $spare_slvt"
 
 # ---------------------------------------------------------------
 # Limit

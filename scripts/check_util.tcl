@@ -28,13 +28,15 @@ set unit [expr {double([$block getDbUnitsPerMicron])}]
 # Areas
 # ---------------------------------------------------------------
 
-# Utilization is standard cells, taps and macros over the core, as the
-# outline is sized. Fill, decap and antenna cells are left out.
+# Utilization is standard cells (spare clusters included), taps and
+# macros over the core, as the outline is sized. Fill, decap and antenna cells are left out.
 set core       [$block getCoreArea]
 set core_area  [expr {[$core dx] * double([$core dy]) / $unit / $unit}]
 set cell_area  0.0
 set macro_area 0.0
 set cells      0
+set spares     0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} continue
@@ -44,6 +46,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
+    }
   }
 }
 if {$core_area <= 0.0 || $cells == 0} { verdict 0 "empty core or no standard cells" }
@@ -61,6 +67,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 puts [format "core %.3f x %.3f um, %.1f um2" $width [expr {[$core dy] / $unit}] $core_area]
 puts [format "standard cells %d, %.1f um2; macros %.1f um2; rows %.1f um2" $cells $cell_area $macro_area $row_area]
+puts [format "spare cells %d, %.1f um2, counted with the standard cells" $spares $spare_area]
 puts [format "cell density in the rows %.2f%% (not judged)" [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]]
 
 # ---------------------------------------------------------------

@@ -334,7 +334,25 @@ def main():
         print(f"FAIL netlist: {error}")
         return 1
 
-    scan_flops = [index for index, (master, _, _) in enumerate(design.instances) if SCAN_FLOP.match(master)]
+    # Spare flip-flops whose clock pin is on a tie cell hold no state and
+    # belong to no chain. A spare that an ECO has clocked counts again.
+    def idle_spare(index):
+        if not design.name(index).startswith("spare_"):
+            return False
+        net = design.pin_net(index, "CLK")
+        driver = design.driver.get(net)
+        return driver is not None and design.master(driver[0]).startswith("TIE")
+
+    scan_flops = []
+    idle_spares = 0
+    for index, (master, _, _) in enumerate(design.instances):
+        if not SCAN_FLOP.match(master):
+            continue
+        if idle_spare(index):
+            idle_spares += 1
+        else:
+            scan_flops.append(index)
+    print(f"trace: {len(scan_flops)} scan flip-flops, {idle_spares} idle spare flip-flops left out")
     cache = {}
     rows = []
     failed = 0

@@ -40,10 +40,17 @@ proc usfd::clock_root {iterm} {
 # A synchronizer's stages stay together in shift order, first stage
 # first, so that the first stage feeds only its own second stage and no
 # chain ends on it.
+# Spare flip-flops whose clock pin is on a tie cell hold no state and stay
+# out of the chains until an ECO uses them.
 set scan_flops {}
 set sync_parents {}
+set idle_spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[usfd::idle_spare_flop $inst]} {
+    incr idle_spares
+    continue
+  }
   lappend scan_flops $inst
   if {[regexp {^(.*)/meta\$} [$inst getName] -> parent]} { dict set sync_parents $parent 1 }
 }
@@ -166,7 +173,9 @@ dict for {chain entries} $chains {
     $chain $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
   puts [format "usfd chains: chain %d on %s, %d flip-flops" $chain $domain [llength $members]]
 }
+puts $report "idle spare flip-flops left out: $idle_spares"
 close $report
+puts "usfd chains: $idle_spares idle spare flip-flops left out"
 
 # ---------------------------------------------------------------
 # Port buffers at their pins

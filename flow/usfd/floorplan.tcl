@@ -29,6 +29,14 @@ foreach inst [[usfd::block] getInsts] {
   }
 }
 
+# Spare clusters, at most one a grid square (spares.tcl)
+set spare_area 0.0
+foreach {type count cell} [concat $usfd::spare_row_0 $usfd::spare_row_1] {
+  set master [$db findMaster ${cell}_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+  set spare_area [expr {$spare_area + $count * [usfd::um [$master getWidth]] * [usfd::um [$master getHeight]]}]
+}
+set spare_area [expr {$spare_area * $usfd::spare_cols * $usfd::spare_rows}]
+
 # tapcell -distance 25 leaves an interior tap every 50 um of a row, since
 # each tap serves the rows above and below, and an end cap at each row end.
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
@@ -38,7 +46,7 @@ set tap_area [expr {[usfd::um [$tap getWidth]] * [usfd::um [$tap getHeight]]}]
 set width 0.0
 set tap_total 0.0
 for {set pass 0} {$pass < 4} {incr pass} {
-  set total [expr {$cell_area + $scan_extra + $macro_area + $tap_total}]
+  set total [expr {$cell_area + $scan_extra + $spare_area + $macro_area + $tap_total}]
   set area  [expr {$total / $usfd::utilization}]
   set width [expr {round(sqrt($area / 2.0) / $usfd::width_step) * $usfd::width_step}]
   set rows  [expr {int(2.0 * $width / 0.27)}]
@@ -60,10 +68,10 @@ if {abs($my - 2.0 * $mx) > 1e-6} {
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" [expr {$width + 2 * $mx}] [expr {$height + 2 * $my}]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
 
-puts [format "usfd outline: cells %.1f um2, scan flops +%.1f, macros %.1f, taps %.1f" \
-  $cell_area $scan_extra $macro_area $tap_total]
-puts [format "usfd outline: core %.3f x %.3f um, %.1f%% utilization expected" \
-  $width $height [expr {100.0 * ($cell_area + $scan_extra + $macro_area + $tap_total) / ($width * $height)}]]
+puts [format "usfd outline: cells %.1f um2, scan flops +%.1f, spares %.1f, macros %.1f, taps %.1f, total %.1f" \
+  $cell_area $scan_extra $spare_area $macro_area $tap_total $total]
+puts [format "usfd outline: core %.3f x %.3f um, %.2f%% utilization expected" \
+  $width $height [expr {100.0 * $total / ($width * $height)}]]
 puts [format "usfd outline: die %.3f x %.3f um (%.1f um2), aspect %.4f" \
   [expr {$width + 2 * $mx}] [expr {$height + 2 * $my}] \
   [expr {($width + 2 * $mx) * ($height + 2 * $my)}] [expr {($height + 2 * $my) / ($width + 2 * $mx)}]]

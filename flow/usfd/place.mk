@@ -13,6 +13,7 @@ export PRE_FLOORPLAN_TCL   = $(USFD_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(USFD_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(USFD_FLOW)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(USFD_FLOW)/macros.tcl
+export POST_TAPCELL_TCL    = $(USFD_FLOW)/spares.tcl
 export PDN_TCL             = $(USFD_FLOW)/pdn.tcl
 
 export MACRO_ROWS_HALO_X = 1.08

@@ -39,6 +39,28 @@ namespace eval usfd {
   variable clk_chains  {0 1 2 3 4 5 6}
   variable hclk_chains {7}
 
+  # Spare clusters: a 4 x 8 grid of 30.78 um squares over the core, one
+  # cluster at the centre of each square that is clear of the SRAMs and
+  # their channels (specification section 6.4). Each entry is type, count
+  # and cell, in the order that the cells stand in the cluster's two rows.
+  variable spare_cols    4
+  variable spare_rows    8
+  variable spare_row_0   {sdf 1 SDFHx1 nand 2 NAND2x1 nor 2 NOR2x1 xor 1 XOR2x1 tielo 1 TIELOx1}
+  variable spare_row_1   {sdf 1 SDFHx1 inv 2 INVx1 aoi 1 AOI22x1 oai 1 OAI22x1 buf 2 BUFx2 drive 1 BUFx4f tiehi 1 TIEHIx1}
+  variable spare_reach   10.0
+
+  # Spare flip-flop left out of the scan chains: one of the grid whose
+  # clock pin is still on a tie cell
+  proc idle_spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+  }
+
   proc block {} { return [ord::get_db_block] }
 
   proc um {dbu} { return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}] }
