@@ -47,7 +47,7 @@ CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_r
 GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/clock_slew.tcl
-FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/pin_metal.py
+FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/port_wires.tcl
 ECO_VARS          = ECO=$(ECO) ECO_RESIZE=$(ECO_RESIZE)
 
 .PHONY: FORCE
@@ -130,16 +130,18 @@ else
 	cp $(BUILD)/route.odb $@
 endif
 
-# Fill, extraction and the stream, with the port shapes drawn on their
-# metal. The final netlist leaves out the physical-only cells.
+# Port wires to the die edge, fill, extraction and the stream. The final
+# netlist leaves out the physical-only cells.
 final: $(BUILD)/final.odb
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.sha
 	cp $(BUILD)/eco.odb $(RESULTS)/5_2_route.odb
+	USFD_DB=$(RESULTS)/5_2_route.odb openroad -exit -no_init -no_splash -threads 1 \
+		$(ROOT)/flow/usfd/port_wires.tcl 2>&1 | tee $(BUILD)/port_wires.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
-	klayout -b -r flow/usfd/pin_metal.py -rd input=$(RESULTS)/6_final.gds -rd output=$(BUILD)/final.gds
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
 	cp $(RESULTS)/6_final.sdc $(BUILD)/final.sdc
