@@ -2,23 +2,29 @@
 # row_open_seam.py : port shapes without drawn metal
 # ---------------------------------------------------------------
 
-# Run by scripts/row_drc.py on the row. Removes from the macro's top cell
-# one drawn shape (x/0) equal to each port shape (x/251), which undoes the
-# port metal of flow/usfd/pin_metal.py. The drawn M4 of every sample bit
-# then stops short of the die edge, as in a stream without that step.
-removed = 0
+# Run by scripts/row_drc.py on the row. Cuts every port shape (x/251) out
+# of the drawn metal (x/0) of the macro's top cell, which undoes the port
+# wires that the flow carries to the die edge. The drawn M4 of every sample
+# bit then stops short of the die edge, as in a stream without them.
+import klayout.db as db
+
+cut = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype != 251:
         continue
+    ports = db.Region(macro.shapes(index))
+    if ports.is_empty():
+        continue
     drawn = layout.find_layer(info.layer, 0)
-    for port in macro.shapes(index).each():
-        box = port.box if port.is_box() else port.polygon.bbox()
-        twins = [] if drawn is None else [shape for shape in macro.shapes(drawn).each_overlapping(box)
-                                          if shape.is_box() and shape.box == box]
-        if not twins:
-            raise RuntimeError("row_open_seam: no drawn %d/0 shape on the port shape at %s" % (
-                info.layer, port.dbbox()))
-        macro.shapes(drawn).erase(twins[0])
-        removed += 1
-print("row_open_seam: %d drawn shapes removed from the port shapes of %s" % (removed, macro.name))
+    if drawn is None:
+        raise RuntimeError("row_open_seam: no drawn layer %d/0 under the port shapes" % info.layer)
+    metal = db.Region(macro.shapes(drawn))
+    touched = metal.interacting(ports)
+    if touched.is_empty():
+        raise RuntimeError("row_open_seam: no drawn %d/0 metal on the port shapes" % info.layer)
+    kept = metal - ports
+    macro.shapes(drawn).clear()
+    macro.shapes(drawn).insert(kept)
+    cut += ports.count()
+print("row_open_seam: drawn metal cut out of %d port shapes of %s" % (cut, macro.name))
