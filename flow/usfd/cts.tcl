@@ -95,7 +95,10 @@ dict for {cluster members} $clusters {
     set master [$inst getMaster]
     regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$choice" name
     if {$name eq [$master getName]} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $name]
+    $inst setDoNotTouch $kept
     incr swapped
   }
   puts [format "usfd cts: %s takes %s (%d logic cells within 10 um, %d of the register bank, bridge and slave)" \
