@@ -1,5 +1,5 @@
 ==================================================
-p01_port_wires : port wires routed to the die edge
+p02_port_wires : port wires routed to the die edge
 ==================================================
 
 The detailed router ends the wire of every signal port at its access
