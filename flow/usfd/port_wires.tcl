@@ -18,6 +18,7 @@ proc fail {message} {
 }
 
 set extended [dict create]
+set reached  [dict create]
 set decoder  [odb::dbWireDecoder]
 set encoder  [odb::dbWireEncoder]
 
@@ -96,8 +97,11 @@ foreach bterm [$block getBTerms] {
       # Segment to the edge
       # Both ends take no extension, so that the metal stops exactly at the
       # die edge and adds nothing beside the router's own wire end.
+      # A database that holds the segments already (a metal-only ECO on
+      # the release) keeps them.
       lassign $best distance x y
       if {$distance == 0} {
+        dict incr reached [$layer getName]
         continue
       }
       if {$axis eq "x"} {
@@ -115,13 +119,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-if {[dict size $extended] == 0} {
-  fail "no port wire extended"
+if {[dict size $extended] == 0 && [dict size $reached] == 0} {
+  fail "no port wire reaches the die edge"
 }
-set counts {}
-dict for {layer count} [lsort -stride 2 $extended] {
-  lappend counts "$layer $count"
+foreach {what found} [list "carried to the die edge" $extended "at the die edge already" $reached] {
+  set counts {}
+  dict for {layer count} [lsort -stride 2 $found] {
+    lappend counts "$layer $count"
+  }
+  puts "port_wires: [expr {[llength $counts] ? [join $counts {, }] : {no}}] port wires $what"
 }
-puts "port_wires: [join $counts {, }] port wires carried to the die edge"
 
 write_db $::env(USFD_DB)
