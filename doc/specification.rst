@@ -477,3 +477,72 @@ Total                       48,700       90,092
 Nothing is added or removed to reach a size. Scan, the clock tree and
 repair change the count after synthesis, and the README gives the count of
 the signed-off layout.
+
+8. Metal-only ECO
+=================
+
+A functional fix found after the chip's base layers are frozen is made on
+the signed-off routed database of a release with the spare cells of
+section 6.4 and new wires alone. ``make eco_metal ECO=eco/NAME`` runs it
+as a scripted stage, and the release's RTL, bench and scripts stay as they
+are. The change folder holds the following files.
+
+==============  ==============================================================
+File            Contents
+==============  ==============================================================
+README.rst      The function of the change, written as a change to this
+                specification or the interface document
+rtl.patch       The RTL change, applied to a copy of the sources
+bench.patch     The bench change, a directed test of the change
+change.tcl      The change as spare cells and pin connections
+design.json     The design file of the changed RTL and bench, for sign-off
+==============  ==============================================================
+
+The change file uses five commands, listed in the following table. Names
+are those of the release's final netlist.
+
+=============================  ================================================
+Command                        Effect
+=============================  ================================================
+``eco_spare LABEL TYPE NEAR``  Takes a free spare of a type near an instance
+                               or pin
+``eco_connect LABEL/PIN NET``  Moves a spare input from its tie to a net
+``eco_drive LABEL/PIN NET``    Gives a spare output a new net
+``eco_move INST/PIN NET``      Moves an input of an existing cell to a net
+``eco_clock LABEL REGISTER``   Clocks a spare flip-flop like a register and
+                               stitches it into a chain
+=============================  ================================================
+
+For each spare the stage tries the nearest free cells of the type within
+40 um of the named place, connects the change to each in turn, and keeps
+the one with the best slack at its own pins. It stops when no free spare
+of the type lies within reach. A spare flip-flop's clock pin goes to a
+leaf net under the same root clock gate as the register named, or on the
+free branch if that register is, found by tracing the tree. Its scan enable
+joins ``scan_en`` and it is stitched between two neighbouring flip-flops of
+the nearest chain of its clock, never between the two stages of a
+synchronizer.
+
+The stage then destroys the wires of the touched nets alone and routes
+them again, with an incremental global route and a detailed route that is
+started again in a new session after a stop on a pin without access point
+(DRT-1231), as the timing ECO of the release is. It times setup at the slow
+corner and hold at the fast corner with extracted parasitics and the
+sign-off derates, and stops on a negative slack before it writes the final
+database. The release's final stage then writes the fill, the extraction,
+the stream with the port wires and the views into ``build/eco_NAME``. The
+stage adds, removes, moves and resizes no cell and touches no filler or
+tap cell. It compares every instance with the start database and stops on
+any difference of master, place or orientation.
+
+A change that misses timing cannot be repaired by the stage, because
+resizing, a Vt swap or a new buffer would change the base layers. It takes
+other spares, a spare buffer pair for hold, or another place in the logic.
+
+Each change is signed off by its own configuration,
+``signoff/usfd_eco_NAME.toml``, with the limits of the release and a
+``[frozen]`` table whose start is the release database and which keeps its
+base layers, pins and outline. Its ``files.synth`` is the synthesis of the
+changed RTL, so that the equivalence check holds the changed netlist to
+the changed function, and its design file names the changed RTL and bench.
+

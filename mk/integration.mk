@@ -2,7 +2,7 @@
 # integration.mk : placement figures of the integration notes
 # ---------------------------------------------------------------
 
-.PHONY: integration_figures test_integration_figures
+.PHONY: integration_figures test_integration_figures spare_table
 
 PYTHON_EXE          ?= python3
 INTEGRATION_SIGNOFF ?= $(dir $(BUILD))signoff/usfd
@@ -12,6 +12,12 @@ INTEGRATION_FIGURES  = $(PYTHON_EXE) scripts/integration_figures.py
 integration_figures:
 	@test -n "$(RUN)" || { echo "integration_figures: RUN must name the run of $(BUILD)"; exit 1; }
 	$(INTEGRATION_FIGURES) $(BUILD) --run $(RUN) --signoff $(INTEGRATION_SIGNOFF) --doc doc/integration.rst
+
+# Spare cluster table of section 8.1 from the final database
+spare_table:
+	@test -n "$(RUN)" || { echo "spare_table: RUN must name the run of $(BUILD)"; exit 1; }
+	USFD_DB=$(BUILD)/final.odb USFD_RUN=$(RUN) USFD_DOC=doc/integration.rst \
+		openroad -exit -no_init -no_splash -threads 1 scripts/spare_table.tcl
 
 # The case build links every input of BUILD and cuts one line of the clock
 # check's log. The script must stop on that line, and on a missing model.
