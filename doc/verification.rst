@@ -372,7 +372,7 @@ now weakens every buffer of the tree (471.8 ps, rejected).
 ``check_row_drc`` found the sample bus of run r16's stream open in drawn
 metal at every seam, in all 36 bits with a gap of 0.336 um, because each
 port shape lay on the pin purpose alone. On r16's GDS with the port shapes
-drawn by ``flow/usfd/pin_metal.py`` it joined 36 of 36 bits at each of the
+drawn on their metal after the stream (release 1.0) it joined 36 of 36 bits at each of the
 three seams, and every one of the 21,012 markers of each seam band matched
 a marker of the edge bands, with none gone and none across a seam (11.0
 minutes at two threads). On the release layout of run r18, whose stream
