@@ -23,6 +23,7 @@ UNITS = [
     ("u_ctrl",      0x882255),
     ("u_bridge",    0x999933),
     ("u_ahb",       0xEE7733),
+    ("spare",       0x000000),
 ]
 OTHER = ("other", 0xBBBBBB)
 

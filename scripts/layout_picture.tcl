@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
   if {$type in $physical} { continue }
   set name [$inst getName]
   set unit [expr {[string first / $name] < 0 ? "top" : [lindex [split $name /] 0]}]
+  if {[string match spare_* $name]} { set unit spare }
   puts $out "cell $unit $coords"
   incr cells
 }
