@@ -153,3 +153,76 @@ that covers it. Bench runs are named by their ``+test`` argument.
        it, and each buffer keeps the burst's sequence number, read in
        ``STATUS.SEQ``.
      - ``test=buffers``: a third burst with both buffers taken.
+
+2. Spare cells and metal-only ECOs
+==================================
+
+The plan of release 1.1 (spare cells in the base layers and a metal-only
+ECO stage, specification sections 6.4 and 8) was reviewed in the same way
+against the requirements, the whole plan and its budgets. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - E1
+     - Forty clusters take about 80 um2, the floorplan total passes
+       16,209 um2, the core width rounds up to 124.20 um and the die becomes
+       126.36 x 252.72 um (31,933.7 um2, over the frozen 31,932 um2). The
+       tie split of the clock-tree stage would also give each tied spare
+       input its own tie cell, about 1,300 cells more.
+     - Serious
+     - The floorplan budgets at most one cluster of 1.983 um2 for each of
+       the 32 grid squares (63.5 um2, total 16,205.4 um2), and 30 are
+       placed (59.5 um2). The tie split leaves ``spare_*`` ties alone.
+     - E1_COVER
+   * - E2
+     - The chain stitching finds no clock on a spare flip-flop and stops
+       placement. The scan cover of ``check_floorplan`` and the chain trace
+       of the scan shift simulation count every scan flip-flop and fail.
+     - Serious
+     - All three leave out exactly the ``spare_*`` flip-flops whose clock
+       pin is on a tie cell. A spare that an ECO clocks counts again and
+       must be in a chain.
+     - E2_COVER
+   * - E3
+     - A drill flip-flop hung on the nearest leaf, under another root clock
+       gate than its register, holds stale values while that gate is
+       closed, and shift mode hides it because ``scan_en`` opens every gate.
+     - Serious
+     - The stage connects the clock pin to a leaf under the same root gate
+       as the register named, found by tracing the tree.
+     - E3_COVER
+   * - E4
+     - The register read through the ``u_regs`` read multiplexer failed by
+       15.9 ps before the timing ECO (run r09) and hold at FF has 7.83 ps. A
+       spare picked by distance alone breaks setup, new scan links get no
+       hold buffer, and a metal-only stage may not swap Vt, resize or add
+       buffers.
+     - Serious
+     - The stage tries the nearest spares and keeps the one with the best
+       slack, and times setup at SS and hold at FF with extraction and the
+       sign-off derates before it writes. Clusters hold a BUFx2 pair for
+       hold and take SLVT near ``u_regs`` and the bridge. The drill's read
+       takes the reserved bit of ``STATUS`` with the most setup slack.
+     - E4_COVER
+   * - E5
+     - The detailed route stopped on DRT-1231 at one scan-enable pin in
+       every run from r14 to r19, and finished only through the timing
+       ECO's retry. A stream written straight from the database lacks the
+       drawn port shapes, so the 36 sample bits are open at every seam
+       while frozen pins, DRC and LVS pass.
+     - Serious
+     - The cause of the stop (a wire end of the main route on a pin at a
+       router worker edge) is removed before each ECO route (run d01), and
+       the stage keeps the retry. The port wires now reach the die edge in
+       the database itself (run p02), so every stream from it, the stage's
+       included, holds them.
+     - E5_COVER
+
