@@ -219,12 +219,19 @@ The 7,788 scan flip-flops are all on a chain. A run takes about 3 minutes
 with three threads, nearly all of it in the Verilator build, and the shift
 itself takes under a second.
 
-``make test_scan_shift`` runs the two rejection cases in ``tests/cases``.
+The 60 spare flip-flops of the spare clusters (specification section 6.4)
+have their clock pins on a tie cell, and the trace leaves out exactly those
+``spare_*`` flip-flops and prints their count. A spare flip-flop that a
+metal-only ECO clocks is counted again and must lie on a chain.
+
+``make test_scan_shift`` runs the three rejection cases in ``tests/cases``.
 ``scan_chain_broken.tcl`` opens the scan input of one flip-flop, and the
 trace reports chain 2 as broken. ``scan_enable_tied.tcl`` ties the scan
 enable of one flip-flop low, so the chain still traces, and the shift fails
 on chain 2 alone (143 of 256 bits wrong). Both were seen to fail on the
-placed database.
+placed database. ``spare_flop_clocked.tcl`` moves the clock pin of one spare
+flip-flop from its tie to the clock net of the nearest functional
+flip-flop, and the trace must then find a scan flip-flop on no chain.
 
 4. Coverage
 ===========
@@ -298,11 +305,12 @@ variable, and ``CHECK_SPEF`` gives the extracted parasitics, by default
 Make target        Limit                                   Measurement
 =================  ======================================  ===================================================
 ``check_slvt``     SLVT at most 28% of cells               Every standard cell counts, clock buffers, clock
-                                                           gates, tie and hold cells included. Taps, fill,
-                                                           decap, end caps and the SRAMs are left out.
-``check_util``     53% at the floorplan                    Standard cells, taps and SRAMs over the core area
-                                                           of ``floorplan.odb``, within 53 x 1.08 / width +
-                                                           0.1 points (the rounding of the core width, ties).
+                                                           gates, tie, hold and spare cells included. Taps,
+                                                           fill, decap, end caps and the SRAMs are left out.
+``check_util``     53% at the floorplan                    Standard cells, spare cells, taps and SRAMs over
+                                                           the core area of ``floorplan.odb``, within 53 x
+                                                           1.08 / width + 0.1 points (the rounding of the
+                                                           core width, ties).
 ``check_clock``    ``clk`` insertion 350 ps, skew 80 ps    Latest ``clk`` arrival at a register or SRAM clock
                                                            pin and spread over the registers, at SS with the
                                                            5% derates, root clock gates included. Parasitics
@@ -310,7 +318,8 @@ Make target        Limit                                   Measurement
                                                            ``hclk`` is reported without a limit.
 ``check_power``    idle at most 14% of full load           Standard-cell power (total less SRAMs and pads) at
                                                            TT over the workload's load and idle windows, from
-                                                           the netlist's own activity in Verilator.
+                                                           the netlist's own activity in Verilator. The spare
+                                                           cells count, with their leakage alone.
 ``check_row_drc``  every sample bit joined in drawn metal  Port shapes (x/251) on the east and west edges,
                    at each seam of four abutted copies,    paired across each seam as ``smp_out[i]`` and
                    and no deck marker added by abutment    ``smp_in[i]``, with the drawn metal (x/0) of the
@@ -339,6 +348,27 @@ than 1 ps, or does not start at its window and end in the window's last
 ``clk`` cycle, so a truncated dump fails. It reads the power report with
 five digits and rejects any group row that does not hold four finite
 numbers.
+
+``make check_floorplan`` holds the placed database (and
+``check_floorplan_final`` the routed one) to the floorplan, outline, pin,
+port-buffer, macro, keep-out, layer and scan targets, and to the spare grid
+of specification section 6.4. Each square of the 4 x 8 grid whose centre
+lies clear of the SRAMs, their halos and their pin channels must hold one
+complete cluster of 16 cells within 11 um of its centre, fixed and outside
+every keep-out, with every input on its own tie, no output loaded and no
+spare clock pin on a clock net. ``make test_check_floorplan`` runs five bad
+databases. Besides a flipped SRAM, an even die margin and a port buffer
+moved off its pin, ``floorplan_missing_spare.tcl`` deletes the cluster of
+square 3_1 (``FAIL spare_grid: ... square 3_1 has no cluster``) and
+``spare_flop_clocked.tcl`` hangs ``spare_3_1_sdf0`` on the clock of its
+nearest flip-flop (``FAIL spare_grid`` with the clock pin off its tie and
+on the clock, and ``FAIL scan_cover`` with 8,325 of 8,326 scan flip-flops
+on a chain). All five were seen rejected on the placed database of the
+release 1.1 layout.
+
+The sign-off command judges the spare cells with the rest of the final
+netlist. Its size, structure and equivalence checks passed on the placed
+database with the spares and needed no ``[[allow]]`` entry for them.
 
 Each check has a case in ``tests/cases`` that its ``test_`` target must see
 rejected, as listed in the following table.
