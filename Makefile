@@ -48,7 +48,7 @@ GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/clock_slew.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/pin_metal.py
-ECO_VARS          = ECO=$(ECO) ECO_RESIZE=$(ECO_RESIZE)
+ECO_VARS          = ECO=$(TIMING_ECO) ECO_RESIZE=$(ECO_RESIZE)
 
 .PHONY: FORCE
 $(BUILD)/%.sha: FORCE
@@ -98,13 +98,13 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(BUILD)/route.sha
 # nets of new, resized or moved cells are routed again.
 eco: $(BUILD)/eco.odb
 
-# ECO=0 passes the routed database on unchanged. ECO_RESIZE=0 leaves out
+# TIMING_ECO=0 passes the routed database on unchanged. ECO_RESIZE=0 leaves out
 # the resizes and load splits that need placement and routing (eco_route.tcl).
-ECO ?= 1
+TIMING_ECO ?= 1
 ECO_RESIZE ?= 1
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/eco.sha
-ifeq ($(ECO),1)
+ifeq ($(TIMING_ECO),1)
 	cp $(BUILD)/route.odb $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_2_eco_swaps.tcl
 	USFD_ECO_RESIZE=$(ECO_RESIZE) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco.tcl RUN_LOG_NAME_STEM=5_2_eco

@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------
+# eco_metal.tcl : spare choice and timing before the change
+# ---------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(USFD_FLOW)/eco_metal_change.tcl
+set_propagated_clock [all_clocks]
+
+eco_cells_write $::env(USFD_ECO_CELLS)
+
+# Start with its own parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(USFD_ECO_START_SPEF)
+}
+eco_figures before
+
+# Change, listed
+set ::eco_mode record
+source $::env(USFD_ECO_CHANGE)
+if {![llength $::eco_ops]} { error "eco_metal: $::env(USFD_ECO_CHANGE) makes no change" }
+puts "eco_metal: [llength $::eco_ops] commands, [dict size $::eco_labels] spares"
+
+# ---------------------------------------------------------------
+# Spare choice
+# ---------------------------------------------------------------
+
+# The change is connected with each of the nearest free candidates of a
+# spare in turn and timed on estimated parasitics, since the new
+# connections have no wires yet. The candidate with the best slack
+# through the touched nets is kept.
+proc eco_trial {} {
+  eco_replay
+  estimate_parasitics -placement
+  set through [eco_through [dict keys $::eco_touched]]
+  eco_undo
+  set worst ""
+  foreach slack [dict values $through] {
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+set trials [expr {[info exists ::env(ECO_SPARE_TRIALS)] ? $::env(ECO_SPARE_TRIALS) : 3}]
+dict for {label entry} $::eco_labels {
+  lassign $entry type near candidates
+  if {$type in {tiehi tielo}} continue
+  set others {}
+  dict for {other name} $::eco_choice {
+    if {$other ne $label} { lappend others $name }
+  }
+  set tried {}
+  foreach name $candidates {
+    if {$name in $others} continue
+    if {[llength $tried] == $trials} break
+    dict set ::eco_choice $label $name
+    set slack [eco_trial]
+    puts [format "eco_metal: %s as %s, worst slack through the change %s ps" $label $name \
+      [expr {$slack eq "" ? "unconstrained" : [format %.2f $slack]}]]
+    lappend tried [list [expr {$slack eq "" ? 1e9 : $slack}] $name]
+  }
+  if {![llength $tried]} { error "eco_metal: no free candidate left for $label" }
+  dict set ::eco_choice $label [lindex [lsort -real -decreasing -index 0 $tried] 0 1]
+  puts "eco_metal: $label is [dict get $::eco_choice $label]"
+}
+eco_choices_write $::env(USFD_ECO_CHOICES)

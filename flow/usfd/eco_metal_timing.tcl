@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------
+# eco_metal_timing.tcl : routed change timed with extraction
+# ---------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco_route.odb 5_1_grt.sdc
+source $::env(USFD_FLOW)/eco_metal_change.tcl
+set_propagated_clock [all_clocks]
+
+# Extraction drops the router's patch shapes, so this session writes no
+# database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_route.spef
+}
+
+set handle [open $::env(USFD_ECO_NETS)]
+set nets [split [string trim [read $handle]] "\n"]
+close $handle
+
+set after [eco_figures after]
+set through [eco_through $nets]
+puts [format "eco_metal: through the %d rerouted nets, setup %s ps (slow), hold %s ps (fast)" [llength $nets] \
+  {*}[lmap kind {setup hold} { expr {[dict get $through $kind] eq "" ? "unconstrained" : [format %.2f [dict get $through $kind]]} }]]
+report_checks -through [eco_sta_nets $nets] -path_delay max -scenes slow -format full_clock -digits 2
+report_checks -through [eco_sta_nets $nets] -path_delay min -scenes fast -format full_clock -digits 2
+
+set failed 0
+foreach kind {setup hold} {
+  if {[dict get $after $kind] < 0} { set failed 1 }
+  if {[dict get $through $kind] ne "" && [dict get $through $kind] < 0} { set failed 1 }
+}
+if {$failed} { error "eco_metal: negative slack after the change" }
+puts "eco_metal: timing met after the change"

@@ -1,0 +1,149 @@
+# ---------------------------------------------------------------
+# eco_metal.mk : metal-only ECO on the signed-off database
+# ---------------------------------------------------------------
+
+.PHONY: eco_metal eco_metal_spares test_eco_metal
+
+# ---------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------
+
+# The start is a file, so that the stage never rebuilds the release.
+ECO_START      ?= build/usfd/final.odb
+ECO_START_SPEF ?= $(ECO_START:.odb=.spef)
+ECO_START_SDC  ?= $(ECO_START:.odb=.sdc)
+ECO_SPARE_REACH ?= 40
+
+ECO_NAME    = $(notdir $(patsubst %/,%,$(ECO)))
+ECO_BUILD   = $(ROOT)/build/eco_$(ECO_NAME)
+ECO_RESULTS = $(ECO_BUILD)/orfs/results/asap7/usfd/base
+ECO_LOGS    = $(ECO_BUILD)/orfs/logs/asap7/usfd/base
+
+# $(call eco_orfs,work folder)
+eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(1) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
+
+ECO_ENV = USFD_ECO_CHANGE=$(abspath $(ECO))/change.tcl USFD_ECO_CHOICES=$(ECO_BUILD)/eco_spares.tcl \
+	USFD_ECO_CELLS=$(ECO_BUILD)/start_cells.txt USFD_ECO_NETS=$(ECO_BUILD)/rerouted_nets.txt \
+	USFD_ECO_PINS=$(ECO_RESULTS)/eco_metal_pins.txt USFD_ECO_START_SPEF=$(abspath $(ECO_START_SPEF)) \
+	ECO_SPARE_REACH=$(ECO_SPARE_REACH)
+
+# ---------------------------------------------------------------
+# Stage
+# ---------------------------------------------------------------
+
+eco_metal:
+	@test -n "$(ECO)" -a -f "$(ECO)/change.tcl" || { echo "eco_metal: ECO must name a folder with change.tcl"; exit 1; }
+	@for file in $(ECO_START) $(ECO_START_SPEF) $(ECO_START_SDC); do \
+		test -f $$file || { echo "eco_metal: no $$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_BUILD)/orfs $(ECO_BUILD)/views $(ECO_BUILD)/final.* $(ECO_BUILD)/eco.odb
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(ECO_START) $(ECO_RESULTS)/5_2_route.odb
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_1_grt.sdc
+
+	# Patched copy of the sources
+	rm -rf $(ECO_BUILD)/src
+	@mkdir -p $(ECO_BUILD)/src
+	cp -a rtl tb design.json constraints flow $(ECO_BUILD)/src/
+	@for patch in rtl bench; do \
+		if [ -f $(ECO)/$$patch.patch ]; then \
+			echo "eco_metal: applying $(ECO)/$$patch.patch"; \
+			patch -p1 -d $(ECO_BUILD)/src < $(ECO)/$$patch.patch || exit 1; \
+		fi; \
+	done
+
+	# Spare choice and timing before the change
+	$(ECO_ENV) $(call eco_orfs,$(ECO_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_metal.tcl \
+		RUN_LOG_NAME_STEM=eco_metal_choice
+
+	# Synthesis of the patched sources, for the equivalence of sign-off
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_BUILD)/src/flow/usfd/config.mk \
+		WORK_HOME=$(ECO_BUILD)/synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" clean_synth synth
+	cp $(ECO_BUILD)/synth/results/asap7/usfd/base/1_2_yosys.v $(ECO_BUILD)/synth.v
+
+	# Route of the touched nets, again after a DRT-1231 stop
+	rm -f $(ECO_RESULTS)/eco_metal_pins.txt $(ECO_RESULTS)/5_2_eco_route.odb
+	for attempt in 1 2 3 4 5; do \
+		status=0; \
+		$(ECO_ENV) USFD_ECO_LOG=$(ECO_LOGS)/eco_metal_route_$$attempt.log \
+			$(call eco_orfs,$(ECO_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_metal_route.tcl \
+			RUN_LOG_NAME_STEM=eco_metal_route_$$attempt || status=$$?; \
+		if [ $$status = 0 ] && [ -f $(ECO_RESULTS)/5_2_eco_route.odb ]; then break; fi; \
+		grep -q "listed for the next attempt" $(ECO_LOGS)/eco_metal_route_$$attempt.log \
+			|| { echo "eco_metal: route attempt $$attempt failed ($$status)"; exit 1; }; \
+	done; \
+	[ $$status = 0 ] && [ -f $(ECO_RESULTS)/5_2_eco_route.odb ] || { echo "eco_metal: no route after five attempts"; exit 1; }
+	cp $(ECO_RESULTS)/5_2_eco_route.odb $(ECO_BUILD)/eco.odb
+
+	# Timing with extraction, before the final database is written
+	$(ECO_ENV) $(call eco_orfs,$(ECO_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_metal_timing.tcl \
+		RUN_LOG_NAME_STEM=eco_metal_timing
+
+	# Fill, extraction and stream as the release's final stage
+	$(MAKE) --no-print-directory -C $(ROOT) -o $(ECO_BUILD)/eco.odb final BUILD=$(ECO_BUILD)
+
+	# Every cell against the start
+	$(ECO_ENV) USFD_DB=$(ECO_BUILD)/final.odb openroad -exit -no_splash -threads $(NUM_CORES) \
+		flow/usfd/eco_metal_compare.tcl 2>&1 | tee $(ECO_BUILD)/eco_compare.log \
+		|| { mv $(ECO_BUILD)/final.odb $(ECO_BUILD)/final_rejected.odb; exit 1; }
+
+	# Views
+	$(MAKE) --no-print-directory -C $(ROOT) -j$(VIEW_JOBS) views BUILD=$(ECO_BUILD)
+
+# ---------------------------------------------------------------
+# Test database with spare clusters
+# ---------------------------------------------------------------
+
+# The release has no spares, so the cases run on a copy of it with four
+# clusters added in the free sites of its fill.
+SPARES_BUILD   ?= $(ROOT)/build/spares
+SPARES_RESULTS  = $(SPARES_BUILD)/orfs/results/asap7/usfd/base
+
+eco_metal_spares:
+	@mkdir -p $(SPARES_RESULTS)
+	cp $(ECO_START) $(SPARES_RESULTS)/5_2_route.odb
+	cp $(ECO_START_SDC) $(SPARES_RESULTS)/5_1_grt.sdc
+	USFD_SPARES_DB=$(SPARES_BUILD)/final.odb USFD_SPARES_SPEF=$(SPARES_BUILD)/final.spef \
+		$(call eco_orfs,$(SPARES_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/tests/cases/eco_metal_spares.tcl \
+		RUN_LOG_NAME_STEM=spares
+	cp $(ECO_START_SDC) $(SPARES_BUILD)/final.sdc
+
+# ---------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------
+
+# The cases run on a database with spares, by default the one above. The
+# first asks for a spare beyond its reach and the second moves a cell,
+# and the stage must stop on each for that reason. The cell comparison
+# must also reject the release itself against the start with spares. The
+# last case is a legal change, which must pass to the views.
+ECO_CASES_START ?= $(SPARES_BUILD)/final.odb
+ECO_CASES       := $(ROOT)/build/eco_cases
+ECO_CASE_RUN     = $(MAKE) --no-print-directory eco_metal ECO_START=$(ECO_CASES_START)
+
+test_eco_metal:
+	@test -f $(ECO_CASES_START) || { echo "FAIL test_eco_metal: no database $(ECO_CASES_START)"; exit 1; }
+	@mkdir -p $(ECO_CASES)
+	@if $(ECO_CASE_RUN) ECO=tests/cases/eco_metal_far > $(ECO_CASES)/far.log 2>&1; then \
+		echo "FAIL test_eco_metal: eco_metal passed tests/cases/eco_metal_far"; exit 1; \
+	fi
+	@grep "eco_spare: no free xor spare within 40 um of u_tb1/u_ram" $(ECO_CASES)/far.log
+	@echo "PASS test_eco_metal: eco_metal stops on tests/cases/eco_metal_far"
+	@if $(ECO_CASE_RUN) ECO=tests/cases/eco_metal_moved > $(ECO_CASES)/moved.log 2>&1; then \
+		echo "FAIL test_eco_metal: eco_metal passed tests/cases/eco_metal_moved"; exit 1; \
+	fi
+	@grep -F 'eco_metal: moved u_bm/s1_product_i\[28\]$$_DFFE_PP_ from' $(ECO_CASES)/moved.log
+	@grep "eco_metal: the change adds, removes, resizes or moves cells" $(ECO_CASES)/moved.log
+	@echo "PASS test_eco_metal: eco_metal stops on tests/cases/eco_metal_moved"
+	@if USFD_DB=$(ECO_START) USFD_ECO_CELLS=$(ROOT)/build/eco_eco_metal_moved/start_cells.txt USFD_ECO_NETS=/dev/null \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/usfd/eco_metal_compare.tcl > $(ECO_CASES)/compare.log 2>&1; then \
+		echo "FAIL test_eco_metal: the cell comparison passed $(ECO_START)"; exit 1; \
+	fi
+	@grep "^eco_metal: removed spare_" $(ECO_CASES)/compare.log | head -3
+	@grep "^FAIL eco_metal: cells differ from the start" $(ECO_CASES)/compare.log
+	@echo "PASS test_eco_metal: the cell comparison rejects $(ECO_START)"
+	$(ECO_CASE_RUN) ECO=tests/cases/eco_metal_case 2>&1 | tee $(ECO_CASES)/case.log
+	@grep "^PASS eco_metal: no cell added, removed, resized or moved" $(ECO_CASES)/case.log
+	@echo "PASS test_eco_metal: tests/cases/eco_metal_case"
