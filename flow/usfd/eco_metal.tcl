@@ -27,17 +27,25 @@ puts "eco_metal: [llength $::eco_ops] commands, [dict size $::eco_labels] spares
 
 # The change is connected with each of the nearest free candidates of a
 # spare in turn and timed on estimated parasitics, since the new
-# connections have no wires yet. The candidate with the best slack
-# through the touched nets is kept.
-proc eco_trial {} {
+# connections have no wires yet. The candidate with the best slack at its
+# own pins is kept, the nearer one on a tie. Paths through a touched net
+# as a whole hide the choice, since a clock leaf or the scan enable
+# carries many other paths.
+proc eco_trial {spare} {
   eco_replay
   estimate_parasitics -placement
-  set through [eco_through [dict keys $::eco_touched]]
-  eco_undo
   set worst ""
-  foreach slack [dict values $through] {
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  foreach term [[eco_inst $spare] getITerms] {
+    if {[$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND} || [[$term getMTerm] getName] eq "CLK"} continue
+    set name "$spare/[[$term getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco_metal: timing has no pin $name" }
+    foreach property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack] && abs($slack) < 1e9 && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
   }
+  eco_undo
   return $worst
 }
 
@@ -54,8 +62,8 @@ dict for {label entry} $::eco_labels {
     if {$name in $others} continue
     if {[llength $tried] == $trials} break
     dict set ::eco_choice $label $name
-    set slack [eco_trial]
-    puts [format "eco_metal: %s as %s, worst slack through the change %s ps" $label $name \
+    set slack [eco_trial $name]
+    puts [format "eco_metal: %s as %s, worst slack at its pins %s ps" $label $name \
       [expr {$slack eq "" ? "unconstrained" : [format %.2f $slack]}]]
     lappend tried [list [expr {$slack eq "" ? 1e9 : $slack}] $name]
   }
