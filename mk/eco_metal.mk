@@ -2,7 +2,8 @@
 # eco_metal.mk : metal-only ECO on the signed-off database
 # ---------------------------------------------------------------
 
-.PHONY: eco_metal eco_metal_spares test_eco_metal
+.PHONY: eco_metal eco_metal_spares test_eco_metal test_eco_metal_far test_eco_metal_moved \
+	test_eco_metal_compare test_eco_metal_case
 
 # ---------------------------------------------------------------
 # Sources
@@ -101,13 +102,18 @@ eco_metal:
 SPARES_BUILD   ?= $(ROOT)/build/spares
 SPARES_RESULTS  = $(SPARES_BUILD)/orfs/results/asap7/usfd/base
 
+# The clusters are placed and filled in one session and their ties are
+# routed in a second, since the detailed route of the whole block needs
+# about 28 GB.
 eco_metal_spares:
 	@mkdir -p $(SPARES_RESULTS)
 	cp $(ECO_START) $(SPARES_RESULTS)/5_2_route.odb
 	cp $(ECO_START_SDC) $(SPARES_RESULTS)/5_1_grt.sdc
-	USFD_SPARES_DB=$(SPARES_BUILD)/final.odb USFD_SPARES_SPEF=$(SPARES_BUILD)/final.spef \
-		$(call eco_orfs,$(SPARES_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/tests/cases/eco_metal_spares.tcl \
+	$(call eco_orfs,$(SPARES_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/tests/cases/eco_metal_spares.tcl \
 		RUN_LOG_NAME_STEM=spares
+	USFD_SPARES_DB=$(SPARES_BUILD)/final.odb USFD_SPARES_SPEF=$(SPARES_BUILD)/final.spef \
+		$(call eco_orfs,$(SPARES_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/tests/cases/eco_metal_spares_route.tcl \
+		RUN_LOG_NAME_STEM=spares_route
 	cp $(ECO_START_SDC) $(SPARES_BUILD)/final.sdc
 
 # ---------------------------------------------------------------
@@ -123,7 +129,9 @@ ECO_CASES_START ?= $(SPARES_BUILD)/final.odb
 ECO_CASES       := $(ROOT)/build/eco_cases
 ECO_CASE_RUN     = $(MAKE) --no-print-directory eco_metal ECO_START=$(ECO_CASES_START)
 
-test_eco_metal:
+test_eco_metal: test_eco_metal_far test_eco_metal_moved test_eco_metal_compare test_eco_metal_case
+
+test_eco_metal_far:
 	@test -f $(ECO_CASES_START) || { echo "FAIL test_eco_metal: no database $(ECO_CASES_START)"; exit 1; }
 	@mkdir -p $(ECO_CASES)
 	@if $(ECO_CASE_RUN) ECO=tests/cases/eco_metal_far > $(ECO_CASES)/far.log 2>&1; then \
@@ -131,19 +139,28 @@ test_eco_metal:
 	fi
 	@grep "eco_spare: no free xor spare within 40 um of u_tb1/u_ram" $(ECO_CASES)/far.log
 	@echo "PASS test_eco_metal: eco_metal stops on tests/cases/eco_metal_far"
+
+test_eco_metal_moved:
+	@mkdir -p $(ECO_CASES)
 	@if $(ECO_CASE_RUN) ECO=tests/cases/eco_metal_moved > $(ECO_CASES)/moved.log 2>&1; then \
 		echo "FAIL test_eco_metal: eco_metal passed tests/cases/eco_metal_moved"; exit 1; \
 	fi
 	@grep -F 'eco_metal: moved u_bm/s1_product_i\[28\]$$_DFFE_PP_ from' $(ECO_CASES)/moved.log
 	@grep "eco_metal: the change adds, removes, resizes or moves cells" $(ECO_CASES)/moved.log
 	@echo "PASS test_eco_metal: eco_metal stops on tests/cases/eco_metal_moved"
+
+# The start cells of the moved case, which has spares, against the release
+test_eco_metal_compare: test_eco_metal_moved
 	@if USFD_DB=$(ECO_START) USFD_ECO_CELLS=$(ROOT)/build/eco_eco_metal_moved/start_cells.txt USFD_ECO_NETS=/dev/null \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/usfd/eco_metal_compare.tcl > $(ECO_CASES)/compare.log 2>&1; then \
 		echo "FAIL test_eco_metal: the cell comparison passed $(ECO_START)"; exit 1; \
 	fi
-	@grep "^eco_metal: removed spare_" $(ECO_CASES)/compare.log | head -3
+	@grep "^eco_metal: final.odb against the start, cells added [0-9]*, *removed [1-9]" $(ECO_CASES)/compare.log
 	@grep "^FAIL eco_metal: cells differ from the start" $(ECO_CASES)/compare.log
 	@echo "PASS test_eco_metal: the cell comparison rejects $(ECO_START)"
+
+test_eco_metal_case:
+	@mkdir -p $(ECO_CASES)
 	$(ECO_CASE_RUN) ECO=tests/cases/eco_metal_case 2>&1 | tee $(ECO_CASES)/case.log
 	@grep "^PASS eco_metal: no cell added, removed, resized or moved" $(ECO_CASES)/case.log
 	@echo "PASS test_eco_metal: tests/cases/eco_metal_case"

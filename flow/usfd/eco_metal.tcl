@@ -63,8 +63,7 @@ dict for {label entry} $::eco_labels {
     if {[llength $tried] == $trials} break
     dict set ::eco_choice $label $name
     set slack [eco_trial $name]
-    puts [format "eco_metal: %s as %s, worst slack at its pins %s ps" $label $name \
-      [expr {$slack eq "" ? "unconstrained" : [format %.2f $slack]}]]
+    puts "eco_metal: $label as $name, worst slack at its pins [expr {$slack eq "" ? "unconstrained" : [format "%.2f ps" $slack]}]"
     lappend tried [list [expr {$slack eq "" ? 1e9 : $slack}] $name]
   }
   if {![llength $tried]} { error "eco_metal: no free candidate left for $label" }

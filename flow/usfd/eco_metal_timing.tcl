@@ -22,8 +22,12 @@ close $handle
 
 set after [eco_figures after]
 set through [eco_through $nets]
-puts [format "eco_metal: through the %d rerouted nets, setup %s ps (slow), hold %s ps (fast)" [llength $nets] \
-  {*}[lmap kind {setup hold} { expr {[dict get $through $kind] eq "" ? "unconstrained" : [format %.2f [dict get $through $kind]]} }]]
+set text {}
+foreach kind {setup hold} {
+  set slack [dict get $through $kind]
+  lappend text [expr {$slack eq "" ? "unconstrained" : [format "%.2f ps" $slack]}]
+}
+puts "eco_metal: through the [llength $nets] rerouted nets, setup [lindex $text 0] (slow), hold [lindex $text 1] (fast)"
 report_checks -through [eco_sta_nets $nets] -path_delay max -scenes slow -format full_clock -digits 2
 report_checks -through [eco_sta_nets $nets] -path_delay min -scenes fast -format full_clock -digits 2
 

@@ -115,17 +115,10 @@ foreach {grid_row grid_col vt} $clusters {
 global_connect
 
 # ---------------------------------------------------------------
-# Tie nets and fill
+# Global route of the ties and fill
 # ---------------------------------------------------------------
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/spares_drc.rpt -verbose 1 -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)
 check_placement
-orfs_write_db $::env(USFD_SPARES_DB)
-
-# Parasitics of the start database, after the write since extraction
-# drops the router's patch shapes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(USFD_SPARES_SPEF)
+orfs_write_db $::env(RESULTS_DIR)/spares_placed.odb
