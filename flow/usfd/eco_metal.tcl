@@ -9,17 +9,17 @@ set_propagated_clock [all_clocks]
 
 eco_cells_write $::env(USFD_ECO_CELLS)
 
-# Start with its own parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(USFD_ECO_START_SPEF)
-}
-eco_figures before
-
 # Change, listed
 set ::eco_mode record
 source $::env(USFD_ECO_CHANGE)
 if {![llength $::eco_ops]} { error "eco_metal: $::env(USFD_ECO_CHANGE) makes no change" }
 puts "eco_metal: [llength $::eco_ops] commands, [dict size $::eco_labels] spares"
+
+# Start with its own parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(USFD_ECO_START_SPEF)
+}
+eco_figures before
 
 # ---------------------------------------------------------------
 # Spare choice
