@@ -104,7 +104,7 @@ SPARES_RESULTS  = $(SPARES_BUILD)/orfs/results/asap7/usfd/base
 
 # The clusters are placed and filled in one session and their ties are
 # routed in a second, since the detailed route of the whole block needs
-# about 28 GB.
+# up to 30 GB.
 eco_metal_spares:
 	@mkdir -p $(SPARES_RESULTS)
 	cp $(ECO_START) $(SPARES_RESULTS)/5_2_route.odb
