@@ -71,3 +71,13 @@ compute reset. The register bank places it in bit 30 of the ``STATUS`` word
 of its read multiplexer. Bit 30 is taken among the reserved bits 31:26
 because its path through the read multiplexer into the bridge's read-data
 register has the most setup slack at the slow corner on the release layout.
+
+5. Bench
+========
+
+The bench change (``bench.patch``) adds the run ``+test=drill`` and checks
+``RES_TAKEN`` in every read of ``STATUS`` of the other runs. The drill's
+design file takes the drill run in place of the second ``rst_both`` run
+(seed 10), because the sign-off command accepts at most 12 bench runs. The
+first ``rst_both`` run (seed 9, random reset values) stays.
+

@@ -66,7 +66,7 @@
       "+test=rst_compute +seed=7",
       "+test=rst_fabric +seed=8",
       "+test=rst_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=rst_both +seed=10",
+      "+test=drill +seed=12",
       "+test=early_usf +seed=11"
     ]
   },
