@@ -120,13 +120,16 @@ eco_metal_spares:
 # Cases
 # ---------------------------------------------------------------
 
-# The cases run on a database with spares, by default the one above. The
-# first asks for a spare beyond its reach and the second moves a cell,
-# and the stage must stop on each for that reason. The cell comparison
-# must also reject the release itself against the start with spares. The
-# last case is a legal change, which must pass to the views.
-ECO_CASES_START ?= $(SPARES_BUILD)/final.odb
+# The cases run on a database with spares, the release's own from release
+# 1.1 on (the one above serves a release without spares). The first asks
+# for a spare beyond a reach of 1 um and the second moves a cell, and the
+# stage must stop on each for that reason. The cell comparison must also
+# reject the release's routed database before its timing ECO, whose cells
+# the ECO resized and split, against the start. The last case is a legal
+# change, which must pass to the views.
+ECO_CASES_START ?= $(ECO_START)
 ECO_CASES       := $(ROOT)/build/eco_cases
+ECO_CASES_ROUTED ?= $(dir $(ECO_START))route.odb
 ECO_CASE_RUN     = $(MAKE) --no-print-directory eco_metal ECO_START=$(ECO_CASES_START)
 
 test_eco_metal: test_eco_metal_far test_eco_metal_moved test_eco_metal_compare test_eco_metal_case
@@ -134,10 +137,10 @@ test_eco_metal: test_eco_metal_far test_eco_metal_moved test_eco_metal_compare t
 test_eco_metal_far:
 	@test -f $(ECO_CASES_START) || { echo "FAIL test_eco_metal: no database $(ECO_CASES_START)"; exit 1; }
 	@mkdir -p $(ECO_CASES)
-	@if $(ECO_CASE_RUN) ECO=tests/cases/eco_metal_far > $(ECO_CASES)/far.log 2>&1; then \
+	@if $(ECO_CASE_RUN) ECO=tests/cases/eco_metal_far ECO_SPARE_REACH=1 > $(ECO_CASES)/far.log 2>&1; then \
 		echo "FAIL test_eco_metal: eco_metal passed tests/cases/eco_metal_far"; exit 1; \
 	fi
-	@grep "eco_spare: no free xor spare within 40 um of u_tb1/u_ram" $(ECO_CASES)/far.log
+	@grep "eco_spare: no free xor spare within 1 um of u_tb1/u_ram" $(ECO_CASES)/far.log
 	@echo "PASS test_eco_metal: eco_metal stops on tests/cases/eco_metal_far"
 
 test_eco_metal_moved:
@@ -151,13 +154,14 @@ test_eco_metal_moved:
 
 # The start cells of the moved case, which has spares, against the release
 test_eco_metal_compare: test_eco_metal_moved
-	@if USFD_DB=$(ECO_START) USFD_ECO_CELLS=$(ROOT)/build/eco_eco_metal_moved/start_cells.txt USFD_ECO_NETS=/dev/null \
+	@test -f $(ECO_CASES_ROUTED) || { echo "FAIL test_eco_metal: no database $(ECO_CASES_ROUTED)"; exit 1; }
+	@if USFD_DB=$(ECO_CASES_ROUTED) USFD_ECO_CELLS=$(ROOT)/build/eco_eco_metal_moved/start_cells.txt USFD_ECO_NETS=/dev/null \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/usfd/eco_metal_compare.tcl > $(ECO_CASES)/compare.log 2>&1; then \
-		echo "FAIL test_eco_metal: the cell comparison passed $(ECO_START)"; exit 1; \
+		echo "FAIL test_eco_metal: the cell comparison passed $(ECO_CASES_ROUTED)"; exit 1; \
 	fi
-	@grep "^eco_metal: final.odb against the start, cells added [0-9]*, *removed [1-9]" $(ECO_CASES)/compare.log
+	@grep "^eco_metal: route.odb against the start, cells added [0-9]*, *removed [0-9]*, *resized [1-9]" $(ECO_CASES)/compare.log
 	@grep "^FAIL eco_metal: cells differ from the start" $(ECO_CASES)/compare.log
-	@echo "PASS test_eco_metal: the cell comparison rejects $(ECO_START)"
+	@echo "PASS test_eco_metal: the cell comparison rejects $(ECO_CASES_ROUTED)"
 
 test_eco_metal_case:
 	@mkdir -p $(ECO_CASES)
