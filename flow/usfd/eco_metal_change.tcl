@@ -76,12 +76,31 @@ proc eco_touch {net} {
 # Journalled edits
 # ---------------------------------------------------------------
 
+# The spare cells and their tie nets are dont_touch, which blocks every
+# connection to them (ODB-0369 to ODB-0372). The flag is lifted for the
+# edit, kept off a spare that the change uses, and put back on the nets.
+proc eco_with_nets_open {nets script} {
+  set locked {}
+  foreach net $nets {
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend locked $net
+    }
+  }
+  uplevel 1 $script
+  foreach net $locked { $net setDoNotTouch 1 }
+}
+
 proc eco_attach {term net} {
-  set old [$term getNet]
-  lappend ::eco_journal [list attach $term $old]
+  set old  [$term getNet]
+  set inst [$term getInst]
+  lappend ::eco_journal [list attach $term $old [$inst isDoNotTouch]]
+  $inst setDoNotTouch 0
   eco_touch $old
-  if {$old ne "NULL"} { $term disconnect }
-  $term connect $net
+  eco_with_nets_open [list $old $net] {
+    if {$old ne "NULL"} { $term disconnect }
+    $term connect $net
+  }
   eco_touch $net
 }
 
@@ -94,10 +113,13 @@ proc eco_new_net {name} {
 
 proc eco_undo {} {
   foreach entry [lreverse $::eco_journal] {
-    lassign $entry kind object old
+    lassign $entry kind object old locked
     if {$kind eq "attach"} {
-      $object disconnect
-      if {$old ne "NULL"} { $object connect $old }
+      eco_with_nets_open [list [$object getNet] $old] {
+        $object disconnect
+        if {$old ne "NULL"} { $object connect $old }
+      }
+      [$object getInst] setDoNotTouch $locked
     } else {
       odb::dbNet_destroy $object
     }
