@@ -297,8 +297,16 @@ proc eco_clock {label register} {
   if {$root eq ""} { error "eco_clock: no clock root above $register/CLK" }
   set where [eco_center $spare]
 
-  # Nearest leaf buffer of the same root
+  # The register's own leaf, else the nearest leaf buffer of the same root.
+  # The spare is taken near the register, and its own leaf gives it the
+  # register's clock arrival without a long branch on another leaf.
   set best ""
+  set own [[[eco_inst $register] findITerm CLK] getNet]
+  set own_driver [eco_driver $own]
+  if {$own_driver ne "NULL" && [regexp {^(BUF|CKBUF)} [[[$own_driver getInst] getMaster] getName]]} {
+    set best [list 0 $own]
+  }
+  if {$best eq ""} {
   foreach net [[eco_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [eco_driver $net]
@@ -311,23 +319,32 @@ proc eco_clock {label register} {
     set distance [eco_distance $where [eco_center [$driver getInst]]]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
+  }
   if {$best eq ""} { error "eco_clock: no leaf net under $root" }
   eco_attach [$spare findITerm CLK] [lindex $best 1]
 
-  # Nearest chain link of the domain, never inside a synchronizer
+  # Nearest chain link of the domain, never inside a synchronizer. A link
+  # whose second flip-flop shares the spare's leaf comes first: the spare
+  # then takes over the hold buffers of the link on its scan input and
+  # shifts into a flip-flop of its own clock arrival, since the stage can
+  # add no hold buffer.
   set domain [eco_clock_root [[[eco_inst $register] findITerm CLK] getNet]]
   set port [expr {$domain eq "hclk" ? "hclk" : "clk"}]
+  set leaf_net [lindex $best 1]
   set link ""
   foreach pair [eco_chain_pairs] {
     lassign $pair first second net
     if {[regexp {/meta\$$} [$first getName]]} continue
     set first_root [eco_clock_root [[$first findITerm CLK] getNet]]
     if {($first_root eq "hclk") != ($port eq "hclk")} continue
+    set shared [expr {[[$second findITerm CLK] getNet] eq $leaf_net ? 0 : 1}]
     set distance [expr {[eco_distance $where [eco_center $first]] + [eco_distance $where [eco_center $second]]}]
-    if {$link eq "" || $distance < [lindex $link 0]} { set link [list $distance $first $second $net] }
+    if {$link eq "" || $shared < [lindex $link 0] || ($shared == [lindex $link 0] && $distance < [lindex $link 1])} {
+      set link [list $shared $distance $first $second $net]
+    }
   }
   if {$link eq ""} { error "eco_clock: no scan chain link in the $port domain" }
-  lassign $link distance first second net
+  lassign $link shared distance first second net
   eco_attach [$spare findITerm SE] [[$first findITerm SE] getNet]
   eco_attach [$spare findITerm SI] $net
   set scan [eco_new_net [$spare getName]_scan]
