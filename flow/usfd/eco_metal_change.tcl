@@ -203,6 +203,7 @@ proc eco_drive {pin name} {
   if {![dict exists $::eco_choice $owner]} { error "eco_drive: $owner is not a spare label" }
   set term [eco_iterm $pin]
   if {![$term isOutputSignal]} { error "eco_drive: $pin is not an output" }
+  if {[$term getNet] ne "NULL"} { error "eco_drive: $pin drives [[$term getNet] getName] already" }
   eco_attach $term [eco_new_net $name]
 }
 
@@ -347,8 +348,14 @@ proc eco_clock {label register} {
   lassign $link shared distance first second net
   eco_attach [$spare findITerm SE] [[$first findITerm SE] getNet]
   eco_attach [$spare findITerm SI] $net
-  set scan [eco_new_net [$spare getName]_scan]
-  eco_attach [$spare findITerm QN] $scan
+
+  # The scan output shares the net of the spare's functional output when
+  # the change drives one, so that the function keeps its driver.
+  set scan [[$spare findITerm QN] getNet]
+  if {$scan eq "NULL"} {
+    set scan [eco_new_net [$spare getName]_scan]
+    eco_attach [$spare findITerm QN] $scan
+  }
   eco_attach [$second findITerm SI] $scan
   puts [format "eco_clock: %s on %s under %s, stitched between %s and %s" [$spare getName] \
     [[lindex $best 1] getName] $root [$first getName] [$second getName]]

@@ -9,71 +9,76 @@ the soft values with the eight USF codewords over the four bursts of a radio
 block. It is hardened as one ASAP7 macro at 800 MHz with four SRAMs, and the
 modem places four copies abutted west to east.
 
-<img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, SRAMs and pins">
+<img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, spare cells, SRAMs and pins">
 
-The picture shows the routed macro of run r18, whose database equals that of
-runs r16, r17 and r19 (125.28 x 250.56 um die). The
-standard cells are coloured by their top-level unit as the legend names it,
-with the clock tree, buffers inserted by the flow, SRAM wrappers and
-top-level logic in grey (other), and filler and tap cells left out. The
-hatched boxes are the SRAMs (burst buffers `u_bb0` and `u_bb1` at the west
-edge, traceback memories `u_tb0` and `u_tb1` in the north corners), and the
-marks outside the die are the signal pins by group. `make picture` writes it
-from `build/usfd/final.odb`.
+The picture shows the routed macro of run r20, release 1.1 (125.28 x
+250.56 um die). The standard cells are coloured by their top-level unit as
+the legend names it, the 30 spare-cell clusters in black, and the clock
+tree, buffers inserted by the flow, SRAM wrappers and top-level logic in
+grey (other), with filler and tap cells left out. The hatched boxes are the
+SRAMs (burst buffers `u_bb0` and `u_bb1` at the west edge, traceback
+memories `u_tb0` and `u_tb1` in the north corners), and the marks outside
+the die are the signal pins by group. `make picture` writes it from
+`build/usfd/final.odb`.
 
 ## Status
 
-This is **release 1.0** of the macro, from commit 9d45092. The figures
-below come from run r19 (`runs/r19_release.rst`): a fresh clone of that
+This is **release 1.1** of the macro, from commit 9d9fca6. The figures
+below come from run r20 (`runs/r20_release.rst`): a fresh clone of that
 commit with an empty `build/` ran `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` in 3 h 21 min with exit status 0. It built the
-layout from synthesis to GDS, wrote the views, gave `SIGNOFF PASS usfd:
-29 passed` with the release bars (`signoff run signoff/usfd.toml -j 8
---release`, no check left unrun, `signoff/pending` empty), and all 12 own
-checks passed. Later commits change only the README, `doc/` and `runs/`.
+SIGNOFF_FLAGS=--release` in 3 h 5 min with exit status 0. It built
+the layout from synthesis to GDS, wrote the views, gave `SIGNOFF PASS usfd:
+28 passed` with the release bars (report `release: true`, no check left
+unrun, `signoff/pending` empty), and all 12 own checks passed. The lock was
+not applicable in that run, because the clone's folder had no locked limits
+beside it, and `signoff run --only lock` on the same clone passed once
+they were reachable. The later commits add the metal-only ECO stage, the
+drill and the documents, and change no input of the release's layout
+stages except a check in `flow/usfd/port_wires.tcl` that accepts a
+database whose port wires reach the die edge already.
 
-- Run r19 rebuilt the layout of run r18 exactly: final netlist identical,
-  no GDS difference on any layer, every view identical, and all 110
-  figures of the sign-off report equal.
-- Run r18 had taken the stages from synthesis to the ECO from run r17 (a
-  fresh clone of b512b0e, whose inputs to those stages are the same
-  files) and drawn the port shapes on their metal in the stream, which
-  the seam check of the abutted row (`check_row_drc`) had found missing:
-  up to r17 the 36 sample bits were open in drawn metal at every seam.
+The releases are listed in the following table.
 
-What release 1.0 meets is every target of the table below, sign-off with
-the release bars from a clean checkout, and the hand-off views and notes
-for the chip (`doc/integration.rst`). What stays open, each with its
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | 9d45092 | r19 | First sign-off at every target of the specification |
+| 1.1 | 9d9fca6 | r20 | 30 spare-cell clusters fixed in the base layers (480 cells, 59.5 um2); port wires carried to the die edge in the database in place of shapes drawn after the stream; the cause of the ECO route's DRT-1231 stop removed before each ECO route. Function, RTL, bench, constraints and targets unchanged |
+
+Release 1.1 meets every target of the table below with the spare grid in
+the layout. The metal-only ECO stage (`make eco_metal ECO=eco/NAME`,
+specification section 8) lands after the release commit and reads the
+release's routed database. It is proved on a drill that is never released
+(`eco/drill`, run e01), described below. What stays open, each with its
 reason, is listed under "Open work".
 
 The RTL is complete at full size with M = 24 and frozen (specification
 section 7). Every run has a record in `runs/`. The following table lists
-the specification's targets against run r19. `usfd` is one flat level, so
+the specification's targets against run r20. `usfd` is one flat level, so
 its flat timing is the level's own timing.
 
-| Target | Limit | Measured (r19) | State |
+| Target | Limit | Measured (r20) | State |
 |---|---|---|---|
-| Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 125.28 x 250.56 um, aspect 2.000, 31,390 um2; core 123.12 x 246.24 um (`check_floorplan`, sign-off goals) | met |
-| Port buffer to pin | 5 um | worst 3.69 um (`scan_en`), 213 ports with the clock roots (`check_floorplan_final`) | met |
-| Setup, `clk` at SS with OCV | 0 ps | +16.90 ps, after the ECO's threshold swap of 22 cells | met |
-| Hold at FF | 0 ps | +7.83 ps | met |
+| Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 125.28 x 250.56 um, aspect 2.000, 31,390 um2; core 123.12 x 246.24 um with the spare budget (`check_floorplan`, sign-off goals) | met |
+| Port buffer to pin | 5 um | worst 3.70 um (`hrdata[24]`), 213 ports with the clock roots (`check_floorplan_final`) | met |
+| Setup, `clk` at SS with OCV | 0 ps | +12.63 ps, after the ECO's threshold swap of 20 cells | met |
+| Hold at FF | 0 ps | +7.77 ps | met |
 | Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | met |
 | Search cycles a radio block | 50,000 | 37,164 | met |
-| Cells | 96,000 in sign-off | 90,088 synthesized, 89,477 placed (planned size below) | met |
-| Utilization at the floorplan | 53% | 53.28% (`check_util`) | met |
-| SLVT share of cells | 28% | 25.80% (`check_slvt`) | met |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 292.4 ps, 56.2 ps at SS, root gates included (`check_clock`) | met |
-| Clock-pin slew (sign-off) | 60 ps at TT | 58.38 ps, after the ECO widened one `u_mac` leaf to BUFx24 (62.8 ps in r13) | met |
-| Signal slew (sign-off) | 320 ps | no pin over at SS, TT or FF, after the ECO split one `u_regs` net (324.4 ps at FF in r13) | met |
-| Capacitance (sign-off) | Liberty limit | no pin over, after the ECO split one `u_list` net (23.48 fF against 23.04 fF in r13) | met |
-| Idle power against full load | 14% | 10.97% (1.784 of 16.264 mW standard-cell power at TT, final netlist with SPEF, `check_power`) | met |
-| Static IR drop | 2% a rail | 0.65% (4.6 mV), 26.3 mW with 2.5 mW a SRAM | met |
+| Cells | 96,000 in sign-off | 90,088 synthesized, 89,653 placed with 480 spare cells (planned size below) | met |
+| Utilization at the floorplan | 53% | 53.48% with 59.5 um2 of spares (`check_util`, 52.44 to 53.56 allowed) | met |
+| SLVT share of cells | 28% | 25.98%, spares included (208 SLVT spares) (`check_slvt`) | met |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 286.9 ps, 51.1 ps at SS, root gates included (`check_clock`) | met |
+| Clock-pin slew (sign-off) | 60 ps at TT | 50.04 ps | met |
+| Signal slew (sign-off) | 320 ps | no pin over at SS, TT or FF | met |
+| Capacitance (sign-off) | Liberty limit | no pin over | met |
+| Idle power against full load | 14% | 10.96% (1.781 of 16.250 mW standard-cell power at TT, spares included, final netlist with SPEF, `check_power`) | met |
+| Static IR drop | 2% a rail | 0.69% (4.84 mV), 26.3 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.23 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
-| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +749.32 ps at SS, hold +89.87 ps at FF between copies, models within 0.60 ps of the netlists with the sign-off derates at SS, TT and FF (11.29 to 21.80 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
-| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, and every marker of each 10 um seam band repeats one of the edge bands of one copy (44 of 258 rules with markers), none gone, none across a seam, 8.3 min at 2 threads (`check_row_drc`). The streams up to r17 had all 36 bits open at every seam | met |
-| Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops (`scan_shift`) | met |
+| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.24 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +766.87 ps at SS, hold +98.21 ps at FF between copies, models within 0.63 ps of the netlists with the sign-off derates at SS, TT and FF (11.13 to 20.16 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
+| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, by the port wires of the database, and every marker of each 10 um seam band repeats one of the edge bands of one copy (44 of 258 rules with markers), none gone, none across a seam, 10.4 min (`check_row_drc`) | met |
+| Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops, 60 idle spare flip-flops left out (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
 
@@ -88,7 +93,18 @@ sets the three side by side.
 |---|---|---|
 | Requirements' estimate | about 48,000 | M = 32, sum of the unit estimates |
 | Planned size | 90,088 and 4 SRAMs | trial synthesis of the frozen RTL at M = 24 (run r09) |
-| Measured | 90,088 synthesized, 89,477 placed and routed | run r16 |
+| Measured | 90,088 synthesized, 89,653 placed and routed, 480 of them spare cells | run r20 |
+
+## Spare cells and the metal-only ECO drill
+
+Each spare cluster holds two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an
+OAI22x1, an XOR2x1, two BUFx2, a BUFx4f, two SDFHx1 and a tie cell of each
+value, with every input tied low (specification section 6.4). The clusters
+stand at the centres of a 4 x 8 grid of 30.78 um squares, the two under the
+traceback SRAMs left out, and take the Vt of the logic around them. Their
+places are listed in section 8 of the hand-off views document.
+
+DRILL_SUMMARY
 
 ## Open work
 
@@ -104,24 +120,27 @@ sets the three side by side.
   chip that sets a `-cell_check` derate must set it back to 1.0 on the
   macro's instances (`doc/integration.rst` section 3). Nothing at the chip
   enforces this.
-- The port shapes are drawn on their metal by a step after the stream
-  (`flow/usfd/pin_metal.py`), so they lie in the GDS but not as wires of
-  the database. Sign-off accepts added shapes in the top cell, and its DRC
-  and LVS passed on them in r18 and r19.
 - The DRC deck runs on 5 um bands around the seams of the abutted row
   (`check_row_drc`), not on the whole row, and its latch-up rule reaches
   30 um, beyond the bands. The deck marks no gap of 0.05 um between the
   M4 ends of two copies, which only the die areas and the joined bits
   reject.
-- The ECO's router stops once on the same scan-enable pin
-  (`u_list/entries[777]`, DRT-1231) in every run so far (r14 to r17 and r19), so
-  its second attempt costs about 20 minutes more.
+- The cause of the DRT-1231 stop that the timing ECO met in every run
+  from r14 to r19 (a wire end of the main route on a pin at a router worker
+  edge, run d01) is removed before each timing-ECO route. Release 1.1's
+  timing ECO needed no route, so r20 did not exercise it. The metal-only
+  stage has the retry but not that search, and the drill's first route
+  stopped once on DRT-1231 at `u_regs/usf_offset[77]`/SI, whose net the
+  retry then routed anew (run e01).
 - `check_liberty` times the derated setup and hold with the same method as
   the model generator, so it confirms the tables, not the method; the flat
   timing of `check_array` is the independent comparison.
 - Sign-off's SRAM power on the workload (19.13 mW) equals their Liberty
   power (9.13 mW) plus the 2.5 mW a SRAM of its configuration, so the IR
   drop appears to be judged at that sum.
+- The release run r20 judged the lock as not applicable, since its clone
+  had no locked limits beside it. The lock was compared separately on the
+  same clone and in CI.
 
 ## Use
 
@@ -129,12 +148,15 @@ sets the three side by side.
 |---|---|
 | `make place` | Synthesis, floorplan and placement into `build/usfd/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, ECO on the routed database (threshold swaps, resizes and load splits), fill, extraction and GDS |
-| `make eco ECO_RESIZE=0` | The ECO with threshold swaps only, without the resizes and load splits that `flow/usfd/eco_route.tcl` places and routes |
+| `make eco ECO_RESIZE=0` | The ECO with threshold swaps only, without the resizes and load splits that `flow/usfd/eco_route.tcl` places and routes (`TIMING_ECO=0` passes the routed database on unchanged) |
+| `make eco_metal ECO=eco/NAME` | Metal-only ECO with spare cells on `build/usfd/final.odb` into `build/eco_NAME` (specification section 8); `signoff run signoff/usfd_eco_NAME.toml` signs it off |
+| `make test_eco_metal_far`, `test_eco_metal_moved`, `test_eco_metal_compare` | The stage on its bad changes: a spare out of reach, a moved cell, and the cell comparison against the routed database before the timing ECO |
+| `make spare_table RUN=r20` | The spare cluster table of `doc/integration.rst` from the final database of the named run |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
 | `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (4 h 12 min at `NUM_CORES=8` for run r17, with the views one at a time) |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars of the sign-off command |
 | `make test_checks` | Each own check on its bad input, which it must reject |
-| `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer and scan targets |
+| `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer, spare-grid and scan targets |
 | `make check_floorplan_final` | The same on the routed database, clock roots included |
 | `make picture` | The layout picture with its legend from `build/usfd/final.odb` |
 | `make xsim` | Four-state Icarus simulation after reset |
@@ -167,5 +189,6 @@ Verilator, Icarus Verilog 13, OpenROAD, KLayout and Python 3 with NumPy.
 - `doc/vectors.rst`: the format of the model's vector files.
 - `doc/design_review.rst`: the plan review findings and what covers them.
 - `doc/verification.rst`: the bench runs, mutants, coverage, the own checks and what is not yet run.
-- `doc/integration.rst`: the hand-off views, the abstract and its pins, how the timing models are written and their checks, and the figures for placing four copies (clock insertion, resets, power, feed points, abutment).
+- `doc/integration.rst`: the hand-off views, the abstract and its pins, how the timing models are written and their checks, the figures for placing four copies (clock insertion, resets, power, feed points, abutment), and the spare cells and metal-only ECOs.
+- `eco/drill/`: the metal-only ECO drill (function, RTL and bench patches, change file, design file), never released.
 - `runs/`: the table of runs and a record of each run that decided something.
