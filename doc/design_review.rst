@@ -181,7 +181,13 @@ listed in the following table.
      - The floorplan budgets at most one cluster of 1.983 um2 for each of
        the 32 grid squares (63.5 um2, total 16,205.4 um2), and 30 are
        placed (59.5 um2). The tie split leaves ``spare_*`` ties alone.
-     - E1_COVER
+     - Run r20: the floorplan total was 16,205.4 um2 with the spare budget,
+       the core stayed 123.12 x 246.24 um and the die 125.28 x 250.56 um
+       (31,390.2 um2, aspect 2.000), and 30 clusters (480 cells, 59.5 um2)
+       were placed. ``check_floorplan_final`` passed with the spare grid,
+       and the sign-off goals ``die_area_um2`` and ``die_aspect`` passed.
+       The tie split added 130 tie cells, as in run r19, none of them to a
+       spare.
    * - E2
      - The chain stitching finds no clock on a spare flip-flop and stops
        placement. The scan cover of ``check_floorplan`` and the chain trace
@@ -190,7 +196,12 @@ listed in the following table.
      - All three leave out exactly the ``spare_*`` flip-flops whose clock
        pin is on a tie cell. A spare that an ECO clocks counts again and
        must be in a chain.
-     - E2_COVER
+     - ``make place`` and CI pass with the spares (the stitching leaves out
+       60 idle spare flip-flops). In run r20 ``check_floorplan_final`` and
+       ``scan_shift`` passed (8,325 of 8,325 scan flip-flops on 8 chains),
+       and ``test_check_floorplan`` and ``test_scan_shift`` rejected
+       ``spare_flop_clocked.tcl``. Scan shift passed through the chain that
+       holds the drill's spare flip-flop (run e01).
    * - E3
      - A drill flip-flop hung on the nearest leaf, under another root clock
        gate than its register, holds stale values while that gate is
@@ -198,7 +209,9 @@ listed in the following table.
      - Serious
      - The stage connects the clock pin to a leaf under the same root gate
        as the register named, found by tracing the tree.
-     - E3_COVER
+     - Run e01: the drill's spare flip-flop took the leaf of
+       ``u_ctrl/res_valid`` on the free branch, beside which the RTL puts
+       the flag. E3_RESULT
    * - E4
      - The register read through the ``u_regs`` read multiplexer failed by
        15.9 ps before the timing ECO (run r09) and hold at FF has 7.83 ps. A
@@ -211,7 +224,13 @@ listed in the following table.
        sign-off derates before it writes. Clusters hold a BUFx2 pair for
        hold and take SLVT near ``u_regs`` and the bridge. The drill's read
        takes the reserved bit of ``STATUS`` with the most setup slack.
-     - E4_COVER
+     - Run e01: the three nearest spares of each type were tried and the
+       one with the best slack kept. Setup went from +12.63 to E4_SETUP ps
+       at SS (the bit 30 read) and hold from +6.41 to E4_HOLD ps at FF, and
+       the drill's sign-off passed its timing. A first run showed the spare
+       flip-flop's scan input 47.7 ps short of hold when stitched after a
+       flip-flop of another root gate, so the stage now stitches before a
+       flip-flop on the spare's own leaf.
    * - E5
      - The detailed route stopped on DRT-1231 at one scan-enable pin in
        every run from r14 to r19, and finished only through the timing
@@ -224,5 +243,9 @@ listed in the following table.
        the stage keeps the retry. The port wires now reach the die edge in
        the database itself (run p02), so every stream from it, the stage's
        included, holds them.
-     - E5_COVER
+     - Run d01: on the data of run r19 the first timing-ECO route was clean.
+       Run e01: the metal-only stage, which has the retry but not the
+       search of d01, stopped once on DRT-1231 at
+       ``u_regs/usf_offset[77]`` SI, and the retry routed clean.
+       E5_RESULT
 

@@ -413,7 +413,46 @@ rejected in 30.6 minutes: the bar with three markers across seam 2, the
 shifted copy on the die areas and with 36 open bits at seam 2, and
 ``row_open_seam.py`` with 36 open bits at each seam.
 
-7. Open
+7. Metal-only ECO
+=================
+
+``make eco_metal`` (specification section 8) holds every change to the
+release's cells: it writes the master, place and orientation of every
+instance of the start database, compares them after the change is made and
+again on the final database, and stops on any difference. Three bad inputs
+must stop it, and each was run on the release 1.1 database of run r20, as
+listed in the following table.
+
+==========================  ==============================================  ======================================
+Make target                 Bad input                                       Expected stop
+==========================  ==============================================  ======================================
+``test_eco_metal_far``      an XOR spare asked for within 1 um of           ``no free xor spare within 1 um``
+                            ``u_tb1``
+``test_eco_metal_moved``    a change that also moves one flip-flop by one   ``moved ...`` and ``the change adds,
+                            site                                            removes, resizes or moves cells``
+``test_eco_metal_compare``  the release's routed database before its        ``cells differ from the start``
+                            timing ECO against the start cells
+==========================  ==============================================  ======================================
+
+All three stopped as expected. The far case stopped when the change was
+read, the moved case after the spare choice and before any route, and the
+comparison of the routed database found 116,257 cells removed (the filler
+cells that the final stage adds) and 20 resized (the ECO's threshold
+swaps).
+
+The drill (``eco/drill``) adds one flag, ``STATUS.RES_TAKEN``, as a change
+to the specification. Its bench patch, written from that description, adds
+the run ``+test=drill`` and checks the flag in every read of ``STATUS`` of
+the other runs. On the released RTL with the patched bench the drill run
+failed (31 mismatches, the first ``RES_TAKEN expected 1``), as must be; on
+the changed RTL it and every other run passed, with the sign-off bench
+under Verilator. Two broken versions of the changed RTL, the flag set on
+``res_valid`` alone and the flag without reset, were rejected by the drill
+run and then deleted. The drill's design file replaces the second
+``rst_both`` run (seed 10) with the drill run, because the sign-off command
+accepts at most 12 runs.
+
+8. Open
 =======
 
 In run r11 the sign-off command's gate-level simulation passed every bench

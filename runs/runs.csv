@@ -27,3 +27,6 @@ r16_eco_split,2026-12-24,1dfaf43,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,r13
 r17_clean_clone,2026-12-25,b512b0e,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,make signoff NUM_CORES=8 from a fresh clone with an empty build; 4 h 12 min; layout equal to r16 (final netlist identical; no GDS difference on any layer); ECO DRT-1231 once then clean; SIGNOFF PASS 29 passed; all 11 own checks pass; stream leaves the sample bus open in drawn metal at every seam
 r18_release,2026-12-25,094466b,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,r17 build from its ECO database through make final (port shapes drawn on their metal) and views and make signoff NUM_CORES=6; SIGNOFF PASS 29 passed; --release SIGNOFF PASS 29 passed; all 11 own checks pass; check_row_drc 36 of 36 bits joined at each seam and no marker added; then make signoff SIGNOFF_FLAGS=--release of 93f388a on the same build: SIGNOFF PASS 29 passed and 12 own checks pass
 r19_release,2026-12-25,9d45092,signoff,16.90,0.0,7.83,0,0,11491,89477,53.3,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from a fresh clone of the release commit with an empty build; 3 h 21 min; exit 0; SIGNOFF PASS 29 passed with the release bars (release true; nothing not run); all 12 own checks pass (check_row_drc 36/36/36 bits; 0 markers added); layout equal to r18 (final netlist identical; no GDS difference on any layer; views identical); ECO DRT-1231 once then clean
+d01_drt1231,2026-12-25,5e2ebe7,eco,16.90,0.0,8.02,0,0,11491,89477,53.3,r19 databases; ECO route at 3 threads with the worker-edge search: net12114 rerouted from its guides ahead of the first attempt; 0 violations in one attempt (51 min 36 s); r19 needed two
+p02_port_wires,2026-12-25,d4da294,final,16.90,0.0,8.02,0,0,11491,89477,53.3,r19 eco database through make final with flow/usfd/port_wires.tcl; M4 72 and M5 142 port wires to the die edge in the database; GDS equal to r19's with the drawn port shapes; routing check 0 violations; check_row_drc 36/36/36 and check_pins 36/36 pass
+r20_release,2026-12-25,9d9fca6,signoff,12.63,0.0,7.77,0,0,11528,89653,53.48,release 1.1: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from a fresh clone with an empty build; 3 h 5 min; exit 0; 30 spare clusters (480 cells 59.5 um2); SIGNOFF PASS 28 passed with the release bars (lock not applicable in the clone's folder; --only lock PASS on the same clone); all 12 own checks pass; ECO 20 SLVT swaps and no ECO route
