@@ -182,6 +182,7 @@ def power_check(path):
         ("group", r"(Sequential|Combinational|Clock|Macro|Pad|Total) +(\S+) +(\S+) +(\S+) +(\S+) +[\d.]+%"),
         ("shares", r" +[\d.]+% +[\d.]+% +[\d.]+%"),
         ("cells", r"standard-cell power: full load ([\d.]+) mW, idle ([\d.]+) mW"),
+        ("spares", r"spare cells counted in the standard-cell power: (\d+)"),
         ("verdict", r"(PASS|FAIL) power: idle ([\d.]+)% of full load, limit ([\d.]+)%"),
     ])
     verdict, share, limit = single(found, "verdict", path)
