@@ -44,6 +44,14 @@ if {[file exists $pins_file]} {
   }
   close $handle
 }
+# Nets with a wire end on a pin at a worker edge of the router's first
+# pass stop the route on DRT-1231 (run d01), the drill's first route among
+# them (run e01), so they are routed anew as well.
+source $::env(USFD_FLOW)/route_edges.tcl
+dict for {name net} [usfd_edge_nets $block $nets] {
+  dict set nets $name $net
+  puts "eco_metal: wires of $name destroyed, wire end on a pin at a worker edge"
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

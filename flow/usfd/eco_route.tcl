@@ -134,89 +134,16 @@ if {[file exists $pins_file]} {
 }
 
 # Wire ends on a pin at a worker edge
-# The first pass of the router works in boxes of seven gcells from the grid
-# origin, as in the main route, which ended wires at those box edges. Such an
-# end that lies on a pin of its own net ties the pin to the boxes on both
-# sides, and the router stops (DRT-1231) in a box that holds none of the
-# pin's access points: every run from r14 on stopped so at the scan enable
-# of u_list/entries[777]. These nets are routed anew from their guides.
-proc usfd_boxes {coord origin size} {
-  set index [expr {($coord - $origin) / $size}]
-  if {$index > 0 && ($coord - $origin) % $size == 0} { return [list [expr {$index - 1}] $index] }
-  return [list $index]
+# Every run from r14 on stopped on DRT-1231 at the scan enable of
+# u_list/entries[777], whose wire ended on the pin at a worker edge of the
+# router's first pass (run d01). Such nets are routed anew from their guides.
+source $::env(USFD_FLOW)/route_edges.tcl
+set edge_nets [usfd_edge_nets $block $nets]
+dict for {name net} $edge_nets {
+  dict set nets $name $net
+  puts "eco_route: wires of $name destroyed, wire end on a pin at a worker edge"
 }
-
-proc usfd_across_edge {low high origin size} {
-  set boxes [usfd_boxes $low $origin $size]
-  expr {[llength $boxes] > 1 || $boxes ne [usfd_boxes $high $origin $size]}
-}
-
-set grid    [$block getGCellGrid]
-set columns [$grid getGridX]
-set rows    [$grid getGridY]
-set left    [lindex $columns 0]
-set bottom  [lindex $rows 0]
-set width   [expr {7 * ([lindex $columns 1] - $left)}]
-set height  [expr {7 * ([lindex $rows 1] - $bottom)}]
-
-# Macro pins carry no preferred access point, so their own are read.
-set master_access {}
-foreach point [$block getAccessPoints] {
-  if {[$point getMPin] ne "NULL"} { dict lappend master_access [$point getMPin] [$point getPoint] }
-}
-
-set decoder [odb::dbWireDecoder]
-set edge_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
-  set pins {}
-  foreach term [$net getITerms] {
-    set box [$term getBBox]
-    if {![usfd_across_edge [$box xMin] [$box xMax] $left $width] && ![usfd_across_edge [$box yMin] [$box yMax] $bottom $height]} continue
-    set points [lmap point [$term getPrefAccessPoints] { $point getPoint }]
-    if {![llength $points]} {
-      foreach mpin [[$term getMTerm] getMPins] {
-        if {[dict exists $master_access $mpin]} { lappend points {*}[dict get $master_access $mpin] }
-      }
-    }
-    lassign [[$term getInst] getLocation] ox oy
-    set access {}
-    foreach point $points {
-      lassign $point ax ay
-      lappend access [list [usfd_boxes [expr {$ox + $ax}] $left $width] [usfd_boxes [expr {$oy + $ay}] $bottom $height]]
-    }
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName] $access]
-  }
-  if {![llength $pins]} continue
-  $decoder begin [$net getWire]
-  set hit ""
-  while {$hit eq "" && [set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$code != $::odb::dbWireDecoder_POINT_EXT} continue
-    lassign [$decoder getPoint_ext] x y extension
-    if {$extension != 0} continue
-    set end_columns [usfd_boxes $x $left $width]
-    set end_rows    [usfd_boxes $y $bottom $height]
-    if {[llength $end_columns] == 1 && [llength $end_rows] == 1} continue
-    foreach pin $pins {
-      lassign $pin xl yl xh yh name access
-      if {$x < $xl || $x > $xh || $y < $yl || $y > $yh} continue
-      foreach column $end_columns {
-        foreach row $end_rows {
-          set reached 0
-          foreach point $access {
-            if {$column in [lindex $point 0] && $row in [lindex $point 1]} { set reached 1 }
-          }
-          if {!$reached} { set hit "$name at ($x, $y)" }
-        }
-      }
-    }
-  }
-  if {$hit eq ""} continue
-  dict set nets [$net getName] $net
-  incr edge_nets
-  puts "eco_route: wires of [$net getName] destroyed, wire end on $hit at a worker edge"
-}
-puts "eco_route: $edge_nets nets with a wire end on a pin at a worker edge"
+puts "eco_route: [dict size $edge_nets] nets with a wire end on a pin at a worker edge"
 
 dict for {name net} $nets {
   set wire [$net getWire]
