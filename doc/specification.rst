@@ -523,10 +523,12 @@ joins ``scan_en`` and it is stitched between two neighbouring flip-flops of
 the nearest chain of its clock, never between the two stages of a
 synchronizer.
 
-The stage then destroys the wires of the touched nets alone and routes
-them again, with an incremental global route and a detailed route that is
-started again in a new session after a stop on a pin without access point
-(DRT-1231), as the timing ECO of the release is. It times setup at the slow
+The stage then destroys the wires of the touched nets, and of any net
+whose wire ends on one of its pins at a worker edge of the router's first
+pass (run d01), and routes them again, with an incremental global route
+and a detailed route that is started again in a new session after a stop
+on a pin without access point (DRT-1231), as the timing ECO of the release
+is. It times setup at the slow
 corner and hold at the fast corner with extracted parasitics and the
 sign-off derates, and stops on a negative slack before it writes the final
 database. The release's final stage then writes the fill, the extraction,

@@ -127,11 +127,13 @@ DRILL_SUMMARY
   reject.
 - The cause of the DRT-1231 stop that the timing ECO met in every run
   from r14 to r19 (a wire end of the main route on a pin at a router worker
-  edge, run d01) is removed before each timing-ECO route. Release 1.1's
-  timing ECO needed no route, so r20 did not exercise it. The metal-only
-  stage has the retry but not that search, and the drill's first route
-  stopped once on DRT-1231 at `u_regs/usf_offset[77]`/SI, whose net the
-  retry then routed anew (run e01).
+  edge, run d01) is removed before each ECO route. Release 1.1's timing ECO
+  needed no route, so r20 did not exercise it. The drill ran the
+  metal-only stage before the search was added to it, and its first route
+  stopped once on DRT-1231 at `u_regs/usf_offset[77]` SI, whose net the
+  retry routed anew. The search, run afterwards on the drill's database
+  after the change, finds exactly that net, but no route has been run with
+  it in the stage yet (run e01).
 - `check_liberty` times the derated setup and hold with the same method as
   the model generator, so it confirms the tables, not the method; the flat
   timing of `check_array` is the independent comparison.
