@@ -2,7 +2,7 @@
 # eco_metal.mk : metal-only ECO on the signed-off database
 # ---------------------------------------------------------------
 
-.PHONY: eco_metal eco_metal_spares test_eco_metal test_eco_metal_far test_eco_metal_moved \
+.PHONY: eco_metal eco_metal_finish eco_metal_spares test_eco_metal test_eco_metal_far test_eco_metal_moved \
 	test_eco_metal_compare test_eco_metal_case
 
 # ---------------------------------------------------------------
@@ -77,6 +77,12 @@ eco_metal:
 	done; \
 	[ $$status = 0 ] && [ -f $(ECO_RESULTS)/5_2_eco_route.odb ] || { echo "eco_metal: no route after five attempts"; exit 1; }
 	cp $(ECO_RESULTS)/5_2_eco_route.odb $(ECO_BUILD)/eco.odb
+	$(MAKE) --no-print-directory eco_metal_finish ECO=$(ECO)
+
+# The steps after the route, which also restart a stage whose route
+# database stands in the ECO's build.
+eco_metal_finish:
+	@test -f $(ECO_BUILD)/eco.odb || { echo "eco_metal: no routed database $(ECO_BUILD)/eco.odb"; exit 1; }
 
 	# Timing with extraction, before the final database is written
 	$(ECO_ENV) $(call eco_orfs,$(ECO_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_metal_timing.tcl \
