@@ -41,6 +41,18 @@ eco_spare status_sel  nor  {u_regs/_14891_}
 eco_spare rdata_or_n  aoi  {u_bridge/_542_}
 eco_spare rdata_or    inv  {u_bridge/_542_}
 
+# Flag to the bridge
+# The flag crosses the block from the result register to the bridge, about
+# 220 um, which the flip-flop's own output drove at 456 ps edges against
+# the 320 ps limit. Two BUFx4f spares repeat it, one beside the flip-flop
+# and one beside the decode in the middle.
+eco_spare flag_north  drive {u_ctrl/res_valid$_SDFFE_PP0P_}
+eco_spare flag_middle drive {u_regs/_14891_}
+eco_connect flag_north/A  flag/QN
+eco_drive   flag_north/Y  drill_res_taken_north
+eco_connect flag_middle/A flag_north/Y
+eco_drive   flag_middle/Y drill_res_taken_south
+
 # Address 0x008 from the page and word decodes
 eco_connect status_sel/A {u_regs/_15632_/Y}
 eco_connect status_sel/B {u_regs/_14891_/Y}
@@ -54,7 +66,7 @@ eco_drive   status_sel/Y drill_status_sel
 eco_connect rdata_or_n/A1 {u_bridge/_542_/A2}
 eco_connect rdata_or_n/A2 {u_bridge/_542_/A2}
 eco_connect rdata_or_n/B1 status_sel/Y
-eco_connect rdata_or_n/B2 flag/QN
+eco_connect rdata_or_n/B2 flag_middle/Y
 eco_drive   rdata_or_n/Y  drill_rdata30_n
 eco_connect rdata_or/A    rdata_or_n/Y
 eco_drive   rdata_or/Y    drill_rdata30

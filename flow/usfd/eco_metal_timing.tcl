@@ -37,4 +37,13 @@ foreach kind {setup hold} {
   if {[dict get $through $kind] ne "" && [dict get $through $kind] < 0} { set failed 1 }
 }
 if {$failed} { error "eco_metal: negative slack after the change" }
+
+# Slew and capacitance
+# A spare of small drive on a long new net breaks the Liberty limits
+# that sign-off holds (the drill's flag at 456 ps against 320 ps).
+report_check_types -max_slew -max_capacitance -violators
+set slews [sta::max_slew_violation_count]
+set caps  [sta::max_capacitance_violation_count]
+puts "eco_metal: after the change, $slews slew and $caps capacitance violations"
+if {$slews || $caps} { error "eco_metal: slew or capacitance over the limit after the change" }
 puts "eco_metal: timing met after the change"
