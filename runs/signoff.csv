@@ -20,3 +20,24 @@ usfd,setup_slack_ns,0.016899
 usfd,synth_cells,90088
 usfd,timed_endpoints,42669
 usfd,wire_length_um,574664
+usfd_eco_drill,bench_block_cycles,37164
+usfd_eco_drill,bench_burst_cycles,9291
+usfd_eco_drill,bench_busy_cycles,9621
+usfd_eco_drill,bench_idle_end_ns,126686
+usfd_eco_drill,bench_idle_start_ns,124686
+usfd_eco_drill,bench_load_end_ns,46911
+usfd_eco_drill,bench_load_start_ns,35347
+usfd_eco_drill,cell_area_um2,11528.4
+usfd_eco_drill,core_area_um2,30317.1
+usfd_eco_drill,die_area_um2,31390.2
+usfd_eco_drill,die_aspect,2
+usfd_eco_drill,excepted_endpoints,502
+usfd_eco_drill,exceptions,13
+usfd_eco_drill,hold_slack_ns,0.008245
+usfd_eco_drill,max_delays_ns,1.25
+usfd_eco_drill,period_ns,1.25
+usfd_eco_drill,power_mw,26.3014
+usfd_eco_drill,setup_slack_ns,0.002896
+usfd_eco_drill,synth_cells,89905
+usfd_eco_drill,timed_endpoints,42674
+usfd_eco_drill,wire_length_um,570230

@@ -104,7 +104,21 @@ stand at the centres of a 4 x 8 grid of 30.78 um squares, the two under the
 traceback SRAMs left out, and take the Vt of the logic around them. Their
 places are listed in section 8 of the hand-off views document.
 
-DRILL_SUMMARY
+The metal-only ECO stage is proved on a drill that is never released (run
+e01, `eco/drill`): a sticky flag `STATUS.RES_TAKEN` in bit 30, set by the
+first result word taken at the result port and cleared by a compute reset.
+It takes six spare gates, two spare BUFx4f that repeat the flag across the
+block and one spare flip-flop, from five clusters 7.0 to 23.8 um from the
+logic that they join, and moves one pin of the read path. `make eco_metal
+ECO=eco/drill` started from the routed database of r20 and routed 24 nets
+again in one attempt. It met timing at +2.90 ps of setup (the bit 30 read)
+and +6.83 ps of hold, against +12.63 and +6.41 ps before, with no slew or
+capacitance over its limit and cells added, removed, resized and moved all
+0. DRILL_SIGNOFF Scan shift passed all eight chains with the used spare
+flip-flop on chain 3 (1,178 flip-flops), and `check_clock` (292.0 ps,
+55.0 ps), `check_pins` (36 of 36, the abstract the same file as the release's) and `check_row_drc` (36 of 36 bits at
+every seam) passed on the drill's build. Four earlier drill runs found
+four faults of the stage, each fixed (run e01).
 
 ## Open work
 
@@ -128,12 +142,12 @@ DRILL_SUMMARY
 - The cause of the DRT-1231 stop that the timing ECO met in every run
   from r14 to r19 (a wire end of the main route on a pin at a router worker
   edge, run d01) is removed before each ECO route. Release 1.1's timing ECO
-  needed no route, so r20 did not exercise it. The drill ran the
-  metal-only stage before the search was added to it, and its first route
-  stopped once on DRT-1231 at `u_regs/usf_offset[77]` SI, whose net the
-  retry routed anew. The search, run afterwards on the drill's database
-  after the change, finds exactly that net, but no route has been run with
-  it in the stage yet (run e01).
+  needed no route, so r20 did not exercise it there. In the metal-only
+  stage the search found the one such net of the drill, whose first route
+  had stopped on DRT-1231 in two earlier drill runs, and the route then
+  finished in one attempt (run e01).
+- The metal-only stage cannot repair timing. The drill's bit 30 read kept
+  +2.90 ps of setup, so a late fix on the read path has little room.
 - `check_liberty` times the derated setup and hold with the same method as
   the model generator, so it confirms the tables, not the method; the flat
   timing of `check_array` is the independent comparison.
@@ -152,10 +166,11 @@ DRILL_SUMMARY
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, ECO on the routed database (threshold swaps, resizes and load splits), fill, extraction and GDS |
 | `make eco ECO_RESIZE=0` | The ECO with threshold swaps only, without the resizes and load splits that `flow/usfd/eco_route.tcl` places and routes (`TIMING_ECO=0` passes the routed database on unchanged) |
 | `make eco_metal ECO=eco/NAME` | Metal-only ECO with spare cells on `build/usfd/final.odb` into `build/eco_NAME` (specification section 8); `signoff run signoff/usfd_eco_NAME.toml` signs it off |
+| `make eco_metal_finish ECO=eco/NAME` | The stage's steps after the route (timing, fill, extraction, stream, cell comparison, views), from `build/eco_NAME/eco.odb` |
 | `make test_eco_metal_far`, `test_eco_metal_moved`, `test_eco_metal_compare` | The stage on its bad changes: a spare out of reach, a moved cell, and the cell comparison against the routed database before the timing ECO |
 | `make spare_table RUN=r20` | The spare cluster table of `doc/integration.rst` from the final database of the named run |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
-| `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (4 h 12 min at `NUM_CORES=8` for run r17, with the views one at a time) |
+| `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (3 h 5 min at `NUM_CORES=8` for run r20) |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars of the sign-off command |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer, spare-grid and scan targets |
