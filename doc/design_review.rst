@@ -211,7 +211,10 @@ listed in the following table.
        as the register named, found by tracing the tree.
      - Run e01: the drill's spare flip-flop took the leaf of
        ``u_ctrl/res_valid`` on the free branch, beside which the RTL puts
-       the flag. E3_RESULT
+       the flag. The drill's sign-off passed ``equiv`` against the synthesis of
+       the changed RTL, its gate-level simulation ran the patched bench on
+       the drill's netlist, and ``check_clock`` passed on its build
+       (292.0 ps, 55.0 ps).
    * - E4
      - The register read through the ``u_regs`` read multiplexer failed by
        15.9 ps before the timing ECO (run r09) and hold at FF has 7.83 ps. A
@@ -225,9 +228,12 @@ listed in the following table.
        hold and take SLVT near ``u_regs`` and the bridge. The drill's read
        takes the reserved bit of ``STATUS`` with the most setup slack.
      - Run e01: the three nearest spares of each type were tried and the
-       one with the best slack kept. Setup went from +12.63 to E4_SETUP ps
-       at SS (the bit 30 read) and hold from +6.41 to E4_HOLD ps at FF, and
-       the drill's sign-off passed its timing. A first run showed the spare
+       one with the best slack kept. Setup went from +12.63 to +2.90 ps
+       at SS (the bit 30 read) and hold from +6.41 to +6.83 ps at FF, and
+       the drill's sign-off passed its timing (+2.90 ps, +8.25 ps). An
+       earlier drill run broke the slew limit on the flag's long net, so
+       the stage now also stops on slew and capacitance, and the change
+       repeats the flag with two spare BUFx4f. A first run showed the spare
        flip-flop's scan input 47.7 ps short of hold when stitched after a
        flip-flop of another root gate, so the stage now stitches before a
        flip-flop on the spare's own leaf.
@@ -244,8 +250,10 @@ listed in the following table.
        the database itself (run p02), so every stream from it, the stage's
        included, holds them.
      - Run d01: on the data of run r19 the first timing-ECO route was clean.
-       Run e01: the metal-only stage, which has the retry but not the
-       search of d01, stopped once on DRT-1231 at
-       ``u_regs/usf_offset[77]`` SI, and the retry routed clean.
-       E5_RESULT
+       Run e01: two drill runs without the search stopped their first
+       route on DRT-1231 at ``u_regs/usf_offset[77]`` SI and the retry
+       routed clean. With the search, which found that net, the route
+       finished in one attempt. ``check_pins`` (36 of 36) and
+       ``check_row_drc`` (36 of 36 bits at every seam, no marker added)
+       passed on the drill's build.
 

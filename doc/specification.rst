@@ -272,17 +272,17 @@ The core is a rectangle twice as tall as wide, with the long edges west and
 east, sized for 53% utilization at the floorplan. The following table derives
 it from the synthesis of the frozen RTL at M = 24 (run r09).
 
-=======================================  ===========
-Item                                     Area (um2)
-=======================================  ===========
-Standard cells after synthesis           10,912.0
-Scan flip-flops over plain ones          606.9
+========================================  ==========
+Item                                      Area (um2)
+========================================  ==========
+Standard cells after synthesis            10,912.0
+Scan flip-flops over plain ones           606.9
 Spare clusters (32 x 1.983, section 6.4)  63.5
-SRAMs (2 x 702.2 + 2 x 1,556.1)          4,516.7
-Tap cells                                106.4
-Total                                    16,205.4
-Core at 53% (16,205.4 / 0.53)            30,576.2
-=======================================  ===========
+SRAMs (2 x 702.2 + 2 x 1,556.1)           4,516.7
+Tap cells                                 106.4
+Total                                     16,205.4
+Core at 53% (16,205.4 / 0.53)             30,576.2
+========================================  ==========
 
 With the height twice the width, the width is sqrt(30,576.2 / 2) = 123.64 um,
 which ``flow/usfd/floorplan.tcl`` rounds to 123.12 um on the placement grid

@@ -114,7 +114,10 @@ ECO=eco/drill` started from the routed database of r20 and routed 24 nets
 again in one attempt. It met timing at +2.90 ps of setup (the bit 30 read)
 and +6.83 ps of hold, against +12.63 and +6.41 ps before, with no slew or
 capacitance over its limit and cells added, removed, resized and moved all
-0. DRILL_SIGNOFF Scan shift passed all eight chains with the used spare
+0. `signoff run signoff/usfd_eco_drill.toml` gave SIGNOFF PASS (29
+passed, with `frozen` on the release's base layers, pins and outline, and
+`equiv` against the synthesis of the changed RTL), and its gate-level
+simulation ran the patched bench on the drill's netlist. Scan shift passed all eight chains with the used spare
 flip-flop on chain 3 (1,178 flip-flops), and `check_clock` (292.0 ps,
 55.0 ps), `check_pins` (36 of 36, the abstract the same file as the release's) and `check_row_drc` (36 of 36 bits at
 every seam) passed on the drill's build. Four earlier drill runs found
