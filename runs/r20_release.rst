@@ -16,10 +16,12 @@ It started at 14:41:43 UTC and ended at 17:46:21 UTC with exit status
 continuous-integration script shared the machine, and a metal-only ECO
 session of about 30 GB ran beside it until 15:23, so the detailed route
 was held back for 5 minutes until that session ended. The commits after
-9d9fca6 add the metal-only ECO stage, the drill and the documents, and
-change no input of the release's stages except ``flow/usfd/port_wires.tcl``,
-which also accepts a database whose port wires reach the die edge already
-(the stage's own case), and gives the same wires on a routed database.
+9d9fca6 add the metal-only ECO stage, the drill and the documents. Of the
+release's stages they change only ``flow/usfd/port_wires.tcl``, which also
+accepts a database whose port wires reach the die edge already (the
+stage's own case), and the timing ECO's worker-edge search, which moved
+into ``flow/usfd/route_edges.tcl`` for both ECOs. A rebuild from a later
+commit runs the ECO and final stages again, and that was not done.
 
 Build
 =====

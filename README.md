@@ -33,9 +33,12 @@ unrun, `signoff/pending` empty), and all 12 own checks passed. The lock was
 not applicable in that run, because the clone's folder had no locked limits
 beside it, and `signoff run --only lock` on the same clone passed once
 they were reachable. The later commits add the metal-only ECO stage, the
-drill and the documents, and change no input of the release's layout
-stages except a check in `flow/usfd/port_wires.tcl` that accepts a
-database whose port wires reach the die edge already.
+drill and the documents. Of the release's layout stages they change only
+`flow/usfd/port_wires.tcl`, which also accepts a database whose port wires
+reach the die edge already, and the timing ECO's worker-edge search, moved
+into `flow/usfd/route_edges.tcl` for both ECOs. A rebuild from a later
+commit therefore runs the ECO and final stages again, which was not done
+here.
 
 The releases are listed in the following table.
 
