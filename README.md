@@ -152,6 +152,12 @@ four faults of the stage, each fixed (run e01).
   stage the search found the one such net of the drill, whose first route
   had stopped on DRT-1231 in two earlier drill runs, and the route then
   finished in one attempt (run e01).
+- The ECO and final stages of a later commit differ from those of the
+  release commit (`flow/usfd/route_edges.tcl` holds the timing ECO's
+  search now, and `flow/usfd/port_wires.tcl` accepts wires at the edge),
+  and a rebuild of release 1.1 from a later commit was not run. The
+  stage's legal test change (`make test_eco_metal_case`) was not run on
+  the release 1.1 database; the drill stands in for it.
 - The metal-only stage cannot repair timing. The drill's bit 30 read kept
   +2.90 ps of setup, so a late fix on the read path has little room.
 - `check_liberty` times the derated setup and hold with the same method as
