@@ -211,6 +211,7 @@ module usfd #(
   usfd_sample_if u_sample_if (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .smp_in      (smp_in),
     .smp_out     (smp_out),
     .cfg_enable  (cfg_enable),
@@ -291,6 +292,7 @@ module usfd #(
   usfd_bm #(.M(M)) u_bm (
     .clk            (search_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cfg_mod        (cfg_mod),
     .cfg_bm_shift   (cfg_bm_shift),
     .chan_i         (chan_i),
@@ -312,6 +314,7 @@ module usfd #(
   usfd_list #(.M(M)) u_list (
     .clk        (search_clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .clear      (list_clear),
     .cand_valid (cand_valid),
     .cand       (cand),
@@ -383,6 +386,7 @@ module usfd #(
   usfd_traceback #(.M(M)) u_traceback (
     .clk            (trace_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .start          (trace_start),
     .span_len       (span_len),
     .list_done      (tb_wr_en),
@@ -400,6 +404,7 @@ module usfd #(
   usfd_corr u_corr (
     .clk         (trace_clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .start       (corr_start),
     .burst_index (cmd_index),
     .soft_value  (soft_values),
@@ -469,6 +474,7 @@ module usfd #(
   usfd_ctrl u_ctrl (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .full_valid    (full_valid),
     .take          (take),
     .release_buf   (release_buf),
@@ -517,6 +523,7 @@ module usfd #(
   usfd_bridge u_bridge (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .req       (req),
     .req_addr  (req_addr),
     .req_write (req_write),
@@ -535,6 +542,7 @@ module usfd #(
   usfd_ahb u_ahb (
     .hclk        (hclk),
     .hrst        (hrst),
+    .scan_en     (scan_en),
     .hsel        (hsel),
     .haddr       (haddr),
     .htrans      (htrans),

@@ -4,6 +4,7 @@
 module usfd_ahb (
   input  logic        hclk,
   input  logic        hrst,
+  input  logic        scan_en,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -111,7 +112,18 @@ module usfd_ahb (
   // ---------------------------------------------------------------
   // No reset here: the compute side may still sample these after a fabric
   // reset, so they change only on a new transfer.
-  always_ff @(posedge hclk) begin
+  // The held access and the read data load in single cycles of a transfer,
+  // so they run on a gate of their own.
+  logic held_clk;
+
+  usfd_clock_gate u_gate_held (
+    .clk         (hclk),
+    .enable      (accept | raise | answer | hrst),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (accept && !hrst) begin
       req_addr  <= haddr[11:2];
       req_write <= hwrite;

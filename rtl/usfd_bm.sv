@@ -8,6 +8,7 @@ module usfd_bm #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [1:0]           cfg_mod,
   input  logic [3:0]           cfg_bm_shift,
   input  logic [4:0][11:0]     chan_i,
@@ -141,8 +142,20 @@ module usfd_bm #(
   // can read the final list of the last stage too. A copy of stage_done
   // loads it, to keep 39 x M enables off the net that starts the next stage.
   logic store_done;
+  logic store_clk;
 
-  always_ff @(posedge clk) begin
+  // Store clock gate
+  // The store and the stage registers hold for all but two cycles of a
+  // stage, so they run on a gate of their own. Reset opens it, as for
+  // every gate of the block.
+  usfd_clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (stage_start | store_done | rst),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (stage_start | store_done) begin
       store_valid  <= list_valid;
       store_metric <= list_metric;
@@ -157,7 +170,7 @@ module usfd_bm #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     if (stage_start) begin
       if (first_stage) begin
         offset <= '0;

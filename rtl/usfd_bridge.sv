@@ -4,6 +4,7 @@
 module usfd_bridge (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic [9:0]  req_addr,
@@ -77,8 +78,18 @@ module usfd_bridge (
   // Held access and response
   // ---------------------------------------------------------------
   // The fabric side samples the response only while ack is high, so these
-  // registers need no reset.
-  always_ff @(posedge clk) begin
+  // registers need no reset. They load in three cycles of an access and run
+  // on a gate of their own.
+  logic held_clk;
+
+  usfd_clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (issue | reg_req | response_q | rst),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (issue) begin
       reg_addr  <= req_addr;
       reg_write <= req_write;

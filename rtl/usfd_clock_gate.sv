@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------
-// usfd_clock_gate.sv : root clock gate on the ASAP7 ICG cell
+// usfd_clock_gate.sv : clock gate on the ASAP7 ICG cell
 // ---------------------------------------------------------------
 module usfd_clock_gate (
   input  logic clk,

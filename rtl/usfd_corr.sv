@@ -4,6 +4,7 @@
 module usfd_corr (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             start,
   input  logic [1:0]       burst_index,
@@ -83,8 +84,27 @@ module usfd_corr (
     end
   end
 
+  // Sums, results and the decision each load in a few cycles of a burst,
+  // so each set runs on a gate of its own.
+  logic sum_clk;
+  logic corr_clk;
+
+  usfd_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (start | term_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  usfd_clock_gate u_gate_corr (
+    .clk         (clk),
+    .enable      (sum_last | rst),
+    .test_enable (scan_en),
+    .gclk        (corr_clk)
+  );
+
   // Index 0 restarts the radio block.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int c = 0; c < 8; c++) begin
       if (start) begin
         sum[c] <= (burst_index == 2'd0) ? '0 : carried[c];
@@ -102,7 +122,7 @@ module usfd_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge corr_clk) begin
     if (rst) begin
       corr <= '0;
     end else if (sum_last) begin
@@ -123,6 +143,15 @@ module usfd_corr (
 
   assign value = corr[candidate];
 
+  logic decision_clk;
+
+  usfd_clock_gate u_gate_decision (
+    .clk         (clk),
+    .enable      (scanning | margin_load | rst),
+    .test_enable (scan_en),
+    .gclk        (decision_clk)
+  );
+
   // The lowest codeword keeps a tie because only a larger value replaces it.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,7 +171,7 @@ module usfd_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (scanning) begin
       if (candidate == 3'd0) begin
         best <= value;
@@ -158,7 +187,7 @@ module usfd_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (rst) begin
       dec_usf <= '0;
       dec_margin <= '0;

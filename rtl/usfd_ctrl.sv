@@ -4,6 +4,7 @@
 module usfd_ctrl (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Burst buffers
   input  logic        full_valid,
@@ -222,16 +223,32 @@ module usfd_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
-      res_data  <= '0;
-      block_q   <= '0;
     end else begin
       if (decide_write) begin
         res_valid <= 1'b1;
-        res_data  <= {block_q, dec_usf, dec_margin};
-        block_q   <= block_q + 5'd1;
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
+    end
+  end
+
+  // The result word loads once a radio block, so it runs on a gate.
+  logic result_clk;
+
+  usfd_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (decide_write | rst),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
+      res_data <= '0;
+      block_q  <= '0;
+    end else if (decide_write) begin
+      res_data <= {block_q, dec_usf, dec_margin};
+      block_q  <= block_q + 5'd1;
     end
   end
 

@@ -8,6 +8,7 @@ module usfd_list #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 clear,
   input  logic                 cand_valid,
   input  logic [3:0][EW-1:0]   cand,
@@ -85,8 +86,19 @@ module usfd_list #(
   // ---------------------------------------------------------------
   // List registers
   // ---------------------------------------------------------------
+  // The list holds in every cycle without a candidate, so it runs on a
+  // gate of its own.
+  logic list_clk;
+
+  usfd_clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (cand_valid | clear | rst),
+    .test_enable (scan_en),
+    .gclk        (list_clk)
+  );
+
   // An invalid entry must read as zero, so clear and reset zero every field.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (rst || clear) begin
       entries <= '0;
     end else begin

@@ -4,6 +4,7 @@
 module usfd_sample_if (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic [35:0]      smp_in,
   output logic [35:0]      smp_out,
@@ -163,7 +164,18 @@ module usfd_sample_if (
   // ---------------------------------------------------------------
   // Packing, two samples a word
   // ---------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // The packing registers load only on samples of the own stream, so they
+  // run on a gate that stays shut while other streams hold the bus.
+  logic pack_clk;
+
+  usfd_clock_gate u_gate_pack (
+    .clk         (clk),
+    .enable      (burst_start | (taken & open) | rst),
+    .test_enable (scan_en),
+    .gclk        (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
     if (burst_start) begin
       last_word <= cfg_words;
       word_addr <= '0;
@@ -183,7 +195,7 @@ module usfd_sample_if (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clk) begin
     if (store_odd) begin
       wr_buf <= fill_buf;
       wr_addr <= word_addr;

@@ -6,6 +6,7 @@ module usfd_traceback #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  start,
   input  logic [5:0]            span_len,
@@ -287,8 +288,16 @@ module usfd_traceback #(
   // last burst's values until this burst is traced.
   logic [15:0][15:0] work_even;
   logic [15:0][15:0] work_odd;
+  logic              work_clk;
 
-  always_ff @(posedge clk) begin
+  usfd_clock_gate u_gate_work (
+    .clk         (clk),
+    .enable      (lane_write[0] | lane_write[1] | rst),
+    .test_enable (scan_en),
+    .gclk        (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (lane_write[0]) begin
       work_even[d_pair] <= lane_value[0];
     end
@@ -318,7 +327,16 @@ module usfd_traceback #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic soft_clk;
+
+  usfd_clock_gate u_gate_soft (
+    .clk         (clk),
+    .enable      (copy | rst),
+    .test_enable (scan_en),
+    .gclk        (soft_clk)
+  );
+
+  always_ff @(posedge soft_clk) begin
     if (rst) begin
       soft_value <= '0;
     end else if (copy) begin

@@ -19,7 +19,6 @@ set ::eco_spare_cells {
   oai    {oai  OAI22x1}  xor   {xor  XOR2x1}  buf  {buf  BUFx2}   drive {drive BUFx4f}
   sdf    {sdf  SDFHx1}   tiehi {tiehi TIEHIx1} tielo {tielo TIELOx1}
 }
-set ::eco_root_gates {u_gate_mac u_gate_search u_gate_trace u_gate_regs}
 
 # ---------------------------------------------------------------
 # Names
@@ -225,17 +224,18 @@ proc eco_driver {net} {
   return NULL
 }
 
-# Root of a clock pin: the first root gate above it, else the clock port
-proc eco_clock_root {net} {
+# Root of a clock pin: the first clock gate above it, else the clock port.
+# A fine gate below a root gate is a root of its own, because its registers
+# see only the edges that its enable passes. With through set, the walk
+# passes every gate and ends at the port.
+proc eco_clock_root {net {through 0}} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver [eco_driver $net]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    foreach gate $::eco_root_gates {
-      if {[string match $gate/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} { return $gate }
-    }
     if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {!$through} { return [regsub {/u_icg$} [$inst getName] {}] }
       set net [[$inst findITerm CLK] getNet]
       continue
     }
@@ -329,15 +329,13 @@ proc eco_clock {label register} {
   # then takes over the hold buffers of the link on its scan input and
   # shifts into a flip-flop of its own clock arrival, since the stage can
   # add no hold buffer.
-  set domain [eco_clock_root [[[eco_inst $register] findITerm CLK] getNet]]
-  set port [expr {$domain eq "hclk" ? "hclk" : "clk"}]
+  set port [eco_clock_root [[[eco_inst $register] findITerm CLK] getNet] 1]
   set leaf_net [lindex $best 1]
   set link ""
   foreach pair [eco_chain_pairs] {
     lassign $pair first second net
     if {[regexp {/meta\$$} [$first getName]]} continue
-    set first_root [eco_clock_root [[$first findITerm CLK] getNet]]
-    if {($first_root eq "hclk") != ($port eq "hclk")} continue
+    if {[eco_clock_root [[$first findITerm CLK] getNet] 1] ne $port} continue
     set shared [expr {[[$second findITerm CLK] getNet] eq $leaf_net ? 0 : 1}]
     set distance [expr {[eco_distance $where [eco_center $first]] + [eco_distance $where [eco_center $second]]}]
     if {$link eq "" || $shared < [lindex $link 0] || ($shared == [lindex $link 0] && $distance < [lindex $link 1])} {

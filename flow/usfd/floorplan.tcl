@@ -52,6 +52,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set rows  [expr {int(2.0 * $width / 0.27)}]
   set tap_total [expr {$rows * (floor($width / 50.0) + 2) * $tap_area}]
 }
+if {abs($width - $usfd::frozen_width) > 1e-6} {
+  puts [format "usfd outline: computed core width %.3f um, frozen width %.3f um kept" $width $usfd::frozen_width]
+  set width $usfd::frozen_width
+}
 set height [expr {2.0 * $width}]
 
 # The traceback SRAMs share the north edge with a channel in front of each.

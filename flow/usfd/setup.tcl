@@ -16,6 +16,10 @@ namespace eval usfd {
   # Core widths step by 1.08 um and heights by 2.16 um, so that every core
   # corner lies on the row (0.27), site (0.054) and M4 track (0.048) grids.
   variable width_step  1.08
+  # Core width frozen with the outline at release 1.0. The width computed
+  # from the synthesized area is still reported, and check_util judges the
+  # utilization against the frozen core.
+  variable frozen_width 123.12
 
   # Macros
   variable band         16.0
