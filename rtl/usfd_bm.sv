@@ -9,6 +9,8 @@ module usfd_bm #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic                 free_clk,
+  input  logic                 root_enable,
   input  logic [1:0]           cfg_mod,
   input  logic [3:0]           cfg_bm_shift,
   input  logic [4:0][11:0]     chan_i,
@@ -147,10 +149,12 @@ module usfd_bm #(
   // Store clock gate
   // The store and the stage registers hold for all but two cycles of a
   // stage, so they run on a gate of their own. Reset opens it, as for
-  // every gate of the block.
+  // every gate of the block. The gate takes the free clock and the root
+  // gate's enable, which passes the same edges as a gate below the root
+  // gate and keeps the second gate delay out of the clock tree.
   usfd_clock_gate u_gate_store (
-    .clk         (clk),
-    .enable      (stage_start | store_done | rst),
+    .clk         (free_clk),
+    .enable      (root_enable & (stage_start | store_done | rst)),
     .test_enable (scan_en),
     .gclk        (store_clk)
   );

@@ -5,6 +5,8 @@ module usfd_corr (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
+  input  logic             free_clk,
+  input  logic             root_enable,
 
   input  logic             start,
   input  logic [1:0]       burst_index,
@@ -85,20 +87,21 @@ module usfd_corr (
   end
 
   // Sums, results and the decision each load in a few cycles of a burst,
-  // so each set runs on a gate of its own.
+  // so each set runs on a gate of its own, on the free clock under the
+  // root gate's enable.
   logic sum_clk;
   logic corr_clk;
 
   usfd_clock_gate u_gate_sum (
-    .clk         (clk),
-    .enable      (start | term_valid | rst),
+    .clk         (free_clk),
+    .enable      (root_enable & (start | term_valid | rst)),
     .test_enable (scan_en),
     .gclk        (sum_clk)
   );
 
   usfd_clock_gate u_gate_corr (
-    .clk         (clk),
-    .enable      (sum_last | rst),
+    .clk         (free_clk),
+    .enable      (root_enable & (sum_last | rst)),
     .test_enable (scan_en),
     .gclk        (corr_clk)
   );
@@ -146,8 +149,8 @@ module usfd_corr (
   logic decision_clk;
 
   usfd_clock_gate u_gate_decision (
-    .clk         (clk),
-    .enable      (scanning | margin_load | rst),
+    .clk         (free_clk),
+    .enable      (root_enable & (scanning | margin_load | rst)),
     .test_enable (scan_en),
     .gclk        (decision_clk)
   );

@@ -9,6 +9,8 @@ module usfd_list #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic                 free_clk,
+  input  logic                 root_enable,
   input  logic                 clear,
   input  logic                 cand_valid,
   input  logic [3:0][EW-1:0]   cand,
@@ -87,12 +89,12 @@ module usfd_list #(
   // List registers
   // ---------------------------------------------------------------
   // The list holds in every cycle without a candidate, so it runs on a
-  // gate of its own.
+  // gate of its own, on the free clock under the root gate's enable.
   logic list_clk;
 
   usfd_clock_gate u_gate_list (
-    .clk         (clk),
-    .enable      (cand_valid | clear | rst),
+    .clk         (free_clk),
+    .enable      (root_enable & (cand_valid | clear | rst)),
     .test_enable (scan_en),
     .gclk        (list_clk)
   );

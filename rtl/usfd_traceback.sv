@@ -7,6 +7,8 @@ module usfd_traceback #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
+  input  logic                  free_clk,
+  input  logic                  root_enable,
 
   input  logic                  start,
   input  logic [5:0]            span_len,
@@ -290,9 +292,12 @@ module usfd_traceback #(
   logic [15:0][15:0] work_odd;
   logic              work_clk;
 
+  // The working and soft-value registers load in few cycles of a burst.
+  // Their gates take the free clock under the root gate's enable.
+
   usfd_clock_gate u_gate_work (
-    .clk         (clk),
-    .enable      (lane_write[0] | lane_write[1] | rst),
+    .clk         (free_clk),
+    .enable      (root_enable & (lane_write[0] | lane_write[1] | rst)),
     .test_enable (scan_en),
     .gclk        (work_clk)
   );
@@ -330,8 +335,8 @@ module usfd_traceback #(
   logic soft_clk;
 
   usfd_clock_gate u_gate_soft (
-    .clk         (clk),
-    .enable      (copy | rst),
+    .clk         (free_clk),
+    .enable      (root_enable & (copy | rst)),
     .test_enable (scan_en),
     .gclk        (soft_clk)
   );
