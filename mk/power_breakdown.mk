@@ -24,7 +24,8 @@ power_breakdown:
 	USFD_DB=$(BREAKDOWN_DB) $(BREAKDOWN_INPUTS) USFD_OUT=$(BREAKDOWN)/power \
 		$(OPENROAD_CHECK) scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN)/power.log
 
-# Each case reads both windows in full, about 5 minutes.
+# Each case stops in the load window after its dump is read, in about
+# 4.5 minutes.
 test_power_breakdown:
 	$(call reject,power_breakdown,tests/cases/power_breakdown_nan_row.tcl,$(BREAKDOWN)/power_nan_row.log,^FAIL power_breakdown: unparsed power line 'Clock,$(BREAKDOWN_DB),$(BREAKDOWN_INPUTS) USFD_OUT=$(BREAKDOWN)/power_nan_row)
 	$(call reject,power_breakdown,tests/cases/power_breakdown_lost_cell.tcl,$(BREAKDOWN)/power_lost_cell.log,^FAIL power_breakdown: Clock .* instances sum to,$(BREAKDOWN_DB),$(BREAKDOWN_INPUTS) USFD_OUT=$(BREAKDOWN)/power_lost_cell)

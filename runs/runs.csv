@@ -31,3 +31,4 @@ d01_drt1231,2026-12-25,5e2ebe7,eco,16.90,0.0,8.02,0,0,11491,89477,53.3,r19 datab
 p02_port_wires,2026-12-25,d4da294,final,16.90,0.0,8.02,0,0,11491,89477,53.3,r19 eco database through make final with flow/usfd/port_wires.tcl; M4 72 and M5 142 port wires to the die edge in the database; GDS equal to r19's with the drawn port shapes; routing check 0 violations; check_row_drc 36/36/36 and check_pins 36/36 pass
 r20_release,2026-12-25,9d9fca6,signoff,12.63,0.0,7.77,0,0,11528,89653,53.48,release 1.1: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from a fresh clone with an empty build; 3 h 5 min; exit 0; 30 spare clusters (480 cells 59.5 um2); SIGNOFF PASS 28 passed with the release bars (lock not applicable in the clone's folder; --only lock PASS on the same clone); all 12 own checks pass; ECO 20 SLVT swaps and no ECO route
 e01_drill,2026-12-25,809b2f4,eco_metal,2.90,0.0,8.25,0,0,11528,89653,53.48,metal-only ECO drill on the r20 database: STATUS.RES_TAKEN with 9 spares (6 gates 2 BUFx4f 1 SDFHx1) and one moved pin; 24 nets rerouted in one attempt (worker-edge search found u_regs/_01052_); cells added removed resized moved 0; SIGNOFF PASS 29 passed with frozen and equiv (--record); scan_shift 8326 flops spare on chain 3; check_clock 292.0/55.0 ps; check_pins 36/36; check_row_drc 36/36/36; four earlier runs found four faults of the stage
+b01_power_breakdown,2026-12-25,f4163f0,final,12.63,0.0,7.77,0,0,11528,89653,53.48,r20 databases measured: standard cells 16.250 mW load and 1.781 mW IDLE equal to check_power with per-instance sums within 0.1% of every report group; flip-flop clock pins 5.279 mW at load (4.935 mW in held cycles); SLVT leakage 0.393 mW of 0.437 mW in IDLE; ungated clk branch 0.529 mW buffers and 0.472 mW clock pins in IDLE; func setup 12.63 ps SS and hold 7.77 ps FF reproduced; 2 endpoints and 54 logic cells under 20 ps at SS
