@@ -399,8 +399,8 @@ proc window_power {window} {
     lassign $rate cell branch clock_density output_density
     set internal [lindex [sta::instance_power $cell $scene] 0]
     if {![finite $internal]} { fail "clock pin power of [get_full_name $cell] is '$internal' in the $window window" }
-    # Cycles in which the register holds its value: clock edges pairs
-    # that do not change the output
+    # Held power: the clock cycles (two clock pin toggles) in which the
+    # output does not toggle
     set held 0.0
     if {$clock_density > 0.0} {
       set held [expr {$internal * max(0.0, 1.0 - $output_density / ($clock_density / 2.0))}]
