@@ -236,6 +236,35 @@ soft values is open in SEARCH as well as in TRACE and CORR, because the soft
 values are formed during the search. The sample interface,
 bridge, control and result register are on the free branch.
 
+Eleven fine clock gates stop the clock of register groups that hold their
+value in most cycles in which their root gate is open, or in which the free
+clock runs (section 9). Each fine gate is an ICGx1 behind
+``usfd_clock_gate``, with its test enable on ``scan_en``. Its enable is the
+group's own load condition OR the synchronized reset of its domain, because
+every register with a synchronous reset needs clock edges while the reset
+is asserted. A gate of a group behind a root gate takes the free clock and
+the AND of the root gate's enable with its own, which passes exactly the
+edges of a gate below the root gate and keeps a second gate delay out of
+the clock tree. The registers keep their own enable conditions, so a gate
+only removes edges on which the register would hold. The following table
+lists the fine gates.
+
+==================================  =======  ===========  ======  ==========================================
+Gate                                Clock    Root gate    Flops   Enable besides the reset
+==================================  =======  ===========  ======  ==========================================
+``u_list/u_gate_list``              clk      search       1,056   candidate valid or list clear
+``u_bm/u_gate_store``               clk      search       986     stage start or store at the stage end
+``u_traceback/u_gate_work``         clk      trace        512     a write of either traceback lane
+``u_traceback/u_gate_soft``         clk      trace        512     copy of the working values
+``u_corr/u_gate_sum``               clk      trace        200     correlation start or a valid term
+``u_corr/u_gate_corr``              clk      trace        192     last term of the burst
+``u_corr/u_gate_decision``          clk      trace        78      decision scan or margin load
+``u_sample_if/u_gate_pack``         clk      none         121     burst start or a sample of the own stream
+``u_ctrl/u_gate_result``            clk      none         37      result write
+``u_bridge/u_gate_held``            clk      none         76      access issue, request or response
+``u_ahb/u_gate_held``               hclk     none         75      accepted, raised or answered transfer
+==================================  =======  ===========  ======  ==========================================
+
 The standard-cell power in IDLE must be at most 14% of its power at full
 load, both taken at TT.
 
@@ -446,6 +475,21 @@ the 2:1 die of 125.28 x 250.56 um within it. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, and the reason is
 recorded with the change.
 
+The core width is frozen at 123.12 um with the outline. The floorplan
+still computes the width from the synthesized area and reports it, but
+keeps the frozen width, so that an RTL change after the freeze moves the
+utilization and never the outline.
+
+The following RTL changes were made after the freeze.
+
+=========  ==================================================================  ==================
+Release    Change                                                              Reason
+=========  ==================================================================  ==================
+1.2        Eleven fine clock gates (section 4.1), the result word of           runs b01 and b02
+           ``usfd_ctrl`` in its own process, a ``scan_en`` input on eight
+           units and the free clock and root enable on four of them
+=========  ==================================================================  ==================
+
 7.1 Planned size
 ----------------
 
@@ -517,8 +561,11 @@ For each spare the stage tries the nearest free cells of the type within
 40 um of the named place, connects the change to each in turn, and keeps
 the one with the best slack at its own pins. It stops when no free spare
 of the type lies within reach. A spare flip-flop's clock pin goes to a
-leaf net under the same root clock gate as the register named, or on the
-free branch if that register is, found by tracing the tree. Its scan enable
+leaf net under the same clock gate as the register named, or on the
+free branch if that register is, found by tracing the tree. Every clock
+gate counts as a root of its own there, a fine gate of section 4.1 too,
+so a spare that stands for a fine-gated register is clocked only when
+that register's group is. Its scan enable
 joins ``scan_en`` and it is stitched between two neighbouring flip-flops of
 the nearest chain of its clock, never between the two stages of a
 synchronizer.
@@ -548,3 +595,74 @@ base layers, pins and outline. Its ``files.synth`` is the synthesis of the
 changed RTL, so that the equivalence check holds the changed netlist to
 the changed function, and its design file names the changed RTL and bench.
 
+
+9. Power
+========
+
+9.1 Targets
+-----------
+
+Power is taken at TT (0.7 V, 25 C) on the netlist and parasitics of the
+layout, with the activity of the two windows of the workload bench that
+``check_power`` simulates: full load (9,251 ``clk`` cycles of a 32-QAM
+burst in search) and IDLE (1,600 cycles with other streams on the bus).
+Release 1.1 (run r20) read 16.250 mW of standard-cell power at full load
+and 1.781 mW in IDLE. Release 1.2 must reach the following figures with
+every other target of the specification unchanged.
+
+==========================================  ====================================
+Figure                                      Target
+==========================================  ====================================
+Standard-cell power, full load              at most 14.62 mW (10% below r20)
+Standard-cell power, IDLE                   at most 1.51 mW (15% below r20)
+IDLE against full load                      at most 14%
+Slack of a cell the recovery slows          at least 20 ps of setup at SS, hold
+                                            met at FF
+==========================================  ====================================
+
+9.2 Where the power goes
+------------------------
+
+The breakdown of run r20 (run b01) gives the following standard-cell
+figures (mW).
+
+==================  ==========  ==========  ==========================================
+Group               Full load   IDLE        Main contributor
+==================  ==========  ==========  ==========================================
+Sequential          6.030       0.627       clock pins, 5.279 mW at full load
+Combinational       7.031       0.576       ``u_bm`` and ``u_list`` logic; in IDLE,
+                                            0.392 mW of leakage
+Clock network       3.189       0.578       leaf buffers, 2.647 mW at full load
+Leakage (all)       0.339       0.437       SLVT cells, 0.299 and 0.393 mW
+==================  ==========  ==========  ==========================================
+
+Of the 5.279 mW of clock-pin power at full load, 4.935 mW falls in cycles
+in which the register keeps its value. Run b02 gives the share of cycles in
+which each register group's gate is open and the group holds. Under the
+search gate the list holds in 75% of the cycles and the parent store in
+99%, and under the trace gate the working values, soft values and
+correlator registers hold in over 99%. In IDLE the root gates are shut, and
+only the free branch is clocked, where 454 of 562 flip-flops hold through
+the whole window.
+
+9.3 Levers
+----------
+
+The breakdown orders the levers as follows, and each is judged on a run
+before it is kept.
+
+1. Fine clock gates on the holding groups (section 4.1), for the clock
+   pins and leaf buffers at full load, and on the free-branch groups that
+   hold through IDLE.
+2. Threshold recovery on the routed database, for the leakage, which is
+   most of the IDLE power left once the free branch is gated. A scripted
+   stage after the timing ECO swaps SLVT to LVT and LVT to RVT, in the
+   order of leakage saved, while each swapped cell keeps 20 ps of setup at
+   SS and hold at FF.
+3. Downsizing at global route, for the switching power of the logic. It
+   must keep the 20 ps guard plus the 33 to 37 ps that detailed route
+   costs. Run d02 found it saved 0.4% and cost the whole setup margin, so
+   it is not used.
+4. Clock buffers sized to the clock-pin slew limit. The leaves are sized
+   by the 40 ps limit of the tree stage, which gave 50.04 ps at TT after
+   route in run r20 against the 60 ps limit, so this lever has little room.

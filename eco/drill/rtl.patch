@@ -1,5 +1,5 @@
 diff --git a/rtl/usfd.sv b/rtl/usfd.sv
-index 543ceae..f5dd8e5 100644
+index 743065c..3948a36 100644
 --- a/rtl/usfd.sv
 +++ b/rtl/usfd.sv
 @@ -202,6 +202,7 @@ module usfd #(
@@ -10,7 +10,7 @@ index 543ceae..f5dd8e5 100644
    logic [15:0]          search_cy;
    logic [15:0]          busy_cy;
  
-@@ -454,6 +455,7 @@ module usfd #(
+@@ -467,6 +468,7 @@ module usfd #(
      .irq_level    (irq_level),
      .buf_state    (buf_state),
      .res_full     (res_valid),
@@ -18,7 +18,7 @@ index 543ceae..f5dd8e5 100644
      .busy_seq     (busy_seq),
      .drop_count   (drop_count),
      .search_cy    (search_cy),
-@@ -505,6 +507,7 @@ module usfd #(
+@@ -519,6 +521,7 @@ module usfd #(
      .res_data      (res_data),
      .res_valid     (res_valid),
      .res_ready     (res_ready),
@@ -27,10 +27,10 @@ index 543ceae..f5dd8e5 100644
      .search_enable (search_enable),
      .trace_enable  (trace_enable),
 diff --git a/rtl/usfd_ctrl.sv b/rtl/usfd_ctrl.sv
-index 0eabe2a..cb58128 100644
+index 7219daa..e627901 100644
 --- a/rtl/usfd_ctrl.sv
 +++ b/rtl/usfd_ctrl.sv
-@@ -52,6 +52,7 @@ module usfd_ctrl (
+@@ -53,6 +53,7 @@ module usfd_ctrl (
    output logic [31:0] res_data,
    output logic        res_valid,
    input  logic        res_ready,
@@ -38,10 +38,10 @@ index 0eabe2a..cb58128 100644
  
    // Root clock gate enables
    output logic        mac_enable,
-@@ -224,7 +225,12 @@ module usfd_ctrl (
+@@ -223,7 +224,12 @@ module usfd_ctrl (
+   always_ff @(posedge clk) begin
+     if (rst) begin
        res_valid <= 1'b0;
-       res_data  <= '0;
-       block_q   <= '0;
 +      res_taken <= 1'b0;
      end else begin
 +      if (res_valid && res_ready) begin
@@ -50,7 +50,7 @@ index 0eabe2a..cb58128 100644
 +
        if (decide_write) begin
          res_valid <= 1'b1;
-         res_data  <= {block_q, dec_usf, dec_margin};
+       end else if (res_ready) begin
 diff --git a/rtl/usfd_regs.sv b/rtl/usfd_regs.sv
 index e8a5079..fa1f392 100644
 --- a/rtl/usfd_regs.sv
