@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place clean_synth clean_floorplan clean_place \
 	check_floorplan check_floorplan_final test_check_floorplan early report_place \
-	cts grt route eco final clean_cts clean_grt power_sources signoff test_checks
+	cts grt route eco recover final clean_cts clean_grt power_sources signoff test_checks
 
 all: place
 
@@ -47,8 +47,10 @@ CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_r
 GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/route_edges.tcl flow/usfd/clock_slew.tcl
+RECOVER_INPUTS   := flow/usfd/vt_recover.tcl flow/usfd/eco_apply.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/port_wires.tcl
 ECO_VARS          = ECO=$(TIMING_ECO) ECO_RESIZE=$(ECO_RESIZE)
+RECOVER_VARS      = RECOVER=$(VT_RECOVER)
 
 .PHONY: FORCE
 $(BUILD)/%.sha: FORCE
@@ -131,12 +133,39 @@ else
 	cp $(BUILD)/route.odb $@
 endif
 
+# Threshold recovery after the timing ECO: cells with slack to spare go
+# one or two Vt steps slower, which moves no wire. VT_RECOVER=0 passes the
+# ECO's database on unchanged.
+recover: $(BUILD)/recover.odb
+
+VT_RECOVER ?= 1
+LOGS       := $(BUILD)/orfs/logs/asap7/usfd/base
+
+# The recovery first reads the timing ECO's last figures again: those of
+# the ECO route where one ran, else those of the swaps.
+ECO_LOG = $(if $(filter 1,$(TIMING_ECO)),$(shell \
+	if grep -q -E "^usfd_(resize|split) " $(RESULTS)/5_2_eco_swaps.tcl 2>/dev/null; \
+	then ls -t $(LOGS)/5_2_eco_route_*.log | head -1; else echo $(LOGS)/5_2_eco.log; fi))
+
+$(BUILD)/recover.odb: $(BUILD)/eco.odb $(BUILD)/recover.sha
+ifeq ($(VT_RECOVER),1)
+	cp $(BUILD)/eco.odb $(RESULTS)/5_2_eco.odb
+	rm -f $(RESULTS)/5_2_recover_swaps.tcl
+	USFD_ECO_LOG=$(ECO_LOG) USFD_RECOVER_SWAPS=$(RESULTS)/5_2_recover_swaps.tcl \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/usfd/vt_recover.tcl RUN_LOG_NAME_STEM=5_2_recover
+	USFD_ROUTED=$(BUILD)/eco.odb USFD_SWAPS=$(RESULTS)/5_2_recover_swaps.tcl USFD_ECO=$@ \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/usfd/eco_apply.tcl
+	rm -f $(RESULTS)/5_2_eco.odb
+else
+	cp $(BUILD)/eco.odb $@
+endif
+
 # Port wires to the die edge, fill, extraction and the stream. The final
 # netlist leaves out the physical-only cells.
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.sha
-	cp $(BUILD)/eco.odb $(RESULTS)/5_2_route.odb
+$(BUILD)/final.odb: $(BUILD)/recover.odb $(BUILD)/final.sha
+	cp $(BUILD)/recover.odb $(RESULTS)/5_2_route.odb
 	USFD_DB=$(RESULTS)/5_2_route.odb openroad -exit -no_init -no_splash -threads 1 \
 		$(ROOT)/flow/usfd/port_wires.tcl 2>&1 | tee $(BUILD)/port_wires.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -88,8 +88,9 @@ eco_metal_finish:
 	$(ECO_ENV) $(call eco_orfs,$(ECO_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_metal_timing.tcl \
 		RUN_LOG_NAME_STEM=eco_metal_timing
 
-	# Fill, extraction and stream as the release's final stage
-	$(MAKE) --no-print-directory -C $(ROOT) -o $(ECO_BUILD)/eco.odb final BUILD=$(ECO_BUILD)
+	# Fill, extraction and stream as the release's final stage. A threshold
+	# swap changes the implant layers, so this stage recovers nothing.
+	$(MAKE) --no-print-directory -C $(ROOT) -o $(ECO_BUILD)/eco.odb final BUILD=$(ECO_BUILD) VT_RECOVER=0
 
 	# Every cell against the start
 	$(ECO_ENV) USFD_DB=$(ECO_BUILD)/final.odb openroad -exit -no_splash -threads $(NUM_CORES) \
