@@ -47,7 +47,7 @@ CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_r
 GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/route_edges.tcl flow/usfd/clock_slew.tcl
-RECOVER_INPUTS   := flow/usfd/vt_recover.tcl flow/usfd/eco_apply.tcl
+RECOVER_INPUTS   := flow/usfd/vt_recover.tcl flow/usfd/eco_apply.tcl flow/usfd/clock_report.tcl
 FINAL_INPUTS     := flow/usfd/final.tcl flow/usfd/port_wires.tcl
 ECO_VARS          = ECO=$(TIMING_ECO) ECO_RESIZE=$(ECO_RESIZE)
 RECOVER_VARS      = RECOVER=$(VT_RECOVER)

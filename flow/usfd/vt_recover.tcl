@@ -8,6 +8,7 @@ if {![info exists ::env(USFD_RECOVER_SWAPS)] || $::env(USFD_RECOVER_SWAPS) eq ""
 }
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco.odb 5_1_grt.sdc
+source $::env(USFD_FLOW)/clock_report.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set started [clock milliseconds]
@@ -49,6 +50,7 @@ proc usfd_timing {} {
 
 lassign [usfd_timing] setup_before hold_before ss_before ff_before
 puts "usfd recover: before, setup $setup_before ps, hold $hold_before ps (SS setup $ss_before ps, FF hold $ff_before ps)"
+usfd_clock_report "recover before"
 
 # The timing ECO's last figures on the same database must be read again
 # here, or this session does not time what the ECO timed.
@@ -329,7 +331,7 @@ set undo_share {L 0.16 R 0.25}
 # read before any other timing query, which may renew the search's paths
 proc usfd_failing_paths {} {
   set paths {}
-  foreach path [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 3] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 10] {
     set slack [get_property $path slack]
     if {$slack >= $::guard} continue
     set points {}
@@ -371,14 +373,14 @@ proc usfd_path_cells {points setup} {
 }
 
 # Undo this round's swaps on the paths under the guard, least saving
-# first, and count how many were undone. A path still under the guard
-# after an attempt had its delays underestimated, so each attempt asks
-# for a larger share of the deficit than the last.
-proc usfd_rollback {attempt} {
+# first, and count how many were undone. An undone cell loads its driver
+# more, so a few paths beside it may fall under the guard in turn and
+# are found by the next attempt.
+proc usfd_rollback {} {
   set undone {}
   foreach path [usfd_failing_paths] {
     lassign $path slack points setup
-    set deficit [expr {$attempt * ($::guard - $slack)}]
+    set deficit [expr {$::guard - $slack}]
     set recovered 0.0
     set ranked {}
     foreach {name delay} [usfd_path_cells $points $setup] {
@@ -470,13 +472,13 @@ while {[llength $queue]} {
   foreach {name twin} $steps { usfd_step $name $twin }
   puts "usfd recover: round $round, [dict size $rank] cells one step slower, [usfd_elapsed $start]"
 
-  set iteration 0
+  set attempt 0
   while {1} {
-    incr iteration
+    incr attempt
     set time [clock milliseconds]
-    set undone [usfd_rollback $iteration]
+    set undone [usfd_rollback]
     dict incr refused setup $undone
-    puts "usfd recover: round $round, rollback $iteration, $undone swaps undone, [usfd_elapsed $time]"
+    puts "usfd recover: round $round, rollback $attempt, $undone swaps undone, [usfd_elapsed $time]"
     if {!$undone} break
   }
 
@@ -612,6 +614,8 @@ puts "usfd recover: worst setup slack of the swapped cells:"
 foreach bin [concat [list "under $guard"] [lmap low [lrange $bins 0 end-1] high [lrange $bins 1 end] {format "%s to %s" $low $high}] {{>= 800} {no path}}] {
   if {[dict exists $histogram $bin]} { puts [format "usfd recover:   %-12s %6d" $bin [dict get $histogram $bin]] }
 }
+usfd_clock_report "recover after"
+usfd_timing_report recover
 report_check_types -max_slew -max_capacitance -max_count 1
 puts "usfd recover: [usfd_elapsed $started] in all"
 
