@@ -147,7 +147,6 @@ proc usfd_slower {master} {
   return $twin
 }
 
-
 # Every cell of the timing graph by instance name
 set sta_cells {}
 foreach cell [get_cells *] {
@@ -320,10 +319,10 @@ proc usfd_order {entries} {
 # the round on it are undone, least saving first, until their estimated
 # delay covers the path's deficit. Timing the whole block once for each
 # step is far faster than timing each swap on its own, which took 0.1 to
-# 0.4 s a cell here.
+# 0.4 s a cell (run v01_vt_recover).
 #
 # A step from SLVT to LVT adds a median 19% to a cell's delay at SS and
-# one from LVT to RVT 34% (run v01), so undoing a step takes back about
+# one from LVT to RVT 34% (run v01_vt_recover), so undoing a step takes back about
 # 16% or 25% of the delay that the cell now has.
 set undo_share {L 0.16 R 0.25}
 
@@ -433,6 +432,7 @@ if {[info exists ::env(USFD_RECOVER_REPLAY)] && $::env(USFD_RECOVER_REPLAY) ne "
       usfd_fail "no $name or no $master"
     }
     set twin [usfd_slower [[[$::block findInst $name] getMaster] getName]]
+    if {$twin eq ""} { usfd_fail "$name has no slower twin" }
     usfd_step $name $twin
     if {$twin ne $master} { usfd_step $name $master }
   }
