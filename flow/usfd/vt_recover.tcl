@@ -326,20 +326,26 @@ proc usfd_order {entries} {
 # 16% or 25% of the delay that the cell now has.
 set undo_share {L 0.16 R 0.25}
 
-# Points of the paths under the guard as {slack {pin arrival ...} setup},
-# read before any other timing query, which may renew the search's paths
+# Points of the worst path to each endpoint under the guard, as {slack
+# names {pin arrival ...} setup}, read before any other timing query,
+# which may renew the search's paths. Paths of equal slack come in no
+# fixed order, so they are sorted by their pin names as well. More paths
+# to each endpoint took 7 GB for ten (run v01_vt_recover).
 proc usfd_failing_paths {} {
   set paths {}
-  foreach path [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 10] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if {$slack >= $::guard} continue
+    set names {}
     set points {}
     foreach point [get_property $path points] {
-      lappend points [get_property $point pin] [get_property $point arrival]
+      set pin [get_property $point pin]
+      lappend names [get_full_name $pin]
+      lappend points $pin [get_property $point arrival]
     }
-    lappend paths [list $slack $points [expr {[$path margin] * 1e12}]]
+    lappend paths [list $slack [join $names] $points [expr {[$path margin] * 1e12}]]
   }
-  return [lsort -real -index 0 $paths]
+  return [lsort -real -index 0 [lsort -index 1 $paths]]
 }
 
 # Cells of a path with the delay that each adds: a gate from its input
@@ -378,7 +384,7 @@ proc usfd_path_cells {points setup} {
 proc usfd_rollback {} {
   set undone {}
   foreach path [usfd_failing_paths] {
-    lassign $path slack points setup
+    lassign $path slack names points setup
     set deficit [expr {$::guard - $slack}]
     set recovered 0.0
     set ranked {}
