@@ -31,3 +31,4 @@ d01_drt1231,2026-12-25,5e2ebe7,eco,16.90,0.0,8.02,0,0,11491,89477,53.3,r19 datab
 p02_port_wires,2026-12-25,d4da294,final,16.90,0.0,8.02,0,0,11491,89477,53.3,r19 eco database through make final with flow/usfd/port_wires.tcl; M4 72 and M5 142 port wires to the die edge in the database; GDS equal to r19's with the drawn port shapes; routing check 0 violations; check_row_drc 36/36/36 and check_pins 36/36 pass
 r20_release,2026-12-25,9d9fca6,signoff,12.63,0.0,7.77,0,0,11528,89653,53.48,release 1.1: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from a fresh clone with an empty build; 3 h 5 min; exit 0; 30 spare clusters (480 cells 59.5 um2); SIGNOFF PASS 28 passed with the release bars (lock not applicable in the clone's folder; --only lock PASS on the same clone); all 12 own checks pass; ECO 20 SLVT swaps and no ECO route
 e01_drill,2026-12-25,809b2f4,eco_metal,2.90,0.0,8.25,0,0,11528,89653,53.48,metal-only ECO drill on the r20 database: STATUS.RES_TAKEN with 9 spares (6 gates 2 BUFx4f 1 SDFHx1) and one moved pin; 24 nets rerouted in one attempt (worker-edge search found u_regs/_01052_); cells added removed resized moved 0; SIGNOFF PASS 29 passed with frozen and equiv (--record); scan_shift 8326 flops spare on chain 3; check_clock 292.0/55.0 ps; check_pins 36/36; check_row_drc 36/36/36; four earlier runs found four faults of the stage
+v01_vt_recover,2026-12-25,bc6cf8d,recover,12.80,0.0,8.02,,,11528,89653,53.48,threshold recovery on the r20 eco database at 4 threads: 38359 swaps (L to R 16292 SL to R 17590 SL to L 4477) every one at 20 ps setup or more; SLVT 1.36%; TT leakage 423.0 to 55.6 uW; two runs 6 min 56 s and 6 min 40 s with the same swap list; 3.2 GB; swaps on r20 final.odb: check_power 15.073 and 1.369 mW (r20 16.250 and 1.781); signoff --only timing 8 passed setup 12.80 hold 9.34 ps; test_recover and test_recover_eco pass
