@@ -322,15 +322,15 @@ proc usfd_order {entries} {
 # 0.4 s a cell (run v01_vt_recover).
 #
 # A step from SLVT to LVT adds a median 19% to a cell's delay at SS and
-# one from LVT to RVT 34% (run v01_vt_recover), so undoing a step takes back about
-# 16% or 25% of the delay that the cell now has.
+# one from LVT to RVT 34% (run v01_vt_recover), so undoing a step takes
+# back about 16% or 25% of the delay that the cell now has.
 set undo_share {L 0.16 R 0.25}
 
 # Points of the worst path to each endpoint under the guard, as {slack
 # names {pin arrival ...} setup}, read before any other timing query,
 # which may renew the search's paths. Paths of equal slack come in no
-# fixed order, so they are sorted by their pin names as well. More paths
-# to each endpoint took 7 GB for ten (run v01_vt_recover).
+# fixed order, so they are sorted by their pin names as well. Ten paths
+# to each endpoint took the stage to 18 GB (run v01_vt_recover).
 proc usfd_failing_paths {} {
   set paths {}
   foreach path [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 1] {
