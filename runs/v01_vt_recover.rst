@@ -18,7 +18,8 @@ The stage of commit bc6cf8d ran twice on the ECO database of run r20
 
 The option keeps r20's ECO database, which the ECO inputs of the later
 commits would otherwise rebuild. Both runs wrote the same swap list of
-38,359 cells.
+38,359 cells, and so did a third run at commit b8081d9, which changes
+only comments, in 7 min 7 s.
 
 Method
 ======
