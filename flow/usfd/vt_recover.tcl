@@ -319,10 +319,10 @@ proc usfd_order {entries} {
 # the round on it are undone, least saving first, until their estimated
 # delay covers the path's deficit. Timing the whole block once for each
 # step is far faster than timing each swap on its own, which took 0.1 to
-# 0.4 s a cell (run v01_vt_recover).
+# 0.4 s a cell (run l01).
 #
 # A step from SLVT to LVT adds a median 19% to a cell's delay at SS and
-# one from LVT to RVT 34% (run v01_vt_recover), so undoing a step takes
+# one from LVT to RVT 34% (run l01), so undoing a step takes
 # back about 16% or 25% of the delay that the cell now has.
 set undo_share {L 0.16 R 0.25}
 
@@ -330,7 +330,7 @@ set undo_share {L 0.16 R 0.25}
 # names {pin arrival ...} setup}, read before any other timing query,
 # which may renew the search's paths. Paths of equal slack come in no
 # fixed order, so they are sorted by their pin names as well. Ten paths
-# to each endpoint took the stage to 18 GB (run v01_vt_recover).
+# to each endpoint took the stage to 18 GB (run l01).
 proc usfd_failing_paths {} {
   set paths {}
   foreach path [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 1] {
