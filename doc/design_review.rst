@@ -257,3 +257,92 @@ listed in the following table.
        ``check_row_drc`` (36 of 36 bits at every seam, no marker added)
        passed on the drill's build.
 
+
+3. Power recovery
+=================
+
+The plan of release 1.2 (power recovery at the same targets, specification
+section 9) was reviewed in the same way. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - P1
+     - A fine gate enabled by its group's load condition alone gives no
+       edge while the synchronous reset is asserted, so a register keeps
+       its old value through a reset. The locked ``rst_compute`` run, which
+       resets during the search and reads every register against its reset
+       value, fails, as does gate-level simulation from all ones.
+     - Serious
+     - Every fine gate's enable is the group's load condition OR the
+       synchronized reset of its domain (``rst`` or ``hrst``), and a gate
+       behind a root gate also takes the root gate's enable, which holds
+       during reset. Groups were chosen by their open-and-holding share
+       (run b02), not by their size. The register bank, whose gate is open
+       in 0.01% of the full-load cycles, got none.
+     - The locked bench passes all 12 runs on the RTL with the fine gates,
+       ``rst_compute`` and both ``rst_both`` runs included (``make
+       gate_activity``, run r21), and sign-off's ``bench``, ``coverage`` and
+       ``mutants`` pass on it (run r21). Run b02 lists each gated group with
+       its open-and-holding share.
+   * - P2
+     - Detailed route costs 33 to 37 ps of setup against global route. A
+       cell downsized at global route with 20 ps left lands near -15 ps,
+       and the timing ECO then swaps the cells of the failing paths to
+       SLVT.
+     - Serious
+     - Downsizing at global route was tried with the 60 ps margin and
+       passes that route the changed nets again before reading the guard.
+       It saved 0.4% of full-load power and took setup at global route
+       from +15.30 to -1.92 ps, so it is not used. The threshold recovery
+       runs on the extracted routed database after the timing ECO instead,
+       and the timing ECO finds nothing to undo on its result.
+     - Run d02 (downsizing trial, power and setup at global route), run
+       l01 (recovery on the r20 database, ``test_recover_eco``), and run
+       r21 (setup at global route, before and after the timing ECO, the
+       ECO's swaps, and the recovery after it).
+   * - P3
+     - A second gate level below the root gates adds 40 to 60 ps and a slow
+       edge, and the registers behind it reach 330 to 370 ps against the
+       350 ps insertion limit, or the tree pads every other register to
+       hold the 80 ps skew.
+     - Serious
+     - A fine gate behind a root gate takes the free clock and the AND of
+       both enables, which passes the same edges and puts it at the level
+       of the root gates. The cascaded form was built first and read
+       488.3 ps of insertion at the tree before repair. The SRAM clocks and
+       a far free leaf are tapped by arrival (``cts_post.tcl``).
+     - Trial trees of run r21 before route (488.3 ps cascaded, 317.1 ps
+       and 59.7 ps with the gates on the free clock). On the routed
+       database of run r21 ``check_clock`` passes (311.6 ps, 66.6 ps), but
+       sign-off's clock-pin slew at TT fails on 16 pins (116.26 ps on a
+       free register hung on an upper net, 60.4 to 78.1 ps on full gated
+       leaves). Open until the tree stage is fixed and the layout rebuilt.
+   * - P4
+     - The root gates are shut in IDLE, so gates below them save nothing
+       there, and the IDLE power must fall by 0.27 mW.
+     - Serious
+     - Fine gates on the free-branch groups that hold through IDLE (sample
+       packing, result word, bridge and AHB held registers), and the
+       threshold recovery for the leakage, which is most of what remains.
+     - Run b01 and b02 (IDLE breakdown), run l01 (recovery alone on r20:
+       1.781 to 1.369 mW) and the power of run r21 on its final database
+       (1.146 mW in IDLE, 10.12% of full load).
+   * - P5
+     - The metal-only stage found a spare flip-flop's clock from the four
+       root gates by name and passed through any other gate, so a spare
+       that stands for a fine-gated register lands on a leaf of another
+       group and is clocked only when that group loads.
+     - Serious
+     - Every clock gate counts as a root of its own in the stage
+       (``eco_clock_root`` stops at the first gate above a clock pin), and
+       the clock domain of the chain link is found through all gates.
+     - The drill is to run again on the release 1.2 database with a second
+       spare flip-flop beside a fine-gated register. Not run yet.

@@ -666,3 +666,16 @@ before it is kept.
 4. Clock buffers sized to the clock-pin slew limit. The leaves are sized
    by the 40 ps limit of the tree stage, which gave 50.04 ps at TT after
    route in run r20 against the 60 ps limit, so this lever has little room.
+
+9.4 Measured
+------------
+
+Run r21, the first full layout with the fine gates and the threshold
+recovery (not a release run), reads 11.324 mW of standard-cell power at
+full load and 1.146 mW in IDLE (10.12%), with the activity of its
+clock-tree netlist on the final database. The fine gates alone gave 12.604
+and 1.594 mW at global route, against 16.543 and 1.839 mW for r20 at the
+same stage, and the recovery took the SLVT share to 1.38% and the TT
+leakage from 428.80 to 63.13 uW. Setup is +20.02 ps at SS and hold
++10.48 ps at FF. The clock-pin slew at TT breaks its 60 ps limit on 16
+pins in r21, so the tree stage is being reworked before release.

@@ -98,6 +98,45 @@ sets the three side by side.
 | Planned size | 90,088 and 4 SRAMs | trial synthesis of the frozen RTL at M = 24 (run r09) |
 | Measured | 90,088 synthesized, 89,653 placed and routed, 480 of them spare cells | run r20 |
 
+## Release 1.2 in work: power recovery
+
+Release 1.2 must lower the standard-cell power at TT by 10% at full load
+(to 14.62 mW) and by 15% in IDLE (to 1.51 mW) against run r20, with every
+other target unchanged (specification section 9). It is not released yet.
+The main branch after commit 9d9fca6 holds the following work.
+
+- The power breakdown of r20 (run b01) and the open-and-holding share of
+  every register group (run b02), with `make power_breakdown`,
+  `make slack_histogram` and `make register_activity`.
+- Eleven fine clock gates on the groups that hold (specification section
+  4.1), an RTL change after the freeze whose reason is runs b01 and b02.
+  The locked bench passes all 12 runs on it, and sign-off's bench,
+  coverage and mutants pass.
+- The threshold recovery stage after the timing ECO (`make recover`, run
+  l01), which keeps every swapped cell at 20 ps of setup slack or more.
+- Downsizing at global route was tried and not kept (run d02).
+
+The first full layout with both, run r21 (`runs/r21_power.rst`, built in
+the checkout at commit 92ad68d with the stage scripts of b36d1f3, not a
+release run), gives the following figures against r20.
+
+| Figure | Target | r20 | r21 |
+|---|---|---|---|
+| Standard cells, full load (`check_power` windows, TT) | 14.62 mW | 16.250 mW | 11.324 mW (activity of r21's tree netlist) |
+| Standard cells, IDLE | 1.51 mW | 1.781 mW | 1.146 mW |
+| IDLE against full load | 14% | 10.96% | 10.12% |
+| Sign-off whole-run power, standard cells and SRAMs | reported | 7.17 and 19.13 mW | 5.09 and 19.13 mW |
+| SLVT share | 28% | 25.98% | 1.38% |
+| Setup at SS, hold at FF (sign-off) | 0 ps | +12.63, +7.77 ps | +20.02, +10.48 ps |
+| `clk` insertion, skew (`check_clock`) | 350, 80 ps | 286.9, 51.1 ps | 311.6, 66.6 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 50.04 ps | 116.26 ps, 16 pins over (**fails**) |
+| Utilization at the floorplan | 52.44 to 53.56% | 53.48% | 53.53% |
+
+The power targets are met on r21 with room. The clock-pin slew is not: one
+free-branch register hangs on an upper net of the tree and 15 registers
+of full gated leaves read 60.4 to 78.1 ps. The tree stage must be fixed
+and the layout built again before the release run.
+
 ## Spare cells and the metal-only ECO drill
 
 Each spare cluster holds two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an
@@ -128,6 +167,14 @@ four faults of the stage, each fixed (run e01).
 
 ## Open work
 
+- Release 1.2: sign-off's clock-pin slew at TT fails on run r21 (above),
+  and the release run, the metal-only drill on the release 1.2 database
+  with a spare flip-flop beside a fine-gated register, and `make
+  test_eco_metal_case` on that database are still to run. The timing ECO's
+  route stopped twice on DRT-1231 in r21 at pins that the worker-edge
+  search did not find, and the retry routed clean. Utilization at the
+  floorplan is 53.53% against the 53.56% limit, so an RTL change that adds
+  area has almost no room.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
   the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
   check can catch them. `make gate_activity` catches 8, 96 and 104 with a
@@ -188,6 +235,9 @@ four faults of the stage, each fixed (run e01).
 | `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer, spare-grid and scan targets |
 | `make check_floorplan_final` | The same on the routed database, clock roots included |
 | `make picture` | The layout picture with its legend from `build/usfd/final.odb` |
+| `make recover` | Threshold recovery after the timing ECO into `build/usfd/recover.odb` (`VT_RECOVER=0` passes the ECO's database on); `make test_recover` and `make test_recover_eco` show its refusals and that the timing ECO finds nothing to undo after it |
+| `make power_breakdown`, `make slack_histogram` | Power by group, threshold voltage, unit and clock level in both windows of `check_power`, and the slack histograms, into `build/usfd/breakdown/` (`make test_power_breakdown`, `make test_slack_histogram` on bad inputs) |
+| `make register_activity` | Open and holding cycles of every register group in both windows (`make test_register_activity` on bad inputs) |
 | `make xsim` | Four-state Icarus simulation after reset |
 | `make gate_activity` | Bench runs with a monitor of the root clock gates against the detector state |
 | `make test_trace_refusals` | The `ahb_errors` run on a copy of the RTL that grants reads in TRACE, which it must reject |
