@@ -672,8 +672,7 @@ before it is kept.
 
 Run r21, the first full layout with the fine gates and the threshold
 recovery (not a release run), reads 11.324 mW of standard-cell power at
-full load and 1.146 mW in IDLE (10.12%), with the activity of its
-clock-tree netlist on the final database. The fine gates alone gave 12.604
+full load and 1.146 mW in IDLE (10.12%) in ``check_power``. The fine gates alone gave 12.604
 and 1.594 mW at global route, against 16.543 and 1.839 mW for r20 at the
 same stage, and the recovery took the SLVT share to 1.38% and the TT
 leakage from 428.80 to 63.13 uW. Setup is +20.02 ps at SS and hold

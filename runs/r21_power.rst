@@ -82,11 +82,11 @@ Power
 =====
 
 The following table compares the power with run r20, at TT on the two
-windows of ``check_power``. The r21 figures of the middle column use the
-activity of the clock-tree netlist of r21 (the same bench and windows,
-BENCH PASS with 9,291 and 37,164 cycles as in r20) on the final database
-and parasitics, because the check's own simulation of the final netlist
-had not finished when this record was written.
+windows of ``check_power`` (``make check_power`` on the final database and
+parasitics, with the final netlist simulated on the locked workload, BENCH
+PASS with 9,291 and 37,164 cycles as in r20). The activity of r21's
+clock-tree netlist, read on the same final database, gave the same
+figures to the third decimal.
 
 ===========================================  ==========  ==========  ==========
 Figure                                       r20         r21         Target

@@ -122,7 +122,7 @@ release run), gives the following figures against r20.
 
 | Figure | Target | r20 | r21 |
 |---|---|---|---|
-| Standard cells, full load (`check_power` windows, TT) | 14.62 mW | 16.250 mW | 11.324 mW (activity of r21's tree netlist) |
+| Standard cells, full load (`check_power` windows, TT) | 14.62 mW | 16.250 mW | 11.324 mW |
 | Standard cells, IDLE | 1.51 mW | 1.781 mW | 1.146 mW |
 | IDLE against full load | 14% | 10.96% | 10.12% |
 | Sign-off whole-run power, standard cells and SRAMs | reported | 7.17 and 19.13 mW | 5.09 and 19.13 mW |
