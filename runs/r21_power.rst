@@ -122,6 +122,7 @@ Sign-off wire length                   578,700 um                   569,459 um
 Sign-off routing, DRC rules            0 violations                 0
 Scan chains (``check_floorplan``)      8 of 8, 8,325 flip-flops     8 of 8
 ``scan_shift``                         8 of 8 chains pass, 148 s    8 of 8
+``xsim`` (RTL, four-state)             pass                         pass
 ``gate_activity`` (RTL)                12 of 12 runs pass           pass
 Sign-off bench, coverage, mutants      pass                         pass
 =====================================  ===========================  ==================
@@ -142,7 +143,7 @@ Not run or open
   to keep registers off upper free nets and to split gated leaves at a
   lower limit, and a new layout.
 - The views, ``equiv``, ``gatesim``, ``crossings``, ``structure``, DRC and
-  LVS of sign-off, ``xsim``, ``check_pins``,
+  LVS of sign-off, ``check_pins``,
   ``check_liberty``, ``check_array`` and ``check_row_drc`` were not run
   on r21.
 - The ECO route's DRT-1231 stops were not traced.
