@@ -143,8 +143,7 @@ Not run or open
   to keep registers off upper free nets and to split gated leaves at a
   lower limit, and a new layout.
 - The views, ``equiv``, ``gatesim``, ``crossings``, ``structure``, DRC and
-  LVS of sign-off, ``check_pins``,
-  ``check_liberty``, ``check_array`` and ``check_row_drc`` were not run
-  on r21.
+  LVS of sign-off, ``check_pins``, ``check_liberty``, ``check_array`` and
+  ``check_row_drc`` were not run on r21.
 - The ECO route's DRT-1231 stops were not traced.
 - The metal-only drill was not run on r21.
