@@ -280,10 +280,11 @@ if {[usfd_upsize_clock_buffers cts 40.0]} {
   detailed_placement
   estimate_parasitics -placement
 }
-if {[usfd_split_clock_leaves cts 45.0]} {
+if {[usfd_attach_far_registers cts 50.0 [expr {$target + 20.0}]]} {
   detailed_placement
   estimate_parasitics -placement
 }
+usfd_split_clock_nets cts 40.0 3
 
 # Timing repair
 repair_timing_helper
