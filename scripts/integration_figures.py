@@ -383,11 +383,22 @@ def blocks(build, record_folder, sources, doc_text, doc, run):
         ("Whole run", "sign-off", record["corner"], "0 to %s ns" % grouped(record["workload_ns"]),
          "%.2f" % cells, "%.2f" % record["srams"], "%.2f" % record["total"]),
     ]
+
+    # The row of copies at full load and over the whole run
+    rows += [
+        ("%s copies, full load" % COPY_WORDS[COPIES].capitalize(), "check_power", power["corner"],
+         rows[0][3], "%.3f" % (COPIES * power["load"]), "%.3f" % (COPIES * tables["load"]["Macro"]),
+         "%.3f" % (COPIES * tables["load"]["Total"])),
+        ("%s copies, whole run" % COPY_WORDS[COPIES].capitalize(), "sign-off", record["corner"], rows[2][3],
+         "%.2f" % (COPIES * cells), "%.2f" % (COPIES * record["srams"]), "%.2f" % (COPIES * record["total"])),
+    ]
     found["power"] = prose(
         "The power of run %s on the %s run of the testbench, mode %s, is listed in the "
-        "following table. Idle standard-cell power is %s%% of full load, against a "
-        "limit of %s%%." % (run, record["workload"], record["mode"],
-                      figure(power["share"]), figure(power["limit"]))
+        "following table, for one copy and for the %s copies of the row, which the chip "
+        "budgets at %.1f mW at full load. Idle standard-cell power is %s%% of full load, "
+        "against a limit of %s%%." % (run, record["workload"], record["mode"], COPY_WORDS[COPIES],
+                                     COPIES * tables["load"]["Total"],
+                                     figure(power["share"]), figure(power["limit"]))
     ) + table(["Load", "Source", "Corner", "Window", "Cells (mW)", "SRAMs (mW)", "Total (mW)"], rows)
 
     # Feed points and IR drop

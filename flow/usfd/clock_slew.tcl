@@ -200,8 +200,8 @@ proc usfd_attach_far_registers {stage reach mean} {
 # the registers (run r21). Any clock net driven by a buffer, whose sinks
 # of any kind read more than the limit, is cut in two where the larger of
 # the two groups' half-perimeters is least (which isolates a far sink and
-# halves an even spread), and the second group gets a buffer of the same
-# kind fed from the same net. Nets fed straight from a clock port are
+# halves an even spread), and the group farther from the driver gets a
+# buffer of the same kind fed from the same net. Nets fed straight from a clock port are
 # left alone: the port drives a single input. Up to rounds passes.
 proc usfd_split_clock_nets {stage limit rounds} {
   set block [ord::get_db_block]
@@ -233,9 +233,9 @@ proc usfd_split_clock_nets {stage limit rounds} {
     foreach entry $found {
       lassign $entry net driver sinks worst
 
-      # A second buffer under a gate would load the gate's weak output with
-      # a long wire (170 ps at the store gate in a trial), so the buffer
-      # there is widened instead.
+      # A buffer under a gate is only widened. A second buffer at its sinks
+      # loaded the gate's weak output with a long wire (170 ps at the store
+      # gate in a trial), and one beside it with two more inputs (78 ps).
       if {[lsearch -exact $gated $driver] >= 0} {
         if {[regsub {^BUFx12_} [[$driver getMaster] getName] {BUFx24_} wider]} {
           $driver swapMaster [[ord::get_db] findMaster $wider]
@@ -261,7 +261,17 @@ proc usfd_split_clock_nets {stage limit rounds} {
         }
         if {$best_cost eq "" || $cost < $best_cost} { set best_cost $cost; set best_cut $cut }
       }
-      set moved [lrange $sorted $best_cut end]
+      # The group nearer the driver stays on it.
+      set low [lrange $sorted 0 [expr {$best_cut - 1}]]
+      set high [lrange $sorted $best_cut end]
+      lassign [$driver getLocation] dx dy
+      set reach {}
+      foreach group [list $low $high] {
+        set sum 0
+        foreach sink $group { incr sum [expr {abs([lindex $sink 1] - $dx) + abs([lindex $sink 2] - $dy)}] }
+        lappend reach [expr {$sum / double([llength $group])}]
+      }
+      set moved [expr {[lindex $reach 0] <= [lindex $reach 1] ? $high : $low}]
       set name [$driver getName]_s$round
       set suffix 0
       while {[$block findInst $name] ne "NULL"} { set name [$driver getName]_s${round}_[incr suffix] }
@@ -289,5 +299,20 @@ proc usfd_split_clock_nets {stage limit rounds} {
     detailed_placement
   }
   estimate_parasitics -placement
+
+  set worst 0.0
+  set where ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $worst} {
+        set worst [get_property $pin slew_max]
+        set where [get_full_name $pin]
+      }
+    }
+  }
+  puts [format "usfd %s: %d splits or widenings, worst clock sink %.1f ps at %s" $stage $total $worst $where]
   return $total
 }

@@ -284,7 +284,7 @@ if {[usfd_attach_far_registers cts 50.0 [expr {$target + 20.0}]]} {
   detailed_placement
   estimate_parasitics -placement
 }
-usfd_split_clock_nets cts 40.0 3
+usfd_split_clock_nets cts 40.0 4
 
 # Timing repair
 repair_timing_helper
