@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins
 	$(wildcard constraints/*)
 PLACE_INPUTS     := flow/usfd/chains.tcl
 CTS_INPUTS       := $(addprefix flow/usfd/,route.mk cts.tcl cts_post.tcl clock_report.tcl clock_slew.tcl)
-GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl
+GRT_INPUTS       := flow/usfd/grt_pre.tcl flow/usfd/grt.tcl flow/usfd/clock_slew.tcl
 ROUTE_INPUTS     := flow/usfd/route.mk
 ECO_INPUTS       := flow/usfd/eco.tcl flow/usfd/eco_apply.tcl flow/usfd/eco_route.tcl flow/usfd/route_edges.tcl flow/usfd/clock_slew.tcl
 RECOVER_INPUTS   := flow/usfd/vt_recover.tcl flow/usfd/eco_apply.tcl flow/usfd/clock_report.tcl

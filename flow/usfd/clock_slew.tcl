@@ -203,11 +203,16 @@ proc usfd_attach_far_registers {stage reach mean} {
 # halves an even spread), and the group farther from the driver gets a
 # buffer of the same kind fed from the same net. Nets fed straight from a clock port are
 # left alone: the port drives a single input. Up to rounds passes.
-proc usfd_split_clock_nets {stage limit rounds} {
+#
+# After global route (parasitics = global_routing) the stage makes one
+# round, starts the incremental route before its edits, leaves the
+# legalizing and the end of the route to the caller, and splits only nets
+# that clock registers.
+proc usfd_split_clock_nets {stage limit rounds {parasitics placement}} {
   set block [ord::get_db_block]
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set found {}
     set gated {}
     foreach net [$block getNets] {
@@ -227,9 +232,18 @@ proc usfd_split_clock_nets {stage limit rounds} {
         lassign [$term getAvgXY] ok x y
         lappend sinks [list $term $x $y]
       }
+      set registers 0
+      foreach sink $sinks { if {[usfd_is_register [[lindex $sink 0] getInst]]} { incr registers } }
+      if {$parasitics ne "placement" && !$registers} continue
       if {$worst > $limit && [llength $sinks] > 1} { lappend found [list $net $driver $sinks $worst] }
     }
     if {![llength $found]} break
+
+    # Global route must track the new nets from their creation.
+    if {$parasitics ne "placement"} {
+      global_route -start_incremental
+      set ::usfd_incremental 1
+    }
     foreach entry $found {
       lassign $entry net driver sinks worst
 
@@ -296,6 +310,7 @@ proc usfd_split_clock_nets {stage limit rounds} {
         $worst [llength $moved] [llength $sinks] $name]
       incr total
     }
+    if {$parasitics ne "placement"} { return $total }
     detailed_placement
   }
   estimate_parasitics -placement
