@@ -7,15 +7,15 @@
 # ---------------------------------------------------------------
 
 # Spares near the result register
-eco_spare ready_inv  inv  {u_ctrl/_1236_}
-eco_spare take       nor  {u_ctrl/_1236_}
+eco_spare ready_inv  inv  {u_ctrl/_1281_}
+eco_spare take       nor  {u_ctrl/_1281_}
 eco_spare flag_next  oai  {u_ctrl/res_valid$_SDFFE_PP0P_}
 eco_spare flag       sdf  {u_ctrl/res_valid$_SDFFE_PP0P_}
 
 # Handshake
 # res_ready is taken on the result register's own gate, behind its hold
 # buffers, so that the new flip-flop gets the same hold margin from the port.
-eco_connect ready_inv/A  {u_ctrl/_1236_/B}
+eco_connect ready_inv/A  {u_ctrl/_1281_/B}
 eco_drive   ready_inv/Y  drill_res_ready_n
 eco_connect take/A       {u_ctrl/res_valid$_SDFFE_PP0P_/QN}
 eco_connect take/B       ready_inv/Y
@@ -23,11 +23,12 @@ eco_drive   take/Y       drill_res_take
 
 # Sticky flag with synchronous reset
 # The flip-flop holds the complement, so that its QN is RES_TAKEN itself.
-# OAI22 input B2 stays on its tie.
+# OAI22 input B2 stays on its tie. The reset is taken at the result
+# register's own gate, as res_ready is.
 eco_drive   flag/QN      drill_res_taken
 eco_connect flag_next/A1 flag/QN
 eco_connect flag_next/A2 take/Y
-eco_connect flag_next/B1 {u_ctrl/_0741_/Y}
+eco_connect flag_next/B1 {u_ctrl/_1282_/B}
 eco_drive   flag_next/Y  drill_res_taken_d_n
 eco_connect flag/D       flag_next/Y
 eco_clock   flag         {u_ctrl/res_valid$_SDFFE_PP0P_}
@@ -38,8 +39,8 @@ eco_clock   flag         {u_ctrl/res_valid$_SDFFE_PP0P_}
 
 # Spares near the decode and the bridge's read-data register
 eco_spare status_sel  nor  {u_regs/_14891_}
-eco_spare rdata_or_n  aoi  {u_bridge/_542_}
-eco_spare rdata_or    inv  {u_bridge/_542_}
+eco_spare rdata_or_n  aoi  {u_bridge/_546_}
+eco_spare rdata_or    inv  {u_bridge/_546_}
 
 # Flag to the bridge
 # The flag crosses the block from the result register to the bridge, about
@@ -63,11 +64,11 @@ eco_drive   status_sel/Y drill_status_sel
 # read multiplexer. The old bit is taken at the bridge pin, behind the repair
 # buffers of the long route from the register bank, and must be connected
 # before that pin is moved.
-eco_connect rdata_or_n/A1 {u_bridge/_542_/A2}
-eco_connect rdata_or_n/A2 {u_bridge/_542_/A2}
+eco_connect rdata_or_n/A1 {u_bridge/_546_/A2}
+eco_connect rdata_or_n/A2 {u_bridge/_546_/A2}
 eco_connect rdata_or_n/B1 status_sel/Y
 eco_connect rdata_or_n/B2 flag_middle/Y
 eco_drive   rdata_or_n/Y  drill_rdata30_n
 eco_connect rdata_or/A    rdata_or_n/Y
 eco_drive   rdata_or/Y    drill_rdata30
-eco_move    {u_bridge/_542_/A2} rdata_or/Y
+eco_move    {u_bridge/_546_/A2} rdata_or/Y
