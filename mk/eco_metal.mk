@@ -175,3 +175,35 @@ test_eco_metal_case:
 	$(ECO_CASE_RUN) ECO=tests/cases/eco_metal_case 2>&1 | tee $(ECO_CASES)/case.log
 	@grep "^PASS eco_metal: no cell added, removed, resized or moved" $(ECO_CASES)/case.log
 	@echo "PASS test_eco_metal: tests/cases/eco_metal_case"
+
+# ---------------------------------------------------------------
+# Drill bench
+# ---------------------------------------------------------------
+
+# The case is the drill's RTL without RES_PHASE, and the drill run of the
+# patched bench must fail on its first STATUS read after a result load.
+.PHONY: test_eco_drill_bench
+
+DRILL_CASE := $(BUILD)/eco_drill_case
+DRILL_FAIL := BENCH FAIL drill: STATUS: STATUS 030005da read from 45655.709 to 45679.709 ns, RES_PHASE expected 1
+DRILL_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+test_eco_drill_bench:
+	@rm -rf $(DRILL_CASE)
+	@mkdir -p $(DRILL_CASE)
+	@cp -r rtl tb $(DRILL_CASE)/
+	@patch -s -p1 -d $(DRILL_CASE) < tests/cases/eco_drill_no_phase.patch
+	@patch -s -p1 -d $(DRILL_CASE) < eco/drill/bench.patch
+	@verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--Mdir $(DRILL_CASE)/obj --top-module usfd_tb -o bench \
+		sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv sim/fakeram7_64x256.sv \
+		$(addprefix $(DRILL_CASE)/,$(DRILL_RTL)) $(DRILL_CASE)/tb/usfd_tb.sv > $(DRILL_CASE)/build.log 2>&1 \
+		|| { tail -n 20 $(DRILL_CASE)/build.log; echo "FAIL test_eco_drill_bench: bench build error"; exit 1; }
+	@timeout 120 $(DRILL_CASE)/obj/bench +test=drill +seed=12 +period_ns=1.25 > $(DRILL_CASE)/run.log 2>&1; \
+	if tail -n 1 $(DRILL_CASE)/run.log | grep -q "^BENCH PASS"; then \
+		echo "FAIL test_eco_drill_bench: the drill run passed without RES_PHASE"; exit 1; \
+	fi
+	@grep -m 1 -F "$(DRILL_FAIL)" $(DRILL_CASE)/run.log \
+		|| { echo "FAIL test_eco_drill_bench: no '$(DRILL_FAIL)' line"; exit 1; }
+	@echo "PASS test_eco_drill_bench: the drill run rejects tests/cases/eco_drill_no_phase.patch"
