@@ -1,83 +1,176 @@
 .. ---------------------------------------------------------------
-.. README.rst : metal-only ECO drill, result taken flag
+.. README.rst : metal-only ECO drill, result flags
 .. ---------------------------------------------------------------
 
-=========================================
-USFD metal-only ECO drill, result taken
-=========================================
+=======================================
+USFD metal-only ECO drill, result flags
+=======================================
 
 1. Function
 ===========
 
-The drill adds one read-only flag, ``RES_TAKEN``, to ``STATUS``. It has the
-size and shape of a late functional fix (one flip-flop and about ten gates in
-the ``clk`` domain, seen at the ports through a register read) and is made on
-the release layout with spare cells and metal changes only. It is a drill and
-is never released, so no released netlist, view or document carries it.
+The drill adds two read-only flags to ``STATUS``: ``RES_TAKEN``, which
+records that the result port has been served, and ``RES_PHASE``, which
+toggles with every result word loaded. Together they have the size and
+shape of a late functional fix (two flip-flops and about fifteen gates in the
+``clk`` domain, seen at the ports through a register read), and one of the
+flip-flops is clocked behind a fine clock gate. The change is made on the
+release layout with spare cells and metal changes only. It is a drill and is
+never released, so no released netlist, view or document carries it.
 
-The flag is set by the first result word taken at the result port and stays
-set until the next compute reset. It gives software a sticky record that the
-result port has been served since that reset.
+``RES_TAKEN`` is set by the first result word taken at the result port and
+stays set until the next compute reset. It gives software a sticky record
+that the result port has been served since that reset.
+
+``RES_PHASE`` toggles each time a result word is loaded into the result
+register and is 0 after a compute reset. Software can compare it between two
+reads to learn whether an odd number of radio blocks has been decided in
+between, without reading the result port.
 
 2. Register change
 ==================
 
-The change to the register map (interface, section 2.2) is one field of
-``STATUS`` in bit 30, which is reserved in release 1.0. The changed row of
-the register map is given in the following table.
+The change to the register map (interface, section 2.2) is two fields of
+``STATUS`` in bits 30 and 29, which are reserved in release 1.0. The changed
+row of the register map is given in the following table.
 
 ======  =========  ======  ======  ==========================================
 Offset  Name       Access  Writes  Fields
 ======  =========  ======  ======  ==========================================
 0x020   STATUS     RO              2:0 STATE, 4:3 BUF0, 6:5 BUF1, 7 RES_FULL,
                                    15:8 SEQ, 23:16 DROP_COUNT, 25:24 INDEX,
-                                   30 RES_TAKEN
+                                   29 RES_PHASE, 30 RES_TAKEN
 ======  =========  ======  ======  ==========================================
 
-The field is described in the following table.
+The fields are described in the following table.
 
 ====  =========  =====  ==================================================
 Bit   Name       Reset  Function
 ====  =========  =====  ==================================================
+29    RES_PHASE  0      Inverted at every load of a result word into the
+                        result register since the last compute reset
 30    RES_TAKEN  0      1 once a result word has been taken at the result
                         port since the last compute reset
 ====  =========  =====  ==================================================
 
-A result word is taken when ``res_valid`` and ``res_ready`` are both 1 at a
-rising ``clk`` edge. ``RES_TAKEN`` is 1 from that edge on, so it reads 1 in
-the cycle after the edge. Further results leave it at 1. It is cleared only
-by a compute reset (``rst_n``), through the same synchronized reset as the
-result register, and reads 0 after one. A fabric reset (``hresetn``) alone
-leaves it unchanged. ``STATUS`` stays read-only, so a write to it is refused
-with ERROR as before and never clears the flag. Bits 31 and 29:26 stay
-reserved and read 0, and every other field of ``STATUS`` is unchanged.
+A result word is loaded at the rising ``clk`` edge at which ``res_valid``
+rises, and taken when ``res_valid`` and ``res_ready`` are both 1 at a rising
+``clk`` edge. Each flag changes at its edge and reads its new value in the
+cycle after it. A result held at the port has been loaded but not taken, so
+``RES_PHASE`` has changed while ``RES_TAKEN`` has not. Further results leave
+``RES_TAKEN`` at 1. Both flags are cleared only by a compute reset
+(``rst_n``), through the same synchronized reset as the result register, and
+read 0 after one. A fabric reset (``hresetn``) alone leaves them unchanged.
+``STATUS`` stays read-only, so a write to it is refused with ERROR as before
+and never changes a flag. Bits 31 and 28:26 stay reserved and read 0, and
+every other field of ``STATUS`` is unchanged.
 
 3. Read timing
 ==============
 
-The register bank samples the flag in the ``clk`` cycle in which the bridge
+The register bank samples the flags in the ``clk`` cycle in which the bridge
 takes the read data, several ``clk`` cycles after the request crosses from
 ``hclk``. A read of ``STATUS`` whose AHB address phase is accepted after the
-``clk`` edge that takes the first result therefore returns 1 in bit 30, and a
-read that completes (``hreadyout`` 1) before that edge returns 0. A read that
-overlaps the edge can return either value.
+``clk`` edge that loads or takes a result therefore returns the new value,
+and a read that completes (``hreadyout`` 1) before that edge returns the old
+one. A read that overlaps the edge can return either value.
 
 4. Implementation
 =================
 
-The flag register is in the control block, next to the result register on
+4.1 RTL
+-------
+
+``RES_TAKEN`` is a register in the control block, next to ``res_valid`` on
 the free branch of ``clk``, with a synchronous reset on the synchronized
-compute reset. The register bank places it in bit 30 of the ``STATUS`` word
-of its read multiplexer. Bit 30 is taken among the reserved bits 31:26
-because its path through the read multiplexer into the bridge's read-data
-register has the most setup slack at the slow corner on the release layout.
+compute reset. ``RES_PHASE`` is a register of the result word's own process,
+next to ``res_data`` and the block counter, so it runs on the clock of the
+fine gate ``u_ctrl/u_gate_result`` (specification, section 4.1). Like the
+other registers of that process, it keeps the load as its enable, so its
+next state is 0 in reset, its inverse on a load and its own value otherwise.
+The register bank places the flags in bits 30 and 29 of the ``STATUS`` word
+of its read multiplexer.
+
+The bits are taken among the reserved bits 31:26 by the setup slack of their
+path through the read multiplexer into the bridge's read-data register at the
+slow corner. On the release 1.1 layout bit 30 had the most. On the layout of
+run r21, which has the RTL and synthesized netlist of release 1.2, the six
+bits read the slack given in the following table, so ``RES_PHASE`` takes
+bit 29.
+
+===  ==================================
+Bit  Setup slack at ``rsp_rdata`` (r21)
+===  ==================================
+30   32.12 ps
+29   28.63 ps
+28   27.41 ps
+27   21.82 ps
+31   20.68 ps
+26   20.55 ps
+===  ==================================
+
+4.2 Spare cells
+---------------
+
+The change file names cells of the release's synthesized netlist, whose
+names stay through the layout, and reaches every repair buffer through a
+pin of such a cell. The spares are listed in the following table.
+
+=============  =======  ================================  ========================================
+Label          Type     Place named in the change         Function
+=============  =======  ================================  ========================================
+ready_inv      INVx1    ``u_ctrl/_1281_``                 ``res_ready`` inverted
+take           NOR2x1   ``u_ctrl/_1281_``                 result taken
+flag_next      OAI22x1  ``u_ctrl/res_valid``              next state of ``RES_TAKEN``, inverted
+flag           SDFHx1   ``u_ctrl/res_valid``              ``RES_TAKEN`` inverted, QN is the flag
+flag_north     BUFx4f   ``u_ctrl/res_valid``              repeater of ``RES_TAKEN``
+flag_middle    BUFx4f   ``u_regs/_14891_``                repeater of ``RES_TAKEN``
+status_sel     NOR2x1   ``u_regs/_14891_``                address 0x008 from two decodes
+flag_read_n    NAND2x1  ``u_bridge/_546_``                ``RES_TAKEN`` read at ``STATUS``, inverted
+rdata_held     INVx1    ``u_bridge/_546_``                hold term of bit 30, inverted
+rdata_or       OAI22x1  ``u_bridge/_546_``                hold term of bit 30 with the flag
+phase_sum      XOR2x1   ``u_ctrl/res_data[16]``           ``RES_PHASE`` XOR load
+phase_next     NAND2x1  ``u_ctrl/res_data[16]``           next state of ``RES_PHASE``, inverted
+phase          SDFHx1   ``u_ctrl/res_data[16]``           ``RES_PHASE`` inverted, QN is the flag
+phase_north    BUFx4f   ``u_ctrl/res_data[16]``           repeater of ``RES_PHASE``
+phase_middle   BUFx4f   ``u_regs/_14891_``                repeater of ``RES_PHASE``
+phase_read_n   NAND2x1  ``u_bridge/_357_``                ``RES_PHASE`` read at ``STATUS``, inverted
+phase_held     INVx1    ``u_bridge/_357_``                hold term of bit 29, inverted
+phase_or       OAI22x1  ``u_bridge/_357_``                hold term of bit 29 with the flag
+=============  =======  ================================  ========================================
+
+Each spare flip-flop holds the complement of its flag, since the SDFHx1 has
+only an inverting output. The flag's flip-flop is clocked from the leaf of
+``res_valid``. The phase's is clocked from the leaf of ``res_data[16]``
+behind the result gate and stitched into that leaf's chain, so it sees only
+load and reset edges. Its next state still carries the load,
+``NAND(~rst, RES_PHASE XOR load)``, because the equivalence check holds each
+register's next state to the synthesized one. The load, the reset and
+``res_ready`` are taken at the pins of the gate of ``res_valid``
+(``u_ctrl/_1281_`` and ``u_ctrl/_1282_``), behind their repair buffers.
+
+Each flag crosses the block from the result register to the bridge, about
+230 um, on two spare BUFx4f. The bridge's read-data register loads the read
+word on a response and holds its value otherwise, through an AO21 for each
+bit (``u_bridge/_546_`` for bit 30 and ``u_bridge/_357_`` for bit 29) whose
+hold input comes from an AND2 (``u_bridge/_545_`` and ``u_bridge/_356_``).
+The read word itself arrives through the read multiplexer with little
+setup slack after the threshold recovery, so the flags enter on the hold
+input. The new hold term is ``OAI22(~hold, ~response, NAND(select, flag))``,
+the old hold term ORed with the flag at a response to a ``STATUS`` read, and
+the AO21's hold input is moved onto it. The register then loads
+``response ? (word | select & flag) : value``, which is the synthesized
+function, because bits 30 and 29 of the read word are 0 at ``STATUS``.
 
 5. Bench
 ========
 
 The bench change (``bench.patch``) adds the run ``+test=drill`` and checks
-``RES_TAKEN`` in every read of ``STATUS`` of the other runs. The drill's
-design file takes the drill run in place of the second ``rst_both`` run
-(seed 10), because the sign-off command accepts at most 12 bench runs. The
-first ``rst_both`` run (seed 9, random reset values) stays.
-
+both flags in every read of ``STATUS`` of the other runs, each against the
+clock edges seen at the result port. The drill run decides three radio
+blocks, the first held at the port and then taken during back-to-back reads,
+and checks both flags after each block, after refused writes, after a fabric
+reset with both flags at 1 and after a compute reset. The drill's design
+file takes the drill run in place of the second ``rst_both`` run (seed 10),
+because the sign-off command accepts at most 12 bench runs. The first
+``rst_both`` run (seed 9, random reset values) stays.
