@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# change.tcl : ECO drill, STATUS.RES_TAKEN in bit 30
+# change.tcl : ECO drill, STATUS.RES_TAKEN and RES_PHASE
 # ---------------------------------------------------------------
 
 # ---------------------------------------------------------------
@@ -39,8 +39,9 @@ eco_clock   flag         {u_ctrl/res_valid$_SDFFE_PP0P_}
 
 # Spares near the decode and the bridge's read-data register
 eco_spare status_sel  nor  {u_regs/_14891_}
-eco_spare rdata_or_n  aoi  {u_bridge/_546_}
-eco_spare rdata_or    inv  {u_bridge/_546_}
+eco_spare flag_read_n nand {u_bridge/_546_}
+eco_spare rdata_held  inv  {u_bridge/_546_}
+eco_spare rdata_or    oai  {u_bridge/_546_}
 
 # Flag to the bridge
 # The flag crosses the block from the result register to the bridge, about
@@ -59,16 +60,75 @@ eco_connect status_sel/A {u_regs/_15632_/Y}
 eco_connect status_sel/B {u_regs/_14891_/Y}
 eco_drive   status_sel/Y drill_status_sel
 
-# OR into the read word ahead of the bridge's enable mux
-# Bit 30 of the read word is 0 at STATUS, so the flag is ORed in after the
-# read multiplexer. The old bit is taken at the bridge pin, behind the repair
-# buffers of the long route from the register bank, and must be connected
-# before that pin is moved.
-eco_connect rdata_or_n/A1 {u_bridge/_546_/A2}
-eco_connect rdata_or_n/A2 {u_bridge/_546_/A2}
-eco_connect rdata_or_n/B1 status_sel/Y
-eco_connect rdata_or_n/B2 flag_middle/Y
-eco_drive   rdata_or_n/Y  drill_rdata30_n
-eco_connect rdata_or/A    rdata_or_n/Y
-eco_drive   rdata_or/Y    drill_rdata30
-eco_move    {u_bridge/_546_/A2} rdata_or/Y
+# OR into the hold input of the bridge's enable mux
+# The mux loads the read word on a response and holds it otherwise
+# (_546_ = response & word | _545_, _545_ = ~response & bit). Bit 30 of the
+# read word is 0 at STATUS, so the flag, ANDed with the response, is ORed
+# into the hold term: OAI22(~_545_, ~response, NAND(select, flag)). This
+# keeps the new gates off the read word itself, whose path from the address
+# through the read multiplexer has no room for two more gates after the
+# threshold recovery. OAI22 input A2 stays on its tie.
+eco_connect flag_read_n/A status_sel/Y
+eco_connect flag_read_n/B flag_middle/Y
+eco_drive   flag_read_n/Y drill_res_taken_read_n
+eco_connect rdata_held/A  {u_bridge/_545_/Y}
+eco_drive   rdata_held/Y  drill_rdata30_held_n
+eco_connect rdata_or/A1   rdata_held/Y
+eco_connect rdata_or/B1   {u_bridge/_545_/B}
+eco_connect rdata_or/B2   flag_read_n/Y
+eco_drive   rdata_or/Y    drill_rdata30_held
+eco_move    {u_bridge/_546_/B} rdata_or/Y
+
+# ---------------------------------------------------------------
+# Result phase flag
+# ---------------------------------------------------------------
+
+# Spares near the result word
+eco_spare phase_sum  xor  {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
+eco_spare phase_next nand {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
+eco_spare phase      sdf  {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
+
+# Toggle on a result load, with synchronous reset
+# The flip-flop runs on the gated result clock, which passes only load and
+# reset edges, but synthesis keeps the load as an enable of the register.
+# The next state therefore holds the load term to stay equivalent. The
+# flip-flop stores the complement, NAND(~rst, phase XOR load), so that its
+# QN is RES_PHASE. Load and reset are taken at the gate of res_valid.
+eco_drive   phase/QN       drill_res_phase
+eco_connect phase_sum/A    phase/QN
+eco_connect phase_sum/B    {u_ctrl/_1282_/A1}
+eco_drive   phase_sum/Y    drill_res_phase_toggle
+eco_connect phase_next/A   phase_sum/Y
+eco_connect phase_next/B   {u_ctrl/_1282_/B}
+eco_drive   phase_next/Y   drill_res_phase_d_n
+eco_connect phase/D        phase_next/Y
+eco_clock   phase          {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
+
+# ---------------------------------------------------------------
+# STATUS read, bit 29
+# ---------------------------------------------------------------
+
+# Spares beside the bit 30 path
+eco_spare phase_north  drive {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
+eco_spare phase_middle drive {u_regs/_14891_}
+eco_spare phase_read_n nand  {u_bridge/_357_}
+eco_spare phase_held   inv   {u_bridge/_357_}
+eco_spare phase_or     oai   {u_bridge/_357_}
+
+# Phase to the bridge, repeated as the flag is
+eco_connect phase_north/A  phase/QN
+eco_drive   phase_north/Y  drill_res_phase_north
+eco_connect phase_middle/A phase_north/Y
+eco_drive   phase_middle/Y drill_res_phase_south
+
+# OR into the hold input as for bit 30 (_356_ = ~response & bit)
+eco_connect phase_read_n/A status_sel/Y
+eco_connect phase_read_n/B phase_middle/Y
+eco_drive   phase_read_n/Y drill_res_phase_read_n
+eco_connect phase_held/A   {u_bridge/_356_/Y}
+eco_drive   phase_held/Y   drill_rdata29_held_n
+eco_connect phase_or/A1    phase_held/Y
+eco_connect phase_or/B1    {u_bridge/_356_/A}
+eco_connect phase_or/B2    phase_read_n/Y
+eco_drive   phase_or/Y     drill_rdata29_held
+eco_move    {u_bridge/_357_/B} phase_or/Y
