@@ -12,7 +12,7 @@ USFD metal-only ECO drill, result flags
 The drill adds two read-only flags to ``STATUS``: ``RES_TAKEN``, which
 records that the result port has been served, and ``RES_PHASE``, which
 toggles with every result word loaded. Together they have the size and
-shape of a late functional fix (two flip-flops and about fifteen gates in the
+shape of a late functional fix (two flip-flops and seventeen gates in the
 ``clk`` domain, seen at the ports through a register read), and one of the
 flip-flops is clocked behind a fine clock gate. The change is made on the
 release layout with spare cells and metal changes only. It is a drill and is
@@ -126,6 +126,7 @@ flag           SDFHx1   ``u_ctrl/res_valid``              ``RES_TAKEN`` inverted
 flag_north     BUFx4f   ``u_ctrl/res_valid``              repeater of ``RES_TAKEN``
 flag_middle    BUFx4f   ``u_regs/_14891_``                repeater of ``RES_TAKEN``
 status_sel     NOR2x1   ``u_regs/_14891_``                address 0x008 from two decodes
+status_south   BUFx4f   ``u_regs/_14891_``                repeater of the address select
 flag_read_n    NAND2x1  ``u_bridge/_546_``                ``RES_TAKEN`` read at ``STATUS``, inverted
 rdata_held     INVx1    ``u_bridge/_546_``                hold term of bit 30, inverted
 rdata_or       OAI22x1  ``u_bridge/_546_``                hold term of bit 30 with the flag
@@ -150,7 +151,8 @@ register's next state to the synthesized one. The load, the reset and
 (``u_ctrl/_1281_`` and ``u_ctrl/_1282_``), behind their repair buffers.
 
 Each flag crosses the block from the result register to the bridge, about
-230 um, on two spare BUFx4f. The bridge's read-data register loads the read
+230 um, on two spare BUFx4f, and the address select runs about 120 um from
+the decodes to the bridge on one. The bridge's read-data register loads the read
 word on a response and holds its value otherwise, through an AO21 for each
 bit (``u_bridge/_546_`` for bit 30 and ``u_bridge/_357_`` for bit 29) whose
 hold input comes from an AND2 (``u_bridge/_545_`` and ``u_bridge/_356_``).

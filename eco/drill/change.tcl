@@ -38,7 +38,8 @@ eco_clock   flag         {u_ctrl/res_valid$_SDFFE_PP0P_}
 # ---------------------------------------------------------------
 
 # Spares near the decode and the bridge's read-data register
-eco_spare status_sel  nor  {u_regs/_14891_}
+eco_spare status_sel   nor   {u_regs/_14891_}
+eco_spare status_south drive {u_regs/_14891_}
 eco_spare flag_read_n nand {u_bridge/_546_}
 eco_spare rdata_held  inv  {u_bridge/_546_}
 eco_spare rdata_or    oai  {u_bridge/_546_}
@@ -56,9 +57,13 @@ eco_connect flag_middle/A flag_north/Y
 eco_drive   flag_middle/Y drill_res_taken_south
 
 # Address 0x008 from the page and word decodes
-eco_connect status_sel/A {u_regs/_15632_/Y}
-eco_connect status_sel/B {u_regs/_14891_/Y}
-eco_drive   status_sel/Y drill_status_sel
+# The select runs about 120 um down to the bridge, which the NOR2x1 drove
+# at 397 ps edges on estimated parasitics, so a BUFx4f spare repeats it.
+eco_connect status_sel/A   {u_regs/_15632_/Y}
+eco_connect status_sel/B   {u_regs/_14891_/Y}
+eco_drive   status_sel/Y   drill_status_sel
+eco_connect status_south/A status_sel/Y
+eco_drive   status_south/Y drill_status_sel_south
 
 # OR into the hold input of the bridge's enable mux
 # The mux loads the read word on a response and holds it otherwise
@@ -68,7 +73,7 @@ eco_drive   status_sel/Y drill_status_sel
 # keeps the new gates off the read word itself, whose path from the address
 # through the read multiplexer has no room for two more gates after the
 # threshold recovery. OAI22 input A2 stays on its tie.
-eco_connect flag_read_n/A status_sel/Y
+eco_connect flag_read_n/A status_south/Y
 eco_connect flag_read_n/B flag_middle/Y
 eco_drive   flag_read_n/Y drill_res_taken_read_n
 eco_connect rdata_held/A  {u_bridge/_545_/Y}
@@ -122,7 +127,7 @@ eco_connect phase_middle/A phase_north/Y
 eco_drive   phase_middle/Y drill_res_phase_south
 
 # OR into the hold input as for bit 30 (_356_ = ~response & bit)
-eco_connect phase_read_n/A status_sel/Y
+eco_connect phase_read_n/A status_south/Y
 eco_connect phase_read_n/B phase_middle/Y
 eco_drive   phase_read_n/Y drill_res_phase_read_n
 eco_connect phase_held/A   {u_bridge/_356_/Y}
