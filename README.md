@@ -165,14 +165,21 @@ flip-flop on chain 3 (1,178 flip-flops), and `check_clock` (292.0 ps,
 every seam) passed on the drill's build. Four earlier drill runs found
 four faults of the stage, each fixed (run e01).
 
+For release 1.2 the drill adds a second flag, `STATUS.RES_PHASE` in bit 29,
+inverted at every load of the result word, whose spare flip-flop runs behind
+the fine gate `u_ctrl/u_gate_result`. Both flags now enter the bridge's
+read-data register on the hold input of its enable mux, because the read
+word's own path kept 28 to 32 ps of slack after the threshold recovery. The
+change was prepared on a copy of r21's database without a route (run e02).
+
 ## Open work
 
 - Release 1.2: sign-off's clock-pin slew at TT fails on run r21 (above),
   and the release run, the metal-only drill on the release 1.2 database
-  with a spare flip-flop beside a fine-gated register, and `make
-  test_eco_metal_case` on that database are still to run. The timing ECO's
-  route stopped twice on DRT-1231 in r21 at pins that the worker-edge
-  search did not find, and the retry routed clean. Utilization at the
+  (prepared on r21 in run e02, with `res_valid` still on an upper clock
+  net there), and `make test_eco_metal_case` on that database are still to
+  run. The timing ECO's route stopped twice on DRT-1231 in r21 at pins
+  that the worker-edge search did not find, and the retry routed clean. Utilization at the
   floorplan is 53.53% against the 53.56% limit, so an RTL change that adds
   area has almost no room.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
