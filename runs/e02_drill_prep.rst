@@ -145,9 +145,9 @@ Checks without a route
 The change was applied to the copy of r21 with the chosen spares in a
 session of its own, which wrote an unrouted database
 (``build/dry3/final.odb``) with 43 nets touched. The checks run on it and
-on the sources are listed in the following table. Sign-off's ``equiv`` and
-``structure`` ran with the drill's configuration, its database file
-pointed at the unrouted one.
+on the sources are listed in the following table. Sign-off's ``equiv``,
+``structure`` and ``gatesim`` ran with the drill's configuration, its
+database file pointed at the unrouted one.
 
 ==============================  ===================================================  ======
 Check                           Figure                                               Result
@@ -162,6 +162,9 @@ sign-off ``equiv``              8,327 of 8,327 registers' next states, clocks an
                                 104 of 104 outputs, with ``scan_en`` at 0
 sign-off ``structure``          no latch, loop, constant output, unread input,       PASS
                                 undriven net or fighting drivers
+sign-off ``gatesim``            24 of 24 items, the 12 runs on the synthesis and on  PASS
+                                the unrouted netlist, each from three random starts
+                                and from all ones, 1,238 s
 ``scan_shift``                  8 of 8 chains, 8,327 scan flip-flops, 58 idle        PASS
                                 spares left out, 192 s
 ==============================  ===================================================  ======
@@ -175,9 +178,8 @@ Not run
 =======
 
 No route, extraction, timing after the route, ``check_clock`` or views
-ran, and of sign-off only ``design``, ``bench``, ``equiv`` and
-``structure`` ran, so ``frozen``, slew and the timing of the rerouted nets
-are unchecked. The timing above is on estimated parasitics for every net,
-which read r21's read paths of bits 30 and 29 about 11.6 and 8.5 ps better
-than its extraction. The gate-level simulation of the patched bench on a
-netlist with the spares was not run.
+ran, and of sign-off only ``design``, ``bench``, ``equiv``, ``structure``
+and ``gatesim`` ran, so ``frozen``, slew and the timing of the rerouted
+nets are unchecked. The timing above is on estimated parasitics for every
+net, which read r21's read paths of bits 30 and 29 about 11.6 and 8.5 ps
+better than its extraction.
