@@ -320,11 +320,14 @@ following table.
        488.3 ps of insertion at the tree before repair. The SRAM clocks and
        a far free leaf are tapped by arrival (``cts_post.tcl``).
      - Trial trees of run r21 before route (488.3 ps cascaded, 317.1 ps
-       and 59.7 ps with the gates on the free clock). On the routed
-       database of run r21 ``check_clock`` passes (311.6 ps, 66.6 ps), but
-       sign-off's clock-pin slew at TT fails on 16 pins (116.26 ps on a
-       free register hung on an upper net, 60.4 to 78.1 ps on full gated
-       leaves). Open until the tree stage is fixed and the layout rebuilt.
+       and 59.7 ps with the gates on the free clock). On run r21 sign-off's
+       clock-pin slew at TT failed on 16 pins (116.26 ps on a free register
+       hung on an upper net, 60.4 to 78.1 ps on gated leaves). The tree and
+       global-route stages now move far registers, split slow nets at any
+       level and split the leaves that global route reads slow
+       (specification section 6.3). Run r22, from a clean clone: sign-off's
+       ``clocks`` passes with 46.79 ps at TT, and ``check_clock`` passes
+       with 301.3 ps and 56.6 ps.
    * - P4
      - The root gates are shut in IDLE, so gates below them save nothing
        there, and the IDLE power must fall by 0.27 mW.
@@ -333,8 +336,9 @@ following table.
        packing, result word, bridge and AHB held registers), and the
        threshold recovery for the leakage, which is most of what remains.
      - Run b01 and b02 (IDLE breakdown), run l01 (recovery alone on r20:
-       1.781 to 1.369 mW) and the power of run r21 on its final database
-       (1.146 mW in IDLE, 10.12% of full load).
+       1.781 to 1.369 mW) and the power of runs r21 and r22 on their final
+       databases (1.146 and 1.172 mW in IDLE, 10.12% and 10.06% of full
+       load).
    * - P5
      - The metal-only stage found a spare flip-flop's clock from the four
        root gates by name and passed through any other gate, so a spare

@@ -385,14 +385,29 @@ of section 4.1 are the first gated level below the trunk, so that their delay
 is inside the insertion delay, and each drives its own subtree from the
 centre of its registers. Clock nets are routed on M6 and M7, and the leaves
 serve up to 40 registers within 40 um. Each SRAM clock pin has its own buffer
-beside the pin, fed from the level above the nearest free leaf, so that the
-SRAM is clocked with its registers. A clock buffer whose sinks see edges
-slower than 40 ps at the slow corner in the placement estimate is replaced
-by a BUFx24, and a leaf still slower than 45 ps is cut in two, each half
-with its own buffer, because the routed edges at the typical corner came
-15 to 20 ps slower than that estimate (run r09). Insertion delay must stay within 350 ps and skew within 80 ps at the
-slow corner, with the gates included. ``hclk`` drives only the AHB slave and
-its synchronizers.
+beside the pin, fed from the free net within 60 um whose arrival brings the
+SRAM nearest the registers. The clock-pin slew at TT must stay within 60 ps
+after routing, and the tree stage holds it with three rules, because the
+routed edges come 15 to 20 ps slower than the placement estimate (run r09)
+and some leaves far slower (run r21).
+
+1. A register more than 50 um from its clock driver moves to a leaf of its
+   own domain within 25 um, or else gets buffers of its own beside it, fed
+   from the net of its domain whose arrival brings it nearest the mean
+   register arrival.
+2. A clock buffer whose sinks see edges slower than 40 ps at the slow
+   corner in the placement estimate is replaced by a BUFx24. A net still
+   slower, at any level, is cut in two where the larger half is smallest,
+   and the half farther from the driver gets a buffer of its own, in up to
+   four rounds. A buffer right below a gate is only widened, since a second
+   one would load the gate's ICGx1.
+3. After global route, a leaf whose registers see more than 45 ps at the
+   slow corner in the global-route estimate is cut in two once, and timing
+   is repaired again.
+
+Insertion delay must stay within 350 ps and skew within 80 ps at the slow
+corner, with the gates included. ``hclk`` drives only the AHB slave and its
+synchronizers.
 
 6.4 Spare cells
 ---------------
@@ -663,18 +678,21 @@ before it is kept.
    must keep the 20 ps guard plus the 33 to 37 ps that detailed route
    costs. Run d02 found it saved 0.4% and cost the whole setup margin, so
    it is not used.
-4. Clock buffers sized to the clock-pin slew limit. The leaves are sized
-   by the 40 ps limit of the tree stage, which gave 50.04 ps at TT after
-   route in run r20 against the 60 ps limit, so this lever has little room.
+4. Clock buffers sized to the clock-pin slew limit. The fine gates left
+   leaves and upper nets whose routed edges broke the 60 ps limit (run
+   r21), so the tree needs more buffers, not fewer (section 6.3), and this
+   lever is not used.
 
 9.4 Measured
 ------------
 
-Run r21, the first full layout with the fine gates and the threshold
-recovery (not a release run), reads 11.324 mW of standard-cell power at
-full load and 1.146 mW in IDLE (10.12%) in ``check_power``. The fine gates alone gave 12.604
-and 1.594 mW at global route, against 16.543 and 1.839 mW for r20 at the
-same stage, and the recovery took the SLVT share to 1.38% and the TT
-leakage from 428.80 to 63.13 uW. Setup is +20.02 ps at SS and hold
-+10.48 ps at FF. The clock-pin slew at TT breaks its 60 ps limit on 16
-pins in r21, so the tree stage is being reworked before release.
+Run r22, built from a clean clone with the fine gates, the threshold
+recovery and the clock tree of section 6.3, reads 11.650 mW of
+standard-cell power at full load and 1.172 mW in IDLE (10.06%) in
+``check_power``, 28.3% and 34.2% below run r20. The recovery took the SLVT
+share to 1.51% and the TT leakage of the standard cells from 434.45 to
+69.48 uW. Setup is +6.42 ps at SS and hold +3.79 ps at FF, and the
+clock-pin slew at TT is 46.79 ps. Sign-off's whole-run power is 24.35 mW,
+5.22 mW of it in the standard cells. The fine gates alone gave 12.604 and
+1.594 mW at global route in run r21, against 16.543 and 1.839 mW for r20
+at the same stage.

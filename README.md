@@ -102,7 +102,7 @@ sets the three side by side.
 
 Release 1.2 must lower the standard-cell power at TT by 10% at full load
 (to 14.62 mW) and by 15% in IDLE (to 1.51 mW) against run r20, with every
-other target unchanged (specification section 9). It is not released yet.
+other target unchanged (specification section 9). It is not declared yet.
 The main branch after commit 9d9fca6 holds the following work.
 
 - The power breakdown of r20 (run b01) and the open-and-holding share of
@@ -115,27 +115,33 @@ The main branch after commit 9d9fca6 holds the following work.
 - The threshold recovery stage after the timing ECO (`make recover`, run
   l01), which keeps every swapped cell at 20 ps of setup slack or more.
 - Downsizing at global route was tried and not kept (run d02).
+- A clock tree that keeps the clock-pin slew under 60 ps at TT with the
+  fine gates (specification section 6.3). Run r21 broke that limit on 16
+  pins.
+- The metal-only drill for release 1.2, with a second spare flip-flop
+  behind the fine gate of the result word (run e02).
 
-The first full layout with both, run r21 (`runs/r21_power.rst`, built in
-the checkout at commit 92ad68d with the stage scripts of b36d1f3, not a
-release run), gives the following figures against r20.
+Run r22 (`runs/r22_candidate.rst`) built the layout from a clean clone of
+commit 2039853 beside the checkout and ran `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` on it. Sign-off passed 28 checks with the release
+bars, `lock` and `clocks` among them, and failed only `record`, because
+`runs/signoff.csv` still held release 1.0's power (26.306 mW against
+24.351 mW now). The record was renewed from the same build in a run of its
+own (commit 6dfc4a1), and the release run of a commit holding it, from a
+clean clone, is the step that declares release 1.2. Every own check passed
+on r22. The following table sets r22 against r20 and r21.
 
-| Figure | Target | r20 | r21 |
-|---|---|---|---|
-| Standard cells, full load (`check_power` windows, TT) | 14.62 mW | 16.250 mW | 11.324 mW |
-| Standard cells, IDLE | 1.51 mW | 1.781 mW | 1.146 mW |
-| IDLE against full load | 14% | 10.96% | 10.12% |
-| Sign-off whole-run power, standard cells and SRAMs | reported | 7.17 and 19.13 mW | 5.09 and 19.13 mW |
-| SLVT share | 28% | 25.98% | 1.38% |
-| Setup at SS, hold at FF (sign-off) | 0 ps | +12.63, +7.77 ps | +20.02, +10.48 ps |
-| `clk` insertion, skew (`check_clock`) | 350, 80 ps | 286.9, 51.1 ps | 311.6, 66.6 ps |
-| Clock-pin slew at TT (sign-off) | 60 ps | 50.04 ps | 116.26 ps, 16 pins over (**fails**) |
-| Utilization at the floorplan | 52.44 to 53.56% | 53.48% | 53.53% |
-
-The power targets are met on r21 with room. The clock-pin slew is not: one
-free-branch register hangs on an upper net of the tree and 15 registers
-of full gated leaves read 60.4 to 78.1 ps. The tree stage must be fixed
-and the layout built again before the release run.
+| Figure | Target | r20 (release 1.1) | r21 | r22 |
+|---|---|---|---|---|
+| Standard cells, full load (`check_power` windows, TT) | 14.62 mW | 16.250 mW | 11.324 mW | 11.650 mW |
+| Standard cells, IDLE | 1.51 mW | 1.781 mW | 1.146 mW | 1.172 mW |
+| IDLE against full load | 14% | 10.96% | 10.12% | 10.06% |
+| Sign-off whole-run power, standard cells and SRAMs | reported | 7.17 and 19.13 mW | 5.09 and 19.13 mW | 5.22 and 19.13 mW |
+| SLVT share | 28% | 25.98% | 1.38% | 1.51% |
+| Setup at SS, hold at FF (sign-off) | 0 ps | +12.63, +7.77 ps | +20.02, +10.48 ps | +6.42, +3.79 ps |
+| `clk` insertion, skew (`check_clock`) | 350, 80 ps | 286.9, 51.1 ps | 311.6, 66.6 ps | 301.3, 56.6 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 50.04 ps | 116.26 ps (**failed**) | 46.79 ps |
+| Utilization at the floorplan | 52.44 to 53.56% | 53.48% | 53.53% | 53.53% |
 
 ## Spare cells and the metal-only ECO drill
 
@@ -174,14 +180,14 @@ change was prepared on a copy of r21's database without a route (run e02).
 
 ## Open work
 
-- Release 1.2: sign-off's clock-pin slew at TT fails on run r21 (above),
-  and the release run, the metal-only drill on the release 1.2 database
-  (prepared on r21 in run e02, with `res_valid` still on an upper clock
-  net there), and `make test_eco_metal_case` on that database are still to
-  run. The timing ECO's route stopped twice on DRT-1231 in r21 at pins
-  that the worker-edge search did not find, and the retry routed clean. Utilization at the
-  floorplan is 53.53% against the 53.56% limit, so an RTL change that adds
-  area has almost no room.
+- Release 1.2 is not declared. Run r22 passed every check of the release
+  bars except `record`, whose figures were release 1.0's and are renewed
+  now (commit 6dfc4a1). The release run of a commit with that record, from
+  a clean clone with the release bars, is the next step (about 3 h).
+  @@DRILL@@ Hold at FF on r22 is +3.79 ps, against +7.77 ps on r20, and
+  the 50 leaves that global route split cost 308 hold buffers there.
+  Utilization at the floorplan is 53.53% against the 53.56% limit, so an
+  RTL change that adds area has almost no room.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
   the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
   check can catch them. `make gate_activity` catches 8, 96 and 104 with a
