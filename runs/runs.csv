@@ -36,3 +36,4 @@ l01_vt_recover,2026-12-25,bc6cf8d,recover,12.80,0.0,8.02,,,11528,89653,53.48,thr
 d02_downsize,2026-12-25,619aac7,grt,-1.92,,12.59,,,,89653,,downsizing at global route on the r20 grt database with a 60 ps margin: 9091 cells kept with reroute before each guard pass; setup +15.30 to -1.92 ps; an earlier version (9267 cells) saved 0.064 mW at full load and 0.007 mW in IDLE (check_power on the grt estimate 16.543 to 16.479 mW); not kept (2b3ab07)
 r21_power,2026-12-26,92ad68d,final,20.02,0.0,10.48,0,0,11587,89309,53.53,first layout with eleven fine clock gates and threshold recovery (stage scripts of b36d1f3; not a release run): check_power 11.324 and 1.146 mW (r20 16.250 and 1.781); SLVT 1.38%; TT leakage 428.80 to 63.13 uW; check_clock 311.6/66.6 ps; sign-off --only timing,layout 13 passed and clocks failed (clock-pin slew 116.26 ps at TT on 16 pins); timing ECO 103 SLVT swaps and three ECO routes (two DRT-1231 stops)
 e02_drill_prep,2026-12-26,05b02dc,eco_metal_choice,,,,,,,,,drill for release 1.2 prepared on a copy of the r21 database without route: STATUS.RES_PHASE in bit 29 on a spare SDFHx1 behind u_ctrl/u_gate_result and both flags ORed into the hold input of the bridge enable mux; 19 spares chosen in 25 min 30 s; rsp_rdata[30] and [29] keep +43.68 and +37.15 ps on estimates (first version -21.86 and -61.78 ps); unrouted change: cells added removed resized moved 0; sign-off design bench equiv structure gatesim PASS (8327 registers); scan_shift 8327 flops chains 1 and 2 with the spares; test_eco_drill_bench PASS
+r22_candidate,2026-12-26,2039853,final,6.42,0.0,3.79,0,0,11607,89387,53.53,clean clone with the release bars: sign-off 28 passed and record failed (power 24.351 mW against release 1.0's 26.306; excepted endpoints 504 against 502); record renewed in a run of its own (6dfc4a1); check_power 11.650 and 1.172 mW (r20 16.250 and 1.781); SLVT 1.51%; TT leakage 434.45 to 69.48 uW; clock-pin slew 46.79 ps at TT; check_clock 301.3/56.6 ps; tree stage 16 splits or widenings and 2 far registers; global route 50 leaves split and 308 hold buffers; timing ECO 49 SLVT swaps and no ECO route; all own checks pass
