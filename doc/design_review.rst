@@ -348,5 +348,11 @@ following table.
      - Every clock gate counts as a root of its own in the stage
        (``eco_clock_root`` stops at the first gate above a clock pin), and
        the clock domain of the chain link is found through all gates.
-     - The drill is to run again on the release 1.2 database with a second
-       spare flip-flop beside a fine-gated register. Not run yet.
+     - Run e02 prepared the drill with a second spare flip-flop behind
+       ``u_ctrl/u_gate_result`` on r21 without a route (equiv, structure,
+       gate-level simulation and scan shift passed on the unrouted change).
+       Run e03 on the release 1.2 candidate r22 put that flip-flop on a
+       leaf of the fine gate and the other on ``res_valid``'s own clock
+       buffer, and routed clean, but the stage's timing step stopped it
+       at -44.18 ps on a register read whose decode the change taps. Open:
+       the drill's sign-off on the 1.2 layout has not run.

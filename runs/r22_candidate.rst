@@ -143,10 +143,11 @@ check_pins               36 of 36 sample pins, VDD and VSS on M7               P
 check_liberty            850 arcs at each of 27 points within 0.23 ps          PASS
 check_floorplan_final    30 spare clusters, 480 cells; 8 chains hold 8,325 of  PASS
                          8,325 scan flip-flops; worst port buffer 3.82 um
-check_array              setup +740.25 ps SS, hold +99.11 ps FF between      PASS
+check_array              setup +740.25 ps SS, hold +99.11 ps FF between        PASS
                          copies, models within 0.90 ps with derates,
                          12 cycles from ``smp_in`` to ``smp_out``
-check_row_drc            @@ROW@@
+check_row_drc            36 of 36 sample bits joined at each of 3 seams, 0     PASS
+                         markers added or gone, 0 across a seam, 10.0 min
 =======================  ====================================================  ======
 
 Against release 1.1
@@ -202,4 +203,12 @@ Not run
 
 - The release run of the commit with the renewed record, from a clean
   clone, with the release bars.
-@@NOTRUN@@
+- ``make test_eco_metal_case`` on this database. It was started beside the
+  metal-only drill, its detailed route overlapped the drill's, and the
+  machine ran out of memory (48 GB for two routes of about 30 GB). The
+  kernel ended the drill's route, and the case was stopped and not run
+  again.
+- The metal-only drill on this database stopped at its own timing step
+  (run e03), so its sign-off was not run.
+- The excepted endpoints that rose from 502 to 504 were not traced.
+- ``make test_checks`` was not run on this build.

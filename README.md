@@ -176,7 +176,14 @@ inverted at every load of the result word, whose spare flip-flop runs behind
 the fine gate `u_ctrl/u_gate_result`. Both flags now enter the bridge's
 read-data register on the hold input of its enable mux, because the read
 word's own path kept 28 to 32 ps of slack after the threshold recovery. The
-change was prepared on a copy of r21's database without a route (run e02).
+change was prepared on a copy of r21's database without a route (run e02)
+and ran on the final database of run r22 (run e03). There the route of its
+43 nets was clean and both spare flip-flops landed on the clocks they stand
+for, the second under the fine gate of the result word, but the stage's
+timing step stopped it at -44.18 ps of setup: the STATUS select taps the
+page decode `u_regs/_15632_` of the register read path, and the spare that
+the choice took by its own slack stood far enough away to load that
+decode. The drill's sign-off was therefore not run on r22.
 
 ## Open work
 
@@ -184,7 +191,11 @@ change was prepared on a copy of r21's database without a route (run e02).
   bars except `record`, whose figures were release 1.0's and are renewed
   now (commit 6dfc4a1). The release run of a commit with that record, from
   a clean clone with the release bars, is the next step (about 3 h).
-  @@DRILL@@ Hold at FF on r22 is +3.79 ps, against +7.77 ps on r20, and
+  The drill failed its own timing step on r22 (run e03), so its
+  sign-off and scan shift on the 1.2 layout are still to run: the spare
+  choice must also judge the slack through the nets that a spare taps, or
+  the change must tap the decode through a spare buffer beside it. `make
+  test_eco_metal_case` was not run on r22 either. Hold at FF on r22 is +3.79 ps, against +7.77 ps on r20, and
   the 50 leaves that global route split cost 308 hold buffers there.
   Utilization at the floorplan is 53.53% against the 53.56% limit, so an
   RTL change that adds area has almost no room.
