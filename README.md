@@ -122,9 +122,11 @@ The main branch after commit 9d9fca6 holds the following work.
   behind the fine gate of the result word (run e02).
 
 Run r22 (`runs/r22_candidate.rst`) built the layout from a clean clone of
-commit 2039853 beside the checkout and ran `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` on it. Sign-off passed 28 checks with the release
-bars, `lock` and `clocks` among them, and failed only `record`, because
+commit 2039853 beside the checkout with `make signoff NUM_CORES=8
+SIGNOFF_FLAGS="--release --record"`, whose sign-off step refused the pair
+of flags, and then ran `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
+on the same build, which rebuilt nothing. Sign-off passed 28 checks with
+the release bars, `lock` and `clocks` among them, and failed only `record`, because
 `runs/signoff.csv` still held release 1.0's power (26.306 mW against
 24.351 mW now). The record was renewed from the same build in a run of its
 own (commit 6dfc4a1), and the release run of a commit holding it, from a
