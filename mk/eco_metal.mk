@@ -2,7 +2,7 @@
 # eco_metal.mk : metal-only ECO on the signed-off database
 # ---------------------------------------------------------------
 
-.PHONY: eco_metal eco_metal_finish eco_metal_spares test_eco_metal test_eco_metal_far test_eco_metal_moved \
+.PHONY: eco_metal eco_metal_route eco_metal_finish eco_metal_spares test_eco_metal test_eco_metal_far test_eco_metal_moved \
 	test_eco_metal_compare test_eco_metal_case
 
 # ---------------------------------------------------------------
@@ -63,6 +63,15 @@ eco_metal:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_BUILD)/src/flow/usfd/config.mk \
 		WORK_HOME=$(ECO_BUILD)/synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" clean_synth synth
 	cp $(ECO_BUILD)/synth/results/asap7/usfd/base/1_2_yosys.v $(ECO_BUILD)/synth.v
+	$(MAKE) --no-print-directory eco_metal_route ECO=$(ECO)
+
+# The route and the steps after it, which also restart a stage whose spare
+# choice and synthesis stand in the ECO's build (a route ended from outside,
+# for instance by the kernel for memory, since one route needs up to 31 GB).
+eco_metal_route:
+	@for file in $(ECO_BUILD)/eco_spares.tcl $(ECO_BUILD)/synth.v $(ECO_RESULTS)/5_2_route.odb; do \
+		test -f $$file || { echo "eco_metal: no $$file"; exit 1; }; \
+	done
 
 	# Route of the touched nets, again after a DRT-1231 stop
 	rm -f $(ECO_RESULTS)/eco_metal_pins.txt $(ECO_RESULTS)/5_2_eco_route.odb

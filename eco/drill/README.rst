@@ -114,7 +114,9 @@ Bit  Setup slack at ``rsp_rdata`` (r21)
 
 The change file names cells of the release's synthesized netlist, whose
 names stay through the layout, and reaches every repair buffer through a
-pin of such a cell. The spares are listed in the following table.
+pin of such a cell, except two: ``u_regs/place9294`` and
+``u_regs/place9417`` are repair buffers that the placement of release 1.2
+inserted and named, so the change holds for that layout only. The spares are listed in the following table.
 
 =============  =======  ================================  ========================================
 Label          Type     Place named in the change         Function
@@ -125,7 +127,7 @@ flag_next      OAI22x1  ``u_ctrl/res_valid``              next state of ``RES_TA
 flag           SDFHx1   ``u_ctrl/res_valid``              ``RES_TAKEN`` inverted, QN is the flag
 flag_north     BUFx4f   ``u_ctrl/res_valid``              repeater of ``RES_TAKEN``
 flag_middle    BUFx4f   ``u_regs/_14891_``                repeater of ``RES_TAKEN``
-status_sel     NOR2x1   ``u_regs/_14891_``                address 0x008 from two decodes
+status_sel     NOR2x1   ``u_regs/place9294``              address 0x008 from two decodes
 status_south   BUFx4f   ``u_regs/_14891_``                repeater of the address select
 flag_read_n    NAND2x1  ``u_bridge/_546_``                ``RES_TAKEN`` read at ``STATUS``, inverted
 rdata_held     INVx1    ``u_bridge/_546_``                hold term of bit 30, inverted
@@ -149,6 +151,15 @@ load and reset edges. Its next state still carries the load,
 register's next state to the synthesized one. The load, the reset and
 ``res_ready`` are taken at the pins of the gate of ``res_valid``
 (``u_ctrl/_1281_`` and ``u_ctrl/_1282_``), behind their repair buffers.
+Both decodes enter the address select behind their first repair buffers,
+which carry the same signals: the page decode behind ``u_regs/place9294``
+(a BUFx3 after the OR3x1 ``u_regs/_15632_``), with the NOR2x1 beside that
+buffer, and the word decode behind ``u_regs/place9417`` (a BUFx6f after the
+NAND2x1 ``u_regs/_14891_``). In run e03 the select tapped the OR3x1 itself
+from a spare 50 um away, and the read path through that decode fell from
++32 ps to -44.18 ps of setup. In the first attempt of run e04 it tapped the
+NAND2x1 itself from 21 um away, and the read path through the word decode
+fell from +51.71 ps to -1.93 ps.
 
 Each flag crosses the block from the result register to the bridge, about
 230 um, on two spare BUFx4f, and the address select runs about 120 um from

@@ -38,7 +38,7 @@ eco_clock   flag         {u_ctrl/res_valid$_SDFFE_PP0P_}
 # ---------------------------------------------------------------
 
 # Spares near the decode and the bridge's read-data register
-eco_spare status_sel   nor   {u_regs/_14891_}
+eco_spare status_sel   nor   {u_regs/place9294}
 eco_spare status_south drive {u_regs/_14891_}
 eco_spare flag_read_n nand {u_bridge/_546_}
 eco_spare rdata_held  inv  {u_bridge/_546_}
@@ -59,8 +59,16 @@ eco_drive   flag_middle/Y drill_res_taken_south
 # Address 0x008 from the page and word decodes
 # The select runs about 120 um down to the bridge, which the NOR2x1 drove
 # at 397 ps edges on estimated parasitics, so a BUFx4f spare repeats it.
-eco_connect status_sel/A   {u_regs/_15632_/Y}
-eco_connect status_sel/B   {u_regs/_14891_/Y}
+# Both decodes are taken behind their first repair buffers, which carry
+# the same signals as the gates: the page decode behind place9294 (a BUFx3
+# after the OR3x1 u_regs/_15632_) and the word decode behind place9417 (a
+# BUFx6f after the NAND2x1 u_regs/_14891_). In run e03 the tap on the
+# OR3x1 itself, with a NOR spare 50 um away, took the read path through it
+# from +32 ps to -44.18 ps; in run e04 the tap on the NAND2x1 itself, 21 um
+# away, took the read path through the word decode from +51.71 ps to
+# -1.93 ps.
+eco_connect status_sel/A   {u_regs/place9294/Y}
+eco_connect status_sel/B   {u_regs/place9417/Y}
 eco_drive   status_sel/Y   drill_status_sel
 eco_connect status_south/A status_sel/Y
 eco_drive   status_south/Y drill_status_sel_south

@@ -30,7 +30,12 @@ eco_figures before
 # connections have no wires yet. The candidate with the best slack at its
 # own pins is kept, the nearer one on a tie. Paths through a touched net
 # as a whole hide the choice, since a clock leaf or the scan enable
-# carries many other paths.
+# carries many other paths. A spare's input also loads the net that it
+# taps, and the wire to a far candidate slows every path through that
+# net's driver (run e03: a tap on a page decode with 32 ps of setup slack
+# ended at -44.18 ps). The setup slack at the driver of each net that the
+# spare's inputs tap therefore counts as well; a clock or a constant has
+# none and is left out.
 proc eco_trial {spare} {
   eco_replay
   estimate_parasitics -placement
@@ -44,6 +49,14 @@ proc eco_trial {spare} {
       set slack [get_property $pin $property]
       if {[string is double -strict $slack] && abs($slack) < 1e9 && ($worst eq "" || $slack < $worst)} { set worst $slack }
     }
+    if {![$term isInputSignal]} continue
+    set driver [eco_driver [$term getNet]]
+    if {$driver eq "NULL"} continue
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco_metal: timing has no pin $name" }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e9 && ($worst eq "" || $slack < $worst)} { set worst $slack }
   }
   eco_undo
   return $worst
@@ -63,7 +76,7 @@ dict for {label entry} $::eco_labels {
     if {[llength $tried] == $trials} break
     dict set ::eco_choice $label $name
     set slack [eco_trial $name]
-    puts "eco_metal: $label as $name, worst slack at its pins [expr {$slack eq "" ? "unconstrained" : [format "%.2f ps" $slack]}]"
+    puts "eco_metal: $label as $name, worst slack at its pins and tapped drivers [expr {$slack eq "" ? "unconstrained" : [format "%.2f ps" $slack]}]"
     lappend tried [list [expr {$slack eq "" ? 1e9 : $slack}] $name]
   }
   if {![llength $tried]} { error "eco_metal: no free candidate left for $label" }
