@@ -354,5 +354,13 @@ following table.
        Run e03 on the release 1.2 candidate r22 put that flip-flop on a
        leaf of the fine gate and the other on ``res_valid``'s own clock
        buffer, and routed clean, but the stage's timing step stopped it
-       at -44.18 ps on a register read whose decode the change taps. Open:
-       the drill's sign-off on the 1.2 layout has not run.
+       at -44.18 ps on a register read whose decode the change taps. Run
+       e04 on the same database, the release's (run r23 built it again),
+       with the choice counting the slack at each tapped net's driver and
+       both decodes tapped behind their repair buffers, put the two spare
+       flip-flops on the same clocks, met timing (+6.51 ps setup, +8.50 ps
+       hold), passed scan shift through chains 1 and 2, which hold the used
+       spares, and passed its sign-off
+       (``signoff run signoff/usfd_eco_drill.toml``: SIGNOFF PASS, 29
+       passed, ``frozen`` and ``equiv`` among them). ``make
+       test_eco_metal_case`` passed on the same database (run e05).

@@ -265,6 +265,13 @@ Gate                                Clock    Root gate    Flops   Enable besides
 ``u_ahb/u_gate_held``               hclk     none         75      accepted, raised or answered transfer
 ==================================  =======  ===========  ======  ==========================================
 
+In release 1.2 (run r23) the registers under the fine gates are clocked
+within the ``clk`` insertion of 301.3 ps and skew of 56.6 ps at SS that
+``check_clock`` reads with the root and fine gates included (section 6.3);
+``hclk``, whose one gate is ``u_ahb/u_gate_held``, has 135.9 ps of
+insertion and 4.9 ps of skew, with no limit. The hand-off views document
+gives the insertion at each corner and the power for four copies.
+
 The standard-cell power in IDLE must be at most 14% of its power at full
 load, both taken at TT.
 
@@ -574,7 +581,10 @@ Command                        Effect
 
 For each spare the stage tries the nearest free cells of the type within
 40 um of the named place, connects the change to each in turn, and keeps
-the one with the best slack at its own pins. It stops when no free spare
+the one with the worst slack highest, counting the slack at its own pins
+and the setup slack at the driver of each net that its inputs tap, since
+the wire to a far spare slows every path through that driver (run e03).
+It stops when no free spare
 of the type lies within reach. A spare flip-flop's clock pin goes to a
 leaf net under the same clock gate as the register named, or on the
 free branch if that register is, found by tracing the tree. Every clock
@@ -687,7 +697,8 @@ before it is kept.
 ------------
 
 Run r22, built from a clean clone with the fine gates, the threshold
-recovery and the clock tree of section 6.3, reads 11.650 mW of
+recovery and the clock tree of section 6.3, and run r23, the release run of
+release 1.2, which built the same layout again, read 11.650 mW of
 standard-cell power at full load and 1.172 mW in IDLE (10.06%) in
 ``check_power``, 28.3% and 34.2% below run r20. The recovery took the SLVT
 share to 1.51% and the TT leakage of the standard cells from 434.45 to

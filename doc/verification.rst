@@ -452,6 +452,18 @@ run and then deleted. The drill's design file replaces the second
 ``rst_both`` run (seed 10) with the drill run, because the sign-off command
 accepts at most 12 runs.
 
+For release 1.2 the drill adds ``STATUS.RES_PHASE`` in bit 29, on a spare
+flip-flop behind the fine gate of the result word. ``make
+test_eco_drill_bench`` builds the patched bench on the drill's RTL without
+``RES_PHASE`` (``tests/cases/eco_drill_no_phase.patch``) and must see the
+drill run fail on its first STATUS read after a result load; it did, in
+the project's checkout on the day of run e04. On the release 1.2 database
+the drill passed the stage's own timing step and scan shift through the
+two chains that took its spares (run e04), and the legal test change
+passed the stage to its views (``make test_eco_metal_case``, run e05). The
+three bad changes of the table above were not run again on the release 1.2
+database.
+
 8. Open
 =======
 

@@ -38,3 +38,6 @@ r21_power,2026-12-26,92ad68d,final,20.02,0.0,10.48,0,0,11587,89309,53.53,first l
 e02_drill_prep,2026-12-26,05b02dc,eco_metal_choice,,,,,,,,,drill for release 1.2 prepared on a copy of the r21 database without route: STATUS.RES_PHASE in bit 29 on a spare SDFHx1 behind u_ctrl/u_gate_result and both flags ORed into the hold input of the bridge enable mux; 19 spares chosen in 25 min 30 s; rsp_rdata[30] and [29] keep +43.68 and +37.15 ps on estimates (first version -21.86 and -61.78 ps); unrouted change: cells added removed resized moved 0; sign-off design bench equiv structure gatesim PASS (8327 registers); scan_shift 8327 flops chains 1 and 2 with the spares; test_eco_drill_bench PASS
 r22_candidate,2026-12-26,2039853,final,6.42,0.0,3.79,0,0,11607,89387,53.53,clean clone with the release bars: sign-off 28 passed and record failed (power 24.351 mW against release 1.0's 26.306; excepted endpoints 504 against 502); record renewed in a run of its own (6dfc4a1); check_power 11.650 and 1.172 mW (r20 16.250 and 1.781); SLVT 1.51%; TT leakage 434.45 to 69.48 uW; clock-pin slew 46.79 ps at TT; check_clock 301.3/56.6 ps; tree stage 16 splits or widenings and 2 far registers; global route 50 leaves split and 308 hold buffers; timing ECO 49 SLVT swaps and no ECO route; all own checks pass
 e03_drill,2026-12-26,2039853,eco_metal_timing,-44.18,-50.85,8.50,,,,89387,,metal-only drill (RES_TAKEN bit 30 and RES_PHASE bit 29) on the r22 final database: spare flip-flops on clknet_far_u_ctrl_res_valid and on a leaf of u_ctrl/u_gate_result; 43 nets routed in one attempt (20 min 26 s at 8 threads; peak 31.6 GB); cells added removed resized moved 0; stage timing stopped it at -44.18 ps setup on u_bridge/reg_addr[9] to rsp_rdata[7] through the tapped decode u_regs/_15632_ (spare_5_2_nor1 chosen by its own pin slack); two earlier routes ended by the kernel for memory beside the r22 sign-off and the test_eco_metal_case route; sign-off not run
+r23_release,2026-12-26,bd05563,signoff,6.42,0.0,3.79,0,0,11607,89387,53.53,release 1.2 run from a fresh clone with an empty build: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release in 3 h 23 min 48 s exit 0; SIGNOFF PASS 29 passed with lock and record 23 of 23; all 12 own checks pass; layout equal to r22 (stage databases to global route and final netlist identical; 109 of 110 sign-off figures equal); check_power 11.650 and 1.172 mW (r20 16.250 and 1.781); SLVT 1.51%
+e04_drill,2026-12-26,0ac96cb,eco_metal,6.51,0.0,3.88,,0,11607,89387,53.53,metal-only drill (RES_TAKEN bit 30 and RES_PHASE bit 29) on the release 1.2 database (r22 final = r23): choice counts tapped-driver slack and both STATUS decodes tapped behind their repair buffers; first attempt stopped at -1.93 ps on the word decode; second routed 43 nets in one attempt (26 min 42 s) and met timing (+31.09 ps through the rerouted nets); scan shift 8 chains with the spares on chains 1 and 2; signoff usfd_eco_drill SIGNOFF PASS 29 passed with frozen and equiv
+e05_metal_case,2026-12-26,0ac96cb,eco_metal,6.37,0.0,8.50,,,11607,89387,53.53,make test_eco_metal_case on the release 1.2 database (r22 final = r23): 11 nets rerouted (26 min 10 s) with no cell added removed resized or moved; setup +63.55 ps and hold +29.80 ps through them; PASS to the views in 1 h 5 min

@@ -27,17 +27,17 @@ usfd_eco_drill,bench_idle_end_ns,126686
 usfd_eco_drill,bench_idle_start_ns,124686
 usfd_eco_drill,bench_load_end_ns,46911
 usfd_eco_drill,bench_load_start_ns,35347
-usfd_eco_drill,cell_area_um2,11528.4
+usfd_eco_drill,cell_area_um2,11607.2
 usfd_eco_drill,core_area_um2,30317.1
 usfd_eco_drill,die_area_um2,31390.2
 usfd_eco_drill,die_aspect,2
-usfd_eco_drill,excepted_endpoints,502
+usfd_eco_drill,excepted_endpoints,504
 usfd_eco_drill,exceptions,13
-usfd_eco_drill,hold_slack_ns,0.008245
+usfd_eco_drill,hold_slack_ns,0.003875
 usfd_eco_drill,max_delays_ns,1.25
 usfd_eco_drill,period_ns,1.25
-usfd_eco_drill,power_mw,26.3014
-usfd_eco_drill,setup_slack_ns,0.002896
-usfd_eco_drill,synth_cells,89905
-usfd_eco_drill,timed_endpoints,42674
-usfd_eco_drill,wire_length_um,570230
+usfd_eco_drill,power_mw,24.3536
+usfd_eco_drill,setup_slack_ns,0.00651
+usfd_eco_drill,synth_cells,89213
+usfd_eco_drill,timed_endpoints,42712
+usfd_eco_drill,wire_length_um,580349

@@ -11,34 +11,31 @@ modem places four copies abutted west to east.
 
 <img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, spare cells, SRAMs and pins">
 
-The picture shows the routed macro of run r20, release 1.1 (125.28 x
-250.56 um die). The standard cells are coloured by their top-level unit as
-the legend names it, the 30 spare-cell clusters in black, and the clock
-tree, buffers inserted by the flow, SRAM wrappers and top-level logic in
-grey (other), with filler and tap cells left out. The hatched boxes are the
-SRAMs (burst buffers `u_bb0` and `u_bb1` at the west edge, traceback
-memories `u_tb0` and `u_tb1` in the north corners), and the marks outside
-the die are the signal pins by group. `make picture` writes it from
-`build/usfd/final.odb`.
+The picture shows the routed macro of release 1.2 (125.28 x 250.56 um
+die), drawn by `make picture` from the final database of run r22, whose
+layout run r23 built again unchanged. The standard cells are coloured by
+their top-level unit as the legend names it, the 30 spare-cell clusters in
+black, and the clock tree, buffers inserted by the flow, SRAM wrappers and
+top-level logic in grey (other), with filler and tap cells left out. The
+hatched boxes are the SRAMs (burst buffers `u_bb0` and `u_bb1` at the west
+edge, traceback memories `u_tb0` and `u_tb1` in the north corners), and the
+marks outside the die are the signal pins by group.
 
 ## Status
 
-This is **release 1.1** of the macro, from commit 9d9fca6. The figures
-below come from run r20 (`runs/r20_release.rst`): a fresh clone of that
-commit with an empty `build/` ran `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` in 3 h 5 min with exit status 0. It built
-the layout from synthesis to GDS, wrote the views, gave `SIGNOFF PASS usfd:
-28 passed` with the release bars (report `release: true`, no check left
-unrun, `signoff/pending` empty), and all 12 own checks passed. The lock was
-not applicable in that run, because the clone's folder had no locked limits
-beside it, and `signoff run --only lock` on the same clone passed once
-they were reachable. The later commits add the metal-only ECO stage, the
-drill and the documents. Of the release's layout stages they change only
-`flow/usfd/port_wires.tcl`, which also accepts a database whose port wires
-reach the die edge already, and the timing ECO's worker-edge search, moved
-into `flow/usfd/route_edges.tcl` for both ECOs. A rebuild from a later
-commit therefore runs the ECO and final stages again, which was not done
-here.
+This is **release 1.2** of the macro, from commit bd05563. The figures
+below come from run r23 (`runs/r23_release.rst`): a fresh clone of that
+commit beside the project's checkout, with an empty `build/`, ran `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in 3 h 23 min 48 s with exit status
+0. It built the layout from synthesis to GDS, wrote the views, gave
+`SIGNOFF PASS usfd: 29 passed` with the release bars (report `release:
+true`, `lock` judged in the run, `record` 23 of 23 within their bands of
+`runs/signoff.csv`, `signoff/pending` empty), and all 12 own checks
+passed. Its layout is that of run r22, the candidate from a clean clone of
+commit 2039853 (the later commits change only documents and the record):
+the stage databases to global route, the final netlist, the abstract and
+the SS view are byte for byte equal, and so are 109 of sign-off's 110
+figures (the other is the RTL simulation's run time).
 
 The releases are listed in the following table.
 
@@ -46,42 +43,45 @@ The releases are listed in the following table.
 |---|---|---|---|
 | 1.0 | 9d45092 | r19 | First sign-off at every target of the specification |
 | 1.1 | 9d9fca6 | r20 | 30 spare-cell clusters fixed in the base layers (480 cells, 59.5 um2); port wires carried to the die edge in the database in place of shapes drawn after the stream; the cause of the ECO route's DRT-1231 stop removed before each ECO route. Function, RTL, bench, constraints and targets unchanged |
+| 1.2 | bd05563 | r23 | Power recovery at the same targets: eleven fine clock gates (an RTL change after the freeze, specification section 4.1), threshold recovery after the timing ECO, a clock tree held to the clock-pin slew with the fine gates. Standard-cell power at TT 11.650 mW at full load and 1.172 mW in IDLE, against 16.250 and 1.781 mW in release 1.1. Function, cycle counts, pins, outline, constraints, bench and targets unchanged |
 
-Release 1.1 meets every target of the table below with the spare grid in
-the layout. The metal-only ECO stage (`make eco_metal ECO=eco/NAME`,
-specification section 8) lands after the release commit and reads the
-release's routed database. It is proved on a drill that is never released
-(`eco/drill`, run e01), described below. What stays open, each with its
+Each released commit stays buildable from its own clone. The metal-only
+ECO stage (`make eco_metal ECO=eco/NAME`, specification section 8) reads
+a release's routed database; it is proved on a drill that is never
+released (`eco/drill`), described below. What stays open, each with its
 reason, is listed under "Open work".
 
-The RTL is complete at full size with M = 24 and frozen (specification
-section 7). Every run has a record in `runs/`. The following table lists
-the specification's targets against run r20. `usfd` is one flat level, so
-its flat timing is the level's own timing.
+The RTL is complete at full size with M = 24 (specification section 7),
+frozen for release 1.0 and changed after the freeze for release 1.2 only by
+the fine clock gates. Every run has a record in `runs/`. The following
+table lists the specification's targets against run r23. `usfd` is one
+flat level, so its flat timing is the level's own timing.
 
-| Target | Limit | Measured (r20) | State |
+| Target | Limit | Measured (r23) | State |
 |---|---|---|---|
 | Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 125.28 x 250.56 um, aspect 2.000, 31,390 um2; core 123.12 x 246.24 um with the spare budget (`check_floorplan`, sign-off goals) | met |
-| Port buffer to pin | 5 um | worst 3.70 um (`hrdata[24]`), 213 ports with the clock roots (`check_floorplan_final`) | met |
-| Setup, `clk` at SS with OCV | 0 ps | +12.63 ps, after the ECO's threshold swap of 20 cells | met |
-| Hold at FF | 0 ps | +7.77 ps | met |
+| Port buffer to pin | 5 um | worst 3.82 um (`hwdata[30]`), 213 ports with the clock roots (`check_floorplan_final`) | met |
+| Setup, `clk` at SS with OCV | 0 ps | +6.42 ps, after the ECO's threshold swap of 49 cells and the threshold recovery | met |
+| Hold at FF | 0 ps | +3.79 ps | met |
 | Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | met |
 | Search cycles a radio block | 50,000 | 37,164 | met |
-| Cells | 96,000 in sign-off | 90,088 synthesized, 89,653 placed with 480 spare cells (planned size below) | met |
-| Utilization at the floorplan | 53% | 53.48% with 59.5 um2 of spares (`check_util`, 52.44 to 53.56 allowed) | met |
-| SLVT share of cells | 28% | 25.98%, spares included (208 SLVT spares) (`check_slvt`) | met |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 286.9 ps, 51.1 ps at SS, root gates included (`check_clock`) | met |
-| Clock-pin slew (sign-off) | 60 ps at TT | 50.04 ps | met |
+| Cells | 96,000 in sign-off | 89,387 placed with 480 spare cells (planned size below) | met |
+| Utilization at the floorplan | 53% | 53.53% with 59.5 um2 of spares (`check_util`, 52.44 to 53.56 allowed) | met |
+| SLVT share of cells | 28% | 1.51% (1,346 of 89,387, spares included; LVT 6.55%, RVT 91.95%) (`check_slvt`) | met |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 301.3 ps, 56.6 ps at SS, root and fine gates included (`check_clock`) | met |
+| Clock-pin slew (sign-off) | 60 ps at TT | 46.79 ps | met |
 | Signal slew (sign-off) | 320 ps | no pin over at SS, TT or FF | met |
 | Capacitance (sign-off) | Liberty limit | no pin over | met |
-| Idle power against full load | 14% | 10.96% (1.781 of 16.250 mW standard-cell power at TT, spares included, final netlist with SPEF, `check_power`) | met |
-| Static IR drop | 2% a rail | 0.69% (4.84 mV), 26.3 mW with 2.5 mW a SRAM | met |
+| Idle power against full load | 14% | 10.06% (1.172 of 11.650 mW standard-cell power at TT, spares included, final netlist with SPEF, `check_power`) | met |
+| Standard-cell power against release 1.1 (specification section 9) | full load at most 14.62 mW, IDLE at most 1.51 mW | 11.650 mW (-28.3%), 1.172 mW (-34.2%) (`check_power`) | met |
+| Recovery guard | every swapped cell at 20 ps of setup slack or more at SS, hold met at FF | 0 swapped cells below 20 ps, hold +3.79 ps (`make recover`, sign-off) | met |
+| Static IR drop | 2% a rail | 0.65% (4.56 mV), 24.35 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.24 ps at SS, TT and FF, late and early models, at nine pairs of clock-pin slew (5 ps to 85 ps at SS) and input slew (5 ps to 320 ps), setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
-| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +766.87 ps at SS, hold +98.21 ps at FF between copies, models within 0.63 ps of the netlists with the sign-off derates at SS, TT and FF (11.13 to 20.16 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
-| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, by the port wires of the database, and every marker of each 10 um seam band repeats one of the edge bands of one copy (44 of 258 rules with markers), none gone, none across a seam, 10.4 min (`check_row_drc`) | met |
-| Scan shift through every chain | 8 chains | 8 of 8 pass, 87 to 1,177 flops, 60 idle spare flip-flops left out (`scan_shift`) | met |
+| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.24 ps at SS and 0.23 ps at TT and FF, late and early models, at nine pairs of clock-pin slew and input slew, setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +740.25 ps at SS, hold +99.11 ps at FF between copies, models within 0.90 ps of the netlists with the sign-off derates at SS, TT and FF (10.19 to 19.77 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
+| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, 0 markers added or gone against the edge bands of one copy, none across a seam, 9.6 min (`check_row_drc`) | met |
+| Scan shift through every chain | 8 chains | 8 of 8 pass, 8,325 scan flip-flops, 87 to 1,177 a chain, through the fine-gated groups (`scan_shift`) | met |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
 
@@ -96,14 +96,12 @@ sets the three side by side.
 |---|---|---|
 | Requirements' estimate | about 48,000 | M = 32, sum of the unit estimates |
 | Planned size | 90,088 and 4 SRAMs | trial synthesis of the frozen RTL at M = 24 (run r09) |
-| Measured | 90,088 synthesized, 89,653 placed and routed, 480 of them spare cells | run r20 |
+| Measured | 89,387 placed and routed, 480 of them spare cells | run r23 |
 
-## Release 1.2 in work: power recovery
+## Release 1.2: power recovery
 
-Release 1.2 must lower the standard-cell power at TT by 10% at full load
-(to 14.62 mW) and by 15% in IDLE (to 1.51 mW) against run r20, with every
-other target unchanged (specification section 9). It is not declared yet.
-The main branch after commit 9d9fca6 holds the following work.
+Release 1.2 lowers the standard-cell power at TT against release 1.1 (run
+r20) with every other target unchanged (specification section 9). Its work:
 
 - The power breakdown of r20 (run b01) and the open-and-holding share of
   every register group (run b02), with `make power_breakdown`,
@@ -117,33 +115,31 @@ The main branch after commit 9d9fca6 holds the following work.
 - Downsizing at global route was tried and not kept (run d02).
 - A clock tree that keeps the clock-pin slew under 60 ps at TT with the
   fine gates (specification section 6.3). Run r21 broke that limit on 16
-  pins.
-- The metal-only drill for release 1.2, with a second spare flip-flop
-  behind the fine gate of the result word (run e02).
+  pins; run r22, the candidate, met it.
+- The metal-only drill on the release 1.2 layout, with a second spare
+  flip-flop behind the fine gate of the result word (runs e02 to e04).
 
-Run r22 (`runs/r22_candidate.rst`) built the layout from a clean clone of
-commit 2039853 beside the checkout with `make signoff NUM_CORES=8
-SIGNOFF_FLAGS="--release --record"`, whose sign-off step refused the pair
-of flags, and then ran `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
-on the same build, which rebuilt nothing. Sign-off passed 28 checks with
-the release bars, `lock` and `clocks` among them, and failed only `record`, because
-`runs/signoff.csv` still held release 1.0's power (26.306 mW against
-24.351 mW now). The record was renewed from the same build in a run of its
-own (commit 6dfc4a1), and the release run of a commit holding it, from a
-clean clone, is the step that declares release 1.2. Every own check passed
-on r22. The following table sets r22 against r20 and r21.
+The following table sets the release against r20, r21 and r22 (the record
+of r23 gives the full before-and-after table).
 
-| Figure | Target | r20 (release 1.1) | r21 | r22 |
+| Figure | Target | r20 (release 1.1) | r21 | r23 (release 1.2) |
 |---|---|---|---|---|
 | Standard cells, full load (`check_power` windows, TT) | 14.62 mW | 16.250 mW | 11.324 mW | 11.650 mW |
 | Standard cells, IDLE | 1.51 mW | 1.781 mW | 1.146 mW | 1.172 mW |
 | IDLE against full load | 14% | 10.96% | 10.12% | 10.06% |
+| Clock network, full load (`make power_breakdown`) | reported | 3.189 mW | 2.098 mW | 2.417 mW |
+| Leakage of the standard cells, IDLE window | reported | 0.437 mW | 0.063 mW | 0.068 mW |
 | Sign-off whole-run power, standard cells and SRAMs | reported | 7.17 and 19.13 mW | 5.09 and 19.13 mW | 5.22 and 19.13 mW |
 | SLVT share | 28% | 25.98% | 1.38% | 1.51% |
 | Setup at SS, hold at FF (sign-off) | 0 ps | +12.63, +7.77 ps | +20.02, +10.48 ps | +6.42, +3.79 ps |
 | `clk` insertion, skew (`check_clock`) | 350, 80 ps | 286.9, 51.1 ps | 311.6, 66.6 ps | 301.3, 56.6 ps |
 | Clock-pin slew at TT (sign-off) | 60 ps | 50.04 ps | 116.26 ps (**failed**) | 46.79 ps |
 | Utilization at the floorplan | 52.44 to 53.56% | 53.48% | 53.53% | 53.53% |
+
+Sign-off counts 504 excepted endpoints against 502 in release 1.1. Its
+audit tables show one new endpoint reached from `scan_en` into `hclk`, the
+test enable of the `hclk` fine gate `u_ahb/u_gate_held`, which both
+exceptions from `scan_en` to `hclk` cover (`runs/r23_release.rst`).
 
 ## Spare cells and the metal-only ECO drill
 
@@ -175,32 +171,45 @@ four faults of the stage, each fixed (run e01).
 
 For release 1.2 the drill adds a second flag, `STATUS.RES_PHASE` in bit 29,
 inverted at every load of the result word, whose spare flip-flop runs behind
-the fine gate `u_ctrl/u_gate_result`. Both flags now enter the bridge's
+the fine gate `u_ctrl/u_gate_result`. Both flags enter the bridge's
 read-data register on the hold input of its enable mux, because the read
 word's own path kept 28 to 32 ps of slack after the threshold recovery. The
-change was prepared on a copy of r21's database without a route (run e02)
-and ran on the final database of run r22 (run e03). There the route of its
-43 nets was clean and both spare flip-flops landed on the clocks they stand
-for, the second under the fine gate of the result word, but the stage's
-timing step stopped it at -44.18 ps of setup: the STATUS select taps the
-page decode `u_regs/_15632_` of the register read path, and the spare that
-the choice took by its own slack stood far enough away to load that
-decode. The drill's sign-off was therefore not run on r22.
+change was prepared on a copy of r21's database without a route (run e02).
+On the release 1.2 layout (r22's final database, which run r23 built
+again) its routes were clean but the stage's timing step stopped the first
+two attempts, at -44.18 ps (run e03) and -1.93 ps (run e04, first attempt): the
+STATUS select tapped the page decode and then the word decode of the
+register read path at their weak gates, from spares 50 and 21 um away. The
+choice now also counts the setup slack at the driver of each tapped net,
+and the change taps both decodes behind their first repair buffers. Run
+e04 then routed its 43 nets in one attempt with both spare flip-flops on
+the clocks they stand for, the second on a leaf under the fine gate of the
+result word, and met timing at +6.51 ps of setup (+31.09 ps through the
+rerouted nets) and +8.50 ps of hold, with no slew or capacitance over its
+limit and no cell added, removed, resized or moved. Scan shift passed all
+eight chains with the two used spares on chains 1 and 2, and `signoff run
+signoff/usfd_eco_drill.toml` gave SIGNOFF PASS (29 passed, with `frozen`
+finding 0 changes of the base layers, pins and outline against the
+release database, and `equiv` proving 8,327 registers and 104 outputs
+equal to the synthesis of the changed RTL). The legal test change of the
+stage, `make test_eco_metal_case`, passed on the same database to its views
+(run e05).
 
 ## Open work
 
-- Release 1.2 is not declared. Run r22 passed every check of the release
-  bars except `record`, whose figures were release 1.0's and are renewed
-  now (commit 6dfc4a1). The release run of a commit with that record, from
-  a clean clone with the release bars, is the next step (about 3 h).
-  The drill failed its own timing step on r22 (run e03), so its
-  sign-off and scan shift on the 1.2 layout are still to run: the spare
-  choice must also judge the slack through the nets that a spare taps, or
-  the change must tap the decode through a spare buffer beside it. `make
-  test_eco_metal_case` was not run on r22 either. Hold at FF on r22 is +3.79 ps, against +7.77 ps on r20, and
-  the 50 leaves that global route split cost 308 hold buffers there.
-  Utilization at the floorplan is 53.53% against the 53.56% limit, so an
-  RTL change that adds area has almost no room.
+- Hold at FF is +3.79 ps in release 1.2, against +7.77 ps in release
+  1.1: the 50 clock leaves that global route splits for the clock-pin slew
+  clock their registers sooner and cost 308 hold buffers. The `hclk`
+  insertion rose from 63.6 ps to 135.9 ps with its fine gate, with no limit
+  on it. Utilization at the floorplan is 53.53% against the 53.56% limit,
+  so an RTL change that adds area has almost no room.
+- The drill's change file names two repair buffers (`u_regs/place9294`
+  and `u_regs/place9417`) that the placement of release 1.2 named, so it
+  holds for that layout only. The spare choice judges a tap by the
+  placement estimate: in the first attempt of run e04 it read -6.07 ps at
+  the page decode and did not show the word decode, which the route then
+  took to -1.93 ps. The stage's timing step on the extracted route is what
+  stops such a change.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
   the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
   check can catch them. `make gate_activity` catches 8, 96 and 104 with a
@@ -230,18 +239,21 @@ decode. The drill's sign-off was therefore not run on r22.
   search now, and `flow/usfd/port_wires.tcl` accepts wires at the edge),
   and a rebuild of release 1.1 from a later commit was not run. The
   stage's legal test change (`make test_eco_metal_case`) was not run on
-  the release 1.1 database; the drill stands in for it.
-- The metal-only stage cannot repair timing. The drill's bit 30 read kept
-  +2.90 ps of setup, so a late fix on the read path has little room.
+  the release 1.1 database; it ran on the release 1.2 database (run e05).
+- The metal-only stage cannot repair timing. Release 1.2 keeps +6.42 ps
+  of setup at SS, and the register read path through the decodes has 32
+  to 52 ps, so a late fix that taps it must go through the decodes' repair
+  buffers, as the drill does.
 - `check_liberty` times the derated setup and hold with the same method as
   the model generator, so it confirms the tables, not the method; the flat
   timing of `check_array` is the independent comparison.
 - Sign-off's SRAM power on the workload (19.13 mW) equals their Liberty
   power (9.13 mW) plus the 2.5 mW a SRAM of its configuration, so the IR
   drop appears to be judged at that sum.
-- The release run r20 judged the lock as not applicable, since its clone
-  had no locked limits beside it. The lock was compared separately on the
-  same clone and in CI.
+- The release run r20 of release 1.1 judged the lock as not applicable,
+  since its clone had no locked limits beside it; the lock was compared
+  separately on the same clone and in CI. Release 1.2's run r23 judged it
+  in the run.
 
 ## Use
 
@@ -255,7 +267,7 @@ decode. The drill's sign-off was therefore not run on r22.
 | `make test_eco_metal_far`, `test_eco_metal_moved`, `test_eco_metal_compare` | The stage on its bad changes: a spare out of reach, a moved cell, and the cell comparison against the routed database before the timing ECO |
 | `make spare_table RUN=r20` | The spare cluster table of `doc/integration.rst` from the final database of the named run |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
-| `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (3 h 5 min at `NUM_CORES=8` for run r20) |
+| `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (3 h 24 min at `NUM_CORES=8` for run r23, on a shared machine) |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars of the sign-off command |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer, spare-grid and scan targets |
