@@ -56,7 +56,6 @@ proc unit_of {module} {
 }
 
 proc unit_selection {unit suffix} {
-  if {$unit eq "top"} { return [list $::env(DESIGN_NAME)/$suffix] }
   return [list "*\$$::env(DESIGN_NAME).$unit/$suffix" "*\$$::env(DESIGN_NAME).$unit.*/$suffix" %u]
 }
 
@@ -81,8 +80,8 @@ if {[info exists ::env(USFD_CASE)] && $::env(USFD_CASE) ne ""} {
   source $::env(USFD_CASE)
 }
 
-set synth_full_args [concat $::env(SYNTH_ARGS) \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set lcu_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth_full_args [concat $::env(SYNTH_ARGS) -extra-map $lcu_map]
 synth -run :fine
 if {[env_var_exists_and_non_empty SYNTH_MINIMUM_KEEP_SIZE]} {
   convert_liberty_areas
@@ -152,7 +151,6 @@ proc tag_rest {step} {
   tag other t:\$* a:usfd_kind %d
 }
 
-set lcu_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 foreach kind {mux arith other ff} {
   techmap -map +/techmap.v -map $lcu_map a:usfd_kind=$kind
 
@@ -251,13 +249,14 @@ proc deviation {value reference} {
 }
 
 set csv [open $out w]
+puts $csv "# Written by scripts/synth_kinds.tcl (make synth_kinds)."
 puts $csv "# Standard-cell area in um2 of each unit by kind of logic, macros excluded."
 puts $csv "# Coarse synthesis as in the flow, then the coarse cells of each kind mapped alone"
 puts $csv "# (techmap with the Kogge-Stone LCU map, dfflibmap, ABC speed script at -D $::env(ABC_CLOCK_PERIOD_IN_PS))."
 puts $csv "# mux: \$mux \$pmux \$bmux \$bwmux \$shiftx \$demux. arith: \$alu \$macc \$mul \$div \$mod and comparators."
 puts $csv "# other: remaining logic, ties and buffers. ff_gates: enables, resets and output inverters of ff."
 puts $csv "# cell: cells instantiated in the RTL (clock gates). isolated: sum of the kinds."
-puts $csv "# joint: the build's netlist. sequential: flip-flops and clock gates. Shares in percent of isolated."
+puts $csv "# joint: the build's netlist. sequential: flip-flop area as stat gives it. Shares in percent of isolated."
 puts $csv "# checkpoint $checkpoint"
 puts $csv "# netlist $netlist"
 puts $csv [join [list unit {*}$kinds isolated joint isolated_vs_joint_pct sequential sequential_joint \
