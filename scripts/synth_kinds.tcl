@@ -215,7 +215,9 @@ proc unit_areas {report args} {
       dict set areas $unit $key [expr {[dict_value $areas $unit $key] + [set $key]}]
     }
   }
-  if {[dict size $areas] == 0} { fail "no module areas in $report" }
+  set modules [regexp -all {Chip area for module} $text]
+  if {$modules == 0} { fail "no module areas in $report" }
+  if {$modules * 4 != [llength [regexp -all -inline $pattern $text]]} { fail "unparsed module area in $report" }
   return $areas
 }
 
@@ -290,6 +292,9 @@ foreach unit [concat $units top total] {
   if {abs([deviation $value(sequential) $value(sequential_joint)]) > 1.0} {
     lappend failures "$unit sequential [format %.2f $value(sequential)] um2 against joint\
       [format %.2f $value(sequential_joint)] um2, beyond 1 %"
+  }
+  if {abs($value(sequential) - $value(ff)) > 0.001} {
+    lappend failures "$unit has [format %.3f [expr {$value(sequential) - $value(ff)}]] um2 of flip-flops outside the ff kind"
   }
 
   set row [list $unit]
