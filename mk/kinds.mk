@@ -43,4 +43,5 @@ test_synth_kinds:
 	$(call kinds_reject,no_checkpoint,,$(KINDS)/no_checkpoint/none.rtlil,$(KINDS_TOLERANCE),^FAIL synth_kinds: missing .*none.rtlil)
 	$(call kinds_reject,kinds_empty_unit,$(ROOT)/tests/cases/kinds_empty_unit.tcl,$(KINDS_CHECKPOINT),$(KINDS_TOLERANCE),^FAIL synth_kinds: unit u_corr has no cells)
 	$(call kinds_reject,kinds_arith_unmapped,$(ROOT)/tests/cases/kinds_arith_unmapped.tcl,$(KINDS_CHECKPOINT),$(KINDS_TOLERANCE),^FAIL synth_kinds: arith: [0-9]+ cells left unmapped)
+	$(call kinds_reject,kinds_flop_as_other,$(ROOT)/tests/cases/kinds_flop_as_other.tcl,$(KINDS_CHECKPOINT),$(KINDS_TOLERANCE),^FAIL synth_kinds: u_rst_sync has [0-9.]+ um2 of flip-flops outside the ff kind)
 	$(call kinds_reject,tight_tolerance,,$(KINDS_CHECKPOINT),1,^FAIL synth_kinds: [a-z_0-9]+ isolated .* beyond 1 %)
