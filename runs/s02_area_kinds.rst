@@ -125,8 +125,8 @@ Total             12.6   22.1   22.7      20.8   21.7
 Arithmetic is the largest kind of ``u_bm`` (1,437 um2) and, with the
 metric comparators of ``u_list`` (622 um2), makes up 83% of the
 design's arithmetic. ``u_list`` has no multiplexer cells, because its slot
-selects are written as AND-OR terms, so they fall into other logic
-(920 um2). In ``u_regs``, the read multiplexers (654 um2) and the gates of
+selects are written as AND-OR terms, so they fall into its other logic
+(920 um2 in all). In ``u_regs``, the multiplexers (654 um2) and the gates of
 its 1,711 flip-flops (702 um2) together take 71% of the unit. Over the
 design, the flip-flop gates take nearly as much area as the flip-flops.
 
