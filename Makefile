@@ -248,7 +248,7 @@ test_check_floorplan:
 # project's own checks. A failing check does not stop the ones after it;
 # the target fails if any of them failed.
 OWN_CHECKS := xsim gate_activity scan_shift check_clock check_slvt check_util check_power \
-	check_pins check_liberty check_floorplan_final check_array check_row_drc
+	check_pins check_liberty check_floorplan_final check_array check_row_drc check_names
 
 # The corners' views are written in sessions of their own, VIEW_JOBS at a
 # time. SIGNOFF_FLAGS=--release applies the release bars.
@@ -271,7 +271,8 @@ signoff: final
 # Each own check on its bad input, which it must reject
 test_checks: test_xsim test_gate_activity test_trace_refusals test_scan_shift test_check_clock test_check_slvt \
 	test_check_util test_check_power test_check_pins test_check_liberty test_check_array \
-	test_check_array_underated test_check_row_drc test_integration_figures
+	test_check_array_underated test_check_row_drc test_integration_figures test_check_names \
+	test_area_breakdown test_synth_kinds
 
 # IR-drop feed points of the sign-off configuration, from the grid
 power_sources:

@@ -53,6 +53,10 @@ result place
 step check_floorplan make check_floorplan NUM_CORES=4
 step test_check_floorplan make test_check_floorplan NUM_CORES=4
 
+# Name users on the placed netlist, and the check's own case
+step check_names make check_names NUM_CORES=4
+step test_check_names make test_check_names NUM_CORES=4
+
 # Constraints and taps on the placed database
 step early make early
 
