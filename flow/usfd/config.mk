@@ -46,12 +46,16 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # ---------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND      = slang
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS              = -noabc
-export ABC_AREA                = 0
-export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(USFD_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export POST_SYNTH_TCL     = $(USFD_FLOW)/synth_names.tcl
+
+# Logic off the speed cones of synth_groups.tcl is mapped for area.
+export USFD_ABC_AREA_SCRIPT ?= $(USFD_FLOW)/abc_area.script
 
 # The stock adder map (FAx1, HAxp5) gives slow ripple carries at 800 MHz.
 export ADDER_MAP_FILE =

@@ -16,10 +16,11 @@ namespace eval usfd {
   # Core widths step by 1.08 um and heights by 2.16 um, so that every core
   # corner lies on the row (0.27), site (0.054) and M4 track (0.048) grids.
   variable width_step  1.08
-  # Core width frozen with the outline at release 1.0. The width computed
-  # from the synthesized area is still reported, and check_util judges the
-  # utilization against the frozen core.
-  variable frozen_width 123.12
+  # Core width frozen with the outline, derived again at release 1.3 from
+  # the recovered synthesis. The width computed from the synthesized area
+  # is still reported, and check_util judges the utilization against the
+  # frozen core.
+  variable frozen_width 118.80
 
   # Macros
   variable band         16.0
@@ -43,7 +44,7 @@ namespace eval usfd {
   variable clk_chains  {0 1 2 3 4 5 6}
   variable hclk_chains {7}
 
-  # Spare clusters: a 4 x 8 grid of 30.78 um squares over the core, one
+  # Spare clusters: a 4 x 8 grid of 29.70 um squares over the core, one
   # cluster at the centre of each square that is clear of the SRAMs and
   # their channels (specification section 6.4). Each entry is type, count
   # and cell, in the order that the cells stand in the cluster's two rows.
