@@ -3,21 +3,59 @@
 # ---------------------------------------------------------------
 
 # ---------------------------------------------------------------
+# Registers and taps
+# ---------------------------------------------------------------
+
+# Every tap is looked up here, before the first edit, so that the change
+# and its replays see the netlist of the start. Register values in the
+# functions are those loaded from D, and DECIDE is state 6.
+set valid     [eco_register u_ctrl/res_valid]
+set result    [eco_register {u_ctrl/res_data[16]}]
+set decide    {u_ctrl/state[2:0] == 6 && !u_ctrl/res_valid}
+set running   {!u_rst_sync/rst}
+set status    {u_bridge/reg_addr[9:0] == 8}
+
+# Gate of res_valid
+set valid_n [eco_check [eco_register_net u_ctrl/res_valid] {!u_ctrl/res_valid}]
+eco_check $valid/D "$running && ($decide || u_ctrl/res_valid && !res_ready)"
+set run   [eco_tap_at u_ctrl/res_valid $running]
+set load  [eco_tap_at u_ctrl/res_valid $decide]
+set ready [eco_tap_at u_ctrl/res_valid res_ready]
+
+# STATUS decodes
+set page [eco_tap_decode {u_bridge/reg_addr[9:4] != 0}]
+set word [eco_tap_decode {u_bridge/reg_addr[3:0] != 8}]
+set word_gate [eco_source $word]
+
+# Hold terms of read-data bits 30 and 29
+# The read-data register takes the word on a response and its hold term
+# otherwise, and the hold term can only set it. The new terms rely on both.
+foreach bit {30 29} {
+  set register "u_bridge/rsp_rdata\[$bit\]"
+  set held($bit) [eco_tap_at $register "!u_bridge/response_q && $register"]
+  set idle($bit) [eco_tap_at $register {!u_bridge/response_q}]
+  set mux($bit)  [eco_entry $held($bit)]
+  set data [eco_register $register]/D
+  eco_check $data hold -cut [list hold $held($bit)] -when {!u_bridge/response_q}
+  eco_check $data 1 -cut [list hold $held($bit)] -when hold
+}
+
+# ---------------------------------------------------------------
 # Result taken flag
 # ---------------------------------------------------------------
 
 # Spares near the result register
-eco_spare ready_inv  inv  {u_ctrl/_1281_}
-eco_spare take       nor  {u_ctrl/_1281_}
-eco_spare flag_next  oai  {u_ctrl/res_valid$_SDFFE_PP0P_}
-eco_spare flag       sdf  {u_ctrl/res_valid$_SDFFE_PP0P_}
+eco_spare ready_inv  inv  [eco_entry $ready]
+eco_spare take       nor  [eco_entry $ready]
+eco_spare flag_next  oai  $valid
+eco_spare flag       sdf  $valid
 
 # Handshake
 # res_ready is taken on the result register's own gate, behind its hold
 # buffers, so that the new flip-flop gets the same hold margin from the port.
-eco_connect ready_inv/A  {u_ctrl/_1281_/B}
+eco_connect ready_inv/A  $ready
 eco_drive   ready_inv/Y  drill_res_ready_n
-eco_connect take/A       {u_ctrl/res_valid$_SDFFE_PP0P_/QN}
+eco_connect take/A       $valid_n
 eco_connect take/B       ready_inv/Y
 eco_drive   take/Y       drill_res_take
 
@@ -28,29 +66,30 @@ eco_drive   take/Y       drill_res_take
 eco_drive   flag/QN      drill_res_taken
 eco_connect flag_next/A1 flag/QN
 eco_connect flag_next/A2 take/Y
-eco_connect flag_next/B1 {u_ctrl/_1282_/B}
+eco_connect flag_next/B1 $run
 eco_drive   flag_next/Y  drill_res_taken_d_n
 eco_connect flag/D       flag_next/Y
-eco_clock   flag         {u_ctrl/res_valid$_SDFFE_PP0P_}
+eco_clock   flag         $valid
+eco_expect  flag/D       "!($running && (!flag || u_ctrl/res_valid && res_ready))"
 
 # ---------------------------------------------------------------
 # STATUS read, bit 30
 # ---------------------------------------------------------------
 
 # Spares near the decode and the bridge's read-data register
-eco_spare status_sel   nor   {u_regs/place9294}
-eco_spare status_south drive {u_regs/_14891_}
-eco_spare flag_read_n nand {u_bridge/_546_}
-eco_spare rdata_held  inv  {u_bridge/_546_}
-eco_spare rdata_or    oai  {u_bridge/_546_}
+eco_spare status_sel   nor   [eco_driver_pin $page]
+eco_spare status_south drive $word_gate
+eco_spare flag_read_n nand $mux(30)
+eco_spare rdata_held  inv  $mux(30)
+eco_spare rdata_or    oai  $mux(30)
 
 # Flag to the bridge
 # The flag crosses the block from the result register to the bridge, about
 # 220 um, which the flip-flop's own output drove at 456 ps edges against
 # the 320 ps limit. Two BUFx4f spares repeat it, one beside the flip-flop
 # and one beside the decode in the middle.
-eco_spare flag_north  drive {u_ctrl/res_valid$_SDFFE_PP0P_}
-eco_spare flag_middle drive {u_regs/_14891_}
+eco_spare flag_north  drive $valid
+eco_spare flag_middle drive $word_gate
 eco_connect flag_north/A  flag/QN
 eco_drive   flag_north/Y  drill_res_taken_north
 eco_connect flag_middle/A flag_north/Y
@@ -59,47 +98,44 @@ eco_drive   flag_middle/Y drill_res_taken_south
 # Address 0x008 from the page and word decodes
 # The select runs about 120 um down to the bridge, which the NOR2x1 drove
 # at 397 ps edges on estimated parasitics, so a BUFx4f spare repeats it.
-# Both decodes are taken behind their first repair buffers, which carry
-# the same signals as the gates: the page decode behind place9294 (a BUFx3
-# after the OR3x1 u_regs/_15632_) and the word decode behind place9417 (a
-# BUFx6f after the NAND2x1 u_regs/_14891_). In run e03 the tap on the
-# OR3x1 itself, with a NOR spare 50 um away, took the read path through it
-# from +32 ps to -44.18 ps; in run e04 the tap on the NAND2x1 itself, 21 um
-# away, took the read path through the word decode from +51.71 ps to
-# -1.93 ps.
-eco_connect status_sel/A   {u_regs/place9294/Y}
-eco_connect status_sel/B   {u_regs/place9417/Y}
+# Both decodes are taken behind their first repair buffers (see
+# eco_tap_decode). A tap on the decode gate itself slowed the read path
+# through it to -44.18 ps in run e03 and to -1.93 ps in run e04.
+eco_connect status_sel/A   $page
+eco_connect status_sel/B   $word
 eco_drive   status_sel/Y   drill_status_sel
 eco_connect status_south/A status_sel/Y
 eco_drive   status_south/Y drill_status_sel_south
+eco_expect  drill_status_sel_south $status
 
 # OR into the hold input of the bridge's enable mux
 # The mux loads the read word on a response and holds it otherwise
-# (_546_ = response & word | _545_, _545_ = ~response & bit). Bit 30 of the
+# (D = response & word | hold, hold = ~response & bit). Bit 30 of the
 # read word is 0 at STATUS, so the flag, ANDed with the response, is ORed
-# into the hold term: OAI22(~_545_, ~response, NAND(select, flag)). This
+# into the hold term: OAI22(~hold, ~response, NAND(select, flag)). This
 # keeps the new gates off the read word itself, whose path from the address
 # through the read multiplexer has no room for two more gates after the
 # threshold recovery. OAI22 input A2 stays on its tie.
 eco_connect flag_read_n/A status_south/Y
 eco_connect flag_read_n/B flag_middle/Y
 eco_drive   flag_read_n/Y drill_res_taken_read_n
-eco_connect rdata_held/A  {u_bridge/_545_/Y}
+eco_connect rdata_held/A  $held(30)
 eco_drive   rdata_held/Y  drill_rdata30_held_n
 eco_connect rdata_or/A1   rdata_held/Y
-eco_connect rdata_or/B1   {u_bridge/_545_/B}
+eco_connect rdata_or/B1   $idle(30)
 eco_connect rdata_or/B2   flag_read_n/Y
 eco_drive   rdata_or/Y    drill_rdata30_held
-eco_move    {u_bridge/_546_/B} rdata_or/Y
+eco_move    $mux(30) rdata_or/Y
+eco_expect  drill_rdata30_held "!u_bridge/response_q && u_bridge/rsp_rdata\[30\] || u_bridge/response_q && $status && !flag"
 
 # ---------------------------------------------------------------
 # Result phase flag
 # ---------------------------------------------------------------
 
 # Spares near the result word
-eco_spare phase_sum  xor  {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
-eco_spare phase_next nand {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
-eco_spare phase      sdf  {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
+eco_spare phase_sum  xor  $result
+eco_spare phase_next nand $result
+eco_spare phase      sdf  $result
 
 # Toggle on a result load, with synchronous reset
 # The flip-flop runs on the gated result clock, which passes only load and
@@ -109,24 +145,25 @@ eco_spare phase      sdf  {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
 # QN is RES_PHASE. Load and reset are taken at the gate of res_valid.
 eco_drive   phase/QN       drill_res_phase
 eco_connect phase_sum/A    phase/QN
-eco_connect phase_sum/B    {u_ctrl/_1282_/A1}
+eco_connect phase_sum/B    $load
 eco_drive   phase_sum/Y    drill_res_phase_toggle
 eco_connect phase_next/A   phase_sum/Y
-eco_connect phase_next/B   {u_ctrl/_1282_/B}
+eco_connect phase_next/B   $run
 eco_drive   phase_next/Y   drill_res_phase_d_n
 eco_connect phase/D        phase_next/Y
-eco_clock   phase          {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
+eco_clock   phase          $result
+eco_expect  phase/D        "!($running && (!phase ^ ($decide)))"
 
 # ---------------------------------------------------------------
 # STATUS read, bit 29
 # ---------------------------------------------------------------
 
 # Spares beside the bit 30 path
-eco_spare phase_north  drive {u_ctrl/res_data\[16\]$_SDFFE_PP0P_}
-eco_spare phase_middle drive {u_regs/_14891_}
-eco_spare phase_read_n nand  {u_bridge/_357_}
-eco_spare phase_held   inv   {u_bridge/_357_}
-eco_spare phase_or     oai   {u_bridge/_357_}
+eco_spare phase_north  drive $result
+eco_spare phase_middle drive $word_gate
+eco_spare phase_read_n nand  $mux(29)
+eco_spare phase_held   inv   $mux(29)
+eco_spare phase_or     oai   $mux(29)
 
 # Phase to the bridge, repeated as the flag is
 eco_connect phase_north/A  phase/QN
@@ -134,14 +171,15 @@ eco_drive   phase_north/Y  drill_res_phase_north
 eco_connect phase_middle/A phase_north/Y
 eco_drive   phase_middle/Y drill_res_phase_south
 
-# OR into the hold input as for bit 30 (_356_ = ~response & bit)
+# OR into the hold input as for bit 30
 eco_connect phase_read_n/A status_south/Y
 eco_connect phase_read_n/B phase_middle/Y
 eco_drive   phase_read_n/Y drill_res_phase_read_n
-eco_connect phase_held/A   {u_bridge/_356_/Y}
+eco_connect phase_held/A   $held(29)
 eco_drive   phase_held/Y   drill_rdata29_held_n
 eco_connect phase_or/A1    phase_held/Y
-eco_connect phase_or/B1    {u_bridge/_356_/A}
+eco_connect phase_or/B1    $idle(29)
 eco_connect phase_or/B2    phase_read_n/Y
 eco_drive   phase_or/Y     drill_rdata29_held
-eco_move    {u_bridge/_357_/B} phase_or/Y
+eco_move    $mux(29) phase_or/Y
+eco_expect  drill_rdata29_held "!u_bridge/response_q && u_bridge/rsp_rdata\[29\] || u_bridge/response_q && $status && !phase"

@@ -4,12 +4,12 @@
 
 # The spare connection alone is legal. The last line moves a flip-flop
 # by one site, which the cell comparison must reject.
-set source {u_bm/s1_product_i\[28\]$_DFFE_PP_}
+set source [eco_register {u_bm/s1_product_i[28]}]
 
 eco_spare first inv $source
-eco_connect first/A $source/QN
+eco_connect first/A [eco_register_net {u_bm/s1_product_i[28]}]
 eco_drive   first/Y eco_moved_open
 
-set flop [[ord::get_db_block] findInst $source]
+set flop [eco_inst $source]
 lassign [$flop getLocation] x y
 $flop setLocation [expr {$x + 54}] $y
