@@ -2,8 +2,8 @@
 # eco_metal.mk : metal-only ECO on the signed-off database
 # ---------------------------------------------------------------
 
-.PHONY: eco_metal eco_metal_route eco_metal_finish eco_metal_spares test_eco_metal test_eco_metal_far test_eco_metal_moved \
-	test_eco_metal_compare test_eco_metal_case
+.PHONY: eco_metal eco_metal_route eco_metal_finish eco_metal_spares eco_metal_check eco_metal_connections test_eco_metal test_eco_metal_far \
+	test_eco_metal_moved test_eco_metal_compare test_eco_metal_case test_eco_metal_check
 
 # ---------------------------------------------------------------
 # Sources
@@ -110,6 +110,50 @@ eco_metal_finish:
 	$(MAKE) --no-print-directory -C $(ROOT) -j$(VIEW_JOBS) views BUILD=$(ECO_BUILD)
 
 # ---------------------------------------------------------------
+# Check without a route
+# ---------------------------------------------------------------
+
+# The change is applied to any database, a synthesis trial's placed one
+# for instance, with its taps and functions checked, its spares chosen
+# and its timing estimated, and nothing is written back. A start without
+# its own SDC is timed with the block's constraints, and one without its
+# own SPEF on placement parasitics.
+ECO_CHECK_NAME    = $(ECO_NAME)_$(basename $(notdir $(ECO_START)))
+ECO_CHECK_BUILD   = $(ROOT)/build/eco_check_$(ECO_CHECK_NAME)
+ECO_CHECK_RESULTS = $(ECO_CHECK_BUILD)/orfs/results/asap7/usfd/base
+ECO_CHECK_LOG     = $(ECO_CHECK_BUILD)/orfs/logs/asap7/usfd/base/eco_metal_check.log
+ECO_CHECK_SDC     = $(firstword $(wildcard $(ECO_START_SDC)) $(ROOT)/constraints/usfd_func.sdc)
+ECO_CHECK_SPEF    = $(wildcard $(ECO_START_SPEF))
+
+eco_metal_check:
+	@test -n "$(ECO)" -a -f "$(ECO)/change.tcl" || { echo "eco_metal_check: ECO must name a folder with change.tcl"; exit 1; }
+	@test -f "$(ECO_START)" || { echo "eco_metal_check: no $(ECO_START)"; exit 1; }
+	rm -rf $(ECO_CHECK_BUILD)
+	@mkdir -p $(ECO_CHECK_RESULTS)
+	ln -s $(abspath $(ECO_START)) $(ECO_CHECK_RESULTS)/5_2_route.odb
+	cp $(ECO_CHECK_SDC) $(ECO_CHECK_RESULTS)/5_1_grt.sdc
+	USFD_ECO_CHANGE=$(abspath $(ECO))/change.tcl USFD_ECO_CHOICES=$(ECO_CHECK_BUILD)/eco_spares.tcl \
+		USFD_ECO_CELLS=$(ECO_CHECK_BUILD)/start_cells.txt USFD_ECO_CONNECTIONS=$(ECO_CHECK_BUILD)/connections.txt \
+		USFD_ECO_START_SPEF=$(if $(ECO_CHECK_SPEF),$(abspath $(ECO_CHECK_SPEF))) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+		$(call eco_orfs,$(ECO_CHECK_BUILD)/orfs) run RUN_SCRIPT=$(ROOT)/flow/usfd/eco_metal_check.tcl \
+		RUN_LOG_NAME_STEM=eco_metal_check
+	@grep -q "^PASS eco_metal_check" $(ECO_CHECK_LOG) || { echo "FAIL eco_metal_check: no PASS line in $(ECO_CHECK_LOG)"; exit 1; }
+
+# The connections of the used spares and the moved pins against a
+# database on which the same change was routed, with that run's choice.
+ECO_REFERENCE         ?= $(ECO_BUILD)/final.odb
+ECO_REFERENCE_CHOICES ?= $(dir $(ECO_REFERENCE))eco_spares.tcl
+
+eco_metal_connections:
+	@for file in $(ECO_REFERENCE) $(ECO_REFERENCE_CHOICES) $(ECO_CHECK_BUILD)/connections.txt; do \
+		test -f $$file || { echo "eco_metal_connections: no $$file"; exit 1; }; \
+	done
+	USFD_DB=$(ECO_REFERENCE) USFD_ECO_CHOICES=$(ECO_REFERENCE_CHOICES) USFD_ECO_CONNECTIONS=$(ECO_CHECK_BUILD)/connections.txt \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/usfd/eco_metal_connections.tcl 2>&1 \
+		| tee $(ECO_CHECK_BUILD)/connections.log
+	@grep -q "^PASS eco_metal_connections" $(ECO_CHECK_BUILD)/connections.log
+
+# ---------------------------------------------------------------
 # Test database with spare clusters
 # ---------------------------------------------------------------
 
@@ -148,7 +192,7 @@ ECO_CASES       := $(ROOT)/build/eco_cases
 ECO_CASES_ROUTED ?= $(dir $(ECO_START))route.odb
 ECO_CASE_RUN     = $(MAKE) --no-print-directory eco_metal ECO_START=$(ECO_CASES_START)
 
-test_eco_metal: test_eco_metal_far test_eco_metal_moved test_eco_metal_compare test_eco_metal_case
+test_eco_metal: test_eco_metal_far test_eco_metal_moved test_eco_metal_compare test_eco_metal_check test_eco_metal_case
 
 test_eco_metal_far:
 	@test -f $(ECO_CASES_START) || { echo "FAIL test_eco_metal: no database $(ECO_CASES_START)"; exit 1; }
@@ -164,7 +208,7 @@ test_eco_metal_moved:
 	@if $(ECO_CASE_RUN) ECO=tests/cases/eco_metal_moved > $(ECO_CASES)/moved.log 2>&1; then \
 		echo "FAIL test_eco_metal: eco_metal passed tests/cases/eco_metal_moved"; exit 1; \
 	fi
-	@grep -F 'eco_metal: moved u_bm/s1_product_i\[28\]$$_DFFE_PP_ from' $(ECO_CASES)/moved.log
+	@grep -E 'eco_metal: moved u_bm/s1_product_i\\?\[28\\?\]\S* from' $(ECO_CASES)/moved.log
 	@grep "eco_metal: the change adds, removes, resizes or moves cells" $(ECO_CASES)/moved.log
 	@echo "PASS test_eco_metal: eco_metal stops on tests/cases/eco_metal_moved"
 
@@ -184,6 +228,25 @@ test_eco_metal_case:
 	$(ECO_CASE_RUN) ECO=tests/cases/eco_metal_case 2>&1 | tee $(ECO_CASES)/case.log
 	@grep "^PASS eco_metal: no cell added, removed, resized or moved" $(ECO_CASES)/case.log
 	@echo "PASS test_eco_metal: tests/cases/eco_metal_case"
+
+# The check must stop on a tap or a changed net whose function is not the
+# one asked for: a select built from the STATUS decodes but expected at
+# word 0x009, and the drill on a start whose word decode is altered.
+ECO_CHECK_RUN = $(MAKE) --no-print-directory eco_metal_check ECO_START=$(ECO_CASES_START)
+
+test_eco_metal_check:
+	@test -f $(ECO_CASES_START) || { echo "FAIL test_eco_metal: no database $(ECO_CASES_START)"; exit 1; }
+	@mkdir -p $(ECO_CASES)
+	@if $(ECO_CHECK_RUN) ECO=tests/cases/eco_metal_wrong_word > $(ECO_CASES)/wrong_word.log 2>&1; then \
+		echo "FAIL test_eco_metal: eco_metal_check passed tests/cases/eco_metal_wrong_word"; exit 1; \
+	fi
+	@grep "eco_check: drill_case_select is not 'u_bridge/reg_addr\[9:0\] == 9'" $(ECO_CASES)/wrong_word.log
+	@echo "PASS test_eco_metal: eco_metal_check stops on tests/cases/eco_metal_wrong_word"
+	@if $(ECO_CHECK_RUN) ECO=tests/cases/eco_metal_altered_decode > $(ECO_CASES)/altered_decode.log 2>&1; then \
+		echo "FAIL test_eco_metal: eco_metal_check passed tests/cases/eco_metal_altered_decode"; exit 1; \
+	fi
+	@grep "eco_tap: no net in the fan-out of .* carries 'u_bridge/reg_addr\[3:0\] != 8'" $(ECO_CASES)/altered_decode.log
+	@echo "PASS test_eco_metal: eco_metal_check stops on tests/cases/eco_metal_altered_decode"
 
 # ---------------------------------------------------------------
 # Drill bench

@@ -321,6 +321,13 @@ proc eco_clock {label register} {
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
   }
+  # A placed database has no clock tree yet, and the register's own clock
+  # net then comes straight from its root.
+  if {$best eq "" && $own_driver ne "NULL" && [eco_clock_root $own] eq $root
+      && ![regexp {^(BUF|CKBUF|INV)} [[[$own_driver getInst] getMaster] getName]]} {
+    set best [list 0 $own]
+  }
+  if {$best eq "" && [llength [$own getBTerms]]} { set best [list 0 $own] }
   if {$best eq ""} { error "eco_clock: no leaf net under $root" }
   eco_attach [$spare findITerm CLK] [lindex $best 1]
 
