@@ -5,7 +5,8 @@
 # The gate of the STATUS word decode gets its first input on the net of
 # its second, as a synthesis that decodes the word differently would
 # leave it. The drill's own change must then find no tap for the decode.
-set gate [eco_inst [lindex [split [eco_source [eco_tap_decode {u_bridge/reg_addr[3:0] != 8}]] /] 0]]
+set output [eco_source [eco_tap_decode {u_bridge/reg_addr[3:0] != 8}]]
+set gate [eco_inst [regsub {/[^/]+$} $output {}]]
 set inputs {}
 foreach term [$gate getITerms] {
   if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend inputs $term }
