@@ -112,35 +112,33 @@ Bit  Setup slack at ``rsp_rdata`` (r21)
 4.2 Spare cells
 ---------------
 
-The change file names cells of the release's synthesized netlist, whose
-names stay through the layout, and reaches every repair buffer through a
-pin of such a cell, except two: ``u_regs/place9294`` and
-``u_regs/place9417`` are repair buffers that the placement of release 1.2
-inserted and named, so the change holds for that layout only. The spares are listed in the following table.
+The change file names registers and ports only, by their RTL names, and
+finds every other net it uses from them (section 4.3). The spares are listed
+in the following table, each with the place near which it is taken.
 
-=============  =======  ================================  ========================================
-Label          Type     Place named in the change         Function
-=============  =======  ================================  ========================================
-ready_inv      INVx1    ``u_ctrl/_1281_``                 ``res_ready`` inverted
-take           NOR2x1   ``u_ctrl/_1281_``                 result taken
-flag_next      OAI22x1  ``u_ctrl/res_valid``              next state of ``RES_TAKEN``, inverted
-flag           SDFHx1   ``u_ctrl/res_valid``              ``RES_TAKEN`` inverted, QN is the flag
-flag_north     BUFx4f   ``u_ctrl/res_valid``              repeater of ``RES_TAKEN``
-flag_middle    BUFx4f   ``u_regs/_14891_``                repeater of ``RES_TAKEN``
-status_sel     NOR2x1   ``u_regs/place9294``              address 0x008 from two decodes
-status_south   BUFx4f   ``u_regs/_14891_``                repeater of the address select
-flag_read_n    NAND2x1  ``u_bridge/_546_``                ``RES_TAKEN`` read at ``STATUS``, inverted
-rdata_held     INVx1    ``u_bridge/_546_``                hold term of bit 30, inverted
-rdata_or       OAI22x1  ``u_bridge/_546_``                hold term of bit 30 with the flag
-phase_sum      XOR2x1   ``u_ctrl/res_data[16]``           ``RES_PHASE`` XOR load
-phase_next     NAND2x1  ``u_ctrl/res_data[16]``           next state of ``RES_PHASE``, inverted
-phase          SDFHx1   ``u_ctrl/res_data[16]``           ``RES_PHASE`` inverted, QN is the flag
-phase_north    BUFx4f   ``u_ctrl/res_data[16]``           repeater of ``RES_PHASE``
-phase_middle   BUFx4f   ``u_regs/_14891_``                repeater of ``RES_PHASE``
-phase_read_n   NAND2x1  ``u_bridge/_357_``                ``RES_PHASE`` read at ``STATUS``, inverted
-phase_held     INVx1    ``u_bridge/_357_``                hold term of bit 29, inverted
-phase_or       OAI22x1  ``u_bridge/_357_``                hold term of bit 29 with the flag
-=============  =======  ================================  ========================================
+=============  =======  ======================================  ========================================
+Label          Type     Near                                    Function
+=============  =======  ======================================  ========================================
+ready_inv      INVx1    gate that ``res_ready`` enters          ``res_ready`` inverted
+take           NOR2x1   gate that ``res_ready`` enters          result taken
+flag_next      OAI22x1  ``u_ctrl/res_valid``                    next state of ``RES_TAKEN``, inverted
+flag           SDFHx1   ``u_ctrl/res_valid``                    ``RES_TAKEN`` inverted, QN is the flag
+flag_north     BUFx4f   ``u_ctrl/res_valid``                    repeater of ``RES_TAKEN``
+flag_middle    BUFx4f   gate of the word decode                 repeater of ``RES_TAKEN``
+status_sel     NOR2x1   buffer of the page decode               address 0x008 from two decodes
+status_south   BUFx4f   gate of the word decode                 repeater of the address select
+flag_read_n    NAND2x1  hold multiplexer of ``rsp_rdata[30]``   ``RES_TAKEN`` read at ``STATUS``, inverted
+rdata_held     INVx1    hold multiplexer of ``rsp_rdata[30]``   hold term of bit 30, inverted
+rdata_or       OAI22x1  hold multiplexer of ``rsp_rdata[30]``   hold term of bit 30 with the flag
+phase_sum      XOR2x1   ``u_ctrl/res_data[16]``                 ``RES_PHASE`` XOR load
+phase_next     NAND2x1  ``u_ctrl/res_data[16]``                 next state of ``RES_PHASE``, inverted
+phase          SDFHx1   ``u_ctrl/res_data[16]``                 ``RES_PHASE`` inverted, QN is the flag
+phase_north    BUFx4f   ``u_ctrl/res_data[16]``                 repeater of ``RES_PHASE``
+phase_middle   BUFx4f   gate of the word decode                 repeater of ``RES_PHASE``
+phase_read_n   NAND2x1  hold multiplexer of ``rsp_rdata[29]``   ``RES_PHASE`` read at ``STATUS``, inverted
+phase_held     INVx1    hold multiplexer of ``rsp_rdata[29]``   hold term of bit 29, inverted
+phase_or       OAI22x1  hold multiplexer of ``rsp_rdata[29]``   hold term of bit 29 with the flag
+=============  =======  ======================================  ========================================
 
 Each spare flip-flop holds the complement of its flag, since the SDFHx1 has
 only an inverting output. The flag's flip-flop is clocked from the leaf of
@@ -149,31 +147,68 @@ behind the result gate and stitched into that leaf's chain, so it sees only
 load and reset edges. Its next state still carries the load,
 ``NAND(~rst, RES_PHASE XOR load)``, because the equivalence check holds each
 register's next state to the synthesized one. The load, the reset and
-``res_ready`` are taken at the pins of the gate of ``res_valid``
-(``u_ctrl/_1281_`` and ``u_ctrl/_1282_``), behind their repair buffers.
-Both decodes enter the address select behind their first repair buffers,
-which carry the same signals: the page decode behind ``u_regs/place9294``
-(a BUFx3 after the OR3x1 ``u_regs/_15632_``), with the NOR2x1 beside that
-buffer, and the word decode behind ``u_regs/place9417`` (a BUFx6f after the
-NAND2x1 ``u_regs/_14891_``). In run e03 the select tapped the OR3x1 itself
-from a spare 50 um away, and the read path through that decode fell from
-+32 ps to -44.18 ps of setup. In the first attempt of run e04 it tapped the
-NAND2x1 itself from 21 um away, and the read path through the word decode
-fell from +51.71 ps to -1.93 ps.
+``res_ready`` are taken at the pins of the gate of ``res_valid``, behind
+their repair buffers. Both decodes enter the address select behind their
+first repair buffers, which carry the same signals as the gates. In run e03
+the select tapped the page decode's gate itself from a spare 50 um away, and
+the read path through that decode fell from +32 ps to -44.18 ps of setup.
+In the first attempt of run e04 it tapped the word decode's gate itself
+from 21 um away, and the read path through it fell from +51.71 ps to
+-1.93 ps.
 
 Each flag crosses the block from the result register to the bridge, about
 230 um, on two spare BUFx4f, and the address select runs about 120 um from
-the decodes to the bridge on one. The bridge's read-data register loads the read
-word on a response and holds its value otherwise, through an AO21 for each
-bit (``u_bridge/_546_`` for bit 30 and ``u_bridge/_357_`` for bit 29) whose
-hold input comes from an AND2 (``u_bridge/_545_`` and ``u_bridge/_356_``).
-The read word itself arrives through the read multiplexer with little
-setup slack after the threshold recovery, so the flags enter on the hold
-input. The new hold term is ``OAI22(~hold, ~response, NAND(select, flag))``,
-the old hold term ORed with the flag at a response to a ``STATUS`` read, and
-the AO21's hold input is moved onto it. The register then loads
+the decodes to the bridge on one. The bridge's read-data register loads the
+read word on a response and holds its value otherwise, through a
+multiplexer whose hold input carries ``~response & value``. The read word
+itself arrives through the read multiplexer with little setup slack after
+the threshold recovery, so the flags enter on the hold input. The new hold
+term is ``OAI22(~hold, ~response, NAND(select, flag))``, the old hold term
+ORed with the flag at a response to a ``STATUS`` read, and the
+multiplexer's hold input is moved onto it. The register then loads
 ``response ? (word | select & flag) : value``, which is the synthesized
 function, because bits 30 and 29 of the read word are 0 at ``STATUS``.
+
+4.3 Taps
+--------
+
+A register is named by its RTL name (``u_ctrl/res_valid``,
+``u_ctrl/res_data[16]``), and the stage accepts the cell whose name is that
+name with a mapped-type suffix (``$_SDFFE_PP0P_``), ``_reg`` or none, with
+escaped or plain brackets and hierarchy. Exactly one cell must match. Every
+other net of the change is found by connectivity and accepted only when its
+Boolean function equals the one that the change states. The function is
+computed from the Liberty functions of the net's fan-in cone down to
+registers and ports, over at most 14 inputs, and a register stands for the
+value that it loaded from D. The taps are found in two ways, given in the
+following table.
+
+==================  ==============================  ====================================================
+Lookup              Taps                            Rule
+==================  ==============================  ====================================================
+``eco_tap_at``      load, reset and ``res_ready``   The net of the register's D cone with the function
+                    at ``res_valid``, hold term     that has the fewest cells between it and D, so
+                    and ``~response`` at            repair buffers ahead of a gate stay ahead of the
+                    ``rsp_rdata[30]`` and ``[29]``  tap. Two such nets at one depth stop the stage.
+``eco_tap_decode``  page decode                     The decode is searched forward from the registers
+                    (``reg_addr[9:4] != 0``) and    that it reads. Exactly one gate may compute it. The
+                    word decode                     tap is the largest buffer of the gate's first
+                    (``reg_addr[3:0] != 8``)        repair-buffer level, or the gate itself where none
+                                                    follows it.
+==================  ==============================  ====================================================
+
+The change also checks the output polarity and next state of
+``res_valid``, and that each read-data register holds its hold term when
+there is no response and is set whenever the hold term is 1. Once the
+spares are chosen, the next state of both new flip-flops, the address
+select and both new hold terms are evaluated on the changed netlist and
+compared with their functions. A mismatch at any of these stops the stage
+with the first input values at which the functions differ. ``make
+eco_metal_check ECO=eco/drill ECO_START=<database>`` runs the lookups,
+the checks, the spare choice and the timing on estimated parasitics on
+any database, a synthesis trial's placed one too, without a route, and
+``make eco_metal_connections`` compares the connections of its spares and
+moved pins with a database on which the change was routed.
 
 5. Bench
 ========
