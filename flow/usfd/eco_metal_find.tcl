@@ -17,7 +17,7 @@ set ::eco_expecting   1
 # Liberty models
 # ---------------------------------------------------------------
 
-# Function of a library pin as a Tcl expression over dict in
+# Liberty function of a pin, as a lambda over the truth tables of its inputs
 proc eco_lib_function {master pin} {
   set key $master/$pin
   if {[info exists ::eco_lib_functions($key)]} { return $::eco_lib_functions($key) }
@@ -105,7 +105,7 @@ proc eco_flop_polarity {master pin} {
   return $polarity
 }
 
-# flop, logic or opaque (macros, clock gates, latches)
+# Kind of a cell: flop, logic or opaque (macros, clock gates, latches)
 proc eco_kind {master} {
   set name [$master getName]
   if {[info exists ::eco_kinds($name)]} { return $::eco_kinds($name) }
@@ -522,6 +522,7 @@ proc eco_tap_decode {expression} {
     }
     set level $next
   }
+  if {[llength $level]} { error "eco_tap: search for '$expression' stopped at 20000 nets" }
   if {![llength $matches]} { error "eco_tap: no net in the fan-out of [join $values {, }] carries '$expression'" }
 
   # Gates and their buffer trees
@@ -549,7 +550,6 @@ proc eco_tap_decode {expression} {
   set tap [expr {[llength $buffers] ? [lindex $buffers 0 2] : $root}]
   puts "eco_tap: '$expression' is computed on $root by [eco_term_name [eco_driver [eco_net $root]]], tapped on $tap"
   incr ::eco_checks
-  dict set ::eco_roots $tap $root
   return $tap
 }
 
@@ -559,8 +559,9 @@ proc eco_source {name} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [eco_driver $net]
     if {$driver eq "NULL"} { error "eco_source: [$net getName] has no driving cell" }
-    set inst [$driver getInst]
-    if {[eco_kind [$inst getMaster]] ne "logic" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$driver getInst] getMaster]
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {[eco_kind $master] ne "logic" || $cell eq "" || ![$cell is_buffer]} {
       return [eco_term_name $driver]
     }
     set net [[lindex [eco_logic_inputs $driver] 0] getNet]
