@@ -30,6 +30,7 @@ Commands
   make eco_metal_connections ECO=eco/drill ECO_START=<release>/final.odb \
        ECO_REFERENCE=<release>/final.odb ECO_REFERENCE_CHOICES=<e04>/eco_spares.tcl
   make test_eco_metal_check ECO_START=<release>/final.odb NUM_CORES=1
+  make -C <flow> ... run RUN_SCRIPT=flow/usfd/eco_metal.tcl     (choice step of eco_metal alone)
   make test_eco_metal_far ECO_START=<release>/final.odb NUM_CORES=1
   make eco_metal_check ECO=tests/cases/eco_metal_moved ECO_START=<release>/final.odb NUM_CORES=1
   make eco_metal_check ECO=tests/cases/eco_metal_case ECO_START=<release>/final.odb NUM_CORES=2
@@ -87,6 +88,11 @@ those of e04's final database::
   PASS eco_metal_check: change applied with 20 function checks, one driver on each of 43 nets, no cell changed
   eco_metal_connections: 61 connections of the check, 61 of the reference, 0 and 0 differ
   PASS eco_metal_connections: the change connects as .../eco_drill/final.odb
+
+The stage's own choice step (``flow/usfd/eco_metal.tcl``, the first step
+of ``make eco_metal``), run alone on the same database with the same
+environment, chose the same 19 spares and ended with
+``eco_metal: 20 function checks passed``.
 
 The five checks of the changed netlist passed: the next state of both new
 flip-flops, the address select (``reg_addr[9:0] == 8``) and both new hold
