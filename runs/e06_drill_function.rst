@@ -9,7 +9,7 @@ their mapped-type suffix. A boundary pass, area mapping or a new register
 bank renames or removes all of them. The change now names registers and
 ports only. Every other net is found by connectivity from them and is used
 only when its Boolean function, computed from the Liberty functions of its
-cone, equals the function that the change states (``eco/drill`` README,
+cone, equals the function that the change states (USFD metal-only ECO drill,
 section 4.3). The stage's own cases name ``u_bm/s1_product_i[28]`` by its
 RTL name in the same way.
 
