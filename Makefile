@@ -40,7 +40,7 @@ all: place
 # hashed into a .sha file that is rewritten only when the hash moves, so a
 # fresh checkout with new dates rebuilds nothing that is current.
 SYNTH_INPUTS     := $(CONFIG) design.json $(wildcard rtl/*.sv) \
-	$(addprefix flow/usfd/,synth.tcl synth_groups.tcl synth_names.tcl abc_area.script)
+	$(addprefix flow/usfd/,synth.tcl synth_groups.tcl synth_names.tcl synth_hierarchy.tcl abc_area.script)
 FLOORPLAN_INPUTS := $(addprefix flow/usfd/,place.mk setup.tcl floorplan.tcl pins.tcl macros.tcl spares.tcl pdn.tcl scan.tcl) \
 	$(wildcard constraints/*)
 PLACE_INPUTS     := flow/usfd/chains.tcl

@@ -100,3 +100,5 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "usfd synthesis: $moved mapped cells named by unit, [llength $open] left at the top"
+
+source $::env(USFD_FLOW)/synth_hierarchy.tcl
