@@ -27,17 +27,30 @@ set page [eco_tap_decode {u_bridge/reg_addr[9:4] != 0}]
 set word [eco_tap_decode {u_bridge/reg_addr[3:0] != 8}]
 set word_gate [eco_source $word]
 
-# Hold terms of read-data bits 30 and 29
-# The read-data register takes the word on a response and its hold term
-# otherwise, and the hold term can only set it. The new terms rely on both.
+# Read-data bits 30 and 29
+# The read-data register loads the read word on a response and holds its
+# value otherwise, and bits 30 and 29 of the word are 0 at STATUS. Where
+# one net carries the hold term, the flag is ORed into it, off the read
+# word's path. A netlist that merges the hold into the read multiplexer
+# (release 1.3) has no such net, so the flag is ORed into D behind the
+# multiplexer, whose value is checked with the response and address fixed.
 foreach bit {30 29} {
   set register "u_bridge/rsp_rdata\[$bit\]"
-  set held($bit) [eco_tap_at $register "!u_bridge/response_q && $register"]
-  set idle($bit) [eco_tap_at $register {!u_bridge/response_q}]
-  set mux($bit)  [eco_entry $held($bit)]
   set data [eco_register $register]/D
-  eco_check $data hold -cut [list hold $held($bit)] -when {!u_bridge/response_q}
-  eco_check $data 1 -cut [list hold $held($bit)] -when hold
+  set held [eco_tap_at $register "!u_bridge/response_q && $register" -optional]
+  set idle($bit) [eco_tap_at $register {!u_bridge/response_q}]
+  if {$held ne ""} {
+    eco_check $data hold -cut [list hold $held] -when {!u_bridge/response_q}
+    eco_check $data 1 -cut [list hold $held] -when hold
+    set term($bit)  $held
+    set moved($bit) [eco_entry $held]
+    set form($bit)  held
+  } else {
+    eco_check $data $register -given {u_bridge/response_q 0}
+    set term($bit)  [eco_check $data 0 -given [list u_bridge/response_q 1 u_bridge/reg_addr\[9:0\] 8]]
+    set moved($bit) $data
+    set form($bit)  d
+  }
 }
 
 # ---------------------------------------------------------------
@@ -79,9 +92,9 @@ eco_expect  flag/D       "!($running && (!flag || u_ctrl/res_valid && res_ready)
 # Spares near the decode and the bridge's read-data register
 eco_spare status_sel   nor   [eco_driver_pin $page]
 eco_spare status_south drive $word_gate
-eco_spare flag_read_n nand $mux(30)
-eco_spare rdata_held  inv  $mux(30)
-eco_spare rdata_or    oai  $mux(30)
+eco_spare flag_read_n nand $moved(30)
+eco_spare rdata_held  inv  $moved(30)
+eco_spare rdata_or    oai  $moved(30)
 
 # Flag to the bridge
 # The flag crosses the block from the result register to the bridge, about
@@ -108,25 +121,23 @@ eco_connect status_south/A status_sel/Y
 eco_drive   status_south/Y drill_status_sel_south
 eco_expect  drill_status_sel_south $status
 
-# OR into the hold input of the bridge's enable mux
-# The mux loads the read word on a response and holds it otherwise
-# (D = response & word | hold, hold = ~response & bit). Bit 30 of the
-# read word is 0 at STATUS, so the flag, ANDed with the response, is ORed
-# into the hold term: OAI22(~hold, ~response, NAND(select, flag)). This
-# keeps the new gates off the read word itself, whose path from the address
-# through the read multiplexer has no room for two more gates after the
-# threshold recovery. OAI22 input A2 stays on its tie.
+# OR into the read-data register's next state
+# The term ANDs the flag with the response and the select and is ORed
+# into the hold term or D: OAI22(~term, ~response, NAND(select, flag)).
+# The register then loads the read word with the flag at STATUS, which is
+# the synthesized function because bit 30 of the word is 0 there. OAI22
+# input A2 stays on its tie.
 eco_connect flag_read_n/A status_south/Y
 eco_connect flag_read_n/B flag_middle/Y
 eco_drive   flag_read_n/Y drill_res_taken_read_n
-eco_connect rdata_held/A  $held(30)
-eco_drive   rdata_held/Y  drill_rdata30_held_n
+eco_connect rdata_held/A  $term(30)
+eco_drive   rdata_held/Y  drill_rdata30_$form(30)_n
 eco_connect rdata_or/A1   rdata_held/Y
 eco_connect rdata_or/B1   $idle(30)
 eco_connect rdata_or/B2   flag_read_n/Y
-eco_drive   rdata_or/Y    drill_rdata30_held
-eco_move    $mux(30) rdata_or/Y
-eco_expect  drill_rdata30_held "!u_bridge/response_q && u_bridge/rsp_rdata\[30\] || u_bridge/response_q && $status && !flag"
+eco_drive   rdata_or/Y    drill_rdata30_$form(30)
+eco_move    $moved(30) rdata_or/Y
+eco_expect  drill_rdata30_$form(30) "old || u_bridge/response_q && $status && !flag" -cut [list old $term(30)]
 
 # ---------------------------------------------------------------
 # Result phase flag
@@ -161,9 +172,9 @@ eco_expect  phase/D        "!($running && (!phase ^ ($decide)))"
 # Spares beside the bit 30 path
 eco_spare phase_north  drive $result
 eco_spare phase_middle drive $word_gate
-eco_spare phase_read_n nand  $mux(29)
-eco_spare phase_held   inv   $mux(29)
-eco_spare phase_or     oai   $mux(29)
+eco_spare phase_read_n nand  $moved(29)
+eco_spare phase_held   inv   $moved(29)
+eco_spare phase_or     oai   $moved(29)
 
 # Phase to the bridge, repeated as the flag is
 eco_connect phase_north/A  phase/QN
@@ -171,15 +182,15 @@ eco_drive   phase_north/Y  drill_res_phase_north
 eco_connect phase_middle/A phase_north/Y
 eco_drive   phase_middle/Y drill_res_phase_south
 
-# OR into the hold input as for bit 30
+# OR into the next state as for bit 30
 eco_connect phase_read_n/A status_south/Y
 eco_connect phase_read_n/B phase_middle/Y
 eco_drive   phase_read_n/Y drill_res_phase_read_n
-eco_connect phase_held/A   $held(29)
-eco_drive   phase_held/Y   drill_rdata29_held_n
+eco_connect phase_held/A   $term(29)
+eco_drive   phase_held/Y   drill_rdata29_$form(29)_n
 eco_connect phase_or/A1    phase_held/Y
 eco_connect phase_or/B1    $idle(29)
 eco_connect phase_or/B2    phase_read_n/Y
-eco_drive   phase_or/Y     drill_rdata29_held
-eco_move    $mux(29) phase_or/Y
-eco_expect  drill_rdata29_held "!u_bridge/response_q && u_bridge/rsp_rdata\[29\] || u_bridge/response_q && $status && !phase"
+eco_drive   phase_or/Y     drill_rdata29_$form(29)
+eco_move    $moved(29) phase_or/Y
+eco_expect  drill_rdata29_$form(29) "old || u_bridge/response_q && $status && !phase" -cut [list old $term(29)]

@@ -358,15 +358,21 @@ proc eco_difference {values found expected care} {
 }
 
 # Compares a net with a function. Options: -when COND compares only where
-# COND holds, -cut {NAME NET ...} takes those nets as values.
+# COND holds, -cut {NAME NET ...} takes those nets as values, and -given
+# {VALUE CONSTANT ...} compares with those values fixed (see eco_ternary).
 proc eco_compare {net expression args} {
-  set options [dict merge {-when 1 -cut {}} $args]
+  set options [dict merge {-when 1 -cut {} -given {}} $args]
   if {[llength [dict get $options -cut]]} {
     array unset ::eco_cuts
     foreach {name cut} [dict get $options -cut] { set ::eco_cuts([[eco_net $cut] getName]) $name }
     eco_forget_supports
   }
   eco_forget
+  if {[llength [dict get $options -given]]} {
+    set result [eco_compare_given $net $expression [dict get $options -given]]
+    eco_uncut
+    return $result
+  }
   set support [eco_support $net]
   if {$support eq "*"} {
     eco_uncut
@@ -401,6 +407,9 @@ proc eco_check {name expression args} {
   lassign [eco_compare $net $expression {*}$args] equal reason
   set text "'$expression'"
   if {[dict exists $args -when]} { append text " where '[dict get $args -when]'" }
+  if {[dict exists $args -given]} {
+    append text " with [join [lmap {name constant} [dict get $args -given] {string cat $name = $constant}] {, }]"
+  }
   if {!$equal} { error "eco_check: [$net getName] is not $text ($reason)" }
   incr ::eco_checks
   puts "eco_check: [$net getName] is $text"
@@ -411,6 +420,106 @@ proc eco_check {name expression args} {
 proc eco_expect {name expression args} {
   if {$::eco_mode eq "record"} { lappend ::eco_ops [list eco_expect $name $expression {*}$args]; return }
   if {$::eco_expecting} { eco_check $name $expression {*}$args }
+}
+
+# ---------------------------------------------------------------
+# Checks with fixed values
+# ---------------------------------------------------------------
+
+# A cone too wide for a truth table, the read multiplexer ahead of a
+# read-data register for instance, is checked with some of its values
+# fixed. The values of the function are kept, and every other value is
+# unknown, so a check passes only when it holds for all of them. Each net
+# is a pair of tables {can be 0, can be 1} over the kept values. This is
+# conservative: a function that a reconvergent cone fixes may read as
+# unknown, and the check then fails.
+proc eco_given_bits {given} {
+  set bits {}
+  foreach {field constant} $given {
+    set names [eco_token_bits $field]
+    if {![llength $names] || ![string is integer -strict $constant]} { error "eco_find: cannot fix '$field' to '$constant'" }
+    set weight [llength $names]
+    foreach name $names {
+      incr weight -1
+      dict set bits $name [expr {($constant >> $weight) & 1}]
+    }
+  }
+  return $bits
+}
+
+proc eco_ternary {net values fixed mask} {
+  set key [$net getName]
+  if {[info exists ::eco_ternaries($key)]} { return $::eco_ternaries($key) }
+  set source [eco_source_of $net]
+  if {[lindex $source 0] eq "value"} {
+    lassign $source kind name polarity
+    if {[dict exists $fixed $name]} {
+      set bit [expr {[dict get $fixed $name] ^ !$polarity}]
+      set pair [expr {$bit ? [list 0 $mask] : [list $mask 0]}]
+    } elseif {[set index [lsearch -exact $values $name]] >= 0} {
+      set table [eco_value_table $index [llength $values]]
+      if {!$polarity} { set table [expr {~$table & $mask}] }
+      set pair [list [expr {~$table & $mask}] $table]
+    } else {
+      set pair [list $mask $mask]
+    }
+  } else {
+    set driver [lindex $source 1]
+    set function [eco_lib_function [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName]]
+    set pins {}
+    set pairs {}
+    foreach term [eco_logic_inputs $driver] {
+      lappend pins [[$term getMTerm] getName]
+      lappend pairs [eco_ternary [$term getNet] $values $fixed $mask]
+    }
+
+    # Every input combination, where the inputs can take it
+    set low 0
+    set high 0
+    for {set combination 0} {$combination < (1 << [llength $pins])} {incr combination} {
+      set where $mask
+      set inputs {}
+      set k 0
+      foreach pin $pins pair $pairs {
+        set bit [expr {($combination >> $k) & 1}]
+        set where [expr {$where & [lindex $pair $bit]}]
+        dict set inputs $pin $bit
+        incr k
+      }
+      if {!$where} continue
+      if {[apply $function $inputs 1]} { set high [expr {$high | $where}] } else { set low [expr {$low | $where}] }
+    }
+    set pair [list $low $high]
+  }
+  set ::eco_ternaries($key) $pair
+  return $pair
+}
+
+proc eco_compare_given {net expression given} {
+  set fixed [eco_given_bits $given]
+  set values [eco_expression_values $expression]
+  foreach value $values {
+    if {[dict exists $fixed $value]} { error "eco_find: $value is both fixed and a value of '$expression'" }
+  }
+  if {[llength $values] > $::eco_input_limit} { return [list 0 "the function depends on [llength $values] values"] }
+  set mask [expr {(1 << (1 << [llength $values])) - 1}]
+  array unset ::eco_ternaries
+  lassign [eco_ternary $net $values $fixed $mask] low high
+  array unset ::eco_ternaries
+  set expected [eco_expression_table $expression $values]
+  set wrong [expr {($expected & $low) | (~$expected & $high & $mask)}]
+  if {!$wrong} { return [list 1 ""] }
+  set assignment 0
+  while {!(($wrong >> $assignment) & 1)} { incr assignment }
+  set text {}
+  set k 0
+  foreach value $values {
+    lappend text "$value=[expr {($assignment >> $k) & 1}]"
+    incr k
+  }
+  if {![llength $text]} { set text it }
+  set can [expr {(($low >> $assignment) & 1) && (($high >> $assignment) & 1) ? "0 or 1" : (($high >> $assignment) & 1)}]
+  return [list 0 "[join $text {, }] gives $can, not [expr {($expected >> $assignment) & 1}]"]
 }
 
 # ---------------------------------------------------------------
@@ -428,8 +537,10 @@ proc eco_data_pin {register} {
 # of the fan-in cone that carry the function, with the fewest cells
 # between it and D. Repair buffers ahead of the gates therefore stay
 # ahead of the tap. The pin of the cell at which the net enters the cone
-# is kept for eco_entry.
-proc eco_tap_at {register expression} {
+# is kept for eco_entry. With -optional, a function that no net carries
+# gives an empty name instead of a stop.
+proc eco_tap_at {register expression {missing stop}} {
+  if {$missing ni {stop -optional}} { error "eco_tap: unknown option $missing" }
   set data [eco_data_pin $register]
   set level [list [list [$data getNet] $data]]
   set seen {}
@@ -458,6 +569,10 @@ proc eco_tap_at {register expression} {
     }
     if {[llength $matches] > 1} { error "eco_tap: [llength $matches] nets carry '$expression' at the same depth of $register: [join $matches {, }]" }
     set level $next
+  }
+  if {$missing eq "-optional"} {
+    puts "eco_tap: no net within 12 cells of $register/D carries '$expression'"
+    return ""
   }
   error "eco_tap: no net within 12 cells of $register/D carries '$expression'"
 }
