@@ -231,7 +231,8 @@ test_eco_metal_case:
 
 # The check must stop on a tap or a changed net whose function is not the
 # one asked for: a select built from the STATUS decodes but expected at
-# word 0x009, and the drill on a start whose word decode is altered.
+# word 0x009, the drill on a start whose word decode is altered, and a read
+# word expected at 0 in STATUS bit 7 (RES_FULL).
 ECO_CHECK_RUN = $(MAKE) --no-print-directory eco_metal_check ECO_START=$(ECO_CASES_START)
 
 test_eco_metal_check:
@@ -247,6 +248,11 @@ test_eco_metal_check:
 	fi
 	@grep "eco_tap: no net in the fan-out of .* carries 'u_bridge/reg_addr\[3:0\] != 8'" $(ECO_CASES)/altered_decode.log
 	@echo "PASS test_eco_metal: eco_metal_check stops on tests/cases/eco_metal_altered_decode"
+	@if $(ECO_CHECK_RUN) ECO=tests/cases/eco_metal_used_bit > $(ECO_CASES)/used_bit.log 2>&1; then \
+		echo "FAIL test_eco_metal: eco_metal_check passed tests/cases/eco_metal_used_bit"; exit 1; \
+	fi
+	@grep "eco_check: \S* is not '0' with u_bridge/response_q=1, u_bridge/reg_addr\[9:0\]=8 (it gives 0 or 1, not 0)" $(ECO_CASES)/used_bit.log
+	@echo "PASS test_eco_metal: eco_metal_check stops on tests/cases/eco_metal_used_bit"
 
 # ---------------------------------------------------------------
 # Drill bench
