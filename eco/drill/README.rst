@@ -127,17 +127,17 @@ flag_north     BUFx4f   ``u_ctrl/res_valid``                    repeater of ``RE
 flag_middle    BUFx4f   gate of the word decode                 repeater of ``RES_TAKEN``
 status_sel     NOR2x1   buffer of the page decode               address 0x008 from two decodes
 status_south   BUFx4f   gate of the word decode                 repeater of the address select
-flag_read_n    NAND2x1  hold multiplexer of ``rsp_rdata[30]``   ``RES_TAKEN`` read at ``STATUS``, inverted
-rdata_held     INVx1    hold multiplexer of ``rsp_rdata[30]``   hold term of bit 30, inverted
-rdata_or       OAI22x1  hold multiplexer of ``rsp_rdata[30]``   hold term of bit 30 with the flag
+flag_read_n    NAND2x1  hold multiplexer or ``rsp_rdata[30]``   ``RES_TAKEN`` read at ``STATUS``, inverted
+rdata_held     INVx1    hold multiplexer or ``rsp_rdata[30]``   hold term or D of bit 30, inverted
+rdata_or       OAI22x1  hold multiplexer or ``rsp_rdata[30]``   hold term or D of bit 30 with the flag
 phase_sum      XOR2x1   ``u_ctrl/res_data[16]``                 ``RES_PHASE`` XOR load
 phase_next     NAND2x1  ``u_ctrl/res_data[16]``                 next state of ``RES_PHASE``, inverted
 phase          SDFHx1   ``u_ctrl/res_data[16]``                 ``RES_PHASE`` inverted, QN is the flag
 phase_north    BUFx4f   ``u_ctrl/res_data[16]``                 repeater of ``RES_PHASE``
 phase_middle   BUFx4f   gate of the word decode                 repeater of ``RES_PHASE``
-phase_read_n   NAND2x1  hold multiplexer of ``rsp_rdata[29]``   ``RES_PHASE`` read at ``STATUS``, inverted
-phase_held     INVx1    hold multiplexer of ``rsp_rdata[29]``   hold term of bit 29, inverted
-phase_or       OAI22x1  hold multiplexer of ``rsp_rdata[29]``   hold term of bit 29 with the flag
+phase_read_n   NAND2x1  hold multiplexer or ``rsp_rdata[29]``   ``RES_PHASE`` read at ``STATUS``, inverted
+phase_held     INVx1    hold multiplexer or ``rsp_rdata[29]``   hold term or D of bit 29, inverted
+phase_or       OAI22x1  hold multiplexer or ``rsp_rdata[29]``   hold term or D of bit 29 with the flag
 =============  =======  ======================================  ========================================
 
 Each spare flip-flop holds the complement of its flag, since the SDFHx1 has
@@ -169,6 +169,16 @@ multiplexer's hold input is moved onto it. The register then loads
 ``response ? (word | select & flag) : value``, which is the synthesized
 function, because bits 30 and 29 of the read word are 0 at ``STATUS``.
 
+The flat synthesis of release 1.3 merges the hold into the last gate of
+the read multiplexer as a factor ``response | value``, which the OA21 of
+bit 29 takes from a NAND2 and the OA211 of bit 30 from an AOI21 that also
+takes part of the read word. No net carries the hold term alone. The same three spares then take D itself. ``OAI22(~D, ~response,
+NAND(select, flag))`` drives the register's D pin, which gives the same
+next state, and the INVx1 and OAI22x1 are added at the end of the read
+path. On the placed database of the release 1.3 candidate bits 30 and 29
+have 171.12 ps and 179.15 ps of setup slack before the change, so the read
+path keeps its margin (run e07).
+
 4.3 Taps
 --------
 
@@ -190,6 +200,8 @@ Lookup              Taps                            Rule
                     at ``res_valid``, hold term     that has the fewest cells between it and D, so
                     and ``~response`` at            repair buffers ahead of a gate stay ahead of the
                     ``rsp_rdata[30]`` and ``[29]``  tap. Two such nets at one depth stop the stage.
+                                                    The hold term is optional, and its absence
+                                                    selects the change at D.
 ``eco_tap_decode``  page decode                     The decode is searched forward from the registers
                     (``reg_addr[9:4] != 0``) and    that it reads. Exactly one gate may compute it. The
                     word decode                     tap is the largest buffer of the gate's first
@@ -199,10 +211,17 @@ Lookup              Taps                            Rule
 
 The change also checks the output polarity and next state of
 ``res_valid``, and that each read-data register holds its hold term when
-there is no response and is set whenever the hold term is 1. Once the
-spares are chosen, the next state of both new flip-flops, the address
-select and both new hold terms are evaluated on the changed netlist and
-compared with their functions. A mismatch at any of these stops the stage
+there is no response and is set whenever the hold term is 1. Where the
+change is made at D, the read multiplexer ahead of D has too many inputs
+for a truth table, so D is checked with some values fixed and every other
+input unknown. D must equal the register's own value with ``response_q``
+at 0, and must be 0 with ``response_q`` at 1 and ``reg_addr`` at 0x008.
+Known values are propagated through the cone, so the check can fail on a
+cone whose reconvergence fixes a value, but never passes a wrong one. Once
+the spares are chosen, the next state of both new flip-flops, the address
+select and both new hold terms or D inputs are evaluated on the changed
+netlist and compared with their functions, with the old hold term or D
+taken as a value. A mismatch at any of these stops the stage
 with the first input values at which the functions differ. ``make
 eco_metal_check ECO=eco/drill ECO_START=<database>`` runs the lookups,
 the checks, the spare choice and the timing on estimated parasitics on

@@ -42,12 +42,12 @@ foreach bit {30 29} {
   if {$held ne ""} {
     eco_check $data hold -cut [list hold $held] -when {!u_bridge/response_q}
     eco_check $data 1 -cut [list hold $held] -when hold
-    set term($bit)  $held
+    set base($bit)  $held
     set moved($bit) [eco_entry $held]
     set form($bit)  held
   } else {
     eco_check $data $register -given {u_bridge/response_q 0}
-    set term($bit)  [eco_check $data 0 -given [list u_bridge/response_q 1 u_bridge/reg_addr\[9:0\] 8]]
+    set base($bit)  [eco_check $data 0 -given [list u_bridge/response_q 1 u_bridge/reg_addr\[9:0\] 8]]
     set moved($bit) $data
     set form($bit)  d
   }
@@ -130,14 +130,14 @@ eco_expect  drill_status_sel_south $status
 eco_connect flag_read_n/A status_south/Y
 eco_connect flag_read_n/B flag_middle/Y
 eco_drive   flag_read_n/Y drill_res_taken_read_n
-eco_connect rdata_held/A  $term(30)
+eco_connect rdata_held/A  $base(30)
 eco_drive   rdata_held/Y  drill_rdata30_$form(30)_n
 eco_connect rdata_or/A1   rdata_held/Y
 eco_connect rdata_or/B1   $idle(30)
 eco_connect rdata_or/B2   flag_read_n/Y
 eco_drive   rdata_or/Y    drill_rdata30_$form(30)
 eco_move    $moved(30) rdata_or/Y
-eco_expect  drill_rdata30_$form(30) "old || u_bridge/response_q && $status && !flag" -cut [list old $term(30)]
+eco_expect  drill_rdata30_$form(30) "old || u_bridge/response_q && $status && !flag" -cut [list old $base(30)]
 
 # ---------------------------------------------------------------
 # Result phase flag
@@ -186,11 +186,11 @@ eco_drive   phase_middle/Y drill_res_phase_south
 eco_connect phase_read_n/A status_south/Y
 eco_connect phase_read_n/B phase_middle/Y
 eco_drive   phase_read_n/Y drill_res_phase_read_n
-eco_connect phase_held/A   $term(29)
+eco_connect phase_held/A   $base(29)
 eco_drive   phase_held/Y   drill_rdata29_$form(29)_n
 eco_connect phase_or/A1    phase_held/Y
 eco_connect phase_or/B1    $idle(29)
 eco_connect phase_or/B2    phase_read_n/Y
 eco_drive   phase_or/Y     drill_rdata29_$form(29)
 eco_move    $moved(29) phase_or/Y
-eco_expect  drill_rdata29_$form(29) "old || u_bridge/response_q && $status && !phase" -cut [list old $term(29)]
+eco_expect  drill_rdata29_$form(29) "old || u_bridge/response_q && $status && !phase" -cut [list old $base(29)]

@@ -463,11 +463,14 @@ proc eco_figures {when} {
   return $figures
 }
 
+# A flat netlist keeps the hierarchy in net names (u_ctrl/result_clk),
+# which sta::find_net reads as a path, so get_nets takes those.
 proc eco_sta_nets {names} {
   set nets {}
   foreach name $names {
     set net [sta::find_net $name]
-    if {$net eq "NULL" || $net eq ""} { error "eco: timing has no net $name" }
+    if {$net eq "NULL" || $net eq ""} { set net [get_nets -quiet $name] }
+    if {[llength $net] != 1 || $net eq "NULL"} { error "eco: timing has no net $name" }
     lappend nets $net
   }
   return $nets
