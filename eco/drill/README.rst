@@ -172,12 +172,13 @@ function, because bits 30 and 29 of the read word are 0 at ``STATUS``.
 The flat synthesis of release 1.3 merges the hold into the last gate of
 the read multiplexer as a factor ``response | value``, which the OA21 of
 bit 29 takes from a NAND2 and the OA211 of bit 30 from an AOI21 that also
-takes part of the read word. No net carries the hold term alone. The same three spares then take D itself. ``OAI22(~D, ~response,
-NAND(select, flag))`` drives the register's D pin, which gives the same
-next state, and the INVx1 and OAI22x1 are added at the end of the read
-path. On the placed database of the release 1.3 candidate bits 30 and 29
-have 171.12 ps and 179.15 ps of setup slack before the change, so the read
-path keeps its margin (run e07).
+takes part of the read word. No net carries the hold term alone, so the
+same three spares take D itself. ``OAI22(~D, ~response, NAND(select,
+flag))`` drives the register's D pin, which gives the same next state, and
+the INVx1 and OAI22x1 are added at the end of the read path. On the placed
+database of the release 1.3 candidate this lowers the setup slack at
+``rsp_rdata[29]`` from 179.15 ps to 64.67 ps at the slow corner on
+placement estimates (run e07).
 
 4.3 Taps
 --------
