@@ -126,7 +126,9 @@ eco_expect  drill_status_sel_south $status
 # into the hold term or D: OAI22(~term, ~response, NAND(select, flag)).
 # The register then loads the read word with the flag at STATUS, which is
 # the synthesized function because bit 30 of the word is 0 there. OAI22
-# input A2 stays on its tie.
+# input A2 stays on its tie. At D the INV and OAI22 lie on the read path,
+# which cost 114 ps of setup on the placed candidate of release 1.3 (run
+# e07), so a netlist with a hold term keeps them off it.
 eco_connect flag_read_n/A status_south/Y
 eco_connect flag_read_n/B flag_middle/Y
 eco_drive   flag_read_n/Y drill_res_taken_read_n
