@@ -57,7 +57,10 @@ Commands
 ::
 
   make eco_metal_check ECO=eco/drill ECO_START=<candidate>/place.odb NUM_CORES=3
-  make test_eco_metal_check ECO_CASES_START=<candidate>/place.odb NUM_CORES=1
+  make test_eco_metal_check ECO_CASES_START=<candidate>/place.odb NUM_CORES=3
+  make eco_metal_check ECO=eco/drill ECO_START=<release 1.2>/final.odb NUM_CORES=3
+  make eco_metal_connections ECO=eco/drill ECO_START=<release 1.2>/final.odb \
+       ECO_REFERENCE=<e04>/final.odb
 
 Results
 =======
@@ -114,16 +117,29 @@ word at 0 in ``STATUS`` bit 7 (``RES_FULL``)::
   Error: eco_metal_check.tcl, 25 eco_check: _032939_ is not '0' with u_bridge/response_q=1, u_bridge/reg_addr[9:0]=8 (it gives 0 or 1, not 0)
   PASS test_eco_metal: eco_metal_check stops on tests/cases/eco_metal_used_bit
 
+Release 1.2
+===========
+
+On the final database of release 1.2 the change found the hold terms of
+run e06 and took the hold form. It chose the same 19 spares as run e04,
+and its 61 connections equal those of e04's routed database::
+
+  eco_tap: '!u_bridge/response_q && u_bridge/rsp_rdata[30]' at u_bridge/rsp_rdata[30] is u_bridge/_274_, 1 cells from D, entering at u_bridge/_546_/B
+  eco_check: drill_rdata30_held is 'old || u_bridge/response_q && u_bridge/reg_addr[9:0] == 8 && !flag'
+  eco_metal_check: through the 9 tapped nets before and the 43 touched nets after, setup 32.19 ps and 35.62 ps (slow), hold 25.75 ps and 34.02 ps (fast)
+  PASS eco_metal_check: change applied with 20 function checks, one driver on each of 43 nets, no cell changed
+  eco_metal_connections: 61 connections of the check, 61 of the reference, 0 and 0 differ
+  PASS eco_metal_connections: the change connects as .../eco_drill/final.odb
+
+The slew violation after the change is the one that run e06 reported.
+
 Not run
 =======
 
-No route, extraction, sign-off or bench run was made with the change. The
-timing is on placement estimates with ideal clocks, and the two added gates
-on each read path still have to be timed after the route. The equivalence
-check of sign-off is the only check of the whole new D against the patched
-RTL. On the final database of release 1.2 the check was started at one
-thread and took the hold form with the taps of run e06 (15 taps and
-functions checked), but it was stopped at the spare choice for the
-``term`` fault and not run again, so the change is not shown to reproduce
-run e04 after this rework. ``test_eco_metal_far``, ``test_eco_metal_moved``,
-``test_eco_metal_compare`` and ``test_eco_metal_case`` were not run.
+No route, extraction, sign-off or bench run was made with the change on
+the candidate. The timing is on placement estimates with ideal clocks, and
+the two added gates on each read path still have to be timed after the
+route. Only the equivalence check of sign-off compares the new D with the
+patched RTL as a whole, since this stage checks its parts.
+``test_eco_metal_far``, ``test_eco_metal_moved``, ``test_eco_metal_compare``
+and ``test_eco_metal_case`` were not run.
