@@ -364,3 +364,90 @@ following table.
        (``signoff run signoff/usfd_eco_drill.toml``: SIGNOFF PASS, 29
        passed, ``frozen`` and ``equiv`` among them). ``make
        test_eco_metal_case`` passed on the same database (run e05).
+
+
+4. Area recovery
+================
+
+The plan of release 1.3 (area recovery and a smaller outline at the same
+targets, specification sections 6.1 and 7.2) was reviewed in the same way.
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - A1
+     - The drill's change tapped seven cells that synthesis named and two
+       repair buffers that placement named, anchored on registers named
+       after their mapped type, and the stage's cases named
+       ``u_bm/s1_product_i[28]$_DFFE_PP_``. A new synthesis renames or
+       removes all of them.
+     - Serious
+     - The change names RTL registers and ports only. Taps are found in a
+       register's D cone or forward from the decoded registers, a decode
+       behind its first repair-buffer level, and each is used only when its
+       function, computed from the Liberty functions, equals the stated
+       one. ``make eco_metal_check`` applies a change to any database
+       without a route.
+     - Run e06: on the release 1.2 final database the rewritten change
+       chose the same 19 spares and made the same 61 connections as run
+       e04, and passed on its placed database; ``test_eco_metal_check``
+       rejects a select of the wrong word and an altered decode. Run e07:
+       on the release 1.3 candidate's placed database no net carries the
+       bridge's hold term, and the change ORs both flags into the
+       read-data register's D, with the old D checked at fixed response
+       and address and the new D after the change (18 function checks).
+       ``make eco_metal_check`` passed with 42 touched nets, no cell
+       changed and +64.67 ps of setup through the change on placement
+       estimates, and ``test_eco_metal_check`` also rejects a read word
+       expected at 0 in a used ``STATUS`` bit. The routed drill on the
+       release 1.3 database, with its sign-off and scan shift, is open.
+   * - A2
+     - Area mapping on the tight paths (the stage decode into the
+       parent-store fetch, the register read path that the drill taps)
+       comes back as SLVT and spends the power band and the drill's margin.
+     - Serious
+     - Mapping by path: the input cones of the registers below 120 ps at
+       global route in r23, and the list merge, the stage decode and the
+       register bank's read path whatever their slack, stay on the speed
+       map (specification section 7.2). No RTL was restructured.
+     - Run s01 gives the placed slack of every tight group for each trial
+       against r23. Run c13: sign-off setup +19.34 ps at SS, 155 SLVT
+       swaps in the timing ECO (49 in r23), 2,459 SLVT cells after the
+       recovery (1,346), ``check_power`` 11.446 mW at full load and
+       1.209 mW in IDLE, over the 1.195 mW band. The read path's bit 30
+       keeps 22.01 ps at SS against 28 ps, since the recovery slows the
+       read cone to its 20 ps guard. Both misses are open.
+   * - A3
+     - Flattening with the flow's ``.`` separator leaves names such as
+       ``u_ahb.req_addr``, so the constraints' ``get_cells`` and every
+       script that splits names on ``/`` find nothing.
+     - Serious
+     - Flat synthesis with ``/`` between levels, and the synthesis stage's
+       hook gives every cell the name that a hierarchical netlist linked
+       flat gives, mapped cells by the unit of their neighbours
+       (``flow/usfd/synth_names.tcl``). ``check_names`` holds 66 name
+       patterns of every user to the placed netlist in CI and among the
+       own checks.
+     - ``check_names`` passed on r23's placement and on the candidate's
+       (run c13), and rejects ``tests/cases/names_escaped.tcl``. CI on the
+       flat netlist at commit 2949efd passed 8 of 8 steps (place with no
+       unmatched constraint, ``check_names`` and its case, ``early``).
+       Sign-off's ``sdc``, ``constrained`` and ``crossings`` passed on the
+       candidate. The flat netlist also lacked the module instances that
+       the parasitics' reader needs, which run c13 found and
+       ``flow/usfd/synth_hierarchy.tcl`` adds.
+   * - A4
+     - The plan called the 118.80 um core three width steps below
+       123.12 um. It is four steps of 1.08 um.
+     - Figure
+     - Corrected to four steps.
+     - Specification section 6.1 derives the core of 118.80 x 237.60 um
+       and the die of 120.96 x 241.92 um (29,262.6 um2) from the recovered
+       synthesis (10,172.5 um2 counted).

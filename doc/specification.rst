@@ -305,37 +305,37 @@ the last list and the copy to ``SOFT``.
 -----------
 
 The core is a rectangle twice as tall as wide, with the long edges west and
-east, sized for 53% utilization at the floorplan. The following table derives
-it from the synthesis of the frozen RTL at M = 24 (run r09).
+east, sized for 53% utilization at the floorplan. The following table
+derives it from the synthesis of release 1.3 (section 7.2), in which logic
+off the block's tight paths is mapped for area.
 
 ========================================  ==========
 Item                                      Area (um2)
 ========================================  ==========
-Standard cells after synthesis            10,912.0
+Standard cells after synthesis            9,565.6
 Scan flip-flops over plain ones           606.9
 Spare clusters (32 x 1.983, section 6.4)  63.5
 SRAMs (2 x 702.2 + 2 x 1,556.1)           4,516.7
-Tap cells                                 106.4
-Total                                     16,205.4
-Core at 53% (16,205.4 / 0.53)             30,576.2
+Tap cells                                 102.6
+Total                                     14,855.3
+Core at 53% (14,855.3 / 0.53)             28,028.9
 ========================================  ==========
 
-With the height twice the width, the width is sqrt(30,576.2 / 2) = 123.64 um,
-which ``flow/usfd/floorplan.tcl`` rounds to 123.12 um on the placement grid
-(steps of 1.08 um), and the height is 246.24 um. The core measures
-30,317.1 um2 and 53.45% at the floorplan. The width stays 123.12 um up to a
-total of 16,209 um2, above which it rounds up to 124.20 um and the die
-(126.36 x 252.72 um, 31,933.7 um2) leaves the frozen area. The spare
-clusters are budgeted at one for every square of their grid, which leaves
-3.6 um2 of that margin.
+With the height twice the width, the width is sqrt(28,028.9 / 2) = 118.38 um,
+which ``flow/usfd/floorplan.tcl`` rounds to 118.80 um on the placement grid
+(110 steps of 1.08 um), and the height is 237.60 um. The core measures
+28,226.9 um2 and 52.63% at the floorplan. The width stays 118.80 um up to a
+total of 15,096 um2, above which it rounds up to 119.88 um. The spare
+clusters are budgeted at one for every square of their grid.
 
 The die is the outline that the chip floorplan, the LEF abstract and the
 abutted copies see, so it must be twice as tall as wide too (1.99 to 2.01),
 within the 31,932 um2 frozen at the RTL freeze. Around a 2:1 core that holds
 only when the north and south margins are twice the west and east ones. The
 margins are 1.08 um west and east and 2.16 um north and south, one width step
-and one height step of the core, which gives a die of 125.28 x 250.56 um
-(31,390.2 um2, aspect 2.000). The west margin lies on the site grid and the
+and one height step of the core, which gives a die of 120.96 x 241.92 um
+(29,262.6 um2, aspect 2.000), four width steps and 2,127.6 um2 (6.8%) below
+the die of release 1.2 (125.28 x 250.56 um). The west margin lies on the site grid and the
 south margin on the row and M4 track grids.
 
 6.2 Placement of macros and pins
@@ -447,7 +447,7 @@ cluster is 3.888 um wide and two rows tall (0.54 um), 16 cells and
 row counted from the south and the column from the west, so that scripts,
 the sign-off configuration and ECO records name them by pattern.
 
-The clusters stand on a grid of 4 columns and 8 rows of 30.78 um squares over
+The clusters stand on a grid of 4 columns and 8 rows of 29.70 um squares over
 the core, one cluster at the centre of each square, or at the nearest
 position within 10 um of it that lies on two rows and clear of the taps, the
 SRAM halos (1.08 um) and the 5 um channels in front of the SRAM pins. The
@@ -497,10 +497,13 @@ the 2:1 die of 125.28 x 250.56 um within it. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, and the reason is
 recorded with the change.
 
-The core width is frozen at 123.12 um with the outline. The floorplan
-still computes the width from the synthesized area and reports it, but
-keeps the frozen width, so that an RTL change after the freeze moves the
-utilization and never the outline.
+The core width was frozen at 123.12 um with the outline of release 1.0.
+Release 1.3 recovers standard-cell area by synthesis alone (section 7.2),
+and the width was derived once more from that synthesis by the rule of
+section 6.1 and frozen again at 118.80 um. The floorplan still computes the
+width from the synthesized area and reports it, but keeps the frozen
+width, so that a later RTL or synthesis change moves the utilization and
+never the outline.
 
 The following RTL changes were made after the freeze.
 
@@ -544,6 +547,48 @@ Nothing is added or removed to reach a size. Scan, the clock tree and
 repair change the count after synthesis, and the README gives the count of
 the signed-off layout.
 
+7.2 Synthesis
+-------------
+
+The netlist is synthesized flat, with ``/`` between the levels of its
+names, so that constants and unused outputs cross unit boundaries. Logic
+is mapped for speed or for area by the paths that it lies on, not by unit.
+Each speed group of ``flow/usfd/synth_groups.tcl`` names registers at the
+end of the block's tight paths, and the input cones of those registers are
+mapped for speed, with Kogge-Stone adders. Everything outside the cones is
+mapped for area, with the library's carry chains. The groups are listed in
+the following table with the worst setup slack of their registers at
+global route in release 1.2 (run r23, SS with OCV), and every register
+below 120 ps is in one of them. The 120 ps hold the recovery guard of
+20 ps, the route loss of about 60 ps and a reserve of 40 ps for the
+slower map.
+
+========  ===================================================  ==========  ===============================
+Group     Registers                                            r23 (ps)    Reason
+========  ===================================================  ==========  ===============================
+read      ``u_bridge/*``, ``u_ahb/*``                          68.6        register read multiplexer and
+                                                                           decodes, tapped by the
+                                                                           metal-only stage
+fetch     ``u_bm/fetch_parent_code``, ``fetch_metric``,        16.6        stage decode of ``u_ctrl`` into
+          ``cand``, ``s4_total``                                           the parent-store fetch select
+products  ``u_bm/s1_product_i``, ``s1_product_q``              21.1        branch-metric products
+control   ``u_ctrl/*``                                         96.7        stage control
+write     ``u_regs/usf_offset``, ``usf_bit``, ``pf_i``         112.3       register writes below 120 ps
+merge     ``u_list/*``                                         163.5       list merge
+gates     every clock gate's enable                            79.8        clock gate enables
+========  ===================================================  ==========  ===============================
+
+The read group is mapped on its own and the other groups at once. Mapped
+together, the longer paths of ``u_bm`` and ``u_list`` set the mapper's
+target and left the read multiplexer as a chain of 30 gates, 76 ps short
+at placement (run s01). The mapper names its cells at the top of a flat
+netlist, so each takes the unit of most of its named neighbours
+(``flow/usfd/synth_names.tcl``), and every instance path keeps the form
+``u_unit/...``. Registers and clock gates keep their RTL paths. The
+synthesis counts 10,172.5 um2 by the rule of section 6.1 (9,565.6 um2 of
+cells and 606.9 um2 of scan excess), 11.8% below release 1.2's
+11,533.3 um2.
+
 8. Metal-only ECO
 =================
 
@@ -564,8 +609,14 @@ change.tcl      The change as spare cells and pin connections
 design.json     The design file of the changed RTL and bench, for sign-off
 ==============  ==============================================================
 
-The change file uses five commands, listed in the following table. Names
-are those of the release's final netlist.
+The change file uses five commands, listed in the following table, and
+names registers and ports by their RTL names only. Every other net that it
+taps is found by connectivity from those anchors (``eco_register``,
+``eco_tap_at``, ``eco_tap_decode``) and used only when its Boolean
+function, computed from the Liberty functions of its cone, matches the one
+that the change states (``eco_check``, ``eco_expect``), so a change
+survives a new synthesis. ``make eco_metal_check`` applies a change to any
+database without a route, a synthesis trial's placed one for instance.
 
 =============================  ================================================
 Command                        Effect

@@ -41,3 +41,8 @@ e03_drill,2026-12-26,2039853,eco_metal_timing,-44.18,-50.85,8.50,,,,89387,,metal
 r23_release,2026-12-26,bd05563,signoff,6.42,0.0,3.79,0,0,11607,89387,53.53,release 1.2 run from a fresh clone with an empty build: make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release in 3 h 23 min 48 s exit 0; SIGNOFF PASS 29 passed with lock and record 23 of 23; all 12 own checks pass; layout equal to r22 (stage databases to global route and final netlist identical; 109 of 110 sign-off figures equal); check_power 11.650 and 1.172 mW (r20 16.250 and 1.781); SLVT 1.51%
 e04_drill,2026-12-26,0ac96cb,eco_metal,6.51,0.0,3.88,,0,11607,89387,53.53,metal-only drill (RES_TAKEN bit 30 and RES_PHASE bit 29) on the release 1.2 database (r22 final = r23): choice counts tapped-driver slack and both STATUS decodes tapped behind their repair buffers; first attempt stopped at -1.93 ps on the word decode; second routed 43 nets in one attempt (26 min 42 s) and met timing (+31.09 ps through the rerouted nets); scan shift 8 chains with the spares on chains 1 and 2; signoff usfd_eco_drill SIGNOFF PASS 29 passed with frozen and equiv
 e05_metal_case,2026-12-26,0ac96cb,eco_metal,6.37,0.0,8.50,,,11607,89387,53.53,make test_eco_metal_case on the release 1.2 database (r22 final = r23): 11 nets rerouted (26 min 10 s) with no cell added removed resized or moved; setup +63.55 ps and hold +29.80 ps through them; PASS to the views in 1 h 5 min
+s01_area_trials,2026-12-26,1de6113,place,29.44,,13.45,,,10172,76976,52.63,area breakdown of r23 (logic 7614.9 um2 flip-flops 3034.5 repair 712.7 unused 0.0 tied 21.9) and trial syntheses: boundary pass -1.7% flat -9.6% flat with the area map off the speed cones -13.2% (read path -75.83 ps at placement) read group mapped apart -11.8% (G2 worst +32.72 ps at placement against r23's +39.02); G2 kept; recovery guard holds on r23's final extraction (0 of 39358 swapped cells under 20 ps)
+s02_area_kinds,2026-12-26,99c8a3d,synth,,,,,,10926,89417,,release 1.2 synthesis by unit and kind: multiplexers 1409 um2 arithmetic 2477 other logic 2541 flip-flop gates 2330 flip-flops 2428 (kinds mapped apart; 11189.6 um2 against 10926.5 joint)
+e06_drill_function,2026-12-26,39e472b,eco_metal_check,,,,,,11607,89387,,drill change found by function (RTL register and port names only; 20 function checks) applied without a route to the release 1.2 final database: 19 of 19 spares and 61 of 61 connections as e04; PASS on its placed database; test_eco_metal_check rejects a select of the wrong word and an altered decode; no route or sign-off
+e07_drill_release13,2026-12-26,8028450,eco_metal_check,64.67,,29.86,,,10172,76976,,drill change on the release 1.3 candidate's placed database: no net carries the hold term so both flags are ORed into the read-data register's D; 18 function checks; 42 nets touched; no cell changed; +64.67 ps setup through the change on placement estimates (from 179.15); release 1.2 regression takes the hold form with e04's 19 spares and 61 connections; no route
+c13_candidate,2026-12-26,3b0a092,signoff,19.34,0.0,9.70,0,0,10783,83321,52.66,first release 1.3 layout (flat synthesis with the area map off the speed cones; core 118.80 x 237.60 um die 120.96 x 241.92 um): the timing ECO misread the extraction of the flat netlist without module instances and the recovery refused it; route.odb given the module instances of 2949efd and the flow resumed from the ECO; sign-off 28 passed and record failed on the moved area figures only; check_power 11.446 and 1.209 mW (IDLE over the 1.195 mW band); read bit 30 22.01 ps against 28; SLVT 2.95%
