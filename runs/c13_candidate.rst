@@ -137,7 +137,11 @@ Own checks
 54.8 ps), ``check_slvt`` (2,459 of 83,321 cells, 2.951%), ``check_util``
 (52.66%, 52.42 to 53.58 allowed), ``check_power`` and ``check_pins``
 passed. ``check_power`` gave 11.446 mW at full load and 1.209 mW in IDLE
-(10.57%), against 11.650 and 1.172 mW in r23. The full load is 1.7%
+(10.57%), against 11.650 and 1.172 mW in r23. ``check_liberty`` (7,650
+arcs a corner within 0.23 ps), ``check_floorplan_final`` (port buffers
+within 3.58 um), ``check_array`` (setup +708.55 ps, hold +87.06 ps,
+models within 0.87 ps), ``check_row_drc`` (36 of 36 bits at each seam, no
+marker added, 9.8 min) and ``check_names`` passed as well, 13 of 13. The full load is 1.7%
 lower, and IDLE is 3.2% higher, over the release's 2% band. The IDLE
 window is mostly leakage, and the candidate keeps 2,459 SLVT cells after
 the recovery against 1,346 in r23.

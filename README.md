@@ -19,7 +19,9 @@ black, and the clock tree, buffers inserted by the flow, SRAM wrappers and
 top-level logic in grey (other), with filler and tap cells left out. The
 hatched boxes are the SRAMs (burst buffers `u_bb0` and `u_bb1` at the west
 edge, traceback memories `u_tb0` and `u_tb1` in the north corners), and the
-marks outside the die are the signal pins by group.
+marks outside the die are the signal pins by group. The layout of the
+release 1.3 candidate (run c13, 120.96 x 241.92 um die) is drawn the same
+way in `runs/c13/usfd_layout.png`.
 
 ## Status
 
@@ -44,6 +46,11 @@ The releases are listed in the following table.
 | 1.0 | 9d45092 | r19 | First sign-off at every target of the specification |
 | 1.1 | 9d9fca6 | r20 | 30 spare-cell clusters fixed in the base layers (480 cells, 59.5 um2); port wires carried to the die edge in the database in place of shapes drawn after the stream; the cause of the ECO route's DRT-1231 stop removed before each ECO route. Function, RTL, bench, constraints and targets unchanged |
 | 1.2 | bd05563 | r23 | Power recovery at the same targets: eleven fine clock gates (an RTL change after the freeze, specification section 4.1), threshold recovery after the timing ECO, a clock tree held to the clock-pin slew with the fine gates. Standard-cell power at TT 11.650 mW at full load and 1.172 mW in IDLE, against 16.250 and 1.781 mW in release 1.1. Function, cycle counts, pins, outline, constraints, bench and targets unchanged |
+
+Release 1.3 (area recovery and a smaller outline at the same targets) is
+in progress and not declared. Its first layout, run c13
+(`runs/c13_candidate.rst`), is summarized under "Release 1.3 candidate"
+below.
 
 Each released commit stays buildable from its own clone. The metal-only
 ECO stage (`make eco_metal ECO=eco/NAME`, specification section 8) reads
@@ -141,6 +148,83 @@ audit tables show one new endpoint reached from `scan_en` into `hclk`, the
 test enable of the `hclk` fine gate `u_ahb/u_gate_held`, which both
 exceptions from `scan_en` to `hclk` cover (`runs/r23_release.rst`).
 
+## Release 1.3 candidate: area recovery
+
+Release 1.3 recovers standard-cell area by synthesis alone and gives the
+block the smaller outline that the 53% starting utilization then asks
+for. The function, register map, pins, cycle counts, SRAMs, M = 24, the
+constraints and the locked bench are unchanged, and no RTL was changed.
+
+- The area breakdown of r23 (`make area_breakdown`, run s01) put 65% of
+  the routed cells in synthesized logic and 6.1% in repair, with nothing
+  unused and 21.9 um2 behind tie cells. `make synth_kinds` (run s02)
+  splits the logic of each unit by kind.
+- Trial syntheses (run s01): a boundary pass saved 1.7%, flattening 9.6%,
+  and flattening with the logic off the tight paths mapped for area 11.8%.
+  The kept synthesis (specification section 7.2) is flat with `/` between
+  levels, keeps the input cones of the registers below 120 ps at global
+  route in r23, the list merge, the stage decode and the register read
+  path on the speed map, and maps the read group on its own. Its cells
+  carry unit paths and module instances (`flow/usfd/synth_names.tcl`,
+  `synth_hierarchy.tcl`), and `check_names` holds 66 name patterns of
+  every user to the placed netlist in CI.
+- The outline was derived again from that synthesis (specification
+  section 6.1) and frozen: core 118.80 x 237.60 um, die 120.96 x 241.92 um
+  (29,262.6 um2), four width steps and 6.8% below release 1.2. The SRAM
+  places, pins, grid, 121 feed points a net, 30 spare clusters on 29.70 um
+  squares, port buffers, scan order and clock tree follow from it.
+- The drill's change names RTL registers and ports only and finds every
+  tap by connectivity with its function checked (runs e06 and e07). On
+  the candidate's placed database it ORs both flags into the read-data
+  register's D, since the flat synthesis merges the hold term into the
+  read multiplexer's last gate, and `make eco_metal_check` passed there
+  with +64.67 ps of setup through the change on placement estimates.
+
+The following table sets run c13 against run r23 (release 1.2). c13 ran
+`make signoff NUM_CORES=8` in the project's checkout. Sign-off gave
+`SIGNOFF FAIL usfd: 28 passed; failed: record`, and the five record items
+that failed are the area figures that the release sets out to move (cell,
+core and die area, synthesized cells, wire length). Its layout to the
+detailed route is that of commit 3b0a092, whose netlist had no module
+instances, so the timing ECO misread the extraction and the threshold
+recovery refused the result. The routed database was then given the
+module instances of commit 2949efd's synthesis hook and the flow went on
+from the timing ECO. A rebuild from synthesis at the later commit, and
+the release run from a clean clone, are still to run.
+
+| Figure | Target | r23 (release 1.2) | c13 |
+|---|---|---|---|
+| Counted synthesis area (specification section 6.1) | at most 10,380.0 um2 (-10%) | 11,533.3 um2 | 10,172.5 um2 (-11.8%) |
+| Routed standard cells (taps and spares included, `make area_breakdown`) | reported | 11,708.8 um2 | 10,881.0 um2 (-7.1%) |
+| Cells placed and routed (taps aside) | 96,000 | 89,387 | 83,321 |
+| Utilization at the floorplan (`check_util`) | 52.42 to 53.58% | 53.53% (52.44 to 53.56) | 52.66% |
+| Die, core | 2:1, at most 31,932 um2 | 125.28 x 250.56, 123.12 x 246.24 um | 120.96 x 241.92, 118.80 x 237.60 um |
+| Setup at SS, hold at FF (sign-off) | 0 ps | +6.42, +3.79 ps | +19.34, +9.70 ps |
+| Timing ECO SLVT swaps, threshold recovery swaps | reported | 49, 39,358 | 155, 46,554 |
+| SLVT share after recovery (`usfd recover`) | 28% | 1.51% | 2.95% |
+| Clock-pin slew at TT (sign-off) | 60 ps | 46.79 ps | 44.51 ps |
+| `clk` insertion, skew (recovery stage report, SS) | 350, 80 ps | 301.3, 56.6 ps (`check_clock`) | 302.7, 54.8 ps |
+| Static IR drop (sign-off) | 2% | 0.65% | 0.68% (4.73 mV) |
+| Standard-cell power at TT, full load (`check_power`) | at most 11.883 mW (+2%) | 11.650 mW | 11.446 mW (-1.7%) |
+| Standard-cell power at TT, IDLE (`check_power`) | at most 1.195 mW (+2%) | 1.172 mW | 1.209 mW (+3.2%, **missed**) |
+| IDLE against full load (`check_power`) | 14% | 10.06% | 10.57% |
+| Register read path, worst bit and bits 29 and 30 (SS, final extraction) | 28 ps | 6.42 ps; 27.89 and 29.13 ps | 20.81 ps; 82.96 and 22.01 ps (bit 30 **missed**) |
+| Sign-off whole-run power at TT | reported | 24.35 mW | 24.30 mW |
+| Wire length | reported | 578,793 um | 531,627 um |
+| Detailed route | reported | 59 min, 30.3 GB | 50 min, 28.2 GB |
+| Bench cycles (burst, block, busy) | unchanged | 9,291, 37,164, 9,621 | 9,291, 37,164, 9,621 |
+| Mutants (all, control) | 85%, 70% | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+
+All 13 own checks passed on c13: `xsim`, `gate_activity`, `scan_shift`
+(8 chains), `check_clock` (302.7 ps, 54.8 ps), `check_slvt` (2.951%),
+`check_util` (52.66%), `check_power` (its 14% bar), `check_pins`,
+`check_liberty` (7,650 arcs a corner within 0.23 ps), `check_floorplan_final`
+(port buffers within 3.58 um), `check_array` (setup +708.55 ps, hold
++87.06 ps, models within 0.87 ps), `check_row_drc` (36 of 36 bits at each
+seam, no marker added, 9.8 min) and `check_names`. Two release targets
+are missed, the IDLE power band and bit 30 of the read path (listed under
+"Open work").
+
 ## Spare cells and the metal-only ECO drill
 
 Each spare cluster holds two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an
@@ -197,26 +281,58 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 
 ## Open work
 
-- Hold at FF is +3.79 ps in release 1.2, against +7.77 ps in release
-  1.1: the 50 clock leaves that global route splits for the clock-pin slew
+- Hold at FF is +3.79 ps in release 1.2 (+9.70 ps in candidate c13),
+  against +7.77 ps in release 1.1: the 50 clock leaves that global route splits for the clock-pin slew
   clock their registers sooner and cost 308 hold buffers. The `hclk`
   insertion rose from 63.6 ps to 135.9 ps with its fine gate, with no limit
   on it. Utilization at the floorplan is 53.53% against the 53.56% limit,
   so an RTL change that adds area has almost no room.
-- The drill's change file names two repair buffers (`u_regs/place9294`
-  and `u_regs/place9417`) that the placement of release 1.2 named, so it
-  holds for that layout only. The spare choice judges a tap by the
-  placement estimate: in the first attempt of run e04 it read -6.07 ps at
-  the page decode and did not show the word decode, which the route then
-  took to -1.93 ps. The stage's timing step on the extracted route is what
-  stops such a change.
+- Release 1.3 is not declared. Its candidate c13 reached sign-off with
+  every check but `record` passing, on a layout whose database got its
+  module instances after the detailed route (`runs/c13_candidate.rst`).
+  Still to run: a rebuild from synthesis at the current commit, the
+  renewal of `runs/signoff.csv` with `--record`, the release run from a
+  clean clone with the release bars, the routed drill on the release
+  1.3 database with its sign-off (`frozen`, `equiv`) and scan shift,
+  `make test_eco_metal_case` and the three bad cases there, and the
+  regeneration of the hand-off views document's tables and LEF quotes on
+  the new abstract (`make integration_figures`, `pin_table`,
+  `spare_table`), which still give r23's outline.
+- Two targets of release 1.3 are missed in candidate c13, on the first
+  attempt. The IDLE standard-cell power is 1.209 mW against at most
+  1.195 mW, with 2,459 SLVT cells after the recovery against 1,346 in r23
+  (155 from the timing ECO against 49). Bit 30 of the register read path
+  keeps 22.01 ps at SS against 28 ps, because the threshold recovery
+  slows the read cone down to its 20 ps guard, and the drill's change on
+  this netlist adds two gates there (about 114 ps on placement
+  estimates). The recovery must keep the read group's cone out, or at a
+  guard that holds the drill's cost, before the release run.
+- The drill's change on the release 1.3 netlist ORs the flags into the
+  read-data register's D, two spare gates on the read path (+64.67 ps of
+  setup through them on placement estimates, run e07), because no net of
+  the flat synthesis carries the hold term alone. A register without a
+  reset is taken in the polarity that it loads from D, which only
+  `res_valid`'s reset confirms.
+- Hold repair is the largest repair cost: 4,894 hold buffers in c13
+  (4,753 in r23), 4,450 of them on scan links between neighbouring chain
+  flip-flops on different clock leaves, since the chains are stitched by
+  place before the tree is built. Stitching that follows the leaves was
+  not tried.
+- The floorplan stage's timing repair on wire-load models takes several
+  minutes on the flat netlist, whose high-fanout nets ABC leaves
+  unbuffered in the area map, and its figures mean nothing before
+  placement.
+- Unit areas of the flat synthesis follow the naming rule of
+  `flow/usfd/synth_names.tcl` (the unit of most named neighbours), so a
+  cell at a unit boundary can be counted in the neighbouring unit.
 - Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
   the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
   check can catch them. `make gate_activity` catches 8, 96 and 104 with a
   monitor of the root clock gates, and 13 only changes a held value that is
   reloaded before it is read (`doc/verification.rst`).
-- The cell count stays about 1.9 times the requirements' estimate at the
-  lowest allowed M. The planned size is corrected to the trial synthesis
+- The cell count stays about 1.7 times the requirements' estimate at the
+  lowest allowed M in candidate c13 (83,321 cells; 1.9 times in release
+  1.2). The planned size is corrected to the trial synthesis
   (specification section 7.1).
 - The models carry the sign-off derates in their setup and hold arcs, so a
   chip that sets a `-cell_check` derate must set it back to 1.0 on the
@@ -287,6 +403,11 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 | `make check_array` | Four abutted copies timed flat from the netlists and from the Liberty models (`make test_check_array` and `test_check_array_underated` on its bad inputs) |
 | `make check_row_drc` | Four abutted copies of `build/usfd/final.gds`: every sample bit joined in drawn metal across each seam, and the ASAP7 KLayout deck on 5 um bands either side of each seam against the same bands at the edges of one copy (`make test_check_row_drc` on its bad inputs) |
 | `make power_sources` | IR-drop feed points of the sign-off configuration from the grid |
+| `make area_breakdown` | Standard-cell area of every stage database by unit, kind and the step that added or resized each cell, into `build/usfd/area/` (`AREA_FROM` names another build; `make test_area_breakdown` on a bad input) |
+| `make synth_area`, `make synth_kinds` | The synthesis by unit with the outline rule's count, and each unit's synthesized logic split into multiplexers, arithmetic, other logic and flip-flop gates (`make test_synth_kinds` on bad inputs) |
+| `make check_names` | The name patterns of every user (constraints, crossings, unit rules, picture, clock gates, metal-only anchors) on the placed netlist (`make test_check_names` on a bad input) |
+| `make eco_metal_check ECO=eco/NAME ECO_START=<odb>` | A metal-only change applied without a route to any database: taps found and their functions checked, spares chosen, timing on its SPEF or placement estimates (`make test_eco_metal_check` on bad changes) |
+| `make eco_metal_connections` | The spare and moved-pin connections of a check against a routed run of the same change |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py --out tests/cases --m 24` | Regenerates the bench vectors |
 | `bash .ci/run` | The continuous-integration checks (the test command) |
