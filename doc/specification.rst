@@ -734,7 +734,16 @@ before it is kept.
    most of the IDLE power left once the free branch is gated. A scripted
    stage after the timing ECO swaps SLVT to LVT and LVT to RVT, in the
    order of leakage saved, while each swapped cell keeps 20 ps of setup at
-   SS and hold at FF.
+   SS and hold at FF. Paths to the bridge's read-data registers
+   (``u_bridge/rsp_rdata``) keep 40 ps: the register read path must keep
+   28 ps at SS, and the metal-only stage of section 8 taps it and cannot
+   repair it. In run c13 the 20 ps guard alone took read bit 30 from
+   109.62 to 22.01 ps. A swap that the stage's rollback undid is tried
+   once more in the next round, since the rollback undoes cells by an
+   estimate of their delay and undoes more than a shared path needs. On
+   c13's timing ECO database (run t14) the two changes gave 2,339 SLVT
+   cells against 2,459, 86.61 against 88.24 uW of TT leakage and a worst
+   read bit of 40.93 ps, in 665 s against 372 s.
 3. Downsizing at global route, for the switching power of the logic. It
    must keep the 20 ps guard plus the 33 to 37 ps that detailed route
    costs. Run d02 found it saved 0.4% and cost the whole setup margin, so

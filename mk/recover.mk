@@ -32,6 +32,7 @@ endef
 test_recover: $(BUILD)/recover.odb
 	$(call recover_case,recover_under_guard,^FAIL recover: .* below the 20 ps guard)
 	$(call recover_case,recover_clock_buffer,^FAIL recover: .* is a clock-tree cell and was swapped)
+	$(call recover_case,recover_read_path,^FAIL recover: .* is on a read path to .* under the 40 ps read guard)
 	rm -f $(RESULTS)/5_2_eco.odb
 
 # ---------------------------------------------------------------

@@ -233,6 +233,43 @@ proc usfd_guard {name} {
   return ""
 }
 
+# The register read path keeps a guard of its own. The read-data
+# registers of the bridge must keep at least 28 ps of setup at SS
+# (specification section 6.4), and the metal-only stage taps this path
+# and cannot repair its timing. Run c13 showed the recovery slowing the
+# read cone down to the 20 ps guard (bit 30 from 109.62 to 22.01 ps), so
+# paths to these registers keep 40 ps: the 28 ps target and a reserve of
+# 12 ps for the change from the stage's extraction to the final one.
+set read_guard 40.0
+set read_endpoints [get_pins -quiet {u_bridge/rsp_rdata*/D}]
+if {[llength $read_endpoints] != 32} {
+  usfd_fail "[llength $read_endpoints] read-data register inputs u_bridge/rsp_rdata*/D, not 32"
+}
+
+# Worst paths to the read-data registers under their guard, at most
+# count paths to each
+proc usfd_read_paths {count} {
+  return [find_timing_paths -path_delay max -to $::read_endpoints -slack_max $::read_guard \
+    -group_path_count 100000 -endpoint_path_count $count]
+}
+
+# Worst setup slack (ps) of each read-data bit
+proc usfd_read_report {label} {
+  set worst 1e30
+  set worst_bit ""
+  foreach pin $::read_endpoints {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} { usfd_fail "no setup slack at [get_full_name $pin]" }
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_bit [get_full_name $pin]
+    }
+  }
+  puts [format "usfd recover: %s, read path worst %.2f ps at %s (guard %.0f ps)" $label $worst $worst_bit $::read_guard]
+  return $worst
+}
+usfd_read_report before
+
 # Pins within the margin of their slew or capacitance limit, anywhere
 proc usfd_limit_pins {} {
   set pins {}
@@ -331,21 +368,46 @@ set undo_share {L 0.16 R 0.25}
 # which may renew the search's paths. Paths of equal slack come in no
 # fixed order, so they are sorted by their pin names as well. Ten paths
 # to each endpoint took the stage to 18 GB (run l01).
+# Paths to the read-data registers come twice, under their own guard.
+# Each query's paths are read before the next query, which renews them.
 proc usfd_failing_paths {} {
   set paths {}
-  foreach path [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$slack >= $::guard} continue
-    set names {}
-    set points {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      lappend names [get_full_name $pin]
-      lappend points $pin [get_property $point arrival]
+  foreach guard [list $::guard $::read_guard] {
+    if {$guard == $::guard} {
+      set found [find_timing_paths -path_delay max -slack_max $::guard -group_path_count 100000 -endpoint_path_count 1]
+    } else {
+      set found [usfd_read_paths 1]
     }
-    lappend paths [list $slack [join $names] $points [expr {[$path margin] * 1e12}]]
+    foreach path $found {
+      set slack [get_property $path slack]
+      if {$slack >= $guard} continue
+      set names {}
+      set points {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        lappend names [get_full_name $pin]
+        lappend points $pin [get_property $point arrival]
+      }
+      lappend paths [list $slack [join $names] $points [expr {[$path margin] * 1e12}] $guard]
+    }
   }
   return [lsort -real -index 0 [lsort -index 1 $paths]]
+}
+
+# Swapped cells on the read paths under the read guard, up to 100 paths
+# to each bit as in the final check
+proc usfd_read_cells {swapped} {
+  set cells {}
+  foreach path [usfd_read_paths 100] {
+    if {[get_property $path slack] >= $::read_guard} continue
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if {[dict exists $swapped $name]} { dict set cells $name "read path" }
+    }
+  }
+  return $cells
 }
 
 # Cells of a path with the delay that each adds: a gate from its input
@@ -384,8 +446,8 @@ proc usfd_path_cells {points setup} {
 proc usfd_rollback {} {
   set undone {}
   foreach path [usfd_failing_paths] {
-    lassign $path slack names points setup
-    set deficit [expr {$::guard - $slack}]
+    lassign $path slack names points setup guard
+    set deficit [expr {$guard - $slack}]
     set recovered 0.0
     set ranked {}
     foreach {name delay} [usfd_path_cells $points $setup] {
@@ -408,6 +470,7 @@ proc usfd_rollback {} {
   foreach name [dict keys $undone] {
     usfd_undo $name
     dict unset ::rank $name
+    dict incr ::rolled_back $name
   }
   return [dict size $undone]
 }
@@ -415,7 +478,7 @@ proc usfd_rollback {} {
 # Cells of the round that miss the guard in hold, slew or capacitance, or
 # in setup on a path that the rollback did not reach
 proc usfd_guard_round {} {
-  set failed {}
+  set failed [usfd_read_cells $::rank]
   foreach name [usfd_limit_cells] {
     if {[dict exists $::rank $name]} { dict set failed $name limit }
   }
@@ -461,6 +524,8 @@ if {[info exists ::env(USFD_RECOVER_REPLAY)] && $::env(USFD_RECOVER_REPLAY) ne "
 }
 
 set round 0
+set rolled_back {}
+set tried_again {}
 while {[llength $queue]} {
   incr round
   set start [clock milliseconds]
@@ -500,12 +565,28 @@ while {[llength $queue]} {
     }
   }
 
-  # The next step of every cell kept in this round
+  # The next step of every cell kept in this round. A cell that the
+  # rollback undid in this round is tried once more in the next: the
+  # rollback undoes cells until their estimated share covers a path's
+  # deficit, and undoes more than the deficit needs where cells share a
+  # path. In run c13, 9,511 swaps were undone so and never tried again,
+  # and 308 SLVT cells of u_list kept 30 to 60 ps of setup slack.
   set queue {}
   dict for {name position} $rank {
     set entry [usfd_saving $name]
     if {$entry ne ""} { lappend queue $entry }
   }
+  set retried 0
+  dict for {name count} $rolled_back {
+    if {$count != 1 || [dict exists $tried_again $name]} continue
+    dict set tried_again $name 1
+    set entry [usfd_saving $name]
+    if {$entry ne ""} {
+      lappend queue $entry
+      incr retried
+    }
+  }
+  if {$retried} { puts "usfd recover: round $round, $retried undone swaps queued again" }
   set queue [usfd_order $queue]
   puts "usfd recover: round $round, [usfd_elapsed $start] in all"
 }
@@ -521,7 +602,7 @@ set pass 0
 while {1} {
   incr pass
   set start [clock milliseconds]
-  set failed {}
+  set failed [usfd_read_cells $history]
   foreach name [usfd_limit_cells] {
     if {[dict exists $history $name]} { dict set failed $name limit }
   }
@@ -586,6 +667,27 @@ foreach name [dict keys $changed] {
 foreach name [usfd_limit_cells] {
   if {[dict exists $changed $name]} { lappend errors "$name is on a net within 3% of a slew or capacitance limit" }
 }
+# No changed cell lies on a path to a read-data register under the read
+# guard. Up to 100 paths to each bit are read, and a bit with 100 such
+# paths is not decided and fails.
+set read_counts {}
+foreach path [usfd_read_paths 100] {
+  set slack [expr {[get_property $path slack]}]
+  if {$slack >= $read_guard} continue
+  set end [get_full_name [get_property $path endpoint]]
+  dict incr read_counts $end
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $changed $name]} {
+      lappend errors [format "%s is on a read path to %s at %.2f ps, under the %.0f ps read guard" $name $end $slack $read_guard]
+    }
+  }
+}
+dict for {end count} $read_counts {
+  if {$count >= 100} { lappend errors "$count read paths to $end under the read guard, more than were read" }
+}
 lassign [usfd_timing] setup_after hold_after ss_after ff_after
 if {$setup_after < 0.0 || $hold_after < 0.0} {
   lappend errors "setup $setup_after ps, hold $hold_after ps after recovery"
@@ -621,6 +723,7 @@ foreach bin [concat [list "under $guard"] [lmap low [lrange $bins 0 end-1] high 
   if {[dict exists $histogram $bin]} { puts [format "usfd recover:   %-12s %6d" $bin [dict get $histogram $bin]] }
 }
 usfd_clock_report "recover after"
+usfd_read_report after
 usfd_timing_report recover
 report_check_types -max_slew -max_capacitance -max_count 1
 puts "usfd recover: [usfd_elapsed $started] in all"
