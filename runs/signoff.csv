@@ -6,20 +6,20 @@ usfd,bench_idle_end_ns,126686
 usfd,bench_idle_start_ns,124686
 usfd,bench_load_end_ns,46911
 usfd,bench_load_start_ns,35347
-usfd,cell_area_um2,11607.2
-usfd,core_area_um2,30317.1
-usfd,die_area_um2,31390.2
+usfd,cell_area_um2,10783.1
+usfd,core_area_um2,28226.9
+usfd,die_area_um2,29262.6
 usfd,die_aspect,2
 usfd,excepted_endpoints,504
 usfd,exceptions,13
-usfd,hold_slack_ns,0.003789
+usfd,hold_slack_ns,0.009699
 usfd,max_delays_ns,1.25
 usfd,period_ns,1.25
-usfd,power_mw,24.3507
-usfd,setup_slack_ns,0.006419
-usfd,synth_cells,89417
+usfd,power_mw,24.3007
+usfd,setup_slack_ns,0.019339
+usfd,synth_cells,76976
 usfd,timed_endpoints,42702
-usfd,wire_length_um,578827
+usfd,wire_length_um,531678
 usfd_eco_drill,bench_block_cycles,37164
 usfd_eco_drill,bench_burst_cycles,9291
 usfd_eco_drill,bench_busy_cycles,9621
