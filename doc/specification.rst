@@ -752,6 +752,17 @@ before it is kept.
    leaves and upper nets whose routed edges broke the 60 ps limit (run
    r21), so the tree needs more buffers, not fewer (section 6.3), and this
    lever is not used.
+5. Clock leaves in LVT, for the IDLE power of release 1.3. The tree is
+   built in SLVT, and the threshold recovery first swaps every clock
+   buffer that drives register or SRAM clock pins to LVT, as one group
+   that is undone if setup or hold fails after it. The trunk keeps SLVT,
+   since most of the insertion delay is there. On candidate c13's final
+   database (run t15) the 328 leaves in LVT took IDLE from 1.209 to
+   1.154 mW and full load from 11.446 to 11.234 mW, with clk insertion
+   309.8 ps and skew 57.5 ps (302.7 and 54.8 ps), setup +11.97 ps at SS,
+   hold +8.87 ps at FF and a clock-pin slew of 46.11 ps at TT. The whole
+   tree in LVT read 1.078 mW in IDLE, but 343.3 ps of insertion against
+   the 350 ps limit and -18.46 ps of setup, and is not used.
 
 9.4 Measured
 ------------

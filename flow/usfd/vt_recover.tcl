@@ -490,6 +490,55 @@ proc usfd_guard_round {} {
   return $failed
 }
 
+# ---------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------
+
+# The clock buffers that drive register or SRAM clock pins go from SLVT
+# to LVT as one group, before the logic. In IDLE only the free branch
+# toggles and every leaf leaks: on candidate c13 the clock network took
+# 0.620 of the 1.209 mW of IDLE standard-cell power, and its leaves 26 of
+# its 34 uW of leakage. With its 328 leaves in LVT, c13's final database
+# read 1.154 mW in IDLE, clk insertion 309.8 ps (302.7 ps), skew 57.5 ps
+# (54.8 ps), setup +11.97 ps at SS (+19.34 ps), hold +8.87 ps at FF
+# (+9.70 ps) and a clock-pin slew of 46.11 ps at TT (44.51 ps), run t15.
+# The trunk keeps SLVT, since most of the insertion delay is there: the
+# whole tree in LVT read 343.3 ps of insertion against the 350 ps limit.
+# The group is undone as a whole if setup or hold fails after it.
+proc usfd_clock_leaf {inst} {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { return 0 }
+  foreach term [[$output getNet] getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set master [[$term getInst] getMaster]
+    if {[$master isBlock]} { return 1 }
+    if {![string match ICG* [$master getName]] && [[$term getMTerm] getName] eq "CLK"} { return 1 }
+  }
+  return 0
+}
+
+set leaf_swaps {}
+if {![info exists ::env(USFD_RECOVER_REPLAY)] || $::env(USFD_RECOVER_REPLAY) eq ""} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> stem]} continue
+    if {![usfd_clock_leaf $inst]} continue
+    set twin [$db findMaster ${stem}L]
+    if {$twin eq "NULL"} { usfd_fail "no LVT twin of [[$inst getMaster] getName] ([$inst getName])" }
+    dict set leaf_swaps [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster $twin
+  }
+  lassign [usfd_timing] setup_leaves hold_leaves
+  if {$setup_leaves < 0.0 || $hold_leaves < 0.0} {
+    dict for {name master} $leaf_swaps { [$block findInst $name] swapMaster [$db findMaster $master] }
+    puts "usfd recover: clock leaves kept in SLVT, since [dict size $leaf_swaps] leaves in LVT gave setup $setup_leaves ps, hold $hold_leaves ps"
+    set leaf_swaps {}
+  } else {
+    puts "usfd recover: [dict size $leaf_swaps] clock leaves to LVT, setup $setup_leaves ps, hold $hold_leaves ps"
+  }
+  usfd_clock_report "recover leaves"
+}
+
 set excluded {}
 set refused {}
 set queue {}
@@ -629,6 +678,7 @@ if {[info exists ::env(USFD_CASE)] && $::env(USFD_CASE) ne ""} {
 # from the loaded database is checked again.
 set order {SL 0 L 1 R 2}
 set changed {}
+set leaves {}
 set errors {}
 dict for {name master} $loaded {
   set now [[[$block findInst $name] getMaster] getName]
@@ -640,6 +690,11 @@ dict for {name master} $loaded {
     lappend errors "$name moved from $master to $now, not to a slower threshold"
   }
   set reason [usfd_excluded $name]
+  # A clock leaf may go from SLVT to LVT, and no further.
+  if {$reason eq "clock-tree cell" && $from eq "SL" && $to eq "L" && [usfd_clock_leaf [$block findInst $name]]} {
+    dict set leaves $name 1
+    continue
+  }
   if {$reason ne ""} { lappend errors "$name is a $reason and was swapped to $now" }
 }
 
@@ -647,6 +702,7 @@ set histogram {}
 set bins {20 40 60 100 200 400 800}
 set below 0
 foreach name [dict keys $changed] {
+  if {[dict exists $leaves $name]} continue
   lassign [usfd_slack [dict get $sta_cells $name]] setup hold
   if {$setup < $guard} {
     incr below
@@ -717,6 +773,7 @@ dict for {name now} $changed {
   dict incr steps "$from to $to"
 }
 puts "usfd recover: [dict size $changed] cells swapped ([join [lmap {step count} $steps {format "%s %d" $step $count}] {, }])"
+puts "usfd recover: [dict size $leaves] clock leaves from SLVT to LVT"
 puts "usfd recover: $below swapped cells below the $guard ps guard"
 puts "usfd recover: worst setup slack of the swapped cells:"
 foreach bin [concat [list "under $guard"] [lmap low [lrange $bins 0 end-1] high [lrange $bins 1 end] {format "%s to %s" $low $high}] {{>= 800} {no path}}] {
