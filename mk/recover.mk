@@ -80,3 +80,32 @@ test_recover_eco: $(BUILD)/recover.odb
 	else \
 		echo "PASS test_recover_eco: the check rejects tests/cases/recover_eco_undone.tcl"; \
 	fi
+
+# ---------------------------------------------------------------
+# The guard on the final timing
+# ---------------------------------------------------------------
+
+# Every cell of the stage's swap list keeps 20 ps of setup at SS on the
+# final extraction, as sign-off times it.
+.PHONY: swap_guard test_swap_guard
+SWAP_GUARD := $(BUILD)/swap_guard
+
+swap_guard:
+	@mkdir -p $(SWAP_GUARD)
+	USFD_DB=$(BUILD)/final.odb USFD_SPEF=$(BUILD)/final.spef USFD_MODE=func USFD_CORNER=SS \
+		USFD_SWAPS=$(RESULTS)/5_2_recover_swaps.tcl USFD_OUT=$(SWAP_GUARD) \
+		$(OPENROAD_CHECK) scripts/swap_guard.tcl 2>&1 | tee $(SWAP_GUARD)/swap_guard.log | grep -E "^(swap_guard|PASS|FAIL)"; \
+		test $${PIPESTATUS[0]} = 0
+
+# The case names another Vt than the database's in the first swap.
+test_swap_guard:
+	@mkdir -p $(SWAP_GUARD)/case
+	awk -f tests/cases/swap_guard_master.awk $(RESULTS)/5_2_recover_swaps.tcl > $(SWAP_GUARD)/case/swaps.tcl
+	@if USFD_DB=$(BUILD)/final.odb USFD_SPEF=$(BUILD)/final.spef USFD_MODE=func USFD_CORNER=SS \
+		USFD_SWAPS=$(SWAP_GUARD)/case/swaps.tcl USFD_OUT=$(SWAP_GUARD)/case \
+		$(OPENROAD_CHECK) scripts/swap_guard.tcl > $(SWAP_GUARD)/case/case.log 2>&1; then \
+		echo "FAIL test_swap_guard: swap_guard passed tests/cases/swap_guard_master.awk"; exit 1; \
+	fi
+	@grep -E "^FAIL swap_guard: .* in the database, not .* as swapped" $(SWAP_GUARD)/case/case.log \
+		|| { echo "FAIL test_swap_guard: no master line in $(SWAP_GUARD)/case/case.log"; exit 1; }
+	@echo "PASS test_swap_guard: swap_guard rejects tests/cases/swap_guard_master.awk"
