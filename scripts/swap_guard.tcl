@@ -104,6 +104,7 @@ set sta_cells {}
 foreach cell [get_cells *] { dict set sta_cells [[sta::sta_to_db_inst $cell] getName] $cell }
 set handle [open $::env(USFD_SWAPS)]
 set swapped 0
+set leaves 0
 set no_path 0
 set under {}
 set worst ""
@@ -121,6 +122,12 @@ while {[gets $handle line] >= 0} {
     fail "$name is [[$inst getMaster] getName] in the database, not $master as swapped"
   }
   incr swapped
+  # A cell that drives a clock net is a clock leaf of the stage's group
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr leaves
+    continue
+  }
   set slack ""
   if {![dict exists $sta_cells $name]} { fail "$name is not in the timing graph" }
   foreach pin [get_pins -quiet -of_objects [dict get $sta_cells $name]] {
@@ -145,8 +152,8 @@ set file [open $out/swap_guard_${mode}_$corner.csv w]
 puts $file "cell,master,setup_slack_ps"
 foreach item [lsort -real -index 2 $under] { puts $file [join $item ,] }
 close $file
-puts [format "swap_guard: %d swapped cells, %d without a data path, worst setup %.2f ps at %s" \
-  $swapped $no_path $worst $worst_cell]
+puts [format "swap_guard: %d swapped cells, %d of them clock leaves, %d without a data path, worst setup %.2f ps at %s" \
+  $swapped $leaves $no_path $worst $worst_cell]
 if {[llength $under]} {
   foreach item [lrange [lsort -real -index 2 $under] 0 9] { puts [format "swap_guard: %s (%s) at %.2f ps" {*}$item] }
   puts "FAIL swap_guard: [llength $under] swapped cells under the $guard ps guard at $corner ($mode)"
