@@ -406,8 +406,15 @@ The findings are listed in the following table.
        ``make eco_metal_check`` passed with 42 touched nets, no cell
        changed and +64.67 ps of setup through the change on placement
        estimates, and ``test_eco_metal_check`` also rejects a read word
-       expected at 0 in a used ``STATUS`` bit. The routed drill on the
-       release 1.3 database, with its sign-off and scan shift, is open.
+       expected at 0 in a used ``STATUS`` bit. On the placed database of
+       the release run r24 the change took the same D form and passed
+       ``make eco_metal_check`` with 18 function checks, 42 touched nets,
+       no cell changed and +74.49 ps of setup through the change (170.96
+       ps before) on placement estimates. The routed drill on the release
+       1.3 database, with its sign-off and scan shift, is open: its D form
+       costs 96 to 114 ps of the read path on placement estimates (runs
+       r24 and e07), and bits 29 and 30 kept 93.91 and 109.62 ps on c13's
+       routed database before the recovery.
    * - A2
      - Area mapping on the tight paths (the stage decode into the
        parent-store fetch, the register read path that the drill taps)
@@ -423,7 +430,14 @@ The findings are listed in the following table.
        recovery (1,346), ``check_power`` 11.446 mW at full load and
        1.209 mW in IDLE, over the 1.195 mW band. The read path's bit 30
        keeps 22.01 ps at SS against 28 ps, since the recovery slows the
-       read cone to its 20 ps guard. Both misses are open.
+       read cone to its 20 ps guard. The recovery now keeps 40 ps on the
+       read paths and swaps the clock leaves to LVT (runs t14 and t15).
+       Release run r24: ``check_power`` 11.193 and 1.104 mW, 2,209 SLVT
+       cells, setup +9.80 ps. Its read-data bit 11 left the detailed route
+       at 10.98 ps, before any recovery, on a select that crosses half the
+       die to the read-back multiplexer of ``u_list`` and back, and ends at
+       13.56 ps against 28 ps; the other bits keep 33.17 ps or more. The
+       read path target stays open after two attempts.
    * - A3
      - Flattening with the flow's ``.`` separator leaves names such as
        ``u_ahb.req_addr``, so the constraints' ``get_cells`` and every

@@ -778,3 +778,13 @@ clock-pin slew at TT is 46.79 ps. Sign-off's whole-run power is 24.35 mW,
 5.22 mW of it in the standard cells. The fine gates alone gave 12.604 and
 1.594 mW at global route in run r21, against 16.543 and 1.839 mW for r20
 at the same stage.
+
+Release 1.3 holds the power of release 1.2 within 2% on the smaller
+outline (full load at most 11.883 mW, IDLE at most 1.195 mW). Its release
+run r24 read 11.193 mW at full load and 1.104 mW in IDLE (9.86%) in
+``check_power``, with the clock leaves in LVT (lever 5), 2,209 SLVT cells
+(2.65%) and 65.66 uW of TT leakage after the recovery. Setup is +9.80 ps
+at SS and hold +8.24 ps at FF, ``clk`` insertion 315.0 ps and skew
+56.0 ps, the clock-pin slew at TT 45.24 ps, and sign-off's whole-run power
+24.14 mW. Candidate c13, with the tree wholly in SLVT, read 11.446 and
+1.209 mW.

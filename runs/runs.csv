@@ -48,3 +48,4 @@ e07_drill_release13,2026-12-26,8028450,eco_metal_check,64.67,,29.86,,,10172,7697
 c13_candidate,2026-12-26,3b0a092,signoff,19.34,0.0,9.70,0,0,10783,83321,52.66,first release 1.3 layout (flat synthesis with the area map off the speed cones; core 118.80 x 237.60 um die 120.96 x 241.92 um): the timing ECO misread the extraction of the flat netlist without module instances and the recovery refused it; route.odb given the module instances of 2949efd and the flow resumed from the ECO; sign-off 28 passed and record failed on the moved area figures only; check_power 11.446 and 1.209 mW (IDLE over the 1.195 mW band); read bit 30 22.01 ps against 28; SLVT 2.95%
 t14_recover_guard,2026-12-26,b71db76,recover,19.35,,7.67,,,,83321,,recovery on c13 ECO database with 40 ps read-path guard and retried undone swaps: SLVT 2339 (c13 2459); TT leakage 86.61 uW (88.24); read path worst 40.93 ps (c13 final 20.81); 665 s
 t15_clock_leaves,2026-12-26,d2fa3f8,final,11.97,,8.87,,,,83321,,c13 final database with its 328 clock leaves swapped SLVT to LVT (no repair): IDLE 1.154 mW (c13 1.209) full load 11.234 mW; clk insertion 309.8 ps skew 57.5 ps; clock-pin slew TT 46.11 ps; whole tree in LVT 1.078 mW but insertion 343.3 ps and setup -18.46 ps
+r24_release,2026-12-27,7ea4218,signoff,9.80,0.0,8.24,0,0,10787,83415,52.66,release 1.3 from a clean clone with the release bars: SIGNOFF PASS 29 passed with lock and record 23 of 23; all 13 own checks; check_power 11.193 and 1.104 mW (9.86%); SLVT 2.65% with 323 clock leaves in LVT; clk 315.0/56.0 ps; read bit 11 13.56 ps (missed); 12 swapped cells at 18.79 to 19.85 ps on the final extraction (make swap_guard; missed); routed cells 10885.0 um2
