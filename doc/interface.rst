@@ -64,41 +64,45 @@ transfers.
 The registers are listed in the following table. "Idle" means detector state
 IDLE; "taps" means IDLE or WAIT_TAPS.
 
-======  =========  ======  ======  ==========================================
-Offset  Name       Access  Writes  Fields
-======  =========  ======  ======  ==========================================
-0x000   ID         RO              0x5553_4644
-0x004   CFG        RW      idle    0 ENABLE, 2:1 STREAM, 4:3 MOD, 8:5 BM_SHIFT,
-                                   16:9 WORDS, 21:17 TSC_LEN, 29:22 TSC_WORD
-0x008   TSC0       RW      idle    training symbols 0 to 15, 2 bits each
-0x00C   TSC1       RW      idle    training symbols 16 to 31
-0x010   SPAN       RW      taps    7:0 START (symbol), 13:8 LEN (1 to 48)
-0x014   HIST       RW      taps    4:0 X1, 9:5 X2, 14:10 X3, 19:15 X4
-0x018   USF_CNT    RW      taps    5:0 positions (0 to 32)
-0x01C   CMD        WO      taps*   1:0 INDEX, 8 START
-0x020   STATUS     RO              2:0 STATE, 4:3 BUF0, 6:5 BUF1, 7 RES_FULL,
-                                   15:8 SEQ, 23:16 DROP_COUNT, 25:24 INDEX
-0x024   IRQ        RW1C            0 EST, 1 BURST, 2 RESULT, 3 DROP
-0x028   IRQ_EN     RW              3:0 enables
-0x02C   TB_ROW     RW              5:0 row
-0x030   SEARCH_CY  RO              15:0 search cycles of the last burst
-0x034   BUSY_CY    RO              15:0 busy cycles of the last burst
-0x040   EST[16]    RO              15:0 I, 31:16 Q of T/2 tap k
-0x080   PF[16]     RW      taps    11:0 I, 27:16 Q of prefilter tap k
-0x0C0   CHAN[5]    RW      taps    11:0 I, 27:16 Q of h0 to h4
-0x100   USFMAP[32] RW      taps    5:0 OFFSET, 8:6 BIT, 23:16 CW
-0x180   SOFT[16]   RO              15:0 position 2k, 31:16 position 2k+1
-0x1C0   CORR[8]    RO              23:0 accumulator c, sign-extended
-0x200   LIST[32]   RO              17:0 metric, 22:18 symbol, 27:23 parent,
-                                   31 valid, of final entry i
-0x280   TBDATA[10] RO              row TB_ROW, bits 32j+31:32j
-======  =========  ======  ======  ==========================================
+======  ==========  ======  ======  ==========================================
+Offset  Name        Access  Writes  Fields
+======  ==========  ======  ======  ==========================================
+0x000   ID          RO              0x5553_4644
+0x004   CFG         RW      idle    0 ENABLE, 2:1 STREAM, 4:3 MOD, 8:5 BM_SHIFT,
+                                    16:9 WORDS, 21:17 TSC_LEN, 29:22 TSC_WORD
+0x008   TSC0        RW      idle    training symbols 0 to 15, 2 bits each
+0x00C   TSC1        RW      idle    training symbols 16 to 31
+0x010   SPAN        RW      taps    7:0 START (symbol), 13:8 LEN (1 to 48)
+0x014   HIST        RW      taps    4:0 X1, 9:5 X2, 14:10 X3, 19:15 X4
+0x018   USF_CNT     RW      taps    5:0 positions (0 to 32)
+0x01C   CMD         WO      \*      1:0 INDEX, 8 START
+0x020   STATUS      RO              2:0 STATE, 4:3 BUF0, 6:5 BUF1, 7 RES_FULL,
+                                    15:8 SEQ, 23:16 DROP_COUNT, 25:24 INDEX
+0x024   IRQ         RW1C            0 EST, 1 BURST, 2 RESULT, 3 DROP
+0x028   IRQ_EN      RW              3:0 enables
+0x02C   TB_ROW      RW              5:0 row
+0x030   SEARCH_CY   RO              15:0 search cycles of the last burst
+0x034   BUSY_CY     RO              15:0 busy cycles of the last burst
+0x040   EST[16]     RO              15:0 I, 31:16 Q of T/2 tap k
+0x080   PF[16]      RW      taps    11:0 I, 27:16 Q of prefilter tap k
+0x0C0   CHAN[5]     RW      taps    11:0 I, 27:16 Q of h0 to h4
+0x100   USFMAP[32]  RW      taps    5:0 OFFSET, 8:6 BIT, 23:16 CW
+0x180   SOFT[16]    RO              15:0 position 2k, 31:16 position 2k+1
+0x1C0   CORR[8]     RO              23:0 accumulator c, sign-extended
+0x200   LIST[32]    RO              17:0 metric, 22:18 symbol, 27:23 parent,
+                                    31 valid, of final entry i
+0x280   TBDATA[10]  RO              row TB_ROW, bits 32j+31:32j
+======  ==========  ======  ======  ==========================================
 
-``CMD`` with ``START`` set is accepted only in WAIT_TAPS; a write with
-``START`` clear is accepted and does nothing. A ``SPAN.LEN`` of 0 or over 48,
-``USF_CNT`` over 32 and ``CFG.MOD`` of 3 are refused with ERROR. Reserved bits
-read 0. Every RW register, ``IRQ``, ``EST`` and ``STATUS.DROP_COUNT`` read 0
-after a compute reset. For M below 32, ``LIST`` entries M to 31 read 0. ``EST`` always holds the
+``CMD`` with ``START`` set is accepted only in WAIT_TAPS, and a write with
+``START`` clear is accepted in every state and does nothing. A ``SPAN.LEN`` of
+0 or over 48, ``USF_CNT`` over 32 and ``CFG.MOD`` of 3 are refused with ERROR.
+A search started with ``SPAN.LEN`` 0, its reset value, covers no symbol, so
+every soft value is 0, and ``LIST``, ``TBDATA`` and ``SEARCH_CY`` are then
+free. Reserved bits are ignored on writes and read 0. Every RW register,
+``IRQ``, ``STATUS``, ``EST``, ``SOFT``, ``CORR``, ``LIST``, ``SEARCH_CY`` and
+``BUSY_CY`` read 0 after a compute reset. For M below 32, ``LIST`` entries M
+to 31 read 0. ``EST`` always holds the
 last completed estimate, also during ESTIMATE. ``SOFT`` and ``CORR`` hold the last completed values outside TRACE, and ``LIST`` the final
 list of the last search. ``irq`` is the OR of ``IRQ & IRQ_EN``, taken
 through a two-flop synchronizer into ``hclk``.
@@ -106,6 +110,8 @@ through a two-flop synchronizer into ``hclk``.
 ``SEARCH_CY`` counts ``clk`` cycles from the cycle after ``CMD.START`` is
 accepted to the write of the last traceback row, inclusive. ``BUSY_CY`` counts
 the cycles spent outside IDLE and WAIT_TAPS for the last burst. Both saturate.
+``SEARCH_CY`` counts up during the search, and ``BUSY_CY`` is loaded when the
+buffer is freed.
 
 3. Resets and handshakes
 ========================
@@ -125,9 +131,9 @@ Minimum lengths: ``rst_n`` low for at least 48 ``clk`` cycles (60 ns, 15
 cover the synchronizers, the root clock gates and the bridge handshake.
 
 A compute reset alone returns the detector to IDLE, frees both buffers, clears
-the counters, the ``IRQ`` bits, the result register and the register bank to
-its reset values, and ends any open AHB transfer with ERROR. A fabric reset
-alone returns the slave to idle with ``hreadyout`` 1; a transfer cut by
+the result register and the registers that section 2.2 gives as reading 0
+after a compute reset, and ends any open AHB transfer with ERROR. A fabric
+reset alone returns the slave to idle with ``hreadyout`` 1; a transfer cut by
 ``hresetn`` may or may not take effect in the compute domain, and no other
 register changes. An address phase accepted while the slave's synchronized
 reset is still active (the first cycles after ``hresetn`` rises) is answered
@@ -146,9 +152,9 @@ seen the request low.
 3.3 Result port
 ---------------
 
-``res_data`` is ``{block[4:0], usf[2:0], margin[23:0]}``, where block counts
-decisions (5 bits, wraps, reset 0). ``res_valid`` stays 1 until ``res_ready``
-is 1 at a rising ``clk`` edge. A decision that finds the register full waits
+``res_data`` is ``{block[4:0], usf[2:0], margin[23:0]}``, where block is the
+number of earlier decisions since reset (5 bits, wraps). ``res_valid`` stays 1
+until ``res_ready`` is 1 at a rising ``clk`` edge. A decision that finds the register full waits
 in DECIDE.
 
 
@@ -188,12 +194,17 @@ following table with their outcome.
    * - Burst start in the cycle in which the detector frees a buffer
      - The start sees the buffer states before the release, so with no other
        free buffer the burst is dropped.
+   * - ``CFG`` write that clears ``ENABLE`` or changes ``STREAM`` while a
+       buffer fills
+     - The partial burst is dropped (``DROP_COUNT``, ``IRQ.DROP``) and its
+       buffer is freed.
    * - Buffer fill against the detector's reads
      - Never on one buffer: the sample interface writes only a buffer in
        FILL, the detector reads only the BUSY one.
    * - A decision while ``res_valid`` is 1
-     - The detector waits in DECIDE until ``res_ready`` takes the old result;
-       the new one is loaded in a later cycle and ``res_valid`` stays 1.
+     - The detector waits in DECIDE, and the new result is loaded at the next
+       ``clk`` edge after ``res_ready`` takes the old one, so ``res_valid`` is
+       0 for one cycle.
    * - An IRQ event in the cycle of a write of 1 to that ``IRQ`` bit
      - The event wins and the bit stays 1.
    * - AHB transfer while ``rst_n`` is low or its synchronized copy is

@@ -51,9 +51,12 @@ and starts a burst:
 * Otherwise the new burst is dropped whole: ``DROP_COUNT`` increments and its
   samples are ignored until the next burst start.
 
-Every drop raises ``IRQ.DROP``. ``DROP_COUNT`` is 8 bits and saturates.
-The buffer stores the burst's ``BURST_SEQ`` value, readable as
-``STATUS.SEQ`` while that burst is detected.
+A ``CFG`` write that clears ``ENABLE`` or changes ``STREAM`` while a buffer
+fills drops the partial burst (``DROP_COUNT``, ``IRQ.DROP``) and frees the
+buffer. Every drop raises ``IRQ.DROP``. ``DROP_COUNT`` is 8 bits and
+saturates. The buffer stores ``BURST_SEQ`` after the increment, so the first
+burst after reset carries 1. The value is readable as ``STATUS.SEQ`` while
+that burst is detected.
 
 Sample k of a burst (k = 0 for the word with burst start) goes to word k/2 of
 the buffer, bits 31:0 for even k and 63:32 for odd k, each as ``{Q, I}``. A word
@@ -178,7 +181,8 @@ Invalid entries read as all zeros.
 After stage n, row n of the traceback memories is written with ``{parent,
 symbol}`` of every final entry, 10 bits each, entry i at bits 10i+9:10i of the
 320-bit row. Entries 0 to 15 go to ``u_tb0`` (bits 159:0 of its word, the
-rest zero) and 16 to M-1 to ``u_tb1``. Invalid entries write zeros. Rows are
+rest zero) and 16 to M-1 to ``u_tb1``, the rest of whose word is zero, so
+``TBDATA`` reads 0 for entries M to 31. Invalid entries write zeros. Rows are
 readable over AHB through ``TB_ROW`` and ``TBDATA``. The detector itself does
 not read them back.
 
@@ -282,13 +286,15 @@ Each stage after the first costs M x P/4 cycles of merges plus a refill of
 five cycles (parent store load and four branch-metric stages). A prefilter
 result takes 14 cycles. The search starts with the prefilter of span symbols 0
 and 1, and stage 0 (P/4 + 5 cycles) runs under the second, so stage 1 starts 32
-cycles after the count starts, at every modulation. For a span of N >= 2
+cycles after the count starts, at every modulation. For a span of N
 symbols::
 
-    SEARCH_CY = 32 + (N - 1) x (M x P/4 + 5)
+    SEARCH_CY = 32 + (N - 1) x (M x P/4 + 5)    for N >= 2
+    SEARCH_CY = 21 + P/4                        for N = 1
 
-At 32-QAM with 48 span symbols this is 12,299 cycles at M = 32 and 9,291 at
-M = 24, the built value. The target is at most 12,500 cycles of ``SEARCH_CY``
+A span of one symbol therefore takes 22, 25 and 29 cycles at QPSK, 16-QAM
+and 32-QAM. At 32-QAM with 48 span symbols the search takes 12,299 cycles at
+M = 32 and 9,291 at M = 24, the built value. The target is at most 12,500 cycles of ``SEARCH_CY``
 a burst and 50,000 a radio block, both stated at M = 32.
 
 The soft values of a stage's list are formed in the 20 cycles after the list
