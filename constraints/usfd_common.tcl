@@ -31,17 +31,23 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Asynchronous reset inputs
 # ---------------------------------------------------------------
 
-# Both resets are asynchronous and reach only the first stage of their
-# domain's reset synchronizer. The zero input delays only give the paths a
-# launching clock, since the bound below replaces their setup checks.
+# Both resets are asynchronous. rst_n reaches only the first stage of its
+# reset synchronizer, and hresetn only the set pins of both stages of its
+# own, which assert the fabric reset at once and release it two hclk edges
+# after the pin rises. The zero input delays only give the paths a
+# launching clock, since the bound below replaces their setup and recovery
+# checks.
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
 
 # A reset edge may arrive at any time. One clk period bounds the wire to
-# the first stage, which leaves the rest of the cycle for it to settle.
+# the synchronizer, which leaves the rest of the cycle for its first stage
+# to settle, and bounds the fabric reset's assertion from hresetn through
+# the set pins to the bus slave's flip-flops.
 set reset_ports [get_ports {rst_n hresetn}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
-# No hold check applies to an asynchronous input (see the bound above).
+# No hold or removal check applies to an asynchronous input (see the bound
+# above).
 set_false_path -hold -from $reset_ports
 
 # ---------------------------------------------------------------
@@ -52,7 +58,9 @@ set_false_path -hold -from $reset_ports
 proc synchronizer_inputs {clock} {
   set pins {}
   foreach cell [get_cells -quiet {*/meta$*}] {
+    # Tie cells that synthesis names after a stage are skipped.
     set clock_pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    if {[llength $clock_pin] == 0} continue
     if {[get_full_name [get_property $clock_pin clocks]] eq $clock} {
       lappend pins [get_pins -of_objects $cell -filter "name == D"]
     }

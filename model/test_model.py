@@ -155,6 +155,28 @@ def test_capture_drops():
     assert capture.take_full() == 0
 
 
+def test_capture_config_write_drops_partial_burst():
+    capture = um.SampleCapture(um.Config(stream=1, words=40))
+    for k in range(40):
+        capture.take(um.bus_word(k, k, 1, int(k == 0)))
+    assert capture.state == [um.STATE_FILL, um.STATE_FREE]
+    # WORDS alone leaves the burst open.
+    capture.write_config(um.Config(stream=1, words=3))
+    assert capture.state == [um.STATE_FILL, um.STATE_FREE] and capture.drop_count == 0
+    capture.write_config(um.Config(stream=1, words=40, enable=0))
+    assert capture.state == [um.STATE_FREE, um.STATE_FREE]
+    assert capture.drop_count == 1 and capture.drop_events == 1
+    capture.write_config(um.Config(stream=1, words=40))
+    for k in range(40, 82):
+        capture.take(um.bus_word(k, k, 1, 0))
+    assert capture.state == [um.STATE_FREE, um.STATE_FREE] and capture.drop_count == 1
+    capture.take(um.bus_word(0, 0, 1, 1))
+    capture.write_config(um.Config(stream=2, words=40))
+    assert capture.state == [um.STATE_FREE, um.STATE_FREE] and capture.drop_count == 2
+    capture.take(um.bus_word(1, 1, 2, 0))
+    assert capture.state == [um.STATE_FREE, um.STATE_FREE]
+
+
 def test_estimate_single_tap():
     rng = np.random.RandomState(3)
     tsc = int(rng.randint(0, 1 << 32)) | int(rng.randint(0, 1 << 32)) << 32

@@ -207,6 +207,15 @@ class SampleCapture:
         self.drop_count = min(255, self.drop_count + 1)
         self.drop_events += 1
 
+    def write_config(self, config):
+        """A CFG write. One that clears ENABLE or changes STREAM while a
+        buffer fills drops the partial burst and frees the buffer."""
+        if self.filling is not None and not (config.enable and config.stream == self.config.stream):
+            self._drop()
+            self.state[self.filling] = STATE_FREE
+            self.filling = None
+        self.config = config
+
     def take(self, word):
         valid = bit(word, 35)
         start = bit(word, 34)

@@ -56,7 +56,9 @@ module usfd #(
     .rst         (rst)
   );
 
-  usfd_reset_sync u_hrst_sync (
+  // The fabric reset asserts as hresetn falls, so that the bus slave
+  // raises no request and loads no bus data once its master is in reset.
+  usfd_reset_sync #(.ASYNC_ASSERT(1'b1)) u_hrst_sync (
     .clk         (hclk),
     .rst_n_async (hresetn),
     .rst         (hrst)

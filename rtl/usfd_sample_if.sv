@@ -60,8 +60,11 @@ module usfd_sample_if (
   logic [7:0]      burst_seq;
   logic [1:0][7:0] buf_seq;
   logic            oldest_full;
+  logic [1:0]      open_stream;
 
   logic            taken;
+  logic            same_cfg;
+  logic            cut;
   logic            burst_start;
   logic            restart_fill;
   logic            start_free;
@@ -73,10 +76,14 @@ module usfd_sample_if (
 
   assign taken        = west[35] & cfg_enable & (west[33:32] == cfg_stream);
   assign burst_start  = taken & west[34];
+  // A CFG write that clears ENABLE or changes STREAM while a burst is open
+  // drops the partial burst and frees its buffer.
+  assign same_cfg     = cfg_enable & (cfg_stream == open_stream);
+  assign cut          = open & ~same_cfg & ~burst_start;
   assign restart_fill = burst_start & open;
   assign start_free   = burst_start & ~open & ((buf_state[0] == FREE) | (buf_state[1] == FREE));
   assign new_buf      = restart_fill ? fill_buf : (buf_state[0] != FREE);
-  assign store_odd    = taken & ~west[34] & open & odd;
+  assign store_odd    = taken & ~west[34] & open & same_cfg & odd;
   assign burst_end    = store_odd & (word_addr == last_word);
   assign next_seq     = burst_seq + 8'd1;
 
@@ -97,6 +104,9 @@ module usfd_sample_if (
       end
       if (burst_end & (fill_buf == 1'(b))) begin
         next_state[b] = FULL;
+      end
+      if (cut & (fill_buf == 1'(b))) begin
+        next_state[b] = FREE;
       end
     end
   end
@@ -128,19 +138,26 @@ module usfd_sample_if (
   always_ff @(posedge clk) begin
     if (rst) begin
       open <= 1'b0;
+      open_stream <= '0;
       fill_buf <= 1'b0;
       odd <= 1'b0;
       burst_seq <= '0;
       drop_count <= '0;
       drop_event <= 1'b0;
     end else begin
-      drop_event <= burst_start & ~start_free;
+      drop_event <= (burst_start & ~start_free) | cut;
       if (burst_start) begin
         burst_seq <= next_seq;
         open <= restart_fill | start_free;
+        open_stream <= cfg_stream;
         fill_buf <= new_buf;
         odd <= 1'b1;
         if (~start_free & (drop_count != 8'hff)) begin
+          drop_count <= drop_count + 8'd1;
+        end
+      end else if (cut) begin
+        open <= 1'b0;
+        if (drop_count != 8'hff) begin
           drop_count <= drop_count + 8'd1;
         end
       end else if (taken & open) begin

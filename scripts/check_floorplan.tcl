@@ -535,11 +535,21 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {[idle_spare $inst]} { incr idle_spares } else { incr scan_flops }
 }
+# The two stages of the fabric reset synchronizer, which hresetn sets at
+# once, are plain flip-flops with an asynchronous set (no scan flip-flop
+# has one); every other flip-flop must be a scan flip-flop.
 set plain 0
+set reset_set 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF|^DHL|^DLL} [[$inst getMaster] getName]]} { incr plain }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^u_hrst_sync/(meta|rst)\M} [$inst getName]] && [string match DFFASRHQNx1_* $master]} {
+    incr reset_set
+  } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
+    incr plain
+  }
 }
-check full_scan [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flip-flops, $plain plain, $idle_spares idle spares left out"
+check full_scan [expr {$plain == 0 && $reset_set == 2 && $scan_flops > 0}] \
+  "$scan_flops scan flip-flops, $plain plain, $reset_set of 2 reset synchronizer stages set by hresetn, $idle_spares idle spares left out"
 
 set seen 0
 set chains 0

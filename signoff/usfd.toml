@@ -46,8 +46,8 @@ reason = "compute reset, asserted and released through its two-flop synchronizer
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
-to     = ["u_hrst_sync.meta"]
-reason = "fabric reset, asserted and released through its two-flop synchronizer, two hclk edges after the pin"
+to     = ["u_hrst_sync.meta", "u_hrst_sync.rst"]
+reason = "fabric reset, asserted at once on the set pins of both stages of its two-flop synchronizer and released two hclk edges after the pin"
 
 [[crossing]]
 scheme = "reset"

@@ -34,12 +34,23 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# The fabric reset synchronizer's two stages are set by hresetn, and no
+# scan flip-flop has an asynchronous set: they stay plain and out of the
+# chains. Any other plain flip-flop is an error.
 set left 0
+set async_sync 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} { incr left }
+  set master [[$inst getMaster] getName]
+  if {![string match DFF* $master]} continue
+  if {[usfd::async_sync_flop $inst]} {
+    incr async_sync
+  } else {
+    incr left
+  }
 }
-puts "usfd scan: $swapped flip-flops swapped to scan flip-flops, $left plain flip-flops left"
+puts "usfd scan: $swapped flip-flops swapped to scan flip-flops, $async_sync set by a reset pin left plain, $left other plain flip-flops left"
 if {$left} { utl::error FLW 923 "usfd scan: $left flip-flops have no scan twin" }
+if {$async_sync != 2} { utl::error FLW 924 "usfd scan: $async_sync flip-flops of u_hrst_sync set by hresetn, 2 expected" }
 
 # The swap deletes flip-flops that the crossing exceptions name, and
 # write_sdc would then drop their -to lists and bound whole clocks. This

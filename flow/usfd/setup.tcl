@@ -66,6 +66,14 @@ namespace eval usfd {
     return 0
   }
 
+  # A stage of the fabric reset synchronizer, which hresetn sets at once
+  # (RTL usfd_reset_sync with ASYNC_ASSERT): a plain flip-flop with an
+  # asynchronous set, outside the scan chains
+  proc async_sync_flop {inst} {
+    return [expr {[regexp {^u_hrst_sync/(meta|rst)\M} [$inst getName]]
+                  && [string match DFFASRHQNx1_ASAP7_75t_* [[$inst getMaster] getName]]}]
+  }
+
   proc block {} { return [ord::get_db_block] }
 
   proc um {dbu} { return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}] }
