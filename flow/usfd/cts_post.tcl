@@ -82,6 +82,33 @@ foreach clock {clk hclk} {
   set root [$block findInst clkbuf_0_$clock]
   if {$root eq "NULL"} { utl::error FLW 932 "usfd cts: no root buffer clkbuf_0_$clock" }
   set root_net [[$root getFirstOutput] getNet]
+
+  # The tree builder's clock net repair can put buffers between the port
+  # and the root buffer. They are taken out first, since the root buffer
+  # moves to the pin, and moving their inputs onto its output would close
+  # a loop that stops the clock.
+  set removed 0
+  while {[[$root findITerm A] getNet] ne $port_net} {
+    set feed [[$root findITerm A] getNet]
+    set driver ""
+    foreach term [$feed getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 934 "usfd cts: [$root getName] is not fed from the $clock pin through buffers"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    foreach term [$feed getITerms] {
+      if {[$term getInst] eq $driver} continue
+      $term disconnect
+      $term connect $upstream
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $feed
+    incr removed
+  }
+  if {$removed} { puts "usfd cts: $removed buffers between the $clock pin and [$root getName] removed" }
+
   foreach term [$port_net getITerms] {
     if {[$term getInst] ne $root} {
       $term disconnect
