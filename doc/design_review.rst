@@ -59,8 +59,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Serious
      - No reset on the held address, data and response. A transfer cut by
        ``hresetn`` may or may not take effect (interface document, section 3.1).
-     - ``test=rst_fabric``: ``hresetn`` in each cycle of a write, the target
-       holds its old or new value and nothing else changes.
+     - ``test=rst_fabric``: ``hresetn`` in each cycle of a write, with the
+       master driving random ``hwdata`` from the fall, the target holds its
+       old or new value and nothing else changes (see F1).
    * - R5
      - Root clock gates closed while the synchronous reset acts, so gated
        flip-flops see no edge during reset and ``irq`` is unknown.
@@ -465,3 +466,46 @@ The findings are listed in the following table.
      - Specification section 6.1 derives the core of 118.80 x 237.60 um
        and the die of 120.96 x 241.92 um (29,262.6 um2) from the recovered
        synthesis (10,172.5 um2 counted).
+
+5. Faults at the bus and sample ports
+=====================================
+
+Two faults at the ports of release 1.3 gave wrong data with no error.
+Both are mended in the RTL, which candidate c14 lays out again. They are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - F1
+     - ``hresetn`` falls in the data phase of a write, and the master in
+       reset drives other ``hwdata``. The slave's reset came two or three
+       ``hclk`` edges after the pin, so it raised the request with the bus
+       data of the reset and the register took that value.
+     - Serious
+     - ``hresetn`` sets both stages of ``u_hrst_sync`` at once and the
+       release stays synchronized (interface document, section 3.1). The
+       other synchronizer, of ``rst_n``, delays only a compute reset, which
+       clears all that the compute domain takes in that window
+       (integration document, section 7.2).
+     - ``test=rst_fabric`` passes on the RTL. Sign-off's ``crossings``
+       with the set pins of both stages listed passed on the placed
+       database of candidate c14. The gate-level runs and the whole
+       sign-off of the new layout are not run yet.
+   * - F2
+     - A ``CFG`` write that clears ``ENABLE`` or changes ``STREAM`` while a
+       buffer fills left the partial burst open, so later words of the new
+       stream completed it.
+     - Serious
+     - ``usfd_sample_if`` keeps the open burst's stream and drops the burst
+       when ``CFG`` no longer selects it (specification section 2.2). The
+       reference model's ``write_config`` does the same.
+     - ``test=buffers`` passes on the RTL, and the model's
+       ``test_capture_config_write_drops_partial_burst`` passes. The
+       gate-level runs are not run yet.

@@ -120,10 +120,15 @@ buffer is freed.
 ----------
 
 ``rst_n`` and ``hresetn`` are asynchronous inputs, each synchronized by a
-two-flop chain in its own domain. Every other flip-flop has a synchronous
-reset or none. Registers without reset: the sample pipeline, the held address,
-data and response of the bridge, the datapath pipelines and the SRAMs.
-The ``hclk`` side also synchronizes ``rst_n`` to know when the compute domain is
+two-flop chain in its own domain. The chain of ``rst_n`` samples the pin, so
+the compute reset is asserted and released two or three ``clk`` edges after
+the pin changes. The pin ``hresetn`` sets both flip-flops of its chain at once,
+so the fabric reset is asserted as the pin falls and released two or three
+``hclk`` edges after it rises. These two flip-flops have an asynchronous set
+and are not on a scan chain. Every other flip-flop has a synchronous reset or
+none. Registers without reset: the sample pipeline, the held address, data
+and response of the bridge, the datapath pipelines and the SRAMs. The
+``hclk`` side also synchronizes ``rst_n`` to know when the compute domain is
 in reset.
 
 Minimum lengths: ``rst_n`` low for at least 48 ``clk`` cycles (60 ns, 15
@@ -135,7 +140,10 @@ the result register and the registers that section 2.2 gives as reading 0
 after a compute reset, and ends any open AHB transfer with ERROR. A fabric
 reset alone returns the slave to idle with ``hreadyout`` 1; a transfer cut by
 ``hresetn`` may or may not take effect in the compute domain, and no other
-register changes. An address phase accepted while the slave's synchronized
+register changes. From the first ``hclk`` edge that follows the fall of
+``hresetn`` by the assertion delay of the integration document, section 7.2,
+the slave raises no request and loads no address or write data, so a write
+cut in its data phase does not take the bus data of the master's reset. An address phase accepted while the slave's synchronized
 reset is still active (the first cycles after ``hresetn`` rises) is answered
 with ERROR.
 

@@ -25,14 +25,17 @@ qam16          16-QAM, estimate and span wrapping past word 255
 laterparent    32-QAM with best paths through later parents (R1), and a
                one-symbol span that fills list slot 20
 saturate       noiseless blocks with every soft value saturated (R2)
-buffers        interleaved stream, dropped bursts (S4), prefilter
-               saturation in I and Q, result backpressure held for
-               65,600 cycles so that ``BUSY_CY`` saturates
+buffers        interleaved stream, dropped bursts (S4), a partial burst
+               dropped by a ``CFG`` write that clears ``ENABLE`` and by one
+               that changes ``STREAM`` (F2), prefilter saturation in I and
+               Q, result backpressure held for 65,600 cycles so that
+               ``BUSY_CY`` saturates
 ahb_errors     every refused access of the interface document, with the
                reads refused in TRACE over a radio block of four bursts
                (section 1.1)
 rst_compute    ``rst_n`` in each cycle of a read and a write (R3)
-rst_fabric     ``hresetn`` in each cycle of a write (R4), access in the
+rst_fabric     ``hresetn`` in each cycle of a write, the master driving
+               random ``hwdata`` from the fall (R4, F1), access in the
                first cycle after the reset (S3)
 rst_both       both resets at minimum length from random states (R5), two
                seeds
@@ -94,52 +97,51 @@ the same counts with the same survivors, so the new reads catch no mutant of
 this draw. The mutant run at commit b708c06 also gave these counts, and
 with coverage it reached 100% of lines and branches (1,112 and 440).
 
-The mutants that no bench run catches are listed in the following table.
-Mutants 8, 13 and 96 survived run t01, and mutant 104 was set aside in it.
-In the run at commit 0d75808 the set-aside mutant was numbered 103,
-because the control mutants from 102 on moved by one place.
+The RTL of commit f49e7ec, with the port faults mended, draws other mutants. ``signoff run
+signoff/usfd.toml --only mutants,coverage -j 4`` on it caught 27 of 30 of
+the general draw and 18 of 20 of the control draw, with one control mutant
+(106) set aside by the command's rule, and coverage passed. The survivors
+are listed in the following table.
 
 =========  =======================================  ==========================
 Mutant     Change                                   Finding
 =========  =======================================  ==========================
-8          ``usfd_ctrl.sv``: soft-value clock-gate  Caught by the gate
-           enable held open                         activity check. No port
-                                                    changes.
-13         ``usfd_ahb.sv``: held write data also    No port or register
-           loads while the fabric side is in reset  outside the slave
-                                                    changes.
-96         ``usfd_ctrl.sv``: MAC clock-gate enable  Caught by the gate
-           held open                                activity check. No port
-                                                    changes.
-104        ``usfd_ctrl.sv``: reset value of the     Caught by the gate
-           traceback start pulse inverted           activity check. No port
-                                                    changes.
+7          ``usfd_ctrl.sv``: traceback clock-gate   The gate activity check
+           enable held open                         rejects the same change
+                                                    (``gate_trace_open``). No
+                                                    port changes.
+13         ``usfd_ahb.sv``: D input of the held     Equivalent under the
+           direction register inverted              slave's protocol (below).
+26         ``usfd_list.sv``: ``cand_live[2]`` held  Open. No bench run
+           at 1 in ``entry_first``                  catches it.
+97         ``usfd_ctrl.sv``: MAC clock-gate enable  The gate activity check
+           held open                                rejects the same change
+                                                    (``gate_mac_open``). No
+                                                    port changes.
+103        ``usfd_ctrl.sv``: bit 0 of the next      Open. No bench run
+           block count held at 1                    catches it.
 =========  =======================================  ==========================
 
-Mutants 8 and 96 only let a gated branch clock while its unit is idle. Every
+Mutants 7 and 97 only let a gated branch clock while its unit is idle. Every
 register behind these gates loads under an enable that is low outside the
 unit's states, or loads from registers that hold, so the extra edges change
-no state. This holds for every register of the traceback, correlation and
-MAC units, which were read again for run t01. They break only the clock gating of section 4.1 (Clock gates) of the
-datasheet, on which the idle power target rests. Mutant 104 raises the
-traceback start pulse in the first cycle after a compute reset. The
-soft-value gate is closed in that cycle, so the traceback never sees it,
-and it would only act with ``scan_en`` high. The sign-off bench sees the
-ports alone, as the sign-off command requires, so no check of it can
-observe any of the three.
+no state. They break only the clock gating of section 4.1 (Clock gates) of
+the datasheet, on which the idle power target rests. The sign-off bench
+sees the ports alone, as the sign-off command requires, so no check of it
+can observe either.
 
-Mutant 13 loads ``hwdata`` into the held write data at an edge where the
-synchronized ``hresetn`` is active while an accepted transfer waits with its
-request and the synchronized acknowledge low. The reset holds the request
-low, and the request rises again only at an edge that loads the held data
-from ``hwdata`` once more. The compute side takes the held data only after
-it has seen the request high, and it had answered the previous request
-before that request fell, so the extra value is never read. The mutant
-therefore changes no port and no register outside the slave from any start
-state. The sign-off proof starts from zeros and stayed undecided, so the
-mutant stays a survivor that no bench run can catch. A probe bound into the
-slave for a trial build counted no edge at which the mutant acts in the
-``rst_fabric`` run and both ``rst_both`` runs.
+Mutant 13 makes the held direction register load the inverted ``hwrite`` at
+the address phase and invert its value at every later edge of the held
+gate. The gate opens for an accepted address phase, for the request, for
+the answer and in reset. After an address phase the next edge is the
+request's, which restores the direction before the ``clk`` side can see the
+request, and the answer comes after the ``clk`` side has taken it. A new
+address phase loads the register again. The bench runs confirm that no port
+changes, including ``rst_fabric``, ``rst_compute`` and ``rst_both``.
+
+Mutant 103 changes the block count of ``res_data`` first at the third
+decision after a reset, and each vector file holds at most eight bursts
+(two radio blocks). Mutants 26 and 103 have no better test yet.
 
 2.1 Gate activity check
 -----------------------

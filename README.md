@@ -31,12 +31,19 @@ signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in 3 h 44 min 37 s with exit
 status 0. It built the layout from synthesis to GDS, wrote the views,
 gave `SIGNOFF PASS usfd: 29 passed` with the release bars (report
 `release: true`, `lock` judged in the run, `record` 23 of 23 within their
-bands of `runs/signoff.csv`, `signoff/pending` empty), and all 13 own
+bands of `runs/signoff.csv`, no pending row), and all 13 own
 checks passed. Two targets of the release are missed on this run and
 stay open (see "Release 1.3" and "Open work"): the register read path
 keeps 13.56 ps at bit 11 against 28 ps, and 12 of the threshold
 recovery's swapped cells keep 18.79 to 19.85 ps on the final extraction
 against its 20 ps guard.
+
+Release 1.3's RTL has two faults at the bus and sample ports, which the
+head of main mends (section "Port faults after release 1.3"). The mended
+RTL passes every bench run, coverage and mutants, and its layout from
+synthesis (candidate c14, `runs/c14_candidate.rst`) had not finished when
+these figures were written, so it is not signed off yet. Release 1.4,
+which will carry the mends, is not declared.
 
 The releases are listed in the following table.
 
@@ -228,6 +235,60 @@ seam, no marker added) and `check_names`. The IDLE power band is met with
 the clock leaves in LVT (run t15); the register read path and the
 recovery guard on the final timing are missed (see "Open work").
 
+## Port faults after release 1.3
+
+Two faults at the ports gave wrong data with no error at M = 24 and
+M = 32, and both are mended in the RTL after the freeze (design review
+items F1 and F2). The locked bench carries a test of each, and both
+failed on release 1.3's RTL and pass on the mended RTL.
+
+- A write cut by `hresetn` in its data phase took the bus data of the
+  master's reset. The fabric reset came two or three `hclk` edges after
+  the pin, and until then the slave raised the request with `hwdata` of
+  the reset. `hresetn` now sets both stages of `u_hrst_sync` at once and
+  the release stays synchronized (interface document, section 3.1). The
+  two stages are DFFASRHQNx1 flip-flops outside the scan chains, the
+  scan stage and `check_floorplan` take them apart, and sign-off's
+  crossing entry names both. The compute reset's synchronizer keeps its
+  two or three edges, since a compute reset clears all that the compute
+  domain takes in that window (integration document, section 7.2).
+- A `CFG` write that clears `ENABLE` or changes `STREAM` left a partial
+  burst open, so later words of the new stream completed it. The sample
+  interface now keeps the open burst's stream and drops the burst, with
+  `DROP_COUNT` and `IRQ.DROP`, when `CFG` no longer selects it
+  (specification section 2.2). The reference model does the same.
+
+The tests are `rst_fabric` (seed 8), whose master drives random `hwdata`
+from the fall of `hresetn`, and `buffers` (seed 5), which clears
+`ENABLE` and then changes `STREAM` against a partial burst. With the
+mended RTL, `signoff run --only bench,design` passed every run, so
+`tb/pending` is empty and is the project's one list of open items.
+
+The mended RTL is laid out again from synthesis in candidate c14
+(`runs/c14_candidate.rst`), in the project's build. Its first attempt
+stopped in the clock tree stage. The tree builder's clock net repair had
+put a buffer between the `clk` pin and the root buffer, and moving the
+root buffer to the pin closed a loop through both. The stage now takes
+such buffers out first (commit 9869b82).
+
+The following table sets c14's figures so far against r24 (release 1.3).
+c14 ran from the placed database of its first attempt with
+`NUM_CORES=14`, so it is not a release run.
+
+| Figure | r24 (release 1.3) | c14 |
+|---|---|---|
+| Global route setup (estimate) | +15.07 ps | +15.09 ps |
+| Global route `clk` insertion, skew | 334.8, 60.0 ps | 342.5, 66.8 ps |
+| Global route cells, SLVT share | 83,415, 13.26% | 83,559, 12.19% |
+| Detailed route time, peak memory | 63 min (8 threads), 28.4 GB | 66 min (14 threads), 30.0 GB |
+| Detailed route wire | 532,242 um | 531,350 um |
+| Setup, hold after the detailed route | +10.98, +6.81 ps | +2.55, +6.88 ps, 56 pins over the slew limit |
+| Timing ECO | nothing to do | 2 nets split, routed again |
+| Fabric reset assertion from `hresetn` (SS) | two or three `hclk` edges | 479.70 ps to the slave's flip-flops (`runs/c14/reset_assert.tcl`) |
+
+The threshold recovery, the final stage, the views, sign-off and the own
+checks of c14 had not run when these figures were written.
+
 ## Spare cells and the metal-only ECO drill
 
 Each spare cluster holds two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an
@@ -236,6 +297,12 @@ value, with every input tied low (specification section 6.4). The clusters
 stand at the centres of a 4 x 8 grid of 29.70 um squares (30.78 um up to release 1.2), the two under the
 traceback SRAMs left out, and take the Vt of the logic around them. Their
 places are listed in section 8 of the hand-off views document.
+
+The drill's patches and change (`eco/drill`) and its sign-off
+configuration (`signoff/usfd_eco_drill.toml`) are written for release
+1.3's RTL and routed database and run at commit fafe53b. They stay in the
+tree outside `make signoff` and CI, and their crossing entry names the
+synchronizer of release 1.3, so they are not meant for the mended RTL.
 
 The metal-only ECO stage is proved on a drill that is never released (run
 e01, `eco/drill`): a sticky flag `STATUS.RES_TAKEN` in bit 30, set by the
@@ -284,6 +351,19 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 
 ## Open work
 
+- The port-fault mends are not signed off. Candidate c14 lays them out in
+  the project's build (`runs/c14_candidate.rst`), and its sign-off, its
+  own checks and the release run of release 1.4 from a fresh clone were
+  not run. Until then the bench runs `rst_fabric` and `buffers` pass on
+  the RTL only (the gate-level runs of both are part of sign-off's
+  `gatesim`).
+- The assertion of the fabric reset runs through the set arcs of
+  `u_hrst_sync`, which the timer of the flow and of sign-off do not
+  follow. It is measured by `runs/c14/reset_assert.tcl` and not repaired
+  by the flow.
+- Mutants of the mended RTL (commit f49e7ec): 27 of 30 and 18 of 20
+  caught, survivors 7, 13, 26, 97 and 103 (`doc/verification.rst`,
+  section 2). Mutants 26 and 103 have no better test.
 - Hold at FF is +8.24 ps in release 1.3, on a scan link
   (`u_bm/cand[158]/QN` to the scan input of `u_list/entries[384]`). In
   release 1.2 it was +3.79 ps, against +7.77 ps in release 1.1: the 50 clock leaves that global route splits for the clock-pin slew
@@ -301,7 +381,7 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
   fan-out, `runs/r24_release.rst`). c13, with the same synthesis, read
   49.17 ps there. A third attempt (a read-path target for the timing ECO,
   or the read-back of `u_list` placed by the bridge) was not run, so the
-  target is not yet in `signoff/pending`.
+  target is not yet in `tb/pending`.
 - Recovery guard on the final timing, missed in r24: `make swap_guard`
   finds 12 of 46,405 swapped logic cells at 18.79 to 19.85 ps on the final
   extraction, against 0 on the stage's own extraction before fill and port
@@ -316,10 +396,6 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
   read path (runs r24 and e07), and the routed read bits 29 and 30 keep
   81.32 and 41.56 ps in r24, so the routed drill is expected to miss setup
   at bit 30 unless the change avoids D.
-- Mutants 26 (`u_list` `cand_live[2]` stuck at 1 in `entry_first`) and
-  103 (`u_ctrl` `block_q` bit 0 stuck at 1 after `decide_write`) survive
-  r24's mutant run besides 8, 13 and 96 (27 of 30 and 18 of 20 caught,
-  inside the check's bars). No better test was written for them yet.
 - Hold repair is the largest repair cost: 4,983 hold buffers in r24
   (4,894 in c13, 4,753 in r23), 4,450 of them on scan links between neighbouring chain
   flip-flops on different clock leaves, since the chains are stitched by
@@ -332,11 +408,11 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 - Unit areas of the flat synthesis follow the naming rule of
   `flow/usfd/synth_names.tcl` (the unit of most named neighbours), so a
   cell at a unit boundary can be counted in the neighbouring unit.
-- Mutants 8, 13 and 96 survive sign-off's mutant run, whose bench sees only
-  the ports (28 of 30 and 19 of 20 caught, inside the check's bar). No port
-  check can catch them. `make gate_activity` catches 8, 96 and 104 with a
-  monitor of the root clock gates, and 13 only changes a held value that is
-  reloaded before it is read (`doc/verification.rst`).
+- Mutants 7 and 97 of the mended RTL (the traceback and MAC clock-gate
+  enables held open, 8 and 96 in release 1.3's draw) change no port, and
+  the gate activity check rejects the same changes. Mutant 13 (the held
+  direction register's input inverted) is equivalent under the slave's
+  protocol (`doc/verification.rst`).
 - The cell count stays about 1.7 times the requirements' estimate at the
   lowest allowed M in candidate c13 (83,321 cells; 1.9 times in release
   1.2). The planned size is corrected to the trial synthesis
