@@ -115,7 +115,13 @@ net of 46 loads, to the held write data.
 Not run
 =======
 
-The ECO's route was running when this record was written, and the
+The ECO's first route stopped ten minutes in on DRT-1231 (the scan
+enable of ``u_ahb/req_wdata[6]`` without an access point), and the stage
+listed the pin for its next attempt, as designed::
+
+  eco_route: 1 pins without access point, listed for the next attempt
+
+The second attempt was running when this record was written, and the
 threshold recovery, the final stage, the views, sign-off and the own
 checks of this candidate had not run. The release run of release 1.4
 from a fresh clone was not started again after the first attempt

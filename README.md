@@ -283,7 +283,7 @@ c14 ran from the placed database of its first attempt with
 | Detailed route time, peak memory | 63 min (8 threads), 28.4 GB | 66 min (14 threads), 30.0 GB |
 | Detailed route wire | 532,242 um | 531,350 um |
 | Setup, hold after the detailed route | +10.98, +6.81 ps | +2.55, +6.88 ps, 56 pins over the slew limit |
-| Timing ECO | nothing to do | 2 nets split, routed again |
+| Timing ECO | nothing to do | 2 nets split; first route stopped on DRT-1231 at a pin the stage then listed, second attempt not finished |
 | Fabric reset assertion from `hresetn` (SS) | two or three `hclk` edges | 479.70 ps to the slave's flip-flops (`runs/c14/reset_assert.tcl`) |
 
 The threshold recovery, the final stage, the views, sign-off and the own
