@@ -8,7 +8,9 @@ synthesis. It ran in a clone of the checkout beside it, with ``build/`` a
 link to an empty folder, as ``make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release`` from 10:44 UTC, and after the clock tree fix
 below as ``make final NUM_CORES=14`` from the placed database from 12:34 UTC.
-It is a candidate, not a release run.
+It is a candidate, not a release run. The stages after the timing ECO's
+route ran in the next session with ``NUM_CORES=6``, beside the release
+run r25.
 
 Faults and mends
 ================
@@ -112,8 +114,8 @@ The path runs from ``hresetn`` through the set arc of
 ``u_hrst_sync/rst`` (87.77 ps) and the slave's reset decode, a buffered
 net of 46 loads, to the held write data.
 
-Not run
-=======
+ECO route and recovery
+======================
 
 The ECO's first route stopped ten minutes in on DRT-1231 (the scan
 enable of ``u_ahb/req_wdata[6]`` without an access point), and the stage
@@ -121,8 +123,67 @@ listed the pin for its next attempt, as designed::
 
   eco_route: 1 pins without access point, listed for the next attempt
 
-The second attempt was running when this record was written, and the
-threshold recovery, the final stage, the views, sign-off and the own
-checks of this candidate had not run. The release run of release 1.4
-from a fresh clone was not started again after the first attempt
-stopped.
+The second attempt was running at the end of the session that started
+c14 and was stopped with it. The stage writes ``build/usfd/eco.odb``
+before its route, so that file was left without the route, and make took
+it as done: a ``make signoff NUM_CORES=6`` in the next session started
+the threshold recovery on it and was stopped at once. The file was
+removed, attempts 2 to 5 of the stage's loop were run by hand in the same
+form (``NUM_CORES=6``, the listed pin kept), and ``make signoff
+NUM_CORES=6`` went on from the routed result. The second attempt routed
+7 nets in 48 min 7 s (peak 27.6 GB)::
+
+  eco_route: wires of net12173 destroyed for u_ahb/req_wdata\[6\]$_DFFE_PP_/SE
+  eco_route: 7 nets rerouted
+  eco_route: after routing, setup 2.04 ps, hold 6.88 ps, 0 slew and 0 capacitance violations
+
+The threshold recovery then read::
+
+  usfd recover: before, read path worst 107.07 ps at u_bridge/rsp_rdata[23]$_DFFE_PP_/D (guard 40 ps)
+  usfd recover: 315 clock leaves to LVT, setup 0.46 ps, hold 6.90 ps
+  usfd recover: after  cells 83561  SLVT 1780 (2.13%)  LVT 8133  RVT 73648
+  usfd recover: TT leakage of the standard cells 256.08 uW before, 59.30 uW after (-76.8%)
+  usfd recover: after, setup 0.62 ps, hold 10.29 ps (SS setup 0.62 ps, FF hold 10.29 ps)
+  usfd recover: 46131 cells swapped (L to R 37719, SL to R 3681, SL to L 4731)
+  usfd recover: 0 swapped cells below the 20.0 ps guard
+  usfd recover after: clk  registers  8240  insertion  324.5 ps  earliest  256.2 ps  skew  68.2 ps
+  usfd recover: after, read path worst 40.61 ps at u_bridge/rsp_rdata[9]$_DFFE_PP_/D (guard 40 ps)
+
+The clock leaves in LVT took 1.58 ps of the 2.04 ps that the ECO route
+left, and the stage keeps them while setup stays met.
+
+Sign-off, in parts
+==================
+
+The whole sign-off run of c14 inside ``make signoff`` had passed lock,
+placement, size, design, structure, grid, lvs, equiv and crossings when
+its memory was needed by the release run's detailed route beside it, and
+it was stopped. Two runs with ``--only`` then read the final database::
+
+  signoff run signoff/usfd.toml -j 3 --only slack,corners,electrical
+  PASS  electrical   13 of 13 items passed, 580 s
+  PASS  slack        42 of 42 items passed, 588 s
+  PASS  corners      11 of 11 items passed, 588 s
+  figures: period_ns=1.25 setup_slack_ns=0.000622 hold_slack_ns=0.008325
+
+  signoff run signoff/usfd.toml -j 4 --only size,constrained,exceptions,power,clocks,sdc
+  PASS  size, power, constrained, exceptions, clocks, sdc (2, 4, 19, 3, 16 and 21 items)
+  figures: synth_cells=76982 power_mw=24.152 timed_endpoints=42708 exceptions=13 excepted_endpoints=504 max_delays_ns=1.25
+
+``make swap_guard BUILD=<c14 build>`` from the project's checkout read
+the recovery's swaps on the final extraction at SS::
+
+  swap_guard: 46131 swapped cells, 315 of them clock leaves, 0 without a data path, worst setup 20.01 ps at u_bm/_107759_
+  PASS swap_guard: every swapped cell keeps 20.0 ps of setup at SS (func) on .../final.spef
+
+Setup at SS is +0.62 ps and hold at FF +8.33 ps. Each figure lies within
+2% of the record of ``runs/signoff.csv`` (a slack within 2% of the period,
+25 ps). These partial runs are no sign-off; the release run r25 of the
+same sources is.
+
+Not run
+=======
+
+The rest of c14's sign-off (routing, drc, bench, gatesim, coverage,
+mutants, macros, parasitics, ir, rtl, goals, record) and its own checks
+were not run; run r25 runs them on the release layout.

@@ -40,10 +40,11 @@ against its 20 ps guard.
 
 Release 1.3's RTL has two faults at the bus and sample ports, which the
 head of main mends (section "Port faults after release 1.3"). The mended
-RTL passes every bench run, coverage and mutants, and its layout from
-synthesis (candidate c14, `runs/c14_candidate.rst`) had not finished when
-these figures were written, so it is not signed off yet. Release 1.4,
-which will carry the mends, is not declared.
+RTL passes every bench run, coverage and mutants. Its layout from
+synthesis (candidate c14, `runs/c14_candidate.rst`) reached the final
+stage and passed the sign-off checks that were run on it in parts
+(setup +0.62 ps at SS, hold +8.33 ps at FF), and it is not signed off.
+Release 1.4, which will carry the mends, is not declared.
 
 The releases are listed in the following table.
 
@@ -271,9 +272,10 @@ put a buffer between the `clk` pin and the root buffer, and moving the
 root buffer to the pin closed a loop through both. The stage now takes
 such buffers out first (commit 9869b82).
 
-The following table sets c14's figures so far against r24 (release 1.3).
-c14 ran from the placed database of its first attempt with
-`NUM_CORES=14`, so it is not a release run.
+The following table sets c14's figures against r24 (release 1.3). c14
+ran from the placed database of its first attempt with `NUM_CORES=14`,
+and its stages after the timing ECO's route with `NUM_CORES=6`, so it is
+not a release run.
 
 | Figure | r24 (release 1.3) | c14 |
 |---|---|---|
@@ -283,11 +285,19 @@ c14 ran from the placed database of its first attempt with
 | Detailed route time, peak memory | 63 min (8 threads), 28.4 GB | 66 min (14 threads), 30.0 GB |
 | Detailed route wire | 532,242 um | 531,350 um |
 | Setup, hold after the detailed route | +10.98, +6.81 ps | +2.55, +6.88 ps, 56 pins over the slew limit |
-| Timing ECO | nothing to do | 2 nets split; first route stopped on DRT-1231 at a pin the stage then listed, second attempt not finished |
-| Fabric reset assertion from `hresetn` (SS) | two or three `hclk` edges | 479.70 ps to the slave's flip-flops (`runs/c14/reset_assert.tcl`) |
+| Timing ECO | nothing to do | 2 nets split; the first route stopped on DRT-1231 at a pin that the stage then listed, the second routed 7 nets in 48 min (+2.04, +6.88 ps, no slew or capacitance over its limit) |
+| Threshold recovery: setup, hold; SLVT share | +9.80, +8.23 ps; 2.65% | +0.62, +10.29 ps; 2.13% (315 clock leaves in LVT) |
+| Register read path after the recovery (SS) | 13.56 ps (bit 11) | 40.61 ps (bit 9) |
+| Swapped cells under 20 ps on the final extraction (`make swap_guard`) | 12 of 46,405 | 0 of 45,816 (worst 20.01 ps) |
+| Sign-off setup at SS, hold at FF (`--only slack`) | +9.80, +8.24 ps | +0.62, +8.33 ps |
+| Sign-off power at TT, timed endpoints, synthesized cells | 24.14 mW, 42,702, 76,976 | 24.15 mW, 42,708, 76,982 |
+| Fabric reset assertion from `hresetn` (SS) | two or three `hclk` edges | 479.70 ps to the slave's flip-flops on the routed database before the ECO (`runs/c14/reset_assert.tcl`) |
 
-The threshold recovery, the final stage, the views, sign-off and the own
-checks of c14 had not run when these figures were written.
+c14's sign-off ran in parts: `slack`, `corners`, `electrical`, `size`,
+`constrained`, `exceptions`, `power`, `clocks` and `sdc` passed with
+`--only`, and the whole run had passed `lock` to `crossings` before it was
+stopped for the memory that the release run's route beside it needed. Its
+other checks and its own checks were not run.
 
 ## Spare cells and the metal-only ECO drill
 
@@ -351,12 +361,17 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 
 ## Open work
 
-- The port-fault mends are not signed off. Candidate c14 lays them out in
-  the project's build (`runs/c14_candidate.rst`), and its sign-off, its
-  own checks and the release run of release 1.4 from a fresh clone were
-  not run. Until then the bench runs `rst_fabric` and `buffers` pass on
-  the RTL only (the gate-level runs of both are part of sign-off's
+- The port-fault mends are not signed off. Candidate c14 lays them out
+  (`runs/c14_candidate.rst`), and only part of its sign-off ran. Its
+  own checks and a finished release run of release 1.4 from a fresh clone
+  are missing. Until then the bench runs `rst_fabric` and `buffers` pass
+  on the RTL only (the gate-level runs of both are part of sign-off's
   `gatesim`).
+- The timing ECO stage writes `build/usfd/eco.odb` before its route, so a
+  run stopped during the ECO route leaves that file unrouted and make
+  takes it as done in the next run (seen on c14). The file must be
+  removed by hand before the run goes on; the stage does not yet write
+  it only after the route.
 - The assertion of the fabric reset runs through the set arcs of
   `u_hrst_sync`, which the timer of the flow and of sign-off do not
   follow. It is measured by `runs/c14/reset_assert.tcl` and not repaired
