@@ -471,8 +471,9 @@ The findings are listed in the following table.
 =====================================
 
 Two faults at the ports of release 1.3 gave wrong data with no error.
-Both are mended in the RTL, which candidate c14 lays out again. They are
-listed in the following table.
+Both are mended in the RTL after release 1.3. Its release run r25 gave
+SIGNOFF PASS with the release bars; release 1.4 is declared once that
+run's ``make signoff`` passes. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -494,10 +495,12 @@ listed in the following table.
        other synchronizer, of ``rst_n``, delays only a compute reset, which
        clears all that the compute domain takes in that window
        (integration document, section 7.2).
-     - ``test=rst_fabric`` passes on the RTL. Sign-off's ``crossings``
-       with the set pins of both stages listed passed on the placed
-       database of candidate c14. The gate-level runs and the whole
-       sign-off of the new layout are not run yet.
+     - ``test=rst_fabric`` passes on the RTL, and in run r25 on the
+       synthesized and the final netlist (sign-off's ``gatesim``).
+       ``crossings``, with the set pins of both stages listed, passed in
+       r25. The fabric reset reaches the slave's flip-flops 576.75 ps
+       after ``hresetn`` at SS on r25's final database
+       (``runs/c14/reset_assert.tcl``).
    * - F2
      - A ``CFG`` write that clears ``ENABLE`` or changes ``STREAM`` while a
        buffer fills left the partial burst open, so later words of the new
@@ -506,6 +509,6 @@ listed in the following table.
      - ``usfd_sample_if`` keeps the open burst's stream and drops the burst
        when ``CFG`` no longer selects it (specification section 2.2). The
        reference model's ``write_config`` does the same.
-     - ``test=buffers`` passes on the RTL, and the model's
-       ``test_capture_config_write_drops_partial_burst`` passes. The
-       gate-level runs are not run yet.
+     - ``test=buffers`` passes on the RTL, and in run r25 on the
+       synthesized and the final netlist (sign-off's ``gatesim``). The
+       model's ``test_capture_config_write_drops_partial_burst`` passes.

@@ -480,6 +480,14 @@ clean checkout of the release commit, whose bench times those reads in
 ``test=ahb_errors``, passed the sign-off command's gate-level simulation
 on the synthesized and final netlists (24 of 24 items), its coverage
 (4 of 4 items), ``scan_shift`` (8 chains) and ``check_power`` (10.97%).
+Run r25, the release run of release 1.4, from a clean clone of commit 0c0edd7 with the
+bench that carries the tests of F1 and F2 (``rst_fabric`` with random
+``hwdata`` from the fall of ``hresetn``, ``buffers`` with the ``CFG``
+writes against a partial burst), passed the sign-off command's bench,
+its gate-level simulation on the synthesized and final netlists (24 of 24
+items), coverage (4 of 4 items) and mutants (27 of 30 and 18 of 20
+caught). ``scan_shift`` passed all 8 chains on candidate c14's final
+database, which is the same netlist.
 
 The RTL was rewritten so that Icarus elaborates it (packed-array selects).
 Each rewritten module was proved equal to its earlier text with Yosys

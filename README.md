@@ -39,12 +39,14 @@ recovery's swapped cells keep 18.79 to 19.85 ps on the final extraction
 against its 20 ps guard.
 
 Release 1.3's RTL has two faults at the bus and sample ports, which the
-head of main mends (section "Port faults after release 1.3"). The mended
-RTL passes every bench run, coverage and mutants. Its layout from
-synthesis (candidate c14, `runs/c14_candidate.rst`) reached the final
-stage and passed the sign-off checks that were run on it in parts
-(setup +0.62 ps at SS, hold +8.33 ps at FF), and it is not signed off.
-Release 1.4, which will carry the mends, is not declared.
+head of main mends (section "Port faults after release 1.3"). The release
+run of release 1.4, run r25 (`runs/r25_release.rst`), is a fresh clone of
+commit 0c0edd7 that ran `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` from 15:56:57 UTC on 27 December. It laid the
+mended RTL out from synthesis to GDS, wrote the views and gave
+`SIGNOFF PASS usfd: 29 passed` with the release bars (report `release: true`, `lock` judged in the run, `record` 23 of 23 within their bands of `runs/signoff.csv`, no pending row), with setup +0.62 ps at SS, hold +8.33 ps at FF, and the bench, its gate-level runs (24 of 24, `rst_fabric` and `buffers` among them), coverage and mutants (27 of 30, 18 of 20) passed. Its own checks were still running when these figures were
+written, and the end of the session stops them, so `make signoff` did not
+finish and **release 1.4 is not declared**. The same 13 own checks ran on candidate c14's build, whose final netlist and extraction are the same files as r25's: xsim, gate_activity, scan_shift, check_clock, check_slvt, check_util, check_power, check_pins, check_liberty and check_floorplan_final passed there, and check_array, check_row_drc and check_names had not finished when these figures were written. Until release 1.4 is declared, release 1.3 stays the latest release, and the targets table below is release 1.3's.
 
 The releases are listed in the following table.
 
@@ -272,32 +274,40 @@ put a buffer between the `clk` pin and the root buffer, and moving the
 root buffer to the pin closed a loop through both. The stage now takes
 such buffers out first (commit 9869b82).
 
-The following table sets c14's figures against r24 (release 1.3). c14
+The following table sets c14 and r25 against r24 (release 1.3). c14
 ran from the placed database of its first attempt with `NUM_CORES=14`,
-and its stages after the timing ECO's route with `NUM_CORES=6`, so it is
-not a release run.
+and its stages after the timing ECO's route with `NUM_CORES=6`; r25 is
+the release run of the same sources. Their detailed routes, final
+netlists and extractions are the same.
 
-| Figure | r24 (release 1.3) | c14 |
-|---|---|---|
-| Global route setup (estimate) | +15.07 ps | +15.09 ps |
-| Global route `clk` insertion, skew | 334.8, 60.0 ps | 342.5, 66.8 ps |
-| Global route cells, SLVT share | 83,415, 13.26% | 83,559, 12.19% |
-| Detailed route time, peak memory | 63 min (8 threads), 28.4 GB | 66 min (14 threads), 30.0 GB |
-| Detailed route wire | 532,242 um | 531,350 um |
-| Setup, hold after the detailed route | +10.98, +6.81 ps | +2.55, +6.88 ps, 56 pins over the slew limit |
-| Timing ECO | nothing to do | 2 nets split; the first route stopped on DRT-1231 at a pin that the stage then listed, the second routed 7 nets in 48 min (+2.04, +6.88 ps, no slew or capacitance over its limit) |
-| Threshold recovery: setup, hold; SLVT share | +9.80, +8.23 ps; 2.65% | +0.62, +10.29 ps; 2.13% (315 clock leaves in LVT) |
-| Register read path after the recovery (SS) | 13.56 ps (bit 11) | 40.61 ps (bit 9) |
-| Swapped cells under 20 ps on the final extraction (`make swap_guard`) | 12 of 46,405 | 0 of 45,816 (worst 20.01 ps) |
-| Sign-off setup at SS, hold at FF (`--only slack`) | +9.80, +8.24 ps | +0.62, +8.33 ps |
-| Sign-off power at TT, timed endpoints, synthesized cells | 24.14 mW, 42,702, 76,976 | 24.15 mW, 42,708, 76,982 |
-| Fabric reset assertion from `hresetn` (SS) | two or three `hclk` edges | 479.70 ps to the slave's flip-flops on the routed database before the ECO (`runs/c14/reset_assert.tcl`) |
+| Figure | Target | r24 (release 1.3) | c14, r25 (release run of release 1.4) |
+|---|---|---|---|
+| Synthesized cells (sign-off `size`) | reported | 76,976 | 76,982 |
+| Cells placed and routed (taps aside) | 96,000 | 83,415 | 83,561 |
+| Global route setup, `clk` insertion and skew | reported | +15.07 ps, 334.8, 60.0 ps | +15.09 ps, 342.5, 66.8 ps |
+| Detailed route time, peak memory | reported | 63 min, 28.4 GB | c14 66 min (14 threads), 30.0 GB; r25 1 h 56 min (8 threads, beside c14), 27.7 GB |
+| Detailed route wire | reported | 532,242 um | 531,350 um |
+| Setup, hold after the detailed route | 0 ps | +10.98, +6.81 ps | +2.55, +6.88 ps, 56 pins over the slew limit |
+| Timing ECO | reported | nothing to do | 2 nets split; first route stopped on DRT-1231 at a pin that the stage then listed, second routed 7 nets (+2.04, +6.88 ps, no slew or capacitance over its limit) |
+| Threshold recovery swaps, SLVT share | reported | 46,728, 2.65% | 46,131, 2.13% (315 clock leaves in LVT) |
+| TT leakage of the standard cells after recovery (`usfd recover`) | reported | 65.66 uW | 59.30 uW |
+| Setup at SS, hold at FF (sign-off) | 0 ps | +9.80, +8.24 ps | +0.62, +8.33 ps (`u_regs/cfg_q[3]` to `u_bm/fetch_metric[3]`; `scan_in[0]` into `u_mac/u_lane0/operand_i[8]`) |
+| Register read path, worst bit; bits 29 and 30 (SS, final extraction) | 28 ps | 13.56 ps (**missed**); 81.32, 41.56 ps | 40.61 ps (bit 9); 47.31, 63.00 ps |
+| Swapped cells under 20 ps on the final extraction (`make swap_guard`) | 0 | 12 of 46,405 (**missed**) | 0 of 45,816 (worst 20.01 ps) |
+| `clk` insertion, skew (`check_clock`, c14) | 350, 80 ps | 315.0, 56.0 ps | 324.5, 68.2 ps |
+| Clock-pin slew at TT (sign-off) | 60 ps | 45.24 ps | 43.35 ps |
+| Utilization at the floorplan (`check_util`, c14) | 52.42 to 53.58% | 52.66% | 52.68% |
+| Standard-cell power at TT, full load and IDLE (`check_power`, c14) | at most 11.883 and 1.195 mW | 11.193, 1.104 mW | 11.231, 1.104 mW (9.83%) |
+| Counted synthesis area, routed standard cells (`make area_breakdown`, r25) | at most 10,380.0 um2 | 10,172.5, 10,885.0 um2 | 10,178.0, 10,901.2 um2 |
+| Sign-off whole-run power at TT, IR drop | reported, 2% | 24.14 mW, 0.68% | 24.15 mW, 0.68% (4.73 mV) |
+| Port buffer to pin (`check_floorplan_final`, c14) | 5 um | 3.81 um | 3.79 um (`haddr[7]`) |
+| Liberty arcs against extraction (`check_liberty`, c14) | 10 ps | within 0.25 ps | within 0.24 ps |
+| Fabric reset assertion from `hresetn` to the slave's flip-flops | reported | two or three `hclk` edges | 576.75 ps at SS, 282.82 ps at FF on r25's final database (`runs/c14/reset_assert.tcl`) |
+| Bench cycles (burst, block, busy) | unchanged | 9,291, 37,164, 9,621 | 9,291, 37,164, 9,621 |
+| Mutants (all, control) | 85%, 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (2 equivalent, 1 set aside) |
 
-c14's sign-off ran in parts: `slack`, `corners`, `electrical`, `size`,
-`constrained`, `exceptions`, `power`, `clocks` and `sdc` passed with
-`--only`, and the whole run had passed `lock` to `crossings` before it was
-stopped for the memory that the release run's route beside it needed. Its
-other checks and its own checks were not run.
+The picture of r25's layout is `runs/r25/usfd_layout.png`. The targets
+table above stays release 1.3's until release 1.4 is declared.
 
 ## Spare cells and the metal-only ECO drill
 
@@ -361,12 +371,22 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 
 ## Open work
 
-- The port-fault mends are not signed off. Candidate c14 lays them out
-  (`runs/c14_candidate.rst`), and only part of its sign-off ran. Its
-  own checks and a finished release run of release 1.4 from a fresh clone
-  are missing. Until then the bench runs `rst_fabric` and `buffers` pass
-  on the RTL only (the gate-level runs of both are part of sign-off's
-  `gatesim`).
+- Release 1.4 is not declared: the release run r25 of commit 0c0edd7
+  passed sign-off with the release bars, and its `make signoff` was in
+  the own checks when the session ended. `make signoff
+  NUM_CORES=8 SIGNOFF_FLAGS=--release` in the same clone goes on from its
+  build (the stages are redone only when their inputs' content changes),
+  or a new clone runs it from synthesis (about 5 h 30 min with the ECO's
+  two route attempts).
+- Setup at SS keeps +0.62 ps in r25 (`u_regs/cfg_q[3]` to
+  `u_bm/fetch_metric[3]`). The timing ECO's route left +2.04 ps, and the
+  threshold recovery's clock leaves in LVT took 1.58 ps of it, since the
+  stage keeps them while setup stays met; it holds no margin for them.
+- The timing ECO's first route stopped on DRT-1231 at the scan enable of
+  `u_ahb/req_wdata[6]` in c14 and in r25 (57 min lost in r25), with no
+  wire end on a pin at a worker edge, so the search of
+  `flow/usfd/route_edges.tcl` does not find this cause. The second
+  attempt routed.
 - The timing ECO stage writes `build/usfd/eco.odb` before its route, so a
   run stopped during the ECO route leaves that file unrouted and make
   takes it as done in the next run (seen on c14). The file must be
@@ -374,8 +394,9 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
   it only after the route.
 - The assertion of the fabric reset runs through the set arcs of
   `u_hrst_sync`, which the timer of the flow and of sign-off do not
-  follow. It is measured by `runs/c14/reset_assert.tcl` and not repaired
-  by the flow.
+  follow. It is measured by `runs/c14/reset_assert.tcl` (576.75 ps at SS
+  on r25's final database, 479.70 ps on c14's routed database before the
+  recovery, which cannot see these paths) and not repaired by the flow.
 - Mutants of the mended RTL (commit f49e7ec): 27 of 30 and 18 of 20
   caught, survivors 7, 13, 26, 97 and 103 (`doc/verification.rst`,
   section 2). Mutants 26 and 103 have no better test.
@@ -396,13 +417,15 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
   fan-out, `runs/r24_release.rst`). c13, with the same synthesis, read
   49.17 ps there. A third attempt (a read-path target for the timing ECO,
   or the read-back of `u_list` placed by the bridge) was not run, so the
-  target is not yet in `tb/pending`.
+  target is not yet in `tb/pending`. The layout of the mended RTL (c14,
+  r25) keeps 40.61 ps at bit 9 with no change aimed at the path.
 - Recovery guard on the final timing, missed in r24: `make swap_guard`
   finds 12 of 46,405 swapped logic cells at 18.79 to 19.85 ps on the final
   extraction, against 0 on the stage's own extraction before fill and port
   wires (0 of 46,554 in c13 and 0 of 39,358 in r23). The stage was not yet
   corrected to read its guard on the final timing or with a margin for the
-  change of extraction.
+  change of extraction. On r25's final extraction it finds 0 of 45,816
+  (worst 20.01 ps).
 - The routed drill on the release 1.3 database, with its sign-off
   (`frozen`, `equiv`) and scan shift, and `make test_eco_metal_case` with
   the three bad cases there, were not run. On r24's placed database the
