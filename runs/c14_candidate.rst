@@ -187,7 +187,7 @@ Not run
 The rest of c14's sign-off (routing, drc, bench, gatesim, coverage,
 mutants, macros, parasitics, ir, rtl, goals, record) was not run on
 c14's build; the release run r25, whose final netlist and extraction are
-the same files, passed all of it (``runs/r25_release.rst``). Ten of the
-13 own checks passed on c14's build (listed in r25's record);
-``check_array``, ``check_row_drc`` and ``check_names`` had not finished
-when this record was written.
+the same files, passed all of it (``runs/r25_release.rst``). Eleven of
+the 13 own checks passed on c14's build (listed in r25's record);
+``check_row_drc`` and ``check_names`` had not finished when this record
+was written.

@@ -88,9 +88,9 @@ netlist and extraction are the same files as r25's::
   PASS check_pins        36 of 36 sample pins connected, nothing above M7
   PASS check_liberty     every arc within 0.24 ps
   PASS check_floorplan_final  port buffers within 3.79 um, 8 chains hold 8,325 flip-flops
+  PASS check_array       setup +632.98 ps, hold +104.77 ps, models within 0.87 ps, 12 cycles
 
-``check_array``, ``check_row_drc`` and ``check_names`` had not finished
-there either.
+``check_row_drc`` and ``check_names`` had not finished there either.
 
 Stages
 ======
@@ -208,8 +208,8 @@ figures lie far inside an ``hclk`` period (4 ns).
 Not run
 =======
 
-- The rest of ``make signoff``'s own checks in r25, and ``check_array``,
-  ``check_row_drc`` and ``check_names`` on c14's build. ``make signoff
+- The rest of ``make signoff``'s own checks in r25, and ``check_row_drc``
+  and ``check_names`` on c14's build. ``make signoff
   NUM_CORES=8 SIGNOFF_FLAGS=--release`` in the same clone goes on from
   its build, since each stage runs again only when its inputs' content
   changes.

@@ -46,7 +46,7 @@ SIGNOFF_FLAGS=--release` from 15:56:57 UTC on 27 December. It laid the
 mended RTL out from synthesis to GDS, wrote the views and gave
 `SIGNOFF PASS usfd: 29 passed` with the release bars (report `release: true`, `lock` judged in the run, `record` 23 of 23 within their bands of `runs/signoff.csv`, no pending row), with setup +0.62 ps at SS, hold +8.33 ps at FF, and the bench, its gate-level runs (24 of 24, `rst_fabric` and `buffers` among them), coverage and mutants (27 of 30, 18 of 20) passed. Its own checks were still running when these figures were
 written, and the end of the session stops them, so `make signoff` did not
-finish and **release 1.4 is not declared**. The same 13 own checks ran on candidate c14's build, whose final netlist and extraction are the same files as r25's: xsim, gate_activity, scan_shift, check_clock, check_slvt, check_util, check_power, check_pins, check_liberty and check_floorplan_final passed there, and check_array, check_row_drc and check_names had not finished when these figures were written. Until release 1.4 is declared, release 1.3 stays the latest release, and the targets table below is release 1.3's.
+finish and **release 1.4 is not declared**. The same 13 own checks ran on candidate c14's build, whose final netlist and extraction are the same files as r25's: xsim, gate_activity, scan_shift, check_clock, check_slvt, check_util, check_power, check_pins, check_liberty, check_floorplan_final and check_array (setup +632.98 ps, hold +104.77 ps between copies, models within 0.87 ps) passed there, and check_row_drc and check_names had not finished when these figures were written. Until release 1.4 is declared, release 1.3 stays the latest release, and the targets table below is release 1.3's.
 
 The releases are listed in the following table.
 
