@@ -469,9 +469,13 @@ switches never and adds leakage alone. A spare flip-flop with its clock pin
 on a tie cell loads no clock tree and holds no state that scan or function
 reads. Full scan means every functional flip-flop, so the chain stitching,
 the scan cover of ``check_floorplan`` and the chain trace of the scan shift
-simulation leave out exactly the ``spare_*`` flip-flops whose clock pin is
-on a tie cell. A spare flip-flop that an ECO clocks counts again and must be
-in a chain. The tie split of the clock-tree stage, which gives each further
+simulation leave out the ``spare_*`` flip-flops whose clock pin is on a tie
+cell. They also leave out the two stages of the fabric reset synchronizer
+``u_hrst_sync``, which ``hresetn`` sets at once (interface document,
+section 3.1). Both map to DFFASRHQNx1, for which the kit has no scan
+flip-flop, so they are not on a chain and the full-scan target is missed by
+these two flip-flops. A spare flip-flop that an ECO clocks counts again and
+must be in a chain. The tie split of the clock-tree stage, which gives each further
 load of a long tie net its own tie cell, leaves the spare ties alone, since
 their loads stand within 2 um of them. The combinational spares and the tie
 nets are marked dont_touch, so that the placement stage's buffer removal

@@ -224,7 +224,10 @@ itself takes under a second.
 The 60 spare flip-flops of the spare clusters (specification section 6.4)
 have their clock pins on a tie cell, and the trace leaves out exactly those
 ``spare_*`` flip-flops and prints their count. A spare flip-flop that a
-metal-only ECO clocks is counted again and must lie on a chain.
+metal-only ECO clocks is counted again and must lie on a chain. The two
+stages of the fabric reset synchronizer are DFFASRHQNx1 flip-flops, not
+scan flip-flops, and lie on no chain, so the simulation does not reach
+them and full scan is missed by these two (specification section 6.4).
 
 ``make test_scan_shift`` runs the three rejection cases in ``tests/cases``.
 ``scan_chain_broken.tcl`` opens the scan input of one flip-flop, and the
@@ -486,8 +489,10 @@ bench that carries the tests of F1 and F2 (``rst_fabric`` with random
 writes against a partial burst), passed the sign-off command's bench,
 its gate-level simulation on the synthesized and final netlists (24 of 24
 items), coverage (4 of 4 items) and mutants (27 of 30 and 18 of 20
-caught). ``scan_shift`` passed all 8 chains on candidate c14's final
-database, which is the same netlist.
+caught), and its ``scan_shift`` passed all 8 chains (8,325 scan
+flip-flops). The two stages of the fabric reset synchronizer are on no
+chain (specification section 6.4), so the scan shift simulation does not
+reach them.
 
 The RTL was rewritten so that Icarus elaborates it (packed-array selects).
 Each rewritten module was proved equal to its earlier text with Yosys
