@@ -471,9 +471,9 @@ The findings are listed in the following table.
 =====================================
 
 Two faults at the ports of release 1.3 gave wrong data with no error.
-Both are mended in the RTL after release 1.3. Its release run r25 gave
-SIGNOFF PASS with the release bars; release 1.4 is declared once that
-run's ``make signoff`` passes. They are listed in the following table.
+Both are mended in the RTL of release 1.4, whose release run r25 gave
+SIGNOFF PASS with the release bars and passed every own check. They are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +494,10 @@ run's ``make signoff`` passes. They are listed in the following table.
        release stays synchronized (interface document, section 3.1). The
        other synchronizer, of ``rst_n``, delays only a compute reset, which
        clears all that the compute domain takes in that window
-       (integration document, section 7.2).
+       (integration document, section 7.2). The two stages are
+       DFFASRHQNx1 flip-flops, for which the kit has no scan flip-flop,
+       so they are not on a chain and full scan is missed by them
+       (specification section 6.4).
      - ``test=rst_fabric`` passes on the RTL, and in run r25 on the
        synthesized and the final netlist (sign-off's ``gatesim``).
        ``crossings``, with the set pins of both stages listed, passed in

@@ -9,20 +9,33 @@ of release 1.3 (design review items F1 and F2). A fresh clone of commit
 
   make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
-from 15:56:57 UTC. It built the layout from synthesis to GDS, wrote the
-views and ran sign-off with the release bars, which passed at 22:44. Its
-own checks were running when this record was written, and the end of the
-session stops them, so ``make signoff`` did not finish and release 1.4
-is not declared. ``lock`` was judged in the run
-itself. Until 19:19 the continuation of candidate c14 ran beside it
-(``NUM_CORES=6``, then sign-off jobs), so its detailed route took 1 h 56
-min against r24's 63 min.
+from 15:56:57 UTC on 27 December. It built the layout from synthesis to
+GDS, wrote the views and ran sign-off with the release bars, which passed
+at 22:44. The end of that session stopped it during its own checks, after
+``xsim``, ``gate_activity``, ``scan_shift``, ``check_clock``,
+``check_slvt`` and ``check_util`` had passed. Until 19:19 the
+continuation of candidate c14 ran beside it (``NUM_CORES=6``, then
+sign-off jobs), so its detailed route took 1 h 56 min against r24's 63
+min.
+
+On 28 December the clone was gone with the machine's new checkout, and
+the build folder was not. A new clone of 0c0edd7 was linked to the same
+build folder and ran the same command from 00:33:41 UTC. Make found every
+stage and the views up to date, since each stage is redone only when its
+inputs' content changes, so it ran sign-off with the release bars and the
+13 own checks again. Both passed, and ``make signoff`` ended with exit
+status 0 after 1 h 41 min 40 s (user time 6 h 17 min). Release 1.4 is
+declared from this run. The build folder of the second part is the one
+that the first part had filled from empty, and no file of the layout or
+the views was written in the second part.
 
 Sign-off
 ========
 
 ``signoff run signoff/usfd.toml -j 8 --release`` inside ``make signoff``
-gave::
+gave the following in the first part. The second part gave the same
+verdicts, item counts, setup, hold, clock-pin slew, IR drop and power in
+1,926 s, with ``release: true``::
 
   PASS  lock         3 of 3 items passed, 0 s
   PASS  placement    4 of 4 items passed, 74 s
@@ -71,26 +84,28 @@ of 20.
 Own checks
 ==========
 
-In r25, ``xsim`` passed and ``gate_activity`` was running when this
-record was written.
+The second part's own checks gave::
 
-The same checks ran from the project's checkout on candidate c14's
-build (``make <check> BUILD=<c14 build> NUM_CORES=3``), whose final
-netlist and extraction are the same files as r25's::
-
-  PASS xsim
+  PASS xsim              control outputs known in 1600 clk and 400 hclk cycles after reset
   PASS gate_activity
-  PASS scan_shift        8 chains, 8,325 scan flip-flops, 289 s
-  PASS check_clock       clk insertion 324.5 ps, skew 68.2 ps at SS with 5% OCV
-  PASS check_slvt        SLVT 1,780 of 83,561 cells, 2.130%
-  PASS check_util        52.68% (52.42 to 53.58)
+  PASS scan_shift        8 chains, 8325 scan flip-flops, 238 s (chains of 1,176 to 1,178 and 85)
+  PASS check_clock       clk insertion 324.5 ps, skew 68.2 ps at SS with 5% OCV (hclk 160.2, 24.4 ps)
+  PASS check_slvt        SLVT 1780 of 83561 cells, 2.130%
+  PASS check_util        utilization 52.68% (52.42 to 53.58)
   PASS check_power       full load 11.231 mW, idle 1.104 mW, 9.83% of full load
-  PASS check_pins        36 of 36 sample pins connected, nothing above M7
-  PASS check_liberty     every arc within 0.24 ps
-  PASS check_floorplan_final  port buffers within 3.79 um, 8 chains hold 8,325 flip-flops
+  PASS check_pins        36 sample bits, 36 connected, nothing above M7
+  PASS check_liberty     7641 arcs a corner, worst +0.23 (SS), +0.25 (TT), +0.24 ps (FF)
+  PASS check_floorplan_final  port buffers 213, worst 3.79 um at haddr[7]; scan_cover 8325 of 8325
   PASS check_array       setup +632.98 ps, hold +104.77 ps, models within 0.87 ps, 12 cycles
+  PASS check_row_drc     3 seams, 258 rules, 0 markers added or gone, 36/36/36 bits joined, 19.6 min
+  PASS check_names       67 name patterns match
 
-``check_row_drc`` and ``check_names`` had not finished there either.
+``check_floorplan_final`` reported ``full_scan: 8325 scan flip-flops, 0
+plain, 2 of 2 reset synchronizer stages set by hresetn, 60 idle spares
+left out``. The two stages of ``u_hrst_sync`` are DFFASRHQNx1 cells on no
+chain, so 8,325 of the 8,327 functional flip-flops are on the chains and
+the full-scan target is missed by these two. The item accepts exactly
+them, and the scan shift simulation does not reach them.
 
 Stages
 ======
@@ -208,18 +223,11 @@ figures lie far inside an ``hclk`` period (4 ns).
 Not run
 =======
 
-- The rest of ``make signoff``'s own checks in r25, and ``check_row_drc``
-  and ``check_names`` on c14's build. ``make signoff
-  NUM_CORES=8 SIGNOFF_FLAGS=--release`` in the same clone goes on from
-  its build, since each stage runs again only when its inputs' content
-  changes.
-- ``make integration_figures`` (it reads the own checks' clock and power
-  logs), ``power_breakdown`` and ``slack_histogram``. The pin and spare
-  tables of the integration document were written from r25's LEF and
-  final database (``scripts/pin_table.py``, ``make spare_table``).
+- ``power_breakdown`` and ``slack_histogram`` on this run.
 - The measurements after the run (``make swap_guard``,
   ``area_breakdown``, ``picture``, ``runs/r24/read_bits.tcl`` and
   ``runs/c14/reset_assert.tcl``) ran from the project's checkout on the
-  release's build folder while its sign-off ran.
+  release's build folder during the first part's sign-off, and ``make
+  integration_figures RUN=r25`` after the second part.
 - ``make area_breakdown`` gave a counted synthesis of 10,178.0 um2 (76,982
   cells; limit 10,380.0 um2) and 10,901.2 um2 of routed standard cells.

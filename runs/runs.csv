@@ -50,4 +50,4 @@ t14_recover_guard,2026-12-26,b71db76,recover,19.35,,7.67,,,,83321,,recovery on c
 t15_clock_leaves,2026-12-26,d2fa3f8,final,11.97,,8.87,,,,83321,,c13 final database with its 328 clock leaves swapped SLVT to LVT (no repair): IDLE 1.154 mW (c13 1.209) full load 11.234 mW; clk insertion 309.8 ps skew 57.5 ps; clock-pin slew TT 46.11 ps; whole tree in LVT 1.078 mW but insertion 343.3 ps and setup -18.46 ps
 r24_release,2026-12-27,7ea4218,signoff,9.80,0.0,8.24,0,0,10787,83415,52.66,release 1.3 from a clean clone with the release bars: SIGNOFF PASS 29 passed with lock and record 23 of 23; all 13 own checks; check_power 11.193 and 1.104 mW (9.86%); SLVT 2.65% with 323 clock leaves in LVT; clk 315.0/56.0 ps; read bit 11 13.56 ps (missed); 12 swapped cells at 18.79 to 19.85 ps on the final extraction (make swap_guard; missed); routed cells 10885.0 um2
 c14_candidate,2026-12-27,9869b82,signoff,0.62,,8.33,0,0,,83561,,mended port faults (f49e7ec) laid out from synthesis; first attempt stopped in CTS on a loop through a clock net repair buffer (fixed in 9869b82); from placement with NUM_CORES=14: global route +15.09 ps and clk 342.5/66.8 ps; detailed route 66 min 30.0 GB 0 violations 531350 um; 56 pins over the slew limit and 2 nets split by the timing ECO; ECO route attempt 2 (NUM_CORES=6) 7 nets +2.04 ps; recovery +0.62/+10.29 ps SLVT 2.13% read path 40.61 ps; swap_guard 0 of 45816 (worst 20.01 ps); sign-off in parts (--only slack corners electrical size constrained exceptions power clocks sdc) passed; hresetn assertion 479.70 ps at SS; other sign-off checks and own checks not run
-r25_release,2026-12-27,0c0edd7,signoff,0.62,0.0,8.33,0,0,10803,83561,52.68,release run of release 1.4 from a clean clone with the release bars: SIGNOFF PASS 29 passed with lock and record 23 of 23; layout equal to c14 (same final netlist and extraction); timing ECO 2 nets split and second ECO route attempt after DRT-1231; recovery SLVT 2.13%; read path 40.61 ps (bit 9); swap_guard 0 of 45816; clock-pin slew 43.35 ps at TT; own checks still running at the end of the session so make signoff did not finish and release 1.4 is not declared
+r25_release,2026-12-27,0c0edd7,signoff,0.62,0.0,8.33,0,0,10803,83561,52.68,release run of release 1.4 from a clean clone with the release bars: SIGNOFF PASS 29 passed with lock and record 23 of 23; layout equal to c14 (same final netlist and extraction); timing ECO 2 nets split and second ECO route attempt after DRT-1231; recovery SLVT 2.13%; read path 40.61 ps (bit 9); swap_guard 0 of 45816; clock-pin slew 43.35 ps at TT; stopped by the end of the session in its own checks; second part on 2026-12-28 in a new clone of 0c0edd7 on the same build folder (every stage up to date): SIGNOFF PASS again with the release bars and all 13 own checks (check_power 11.231 and 1.104 mW 9.83%; scan 8325 of 8327 functional flip-flops on chains; check_array +632.98/+104.77 ps) with exit status 0 in 1 h 41 min 40 s; release 1.4 declared

@@ -11,9 +11,9 @@ modem places four copies abutted west to east.
 
 <img src="doc/images/usfd_layout.png" width="320" alt="usfd routed layout with a legend of units, spare cells, SRAMs and pins">
 
-The picture shows the routed macro of release 1.3 (120.96 x 241.92 um
-die), drawn by `make picture` from the final database of run r24, the
-release run (`runs/r24/usfd_layout.png`). The standard cells are coloured
+The picture shows the routed macro of release 1.4 (120.96 x 241.92 um
+die), drawn by `make picture` from the final database of run r25, the
+release run (`runs/r25/usfd_layout.png`). The standard cells are coloured
 by their top-level unit as the legend names it, the 30 spare-cell clusters
 in black, and the clock tree, buffers inserted by the flow, SRAM wrappers
 and top-level logic in grey (other), with filler and tap cells left out.
@@ -24,29 +24,25 @@ die measured 125.28 x 250.56 um.
 
 ## Status
 
-This is **release 1.3** of the macro, from commit 7ea4218. The figures
-below come from run r24 (`runs/r24_release.rst`): a fresh clone of that
+This is **release 1.4** of the macro, from commit 0c0edd7. The figures
+below come from run r25 (`runs/r25_release.rst`). A fresh clone of that
 commit beside the project's checkout, with an empty `build/`, ran `make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in 3 h 44 min 37 s with exit
-status 0. It built the layout from synthesis to GDS, wrote the views,
-gave `SIGNOFF PASS usfd: 29 passed` with the release bars (report
-`release: true`, `lock` judged in the run, `record` 23 of 23 within their
-bands of `runs/signoff.csv`, no pending row), and all 13 own
-checks passed. Two targets of the release are missed on this run and
-stay open (see "Release 1.3" and "Open work"): the register read path
-keeps 13.56 ps at bit 11 against 28 ps, and 12 of the threshold
-recovery's swapped cells keep 18.79 to 19.85 ps on the final extraction
-against its 20 ps guard.
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from 15:56:57 UTC on 27
+December. It built the layout from synthesis to GDS, wrote the views and
+gave SIGNOFF PASS, and the end of that session stopped it during its own
+checks. On 28 December a new clone of the same commit, linked to the same
+build folder, ran the same command again from 00:33:41 UTC. It found
+every stage up to date by content, gave `SIGNOFF PASS usfd: 29 passed`
+with the release bars (report `release: true`, `lock` judged in the run,
+`record` 23 of 23 within their bands of `runs/signoff.csv`, no pending
+row), and all 13 own checks passed, with exit status 0 after 1 h 41 min 40 s.
 
-Release 1.3's RTL has two faults at the bus and sample ports, which the
-head of main mends (section "Port faults after release 1.3"). The release
-run of release 1.4, run r25 (`runs/r25_release.rst`), is a fresh clone of
-commit 0c0edd7 that ran `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` from 15:56:57 UTC on 27 December. It laid the
-mended RTL out from synthesis to GDS, wrote the views and gave
-`SIGNOFF PASS usfd: 29 passed` with the release bars (report `release: true`, `lock` judged in the run, `record` 23 of 23 within their bands of `runs/signoff.csv`, no pending row), with setup +0.62 ps at SS, hold +8.33 ps at FF, and the bench, its gate-level runs (24 of 24, `rst_fabric` and `buffers` among them), coverage and mutants (27 of 30, 18 of 20) passed. Its own checks were still running when these figures were
-written, and the end of the session stops them, so `make signoff` did not
-finish and **release 1.4 is not declared**. The same 13 own checks ran on candidate c14's build, whose final netlist and extraction are the same files as r25's: xsim, gate_activity, scan_shift, check_clock, check_slvt, check_util, check_power, check_pins, check_liberty, check_floorplan_final and check_array (setup +632.98 ps, hold +104.77 ps between copies, models within 0.87 ps) passed there, and check_row_drc and check_names had not finished when these figures were written. Until release 1.4 is declared, release 1.3 stays the latest release, and the targets table below is release 1.3's.
+Release 1.4 mends two faults at the bus and sample ports of release 1.3
+(section "Release 1.4: port faults"). The register read path and the
+recovery guard on the final timing, missed in release 1.3, are met on
+this run. Setup at SS keeps +0.62 ps. Full scan is missed by the two
+stages of the fabric reset synchronizer, which are not on a chain (see
+the targets table and "Open work").
 
 The releases are listed in the following table.
 
@@ -56,6 +52,7 @@ The releases are listed in the following table.
 | 1.1 | 9d9fca6 | r20 | 30 spare-cell clusters fixed in the base layers (480 cells, 59.5 um2); port wires carried to the die edge in the database in place of shapes drawn after the stream; the cause of the ECO route's DRT-1231 stop removed before each ECO route. Function, RTL, bench, constraints and targets unchanged |
 | 1.2 | bd05563 | r23 | Power recovery at the same targets: eleven fine clock gates (an RTL change after the freeze, specification section 4.1), threshold recovery after the timing ECO, a clock tree held to the clock-pin slew with the fine gates. Standard-cell power at TT 11.650 mW at full load and 1.172 mW in IDLE, against 16.250 and 1.781 mW in release 1.1. Function, cycle counts, pins, outline, constraints, bench and targets unchanged |
 | 1.3 | 7ea4218 | r24 | Area recovery on a smaller outline: flat synthesis with `/` between levels and area mapping off the speed cones (specification section 7.2), core 118.80 x 237.60 um and die 120.96 x 241.92 um (29,262.6 um2, -6.8%), the threshold recovery with a 40 ps read-path guard, retried swaps and clock leaves in LVT. Counted synthesis 10,172.5 um2 (-11.8%), routed cells 10,885.0 um2 (-7.0%), standard-cell power 11.193 mW at full load and 1.104 mW in IDLE. Function, RTL, cycle counts, pins by name and edge, SRAMs, M, bench and targets unchanged; the read path and the recovery guard on the final timing missed (open) |
+| 1.4 | 0c0edd7 | r25 | Two port faults mended in the RTL after the freeze: `hresetn` sets both stages of the fabric reset synchronizer at once, and a `CFG` write that clears `ENABLE` or changes `STREAM` drops the partial burst; the locked bench holds a test of each. Laid out again from synthesis on release 1.3's outline, pins, SRAM places, constraints and flow. Register read path and recovery guard met; setup +0.62 ps at SS; full scan missed by the two synchronizer stages |
 
 Each released commit stays buildable from its own clone. The metal-only
 ECO stage (`make eco_metal ECO=eco/NAME`, specification section 8) reads
@@ -64,38 +61,40 @@ released (`eco/drill`), described below. What stays open, each with its
 reason, is listed under "Open work".
 
 The RTL is complete at full size with M = 24 (specification section 7),
-frozen for release 1.0 and changed after the freeze for release 1.2 only by
-the fine clock gates. Every run has a record in `runs/`. The following
-table lists the specification's targets against run r24. `usfd` is one
+frozen for release 1.0 and changed after the freeze by the fine clock gates
+of release 1.2 and by the two port-fault mends after release 1.3. Every run
+has a record in `runs/`. The following table lists the specification's
+targets against run r25. `usfd` is one
 flat level, so its flat timing is the level's own timing.
 
-| Target | Limit | Measured (r24) | State |
+| Target | Limit | Measured (r25) | State |
 |---|---|---|---|
 | Outline (die) | 2:1 (1.99 to 2.01), at most 31,932 um2 | die 120.96 x 241.92 um, aspect 2.000, 29,262.6 um2; core 118.80 x 237.60 um derived from the recovered synthesis (specification section 6.1, sign-off goals) | met |
-| Port buffer to pin | 5 um | worst 3.81 um (`hwdata[10]`), 213 ports with the clock roots (`check_floorplan_final`) | met |
-| Setup, `clk` at SS with OCV | 0 ps | +9.80 ps (`u_bm/cand[71]` to `u_list/entries[761]`), with no timing ECO change and after the threshold recovery | met |
-| Hold at FF | 0 ps | +8.24 ps, on a scan link into `u_list/entries[384]` | met |
+| Port buffer to pin | 5 um | worst 3.79 um (`haddr[7]`), 213 ports with the clock roots (`check_floorplan_final`) | met |
+| Setup, `clk` at SS with OCV | 0 ps | +0.62 ps (`u_regs/cfg_q[3]` to `u_bm/fetch_metric[3]`), after the timing ECO's two load splits and the threshold recovery | met |
+| Hold at FF | 0 ps | +8.33 ps, from `scan_in[0]` into `u_mac/u_lane0/operand_i[8]` | met |
 | Search cycles a burst (32-QAM, 48 symbols) | 12,500 | 9,291 | met |
 | Search cycles a radio block | 50,000 | 37,164 | met |
-| Cells | 96,000 in sign-off | 83,415 placed with 480 spare cells (planned size below) | met |
-| Utilization at the floorplan | 53% | 52.66% with 59.5 um2 of spares (`check_util`, 52.42 to 53.58 allowed) | met |
-| SLVT share of cells | 28% | 2.65% (2,209 of 83,415, spares included; 323 clock leaves in LVT) (`check_slvt`) | met |
-| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 315.0 ps, 56.0 ps at SS, root and fine gates included (`check_clock`) | met |
-| Clock-pin slew (sign-off) | 60 ps at TT | 45.24 ps | met |
+| Cells | 96,000 in sign-off | 83,561 placed with 480 spare cells (planned size below) | met |
+| Utilization at the floorplan | 53% | 52.68% with 59.5 um2 of spares (`check_util`, 52.42 to 53.58 allowed) | met |
+| SLVT share of cells | 28% | 2.13% (1,780 of 83,561, spares included; 315 clock leaves in LVT) (`check_slvt`) | met |
+| Clock insertion, skew (`clk`) | 350 ps, 80 ps | 324.5 ps, 68.2 ps at SS, root and fine gates included (`check_clock`) | met |
+| Clock-pin slew (sign-off) | 60 ps at TT | 43.35 ps | met |
 | Signal slew (sign-off) | 320 ps | no pin over at SS, TT or FF | met |
 | Capacitance (sign-off) | Liberty limit | no pin over | met |
-| Idle power against full load | 14% | 9.86% (1.104 of 11.193 mW standard-cell power at TT, spares included, final netlist with SPEF, `check_power`) | met |
-| Standard-cell power against release 1.2 (release 1.3's band) | full load at most 11.883 mW, IDLE at most 1.195 mW (+2%) | 11.193 mW, 1.104 mW (`check_power`) | met |
-| Recovery guard | every swapped cell at 20 ps of setup slack or more at SS, hold met at FF | 0 below 20 ps on the stage's own extraction; 12 of 46,405 swapped logic cells at 18.79 to 19.85 ps on the final extraction (`make swap_guard`), hold +8.24 ps | **missed** |
-| Register read path (release 1.3) | 28 ps at SS | 13.56 ps at bit 11, every other bit 33.17 ps or more, bits 29 and 30 81.32 and 41.56 ps (final extraction) | **missed** |
-| Standard-cell area counted by the outline rule (release 1.3) | at most 10,380.0 um2 (-10% against release 1.2) | 10,172.5 um2 (-11.8%); routed 10,885.0 um2 (-7.0%) (`make area_breakdown`) | met |
-| Static IR drop | 2% a rail | 0.68% (4.73 mV), 24.14 mW with 2.5 mW a SRAM | met |
+| Idle power against full load | 14% | 9.83% (1.104 of 11.231 mW standard-cell power at TT, spares included, final netlist with SPEF, `check_power`) | met |
+| Standard-cell power against release 1.2 (release 1.3's band) | full load at most 11.883 mW, IDLE at most 1.195 mW (+2%) | 11.231 mW, 1.104 mW (`check_power`) | met |
+| Recovery guard | every swapped cell at 20 ps of setup slack or more at SS, hold met at FF | 0 of 45,816 swapped logic cells below 20 ps on the final extraction (worst 20.01 ps, `make swap_guard`) and 0 on the stage's own extraction, hold +8.33 ps | met |
+| Register read path (release 1.3) | 28 ps at SS | 40.61 ps at bit 9, bits 29 and 30 47.31 and 63.00 ps (final extraction, `runs/r24/read_bits.tcl`) | met |
+| Standard-cell area counted by the outline rule (release 1.3) | at most 10,380.0 um2 (-10% against release 1.2) | 10,178.0 um2 (-11.8%); routed 10,901.2 um2 (`make area_breakdown`) | met |
+| Static IR drop | 2% a rail | 0.68% (4.73 mV), 24.15 mW with 2.5 mW a SRAM | met |
 | Signal layers | M1 to M7 | M2 to M7, no wire on M8 or M9 | met |
 | Sample pin matching, two abutted abstracts | every pin | 36 of 36 connected, no other contact, nothing above M7, VDD and VSS on M7 (11 straps each) (`check_pins`) | met |
-| Liberty port arcs against extraction | 10 ps | 7,650 arcs a corner within 0.23 ps at SS and FF and 0.25 ps at TT, late and early models, at nine pairs of clock-pin slew and input slew, setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
-| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +662.32 ps at SS, hold +95.90 ps at FF between copies, models within 0.87 ps of the netlists with the sign-off derates at SS, TT and FF (10.70 to 23.69 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
-| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn M4 at each of the 3 seams, 0 markers added or gone against the edge bands of one copy, none across a seam, 14.2 min (`check_row_drc`) | met |
-| Scan shift through every chain | 8 chains | 8 of 8 pass, 8,325 scan flip-flops, 87 to 1,178 a chain, through the fine-gated groups, 140 s (`scan_shift`) | met |
+| Liberty port arcs against extraction | 10 ps | 7,641 arcs a corner within 0.23 ps at SS, 0.25 ps at TT and 0.24 ps at FF, late and early models, at nine pairs of clock-pin slew and input slew, setup and hold against the macro with the sign-off derates (`check_liberty`) | met |
+| Four abutted copies, flat timing | slack >= 0, models within 10 ps | setup +632.98 ps at SS, hold +104.77 ps at FF between copies, models within 0.87 ps of the netlists with the sign-off derates at SS, TT and FF (13.89 to 25.69 ps pessimistic without derates), 12 cycles from `smp_in` to `smp_out` (`check_array`) | met |
+| Four abutted copies, seams in the GDS | every sample bit joined in drawn metal, no marker added by abutment | 36 of 36 bits joined in drawn metal at each of the 3 seams, 0 markers added or gone against the edge bands of one copy, none across a seam, 19.6 min (`check_row_drc`) | met |
+| Scan shift through every chain | 8 chains | 8 of 8 pass, 8,325 scan flip-flops, 85 to 1,178 a chain, through the fine-gated groups, 238 s (`scan_shift`) | met |
+| Full scan | every functional flip-flop on a chain | 8,325 of 8,327 functional flip-flops on the 8 chains; the two stages of the fabric reset synchronizer `u_hrst_sync` (DFFASRHQNx1, set by `hresetn`) are on none (specification section 6.4, `check_floorplan_final`) | **missed** |
 | Four-state simulation after reset | no unknown control output | pass (`xsim`) | met |
 | DRC, LVS, routing (sign-off) | no error | 0 violations, 0 opens, 0 shorts | met |
 
@@ -110,7 +109,7 @@ sets the three side by side.
 |---|---|---|
 | Requirements' estimate | about 48,000 | M = 32, sum of the unit estimates |
 | Planned size | 90,088 and 4 SRAMs | trial synthesis of the frozen RTL at M = 24 (run r09) |
-| Measured | 83,415 placed and routed, 480 of them spare cells | run r24 (89,387 in release 1.2, run r23) |
+| Measured | 83,561 placed and routed, 480 of them spare cells | run r25 (83,415 in release 1.3, run r24) |
 
 ## Release 1.2: power recovery
 
@@ -238,23 +237,25 @@ seam, no marker added) and `check_names`. The IDLE power band is met with
 the clock leaves in LVT (run t15); the register read path and the
 recovery guard on the final timing are missed (see "Open work").
 
-## Port faults after release 1.3
+## Release 1.4: port faults
 
-Two faults at the ports gave wrong data with no error at M = 24 and
-M = 32, and both are mended in the RTL after the freeze (design review
-items F1 and F2). The locked bench carries a test of each, and both
-failed on release 1.3's RTL and pass on the mended RTL.
+Two faults at the ports of release 1.3 gave wrong data with no error at
+M = 24 and M = 32, and release 1.4 mends both in the RTL after the freeze
+(design review items F1 and F2). The locked bench holds a test of each.
+Both failed on release 1.3's RTL and pass on release 1.4's RTL and on its
+synthesized and final netlists (sign-off's `gatesim` in r25).
 
 - A write cut by `hresetn` in its data phase took the bus data of the
   master's reset. The fabric reset came two or three `hclk` edges after
   the pin, and until then the slave raised the request with `hwdata` of
   the reset. `hresetn` now sets both stages of `u_hrst_sync` at once and
   the release stays synchronized (interface document, section 3.1). The
-  two stages are DFFASRHQNx1 flip-flops outside the scan chains, the
-  scan stage and `check_floorplan` take them apart, and sign-off's
-  crossing entry names both. The compute reset's synchronizer keeps its
-  two or three edges, since a compute reset clears all that the compute
-  domain takes in that window (integration document, section 7.2).
+  two stages are DFFASRHQNx1 flip-flops, for which the kit has no scan
+  flip-flop, so they are outside the scan chains and full scan is missed
+  by them (specification section 6.4). Sign-off's crossing entry names
+  both. The compute reset's synchronizer keeps its two or three edges,
+  since a compute reset clears all that the compute domain takes in that
+  window (integration document, section 7.2).
 - A `CFG` write that clears `ENABLE` or changes `STREAM` left a partial
   burst open, so later words of the new stream completed it. The sample
   interface now keeps the open burst's stream and drops the burst, with
@@ -263,51 +264,54 @@ failed on release 1.3's RTL and pass on the mended RTL.
 
 The tests are `rst_fabric` (seed 8), whose master drives random `hwdata`
 from the fall of `hresetn`, and `buffers` (seed 5), which clears
-`ENABLE` and then changes `STREAM` against a partial burst. With the
-mended RTL, `signoff run --only bench,design` passed every run, so
-`tb/pending` is empty and is the project's one list of open items.
+`ENABLE` and then changes `STREAM` against a partial burst. `tb/pending`
+is empty and is the project's one list of open items.
 
-The mended RTL is laid out again from synthesis in candidate c14
-(`runs/c14_candidate.rst`), in the project's build. Its first attempt
-stopped in the clock tree stage. The tree builder's clock net repair had
-put a buffer between the `clk` pin and the root buffer, and moving the
-root buffer to the pin closed a loop through both. The stage now takes
-such buffers out first (commit 9869b82).
+The mended RTL was laid out again from synthesis on release 1.3's
+outline, pins, SRAM places, constraints and flow. Candidate c14
+(`runs/c14_candidate.rst`) was the first layout. Its first attempt
+stopped in the clock tree stage, because the tree builder's clock net
+repair had put a buffer between the `clk` pin and the root buffer, and
+moving the root buffer to the pin closed a loop through both. The stage
+now takes such buffers out first (commit 9869b82). Run r25 is the release
+run of commit 0c0edd7. Its detailed route, final netlist and extraction
+are the same as c14's. The detailed route left 56 pins over the slew
+limit, which the timing ECO mended by splitting two nets. Its first route
+stopped on DRT-1231 at a pin that the stage then listed, and the second
+routed 7 nets.
 
-The following table sets c14 and r25 against r24 (release 1.3). c14
-ran from the placed database of its first attempt with `NUM_CORES=14`,
-and its stages after the timing ECO's route with `NUM_CORES=6`; r25 is
-the release run of the same sources. Their detailed routes, final
-netlists and extractions are the same.
+The following table sets release 1.4 against release 1.3 (run r24).
+`runs/r25_release.rst` gives the stages beside c14.
 
-| Figure | Target | r24 (release 1.3) | c14, r25 (release run of release 1.4) |
+| Figure | Target | r24 (release 1.3) | r25 (release 1.4) |
 |---|---|---|---|
 | Synthesized cells (sign-off `size`) | reported | 76,976 | 76,982 |
 | Cells placed and routed (taps aside) | 96,000 | 83,415 | 83,561 |
+| Functional flip-flops on the scan chains | every one | 8,325 of 8,325 | 8,325 of 8,327 (**missed**) |
 | Global route setup, `clk` insertion and skew | reported | +15.07 ps, 334.8, 60.0 ps | +15.09 ps, 342.5, 66.8 ps |
-| Detailed route time, peak memory | reported | 63 min, 28.4 GB | c14 66 min (14 threads), 30.0 GB; r25 1 h 56 min (8 threads, beside c14), 27.7 GB |
+| Detailed route time, peak memory | reported | 63 min, 28.4 GB | 1 h 56 min (beside another run), 27.7 GB |
 | Detailed route wire | reported | 532,242 um | 531,350 um |
 | Setup, hold after the detailed route | 0 ps | +10.98, +6.81 ps | +2.55, +6.88 ps, 56 pins over the slew limit |
-| Timing ECO | reported | nothing to do | 2 nets split; first route stopped on DRT-1231 at a pin that the stage then listed, second routed 7 nets (+2.04, +6.88 ps, no slew or capacitance over its limit) |
+| Timing ECO | reported | nothing to do | 2 nets split; first route stopped on DRT-1231, second routed 7 nets (+2.04, +6.88 ps, no slew or capacitance over its limit) |
 | Threshold recovery swaps, SLVT share | reported | 46,728, 2.65% | 46,131, 2.13% (315 clock leaves in LVT) |
 | TT leakage of the standard cells after recovery (`usfd recover`) | reported | 65.66 uW | 59.30 uW |
-| Setup at SS, hold at FF (sign-off) | 0 ps | +9.80, +8.24 ps | +0.62, +8.33 ps (`u_regs/cfg_q[3]` to `u_bm/fetch_metric[3]`; `scan_in[0]` into `u_mac/u_lane0/operand_i[8]`) |
+| Setup at SS, hold at FF (sign-off) | 0 ps | +9.80, +8.24 ps | +0.62, +8.33 ps |
 | Register read path, worst bit; bits 29 and 30 (SS, final extraction) | 28 ps | 13.56 ps (**missed**); 81.32, 41.56 ps | 40.61 ps (bit 9); 47.31, 63.00 ps |
 | Swapped cells under 20 ps on the final extraction (`make swap_guard`) | 0 | 12 of 46,405 (**missed**) | 0 of 45,816 (worst 20.01 ps) |
-| `clk` insertion, skew (`check_clock`, c14) | 350, 80 ps | 315.0, 56.0 ps | 324.5, 68.2 ps |
+| `clk` insertion, skew (`check_clock`) | 350, 80 ps | 315.0, 56.0 ps | 324.5 ps, 68.2 ps |
 | Clock-pin slew at TT (sign-off) | 60 ps | 45.24 ps | 43.35 ps |
-| Utilization at the floorplan (`check_util`, c14) | 52.42 to 53.58% | 52.66% | 52.68% |
-| Standard-cell power at TT, full load and IDLE (`check_power`, c14) | at most 11.883 and 1.195 mW | 11.193, 1.104 mW | 11.231, 1.104 mW (9.83%) |
-| Counted synthesis area, routed standard cells (`make area_breakdown`, r25) | at most 10,380.0 um2 | 10,172.5, 10,885.0 um2 | 10,178.0, 10,901.2 um2 |
+| Utilization at the floorplan (`check_util`) | 52.42 to 53.58% | 52.66% | 52.68% |
+| Standard-cell power at TT, full load and IDLE (`check_power`) | at most 11.883 and 1.195 mW | 11.193, 1.104 mW | 11.231, 1.104 mW |
+| IDLE against full load (`check_power`) | 14% | 9.86% | 9.83% |
+| Counted synthesis area, routed standard cells (`make area_breakdown`) | at most 10,380.0 um2 | 10,172.5, 10,885.0 um2 | 10,178.0, 10,901.2 um2 |
 | Sign-off whole-run power at TT, IR drop | reported, 2% | 24.14 mW, 0.68% | 24.15 mW, 0.68% (4.73 mV) |
-| Port buffer to pin (`check_floorplan_final`, c14) | 5 um | 3.81 um | 3.79 um (`haddr[7]`) |
-| Liberty arcs against extraction (`check_liberty`, c14) | 10 ps | within 0.25 ps | within 0.24 ps |
-| Fabric reset assertion from `hresetn` to the slave's flip-flops | reported | two or three `hclk` edges | 576.75 ps at SS, 282.82 ps at FF on r25's final database (`runs/c14/reset_assert.tcl`) |
+| Port buffer to pin (`check_floorplan_final`) | 5 um | 3.81 um | 3.79 um (`haddr[7]`) |
+| Fabric reset assertion from `hresetn` to the slave's flip-flops | reported | two or three `hclk` edges | 576.75 ps at SS, 282.82 ps at FF (`runs/c14/reset_assert.tcl`) |
+| Whole `make signoff` | reported | 3 h 44 min 37 s | 6 h 47 min to its sign-off (stopped in the own checks), then 1 h 41 min 40 s for sign-off and the own checks again |
 | Bench cycles (burst, block, busy) | unchanged | 9,291, 37,164, 9,621 | 9,291, 37,164, 9,621 |
 | Mutants (all, control) | 85%, 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (2 equivalent, 1 set aside) |
 
-The picture of r25's layout is `runs/r25/usfd_layout.png`. The targets
-table above stays release 1.3's until release 1.4 is declared.
+All 13 own checks passed on r25: `xsim`, `gate_activity`, `scan_shift` (8 chains, 8,325 scan flip-flops), `check_clock` (324.5 ps, 68.2 ps), `check_slvt` (2.130%), `check_util` (52.68%), `check_power` (11.231 and 1.104 mW, 9.83%), `check_pins`, `check_liberty` (within 0.25 ps), `check_floorplan_final` (port buffers within 3.79 um), `check_array` (setup +632.98 ps, hold +104.77 ps, models within 0.87 ps), `check_row_drc` (36 of 36 bits at each seam, no marker added) and `check_names` (67 name patterns).
 
 ## Spare cells and the metal-only ECO drill
 
@@ -371,13 +375,17 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 
 ## Open work
 
-- Release 1.4 is not declared: the release run r25 of commit 0c0edd7
-  passed sign-off with the release bars, and its `make signoff` was in
-  the own checks when the session ended. `make signoff
-  NUM_CORES=8 SIGNOFF_FLAGS=--release` in the same clone goes on from its
-  build (the stages are redone only when their inputs' content changes),
-  or a new clone runs it from synthesis (about 5 h 30 min with the ECO's
-  two route attempts).
+- Full scan is missed in release 1.4. The two stages of the fabric reset
+  synchronizer `u_hrst_sync`, which `hresetn` sets at once, map to
+  DFFASRHQNx1, for which the kit has no scan flip-flop, so 8,325 of the
+  8,327 functional flip-flops are on the chains. The scan stage and the
+  `full_scan` item of `check_floorplan` accept exactly these two. A scan
+  multiplexer in front of each stage, or a fabric reset asserted from the
+  pin inside the synchronizer wrapper with two ordinary scan stages, would
+  put them back on a chain; neither was laid out.
+- A release run from an empty build takes about 7 h when the timing ECO
+  routes twice, as in r25, whose own checks ran in a second part on the
+  first part's build folder after the end of a session stopped it.
 - Setup at SS keeps +0.62 ps in r25 (`u_regs/cfg_q[3]` to
   `u_bm/fetch_metric[3]`). The timing ECO's route left +2.04 ps, and the
   threshold recovery's clock leaves in LVT took 1.58 ps of it, since the
@@ -400,14 +408,17 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 - Mutants of the mended RTL (commit f49e7ec): 27 of 30 and 18 of 20
   caught, survivors 7, 13, 26, 97 and 103 (`doc/verification.rst`,
   section 2). Mutants 26 and 103 have no better test.
-- Hold at FF is +8.24 ps in release 1.3, on a scan link
-  (`u_bm/cand[158]/QN` to the scan input of `u_list/entries[384]`). In
+- Hold at FF is +8.33 ps in release 1.4 (`scan_in[0]` into
+  `u_mac/u_lane0/operand_i[8]`) and was +8.24 ps in release 1.3, on a scan
+  link (`u_bm/cand[158]/QN` to the scan input of `u_list/entries[384]`). In
   release 1.2 it was +3.79 ps, against +7.77 ps in release 1.1: the 50 clock leaves that global route splits for the clock-pin slew
   clock their registers sooner and cost 308 hold buffers. The `hclk`
   insertion rose from 63.6 ps to 135.9 ps with its fine gate, with no limit
   on it. Utilization at the floorplan was 53.53% against the 53.56% limit in
   release 1.2; release 1.3's outline was derived again for 52.66%.
-- Register read path of release 1.3, missed after two attempts: c13
+- The register read path missed its 28 ps target in release 1.3 and
+  meets it in release 1.4 (40.61 ps at bit 9 in r25) with no change aimed
+  at the path, so nothing in the flow holds it there. In release 1.3, c13
   kept 22.01 ps at bit 30 because the recovery slowed the read cone to
   20 ps; with the 40 ps read guard, r24's bit 11 keeps 13.56 ps at SS,
   since the detailed route left it at 10.98 ps before any recovery. Its
@@ -416,16 +427,13 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
   `u_list` at the north end and back (about 420 ps of buffers and
   fan-out, `runs/r24_release.rst`). c13, with the same synthesis, read
   49.17 ps there. A third attempt (a read-path target for the timing ECO,
-  or the read-back of `u_list` placed by the bridge) was not run, so the
-  target is not yet in `tb/pending`. The layout of the mended RTL (c14,
-  r25) keeps 40.61 ps at bit 9 with no change aimed at the path.
-- Recovery guard on the final timing, missed in r24: `make swap_guard`
-  finds 12 of 46,405 swapped logic cells at 18.79 to 19.85 ps on the final
-  extraction, against 0 on the stage's own extraction before fill and port
-  wires (0 of 46,554 in c13 and 0 of 39,358 in r23). The stage was not yet
-  corrected to read its guard on the final timing or with a margin for the
-  change of extraction. On r25's final extraction it finds 0 of 45,816
-  (worst 20.01 ps).
+  or the read-back of `u_list` placed by the bridge) was not run.
+- The recovery guard on the final timing is met in release 1.4 (`make
+  swap_guard` finds 0 of 45,816 swapped logic cells under 20 ps on r25's
+  final extraction, worst 20.01 ps) and was missed in release 1.3 (12 of
+  46,405 at 18.79 to 19.85 ps on r24's, against 0 on the stage's own
+  extraction before fill and port wires). The stage still reads its guard
+  on its own extraction, with no margin for the change of extraction.
 - The routed drill on the release 1.3 database, with its sign-off
   (`frozen`, `equiv`) and scan shift, and `make test_eco_metal_case` with
   the three bad cases there, were not run. On r24's placed database the
@@ -504,7 +512,7 @@ stage, `make test_eco_metal_case`, passed on the same database to its views
 | `make test_eco_metal_far`, `test_eco_metal_moved`, `test_eco_metal_compare` | The stage on its bad changes: a spare out of reach, a moved cell, and the cell comparison against the routed database before the timing ECO |
 | `make spare_table RUN=r20` | The spare cluster table of `doc/integration.rst` from the final database of the named run |
 | `make views` | LEF abstract, late and early Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/usfd/views/` |
-| `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (3 h 45 min at `NUM_CORES=8` for run r24, on a shared machine) |
+| `make signoff` | The layout from the committed sources, the views (three corners at a time), `signoff run signoff/usfd.toml` and the project's own checks (3 h 45 min at `NUM_CORES=8` for run r24, on a shared machine; about 7 h for r25, whose timing ECO routed twice) |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars of the sign-off command |
 | `make test_checks` | Each own check on its bad input, which it must reject |
 | `make check_floorplan` | Holds the placed design to the floorplan, outline, port-buffer, spare-grid and scan targets |
